@@ -1,0 +1,414 @@
+Scheduler specification
+=======================
+
+The scheduler is the select-free issue scheduler of one core. It takes up to six renamed
+operations a cycle from dispatch, steers each one to one of eight scheduler tiles, and issues at
+most one operation per tile per cycle on that tile's issue port. Tiles 0-3 serve the integer and
+load/store ports, tiles 4-7 the vector and FP ports. A tile is a window of ``ENTRIES`` entries with
+a wakeup CAM and an age-ordered picker.
+
+An entry that becomes ready requests and broadcasts its destination tag in the same cycle, before
+it is picked, so that a dependent in the same half of the block can request in the very next
+cycle. The picker runs one cycle later. When more than one entry requested, the tile cancels the
+broadcast, the requesters become pending, and they are granted one a cycle with a final broadcast.
+
+The block is built in ASAP7 at 850 MHz (period 1.176 ns) at the SS corner (0.63 V, 100 C), as two
+levels that are each hardened and signed off on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - top routing layer
+   * - tile
+     - ``sched_tile``
+     - 8 (``u_tile_0`` to ``u_tile_7``)
+     - 26,000
+     - M6
+   * - top
+     - ``sched_top``
+     - 1
+     - 16,000 of its own
+     - M7 (M8 and M9 carry power only)
+
+The ports, the operation format, credits, configuration and resets as they are seen from outside
+are in the interface specification. This document describes how the block produces that
+behaviour, cycle by cycle, and it is what the reference model in ``model/`` follows.
+
+Parameters
+----------
+
+The package ``sched_pkg`` holds every size. ``ENTRIES`` is the tile's default and is never
+overridden at an instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES``
+     - 24
+     - entries per tile (16 to 32 accepted)
+   * - ``TAG_W``
+     - 8
+     - physical register tag, 256 registers
+   * - ``PAYLOAD_W``
+     - 48
+     - payload carried to the issue port
+   * - ``TILE_CHAINS``, ``TOP_CHAINS``
+     - 2, 4
+     - scan chains of each tile and of the top
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - C0
+     - top
+     - ``disp_`` and ``cpl_`` inputs are registered
+   * - C1
+     - top
+     - scoreboard read with bypass, same-beat check, destination clear, steering, configuration
+       decode; the result is registered at the tile's write-port flops
+   * - C2
+     - tile
+     - allocation and write; the new entry takes this cycle's wakeups and cancels
+   * - C3
+     - tile
+     - earliest request and speculative broadcast
+   * - C4
+     - tile, top
+     - pick; the issue word goes to the top's issue output register; the entry is freed
+   * - C5
+     - port
+     - ``iss_valid``
+
+Dispatch to issue takes five cycles for an operation whose sources are ready (the limit is seven).
+The wakeup loop is one cycle between tiles of one half and two cycles between halves. Both loops
+are architectural, so no pipeline stage may be added inside them.
+
+Wakeup buses
+------------
+
+Each tile drives one bus. In every cycle a bus carries ``valid``, ``tag`` and ``final`` for this
+cycle's broadcast, and ``cancel`` for the previous cycle's broadcast. ``cancel`` comes straight
+from a flop. Fields are 0 when nothing is broadcast.
+
+A tile compares each source against twelve wakeup inputs, which it numbers locally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - local index
+     - source
+     - timing
+   * - 0
+     - the tile's own bus
+     - this cycle
+   * - 1 to 3
+     - the other three tiles of the same half, in increasing tile number
+     - this cycle (raw, through the clamps for tiles 4-7)
+   * - 4 to 7
+     - the four tiles of the other half, in increasing tile number
+     - registered once in the top, so one cycle late in every field
+   * - completion 0 to 3
+     - the top's completion register
+     - final, never cancelled
+
+Tiles 0-3 form the east half and tiles 4-7 the west half.
+
+Tile
+----
+
+State of an entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``valid``
+     - the entry holds an operation
+   * - ``payload``, ``dst``, ``src[0..1]``
+     - the operation's payload and tags
+   * - ``bcast``
+     - single-cycle with a valid destination, so the entry broadcasts its tag
+   * - ``ready[s]``
+     - source ``s`` is ready, settled or speculative
+   * - ``mask[s]``
+     - eight bits, the buses whose non-final broadcast set ``ready[s]`` in the previous cycle;
+       0 means settled (or not ready)
+   * - ``req``
+     - the entry requests in this cycle
+   * - ``pick``
+     - the entry requested in the previous cycle (the picker's input)
+   * - ``poison``
+     - that previous request was poisoned
+   * - ``pend``
+     - the entry is pending
+   * - ``grant``
+     - the entry is this cycle's pending grant (at most one)
+
+The tile also holds the age matrix, the ``cancel`` flop of its bus and two write-stage registers.
+A source that the operation does not use arrives ready and settled.
+
+Each cycle, in order
+~~~~~~~~~~~~~~~~~~~~
+
+Every value below is computed from the registers at the start of cycle N and the inputs of cycle
+N, and the primed values are loaded at the end of N.
+
+1. **Bus.** ``valid`` is set if any entry with ``bcast`` has ``req`` or ``grant``. ``tag`` is the OR
+   of the destination tags of those entries, ``final`` is set when the broadcaster is the grant,
+   and ``cancel`` is the flop.
+2. **Sources.** Every source of a valid entry, and every source in a valid write-stage register
+   (whose ready bit and four-bit mask from the top are its previous state), is updated by the table
+   below. ``F`` is a match on a completion tag or on a bus with ``final`` set. ``S`` is the set of
+   buses whose non-final broadcast matches. ``all`` means that the mask is not empty and every bus
+   in it cancels in this cycle.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - previous state
+        - condition
+        - next ``ready``, ``mask``
+      * - any
+        - ``F``
+        - 1, 0 (settled)
+      * - settled (ready, mask 0)
+        - otherwise
+        - 1, 0
+      * - not ready
+        - ``S`` not empty
+        - 1, ``S``
+      * - not ready
+        - ``S`` empty
+        - 0, 0
+      * - speculative (mask not 0)
+        - not ``all``
+        - 1, 0 (a setter was confirmed)
+      * - speculative
+        - ``all`` and ``S`` not empty
+        - 1, ``S``
+      * - speculative
+        - ``all`` and ``S`` empty
+        - 0, 0
+
+3. **Poison.** A request of this cycle is poisoned if any bus in the mask of either source cancels
+   in this cycle, whatever else sets that source.
+4. **Pick,** on ``pick`` and ``poison``. With exactly one requester, that entry issues if it is not
+   poisoned and is killed if it is. With more than one, the unpoisoned requesters become pending
+   and the poisoned ones are killed. A killed entry stays valid, does not issue and waits for its
+   sources again.
+5. **Issue.** The grant, if any, issues. Otherwise a lone unpoisoned requester issues. The two
+   never meet in one cycle. The issue word is ``{src1, src0, dst, payload}``, 0 when nothing
+   issues. The issuing entry is freed at the end of the cycle, and ``issue_valid`` also tells the
+   top that an entry was freed.
+6. **Pending set.** The base set is the pending entries less the grant, plus the new pending
+   entries of step 4. While the base set is not empty, every valid, non-pending entry whose
+   sources are all settled after step 2 joins the pending set, the write-stage entries included.
+7. **Next grant.** The next grant is the oldest entry of the base set (policy 0) or the one with
+   the lowest index (policy 1). Joiners of this cycle are not candidates until the next cycle, and
+   the entry granted in this cycle never is.
+8. **Requests.** ``collide`` is set when more than one entry has ``req`` in this cycle. An entry
+   requests in the next cycle if it is valid after this cycle, both sources are ready after step 2,
+   it did not request in this cycle, ``collide`` is clear and the base set is empty. So while entries
+   are pending, and in the pick cycle that follows a collision, the tile makes no speculative
+   request.
+9. **Registers.** ``pick'`` takes ``req``, ``poison'`` takes the poison of step 3, and ``cancel'`` is
+   set by ``collide`` or by any poisoned request.
+10. **Write.** Write port 0 takes the lowest-numbered entry that is free at the start of the cycle,
+    and port 1 the next. The new entry takes the source state of step 2 and is younger than every
+    valid entry, and port 1's entry is younger than port 0's. The tile never lacks a free entry,
+    because the top accepts an operation only against a credit.
+
+A broadcast that is not final is confirmed in the next cycle unless its bus cancels. Because a
+tile requests only when the base set is empty and no collision is being picked, a lone requester
+never meets a grant, and a pending entry always has settled sources, so every final broadcast is
+true.
+
+Reset and policy
+~~~~~~~~~~~~~~~~
+
+The tile uses its ``policy`` input directly, so a new policy steers the grant chosen in the first
+cycle that the top's configuration register holds it. The tile registers ``rst`` at its pin. While that register is set, every control register (``valid``,
+``req``, ``pick``, ``poison``, ``pend``, ``grant``, ``cancel``, the write-stage valids) is cleared. Payload
+and tag registers have no reset; no output depends on them unless a valid entry selects them.
+
+Top
+---
+
+Dispatch stage (C1)
+~~~~~~~~~~~~~~~~~~~
+
+The dispatch register holds the beat that arrived in the previous cycle. For each valid slot that
+is not a configuration packet, the stage finds the target port from the operation's port field,
+and for each used source it forms the source state that an existing entry of the target tile would
+have at the end of this cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - the source tag matches
+     - ready, mask
+   * - 1
+     - the valid destination of an earlier slot of the same beat
+     - 0, 0
+   * - 2
+     - the scoreboard, a confirmation of this cycle, the completion register, or a final
+       broadcast on a bus of the target's half in this cycle
+     - 1, 0
+   * - 3
+     - non-final broadcasts on buses of the target's half in this cycle
+     - 1, the mask of those buses in the target's local order (0 to 3)
+   * - 4
+     - nothing
+     - 0, 0
+
+A confirmation of this cycle is the registered copy of a bus (its broadcast of the previous
+cycle) that was final or whose bus does not cancel now. The first row covers an operation that
+reads the destination of an older operation in the same beat, whose scoreboard bit is cleared
+only at the end of the cycle.
+
+An operation is accepted when its port can accept and the top's count of the sender's credits for
+that port covers it, at most two a port in slot order. Accepted operations are steered in slot
+order to write port 0 and then 1 of the target tile. Others are discarded.
+
+Scoreboard
+~~~~~~~~~~
+
+The 256 ready bits reset to 1, because after reset the renamer maps the architectural registers to
+physical registers that no operation in flight will write. At the end of each cycle a bit is set by
+a confirmation or a completion-register tag of this cycle and cleared by the valid destination of
+any slot of the beat in C1, accepted or not. Where both happen to one tag, the clear wins.
+
+Broadcast unit
+~~~~~~~~~~~~~~
+
+The top registers every tile's bus (after the clamps) in every cycle. The registered copies feed
+the other half's tiles and the confirmations. The completion register takes ``cpl_valid`` and
+``cpl_tag`` every cycle and drives all tiles and the scoreboard.
+
+Credits
+~~~~~~~
+
+For each port the credit unit keeps three counters, ``owed`` (credits still to return),
+``balance`` (credits the sender holds, as the top counts them) and ``occupancy`` (operations in the
+tile). Their sum is ``ENTRIES`` while the port can accept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - the port cannot accept
+     - ``owed`` and ``balance`` are held at 0
+   * - the port starts to accept
+     - ``owed`` is loaded with ``ENTRIES`` less the occupancy
+   * - a cycle with ``owed`` above 0
+     - one credit is returned on ``crd_return`` in the next cycle, ``owed`` falls and ``balance`` rises
+   * - an accepted operation
+     - ``balance`` falls, occupancy rises
+   * - the tile frees an entry
+     - occupancy falls, and ``owed`` rises while the port can accept
+
+Per port, from the registers at the start of the cycle, with ``accepted`` (0 to 2) the operations
+accepted and ``freed`` the tile's ``issue_valid`` after the clamp:
+
+::
+
+    can          = enable_eff[p] && !tile_reset[p]
+    rise         = can && !can_q
+    returned     = can && (owed != 0)
+    occupancy'   = occupancy + accepted - freed
+    owed'        = !can ? 0 : rise ? ENTRIES - occupancy' : owed - returned + freed
+    balance'     = !can ? 0 : balance + returned - accepted
+    crd_return'  = returned
+    can_q'       = can
+
+``tile_reset[p]`` is ``rst`` for ports 0-3 and ``rst`` or the effective vector-domain reset for ports
+4-7. An operation to port p is accepted when ``can`` is set and fewer than ``min(2, balance)``
+operations of the same beat to that port were accepted in lower slots.
+
+A port can accept while it is enabled, its tile is out of reset and, for ports 4-7, the vector
+tiles are not isolated. The decoder forces the enables of ports 4-7 to 0 while isolation is in
+effect.
+
+Configuration
+~~~~~~~~~~~~~
+
+A packet in slot 5 writes the requested enables, policy, isolation and vector-domain reset at the
+end of its C1, so operations of the packet's own beat are judged by the old setting. The effective
+bits follow the requests, computed from the registers at the start of the cycle.
+
+::
+
+    drained       = (enable_eff[7:4] == 0) && (occupancy[4..7] == 0)
+    vreset_eff'   = vreset_req  ? (vreset_eff  || drained) : 0
+    isolate_eff'  = isolate_req ? (isolate_eff || drained) : (isolate_eff && vreset_eff')
+    enable_eff[p] = enable[p] && !(p >= 4 && isolate_eff)
+
+So isolation and the vector-domain reset take effect only once ports 4-7 are disabled and tiles
+4-7 hold none of their operations, and isolation is released no earlier than the end of the reset.
+After ``rst_n`` the enables are 0x0F, the policy is 0, and both requests and both
+effective bits are set.
+
+Clamps
+~~~~~~
+
+Every output of tiles 4-7 (bus, issue word and valid, scan out) passes through one AND gate in the
+top, placed beside the tile's pins in always-on rows, and driven by the effective isolation bit
+with ``scan_mode`` forcing it off. Clamped values are 0.
+
+Clocks, reset and scan
+----------------------
+
+``rst_n`` passes a two-flop synchronizer, so the top's reset ``rst`` in cycle N is the inverse of
+``rst_n`` in cycle N-2. Every flop has a synchronous reset or none, because ASAP7's scan flops have
+no asynchronous reset. The reset of tiles 0-3 is ``rst``, and that of tiles 4-7 is ``rst`` or the
+effective vector-domain reset with ``scan_mode`` forcing the second term off.
+
+``scan_mode`` selects ``scan_clk`` in the clock mux at the east edge. The tiles receive the muxed
+clock on their one ``clk`` pin, so a tile's scan-shift constraints call that clock ``scan_clk``. The
+clock gates have their test enable tied to ``scan_en``. Each tile has its own two chains, so a
+chain never leaves its power domain, and the top has four. Scan test runs with both rails on.
+
+Power domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - supply
+     - contents
+   * - ``PD_AON``
+     - ``VDD``
+     - the top, tiles 0-3
+   * - ``PD_VEC``
+     - ``VDD_V``
+     - tiles 4-7
+
+``VSS`` is shared. The package regulator switches ``VDD_V`` off when firmware parks the vector
+cluster. There are no isolation cells and no level shifters, because the clamps are the RTL's own
+gates and both rails have the same voltage.
+
+Timing of a victim's effects
+----------------------------
+
+For a victim that requests in cycle N, same-half dependents are cleared at the end of N+1,
+other-half dependents at the end of N+2, and a dependent that requested on it is killed at its
+pick, at N+3 at the latest. The bound of four cycles holds per victim. A killed dependent is a
+victim in turn, and its own dependents are undone within four cycles of its own request.
