@@ -412,3 +412,61 @@ For a victim that requests in cycle N, same-half dependents are cleared at the e
 other-half dependents at the end of N+2, and a dependent that requested on it is killed at its
 pick, at N+3 at the latest. The bound of four cycles holds per victim. A killed dependent is a
 victim in turn, and its own dependents are undone within four cycles of its own request.
+
+Timing budgets
+--------------
+
+The period is 1,176 ps at SS. Setup uncertainty is 35 ps, hold uncertainty 10 ps, and every cell
+and net carries a 5% derate, early and late. Hold is met at SS and FF.
+
+The one-cycle wakeup loop leaves a tile's request flops, crosses the top and ends at the request
+flops of another tile of the same half. Its budget is split between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - ps
+   * - request flop to bus pin, in the driving tile
+     - 0.26 T
+     - 306
+   * - tile pin to tile pin in the top, through a clamp in the west
+     - 0.18 T
+     - 212
+   * - bus pin to request flop with library setup, in the receiving tile
+     - 0.42 T
+     - 494
+   * - data rows together
+     - 0.86 T
+     - 1,011
+
+With the 5% derate the data rows take 1,062 ps. Adding the 35 ps of uncertainty and at most 50 ps
+of clock skew between tiles of one half leaves 29 ps. Skew across the whole block is held within
+100 ps, and the top's clock tree matches its flops to the tiles' internal insertion delay. The
+loop's cone (bus driver, compares, ready and request logic) is planned in SLVT, about 3,000 cells
+a tile, inside the 32% share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+   * - ``disp_`` input delay
+     - 530 ps
+   * - ``cpl_`` input delay
+     - 590 ps
+   * - ``crd_`` output delay
+     - 530 ps
+   * - ``iss_`` output delay
+     - 470 ps
+   * - write-port inputs of a tile
+     - arrive by 0.70 T, registered at the pin
+   * - issue word out of a tile
+     - leaves by 0.45 T
+   * - far buses, completions, ``policy`` and ``rst`` into a tile
+     - from top flops, arrive by 0.30 T
+
+Port budgets count from the mean clock arrival at the port registers, so the tiles' insertion
+delay does not eat the ``crd_`` and ``iss_`` budgets, provided those registers stay within 30 ps of
+the mean.
