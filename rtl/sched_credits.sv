@@ -1,0 +1,114 @@
+// Credit counters
+
+module sched_credits
+  import sched_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic [PORTS-1:0]         enable_eff,
+  input  logic                     vreset_eff,
+
+  // operations accepted in this beat, 0 to 2 a port
+  input  logic [PORTS*2-1:0]       accepted,
+
+  // entries freed by the tiles after the clamps
+  input  logic [PORTS-1:0]         freed,
+
+  // operations the dispatch stage may accept, 0 to 2 a port
+  output logic [PORTS*2-1:0]       allowance,
+
+  output logic                     vector_empty,
+  output logic [PORTS-1:0]         crd_return
+);
+
+  logic [PORTS-1:0][COUNT_W-1:0] owed;
+  logic [PORTS-1:0][COUNT_W-1:0] balance;
+  logic [PORTS-1:0][COUNT_W-1:0] occupancy;
+  logic [PORTS-1:0][COUNT_W-1:0] owed_next;
+  logic [PORTS-1:0][COUNT_W-1:0] balance_next;
+  logic [PORTS-1:0][COUNT_W-1:0] occupancy_next;
+  logic [PORTS-1:0]              can_q;
+  logic [PORTS-1:0]              reset_late;
+  logic [PORTS-1:0]              tile_reset;
+  logic [PORTS-1:0]              can;
+  logic [PORTS-1:0]              rise;
+  logic [PORTS-1:0]              returned;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port
+
+    logic [COUNT_W-1:0] taken;
+    logic [COUNT_W-1:0] back;
+    logic [COUNT_W-1:0] given;
+
+    assign taken = COUNT_W'(accepted[2*p +: 2]);
+    assign back = COUNT_W'(freed[p]);
+    assign given = COUNT_W'(returned[p]);
+
+    // Reset the vector tiles also by the vector-domain reset
+    if (p < HALF) begin : core
+      assign tile_reset[p] = rst;
+    end else begin : vector
+      assign tile_reset[p] = rst || vreset_eff;
+    end
+
+    assign can[p] = enable_eff[p] && !tile_reset[p];
+    assign rise[p] = can[p] && !can_q[p];
+    assign returned[p] = can[p] && (owed[p] != '0);
+
+    // Clear the occupancy until the tile has taken its reset, because the tile registers its
+    // reset pin and may still free an entry in the cycle after the top's reset.
+    assign occupancy_next[p] = (tile_reset[p] || reset_late[p]) ? '0 : occupancy[p] + taken - back;
+
+    always_comb begin
+      if (!can[p]) begin
+        owed_next[p] = '0;
+      end else if (rise[p]) begin
+        owed_next[p] = COUNT_W'(ENTRIES) - occupancy_next[p];
+      end else begin
+        owed_next[p] = owed[p] - given + back;
+      end
+    end
+
+    assign balance_next[p] = can[p] ? balance[p] + given - taken : '0;
+
+    // Offer at most two operations a beat
+    always_comb begin
+      if (!can[p]) begin
+        allowance[2*p +: 2] = 2'd0;
+      end else if (balance[p] >= COUNT_W'(2)) begin
+        allowance[2*p +: 2] = 2'd2;
+      end else begin
+        allowance[2*p +: 2] = balance[p][1:0];
+      end
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    owed <= owed_next;
+    balance <= balance_next;
+    occupancy <= occupancy_next;
+    can_q <= can;
+    reset_late <= tile_reset;
+    crd_return <= returned;
+  end
+
+  // Report empty vector tiles
+  always_comb begin
+    vector_empty = 1'b1;
+    for (int p = HALF; p < PORTS; p++) begin
+      if (occupancy[p] != '0) begin
+        vector_empty = 1'b0;
+      end
+    end
+  end
+
+  // Check the counters
+  for (genvar p = 0; p < PORTS; p++) begin : check
+    assert property (@(posedge clk) disable iff (rst) occupancy[p] <= COUNT_W'(ENTRIES));
+    assert property (@(posedge clk) disable iff (rst)
+      can_q[p] |-> 32'(balance[p]) + 32'(owed[p]) + 32'(occupancy[p]) == ENTRIES);
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// Register scoreboard
+
+module sched_scoreboard
+  import sched_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // source reads of the beat in C1
+  input  logic [2*SLOTS*TAG_W-1:0]     read_tag,
+  output logic [2*SLOTS-1:0]           read_ready,
+
+  // confirmed broadcasts and completions of this cycle
+  input  logic [PORTS-1:0]             confirm_valid,
+  input  logic [PORTS*TAG_W-1:0]       confirm_tag,
+  input  logic [CPL-1:0]               completion_valid,
+  input  logic [CPL*TAG_W-1:0]         completion_tag,
+
+  // destinations of the beat in C1
+  input  logic [SLOTS-1:0]             clear_valid,
+  input  logic [SLOTS*TAG_W-1:0]       clear_tag
+);
+
+  localparam int READS = 2 * SLOTS;
+
+  logic [TAGS-1:0] ready;
+  logic [TAGS-1:0] set;
+  logic [TAGS-1:0] clear;
+
+  // Decode the setters and the clears
+  always_comb begin
+    set = '0;
+    for (int t = 0; t < PORTS; t++) begin
+      if (confirm_valid[t]) begin
+        set[confirm_tag[t*TAG_W +: TAG_W]] = 1'b1;
+      end
+    end
+    for (int c = 0; c < CPL; c++) begin
+      if (completion_valid[c]) begin
+        set[completion_tag[c*TAG_W +: TAG_W]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    clear = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (clear_valid[s]) begin
+        clear[clear_tag[s*TAG_W +: TAG_W]] = 1'b1;
+      end
+    end
+  end
+
+  // Let a clear win over a set of the same tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= '1;
+    end else begin
+      ready <= (ready | set) & ~clear;
+    end
+  end
+
+  // Read every source through a flat mux, then bypass this cycle's setters
+  for (genvar r = 0; r < READS; r++) begin : read
+
+    logic [TAG_W-1:0] tag;
+    logic [PORTS-1:0] confirm_hit;
+    logic [CPL-1:0]   completion_hit;
+
+    assign tag = read_tag[r*TAG_W +: TAG_W];
+
+    for (genvar t = 0; t < PORTS; t++) begin : confirm
+      assign confirm_hit[t] = confirm_valid[t] && (confirm_tag[t*TAG_W +: TAG_W] == tag);
+    end
+
+    for (genvar c = 0; c < CPL; c++) begin : completion
+      assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
+    end
+
+    assign read_ready[r] = ready[tag] || (|confirm_hit) || (|completion_hit);
+
+  end
+
+endmodule
