@@ -17,7 +17,7 @@ set_design_rules -same_polarity
 # Read the design
 read_rtl -top $::env(DESIGN) {*}$::env(SYNTH_RTL)
 link_design $::env(DESIGN)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build for the clock
 synthesize -effort $::env(SYNTH_EFFORT)
