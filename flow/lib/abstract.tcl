@@ -1,0 +1,18 @@
+# Abstract and timing model
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the constraints without their input drivers, because the model would count the clock port's driver into every arc
+read_db $::env(FLOW_INPUT)
+rename set_driving_cell constraint_driving_cell
+proc set_driving_cell {args} {}
+read_constraints
+rename set_driving_cell {}
+rename constraint_driving_cell set_driving_cell
+estimate_parasitics -placement
+
+# Write the views of this session's one corner
+set output $::env(FLOW_OUTPUT)
+write_abstract_lef -bloat_occupied_layers $output.lef
+write_timing_model -library_name $::env(FLOW_DESIGN)_$::env(FLOW_CORNER) $output\_$::env(FLOW_CORNER).lib
+puts "flow: wrote $output.lef and $output\_$::env(FLOW_CORNER).lib"

@@ -1,0 +1,126 @@
+# Flow library rules
+
+.PHONY: FORCE
+FORCE:
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells left out: fractional drive sizes, the flop without a scan twin, latches and falling-edge flops
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# Corner of the views that one session writes
+CORNER ?= slow
+CORNER_LIBS = $(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))
+
+OPENROAD := openroad -no_init -no_splash -exit
+
+# Stages of a block, each from the output of the one before
+FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize placed
+stage_script = $(if $(filter placed,$(1)),place_detail,$(1))
+
+# $(1) block, $(2) stage, $(3) input file
+define flow_stage
+build/$(1)/$(2).inputs: $(3) FORCE
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl \
+	  flow/lib/$(call stage_script,$(2)).tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	@echo "flow: $(1) $(2)"
+	@mkdir -p build/$(1)/logs
+	@$$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
+	  $$(PNR) flow/lib/$(call stage_script,$(2)).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
+	@grep -h '^flow:' build/$(1)/logs/$(2).log || true
+
+build/$(1)/$(2).def: build/$(1)/$(2).odb
+
+$(1)-$(2): build/$(1)/$(2).odb
+endef
+
+# $(1) block
+define flow_block
+$(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
+$(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_DIR) \
+  FLOW_LEFS="$$(LEFS)" FLOW_LIBS="$$(SLOW_LIBS)" FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
+
+.PHONY: $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract
+
+# Synthesis
+build/$(1)/synth.inputs: FORCE
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS) $$(SYNTH_DONT_USE)' $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	@echo "flow: $(1) synthesis"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
+	  SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+	  SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_NETLIST=$$@.new \
+	  $$(SYNTH) > build/$(1)/logs/synth.log 2>&1 || { tail -40 build/$(1)/logs/synth.log; exit 1; }
+	@mv $$@.new $$@
+	@cp $$($(1)_SDC) build/$(1)/synth.sdc
+	@python3 scripts/cell_count.py --lef $$(LEFS) -- $$@ | tee build/$(1)/reports/synth_cells.txt
+
+$(1)-synth: build/$(1)/synth.v
+
+$$(eval $$(call flow_stage,$(1),floorplan,build/$(1)/synth.v))
+$$(eval $$(call flow_stage,$(1),powergrid,build/$(1)/floorplan.odb))
+$$(eval $$(call flow_stage,$(1),scan,build/$(1)/powergrid.odb))
+$$(eval $$(call flow_stage,$(1),place_first,build/$(1)/scan.odb))
+$$(eval $$(call flow_stage,$(1),stitch,build/$(1)/place_first.odb))
+$$(eval $$(call flow_stage,$(1),place_global,build/$(1)/stitch.odb))
+$$(eval $$(call flow_stage,$(1),resize,build/$(1)/place_global.odb))
+$$(eval $$(call flow_stage,$(1),placed,build/$(1)/resize.odb))
+
+$(1): build/$(1)/placed.odb
+
+# Timing and area after placement
+build/$(1)/report.inputs: build/$(1)/placed.odb FORCE
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/placed.odb flow/lib/common.tcl flow/lib/report.tcl \
+	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/report.tcl) $$($(1)_SDC)
+
+build/$(1)/reports/placed_timing.txt: build/$(1)/report.inputs
+	@echo "flow: $(1) report"
+	@mkdir -p build/$(1)/reports
+	@$$($(1)_ENV) FLOW_INPUT=build/$(1)/placed.odb $$(PNR) flow/lib/report.tcl > $$@.new 2>&1 \
+	  || { tail -40 $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep -h '^flow:' $$@
+
+$(1)-report: build/$(1)/reports/placed_timing.txt
+
+# Picture of the placed block
+doc/images/$(1)_placed.png: build/$(1)/placed.def flow/lib/picture.tcl
+	@echo "flow: $(1) picture"
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ \
+	  FLOW_RESOLUTION=$$(or $$($(1)_PICTURE_RESOLUTION),0.18) \
+	  $$(OPENROAD) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
+	@test -s $$@ || { tail -20 build/$(1)/logs/picture.log; exit 1; }
+
+$(1)-picture: doc/images/$(1)_placed.png
+
+# Abstract and timing model of one corner a session
+build/$(1)/abstract/$(1)_$$(CORNER).lib: build/$(1)/report.inputs flow/lib/abstract.tcl
+	@echo "flow: $(1) abstract at the $$(CORNER) corner"
+	@mkdir -p build/$(1)/abstract
+	@$$($(1)_ENV) FLOW_LIBS="$$(CORNER_LIBS)" FLOW_CORNER=$$(CORNER) FLOW_INPUT=build/$(1)/placed.odb \
+	  FLOW_OUTPUT=build/$(1)/abstract/$(1) $$(PNR) flow/lib/abstract.tcl > build/$(1)/logs/abstract_$$(CORNER).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/abstract_$$(CORNER).log; exit 1; }
+	@grep -h '^flow:' build/$(1)/logs/abstract_$$(CORNER).log
+
+$(1)-abstract: build/$(1)/abstract/$(1)_$$(CORNER).lib
+endef

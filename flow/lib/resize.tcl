@@ -1,0 +1,11 @@
+# Electrical repair
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage
+
+# Buffer high-fanout nets such as the scan enable, then fix slew and load
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+
+save_stage

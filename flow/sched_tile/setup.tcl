@@ -1,0 +1,28 @@
+# Tile settings
+
+# Rows and taps
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set core_margin 1.08
+
+# Size the core for 52% of the cell area after the scan swap
+set core_utilization 0.52
+
+# Routing layers, M6 being the tile's top layer
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$}
+set scan_twin_name {SDFHx\1_ASAP7_75t_\2}
+set scan_chains 2
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+
+# Placement
+set place_density 0.60
+set max_fanout 24
