@@ -22,6 +22,7 @@ module sched_scoreboard
 );
 
   localparam int READS = 2 * SLOTS;
+  localparam int GROUPS = 1 << (TAG_W / 2);
 
   logic [TAGS-1:0] ready;
   logic [TAGS-1:0] set;
@@ -63,11 +64,22 @@ module sched_scoreboard
   // Read every source through a flat mux, then bypass this cycle's setters
   for (genvar r = 0; r < READS; r++) begin : read
 
-    logic [TAG_W-1:0] tag;
-    logic [PORTS-1:0] confirm_hit;
-    logic [CPL-1:0]   completion_hit;
+    logic [TAG_W-1:0]   tag;
+    logic [GROUPS-1:0]  low_select;
+    logic [GROUPS-1:0]  high_select;
+    logic [GROUPS-1:0]  group;
+    logic [PORTS-1:0]   confirm_hit;
+    logic [CPL-1:0]     completion_hit;
 
     assign tag = read_tag[r*TAG_W +: TAG_W];
+
+    // Decode both halves of the tag, so that each select bit drives one gate a group
+    assign low_select = GROUPS'(1) << tag[TAG_W/2-1:0];
+    assign high_select = GROUPS'(1) << tag[TAG_W-1:TAG_W/2];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : row
+      assign group[g] = |(ready[g*GROUPS +: GROUPS] & low_select);
+    end
 
     for (genvar t = 0; t < PORTS; t++) begin : confirm
       assign confirm_hit[t] = confirm_valid[t] && (confirm_tag[t*TAG_W +: TAG_W] == tag);
@@ -77,7 +89,7 @@ module sched_scoreboard
       assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
     end
 
-    assign read_ready[r] = ready[tag] || (|confirm_hit) || (|completion_hit);
+    assign read_ready[r] = |(group & high_select) || (|confirm_hit) || (|completion_hit);
 
   end
 
