@@ -22,6 +22,8 @@ set_timing_derate -late 1.05 -net_delay
 # such buffer's input and about 20 um of wire (4 fF).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# Hold the outputs to the cells' own slew limit, which ports otherwise lack.
+set_max_transition 320 [all_outputs]
 
 # Port budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
