@@ -1,0 +1,235 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc microns {value} {
+    expr {round($value * $::dbu)}
+}
+
+# Find the tiles
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        dict set tiles [$inst getName] $inst
+    }
+}
+if {[dict size $tiles] != 8} {
+    error "floorplan: found [dict size $tiles] instances of $tile_master, expected 8"
+}
+set tile [[dict get $tiles u_tile_0] getMaster]
+set tile_width [expr {double([$tile getWidth]) / $dbu}]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
+puts [format "floorplan: tile %.3f x %.3f um" $tile_width $tile_height]
+
+# Sum the top's own cell area by the part of the floorplan that holds it
+# The south strip takes the issue output and completion registers and the middle channel the
+# other-half bus registers. Synthesis names only registers by their unit, so the north strip is
+# sized for all other cells: dispatch, scoreboard, crossbar, configuration and credits are most of
+# them. Flops count at the size of their scan twins.
+set areas {north 0.0 south 0.0 middle 0.0}
+set members {north {} south {} middle {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regsub $scan_flop_pattern [$master getName] $scan_twin_name twin]} {
+        set twin_master [[ord::get_db] findMaster $twin]
+        set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+    }
+    set part north
+    foreach group {north south middle} {
+        if {[regexp [dict get $floorplan_groups $group] $name]} {
+            set part $group
+            dict lappend members $group $inst
+            break
+        }
+    }
+    dict set areas $part [expr {[dict get $areas $part] + $area}]
+}
+puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south, %.1f um2 middle" \
+    [dict get $areas north] [dict get $areas south] [dict get $areas middle]]
+
+# Width of the core
+# Four tiles side by side with three channels of 12 um, the widest that the specification allows:
+# each channel holds the facing pins of two tiles, 10 um of rows between the halos for the clamps,
+# the bus repeaters and the other-half registers, and vertical routes on M5 and M7. No tile pin
+# faces the east or west edge, so the outer tiles keep only the row halo to the core's edge.
+set channel 12.0
+set halo 1.0
+set edge_margin $halo
+set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] $site_width]
+
+# Height of the strips
+# Each strip holds its share of the top's cells at 45%, but no less than its routes need. The
+# north strip carries six 80-bit slots across the crossbar, about 480 horizontal wires, which the
+# 580 tracks of M4 and M6 in 16 um hold at 83%. The south strip carries the 36 completion wires to
+# every tile and the issue words of the south row, 8 um.
+set strip_density 0.45
+set north_height [expr {max(16.0, [dict get $areas north] / $core_width / $strip_density)}]
+set south_height [expr {max(8.0, [dict get $areas south] / $core_width / $strip_density)}]
+set north_height [snap $north_height $row_height]
+set south_height [snap $south_height $row_height]
+set channel_height [snap $channel $row_height]
+set core_height [snap [expr {$south_height + 2 * $tile_height + $channel_height + $north_height}] $row_height]
+puts [format "floorplan: core %.3f x %.3f um, aspect %.2f, strips %.2f um north and %.2f um south" \
+    $core_width $core_height [expr {$core_width / $core_height}] $north_height $south_height]
+
+# Outline
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site $site_name
+source [file join $platform openRoad make_tracks.tcl]
+
+# Tile places
+# Every tile sees the same traffic, so the order follows the ports: port numbers rise from the
+# east edge, where clock, reset and scan enter, towards the west, with the even port of each pair
+# in the south row. The issue and credit pins of each port then lie over its own column, and the
+# tiles nearest the scan pins carry the first chains. Tiles 4-7 form the west half.
+set tile_places {
+    u_tile_0 {3 0} u_tile_1 {3 1} u_tile_2 {2 0} u_tile_3 {2 1}
+    u_tile_4 {1 0} u_tile_5 {1 1} u_tile_6 {0 0} u_tile_7 {0 1}
+}
+set core_x $core_margin
+set core_y $core_margin
+set row_y [list [expr {$core_y + $south_height}] \
+    [expr {$core_y + $south_height + $tile_height + $channel_height}]]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [snap [expr {$core_x + $edge_margin + $column * ($tile_width + $channel)}] $site_width]
+}
+
+# Place the tiles, mirroring columns 1 and 3 so that every tile's bus pins face its half's inner channel
+dict for {name place} $tile_places {
+    lassign $place column row
+    set orientation [expr {$column % 2 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list [lindex $column_x $column] [lindex $row_y $row]] \
+        -orientation $orientation
+    [dict get $tiles $name] setPlacementStatus FIRM
+}
+
+# Keep rows clear of the tiles' edges, for pin access
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Corners of the areas between tiles as placed, in microns
+proc tile_box {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }
+}
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+set tiles_bottom [lindex [tile_box [dict get $tiles u_tile_0]] 1]
+set tiles_top [lindex [tile_box [dict get $tiles u_tile_1]] 3]
+set middle_left [lindex [tile_box [dict get $tiles u_tile_4]] 2]
+set middle_right [lindex [tile_box [dict get $tiles u_tile_2]] 0]
+set row_channel_bottom [lindex [tile_box [dict get $tiles u_tile_0]] 3]
+set row_channel_top [lindex [tile_box [dict get $tiles u_tile_1]] 1]
+
+# Hold each part of the top's logic where its data flow runs
+# Regions are inclusive, so repeaters and other logic may still use them. A band of 3 um next to
+# the tiles stays outside the strips for the clamps and the pin repeaters.
+proc keep_in_region {name box insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { microns $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "floorplan: region %s {%s} holds %d cells" $name [lmap value $box { format %.3f $value }] [llength $insts]]
+}
+set band 3.0
+keep_in_region north_strip [list $core_x [expr {$tiles_top + $band}] $core_right $core_top] \
+    [dict get $members north]
+keep_in_region south_strip [list $core_x $core_y $core_right [expr {$tiles_bottom - $band}]] \
+    [dict get $members south]
+keep_in_region middle_channel [list $middle_left $tiles_bottom $middle_right $tiles_top] \
+    [dict get $members middle]
+
+# Put each clamp beside the tile pin that it clamps, in the always-on rows next to the tile
+# The clamp's input net leads to the pin, and the pin's side of the tile gives the box.
+foreach tile_name {u_tile_4 u_tile_5 u_tile_6 u_tile_7} {
+    set inst [dict get $tiles $tile_name]
+    lassign [tile_box $inst] left bottom right top
+    set sides {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set clamp [$load getInst]
+            if {[[$clamp getMaster] getName] ne $clamp_master} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {[string match issue_* $pin]} {
+                dict lappend sides issue $clamp
+            } elseif {[string match bus_* $pin]} {
+                dict lappend sides bus $clamp
+            } else {
+                dict lappend sides control $clamp
+            }
+        }
+    }
+
+    # Bus pins face the inner channel, issue pins the south, scan pins the middle of the north edge
+    set column [lindex [dict get $tile_places $tile_name] 0]
+    if {$column % 2} {
+        set bus_box [list [expr {$left - $band}] $bottom [expr {$left - $halo}] $top]
+    } else {
+        set bus_box [list [expr {$right + $halo}] $bottom [expr {$right + $band}] $top]
+    }
+    set issue_box [list $left [expr {$bottom - $band}] $right [expr {$bottom - $halo}]]
+    set third [expr {($right - $left) / 3}]
+    set control_box [list [expr {$left + $third}] [expr {$top + $halo}] [expr {$right - $third}] [expr {$top + $band}]]
+    foreach side {bus issue control} {
+        if {[dict exists $sides $side]} {
+            keep_in_region ${tile_name}_clamp_$side [set ${side}_box] [dict get $sides $side]
+        }
+    }
+}
+
+# Pins of each interface on its edge
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+set_io_pin_constraint -region top:* -pin_names [port_names {disp_*}]
+
+# Put clock, reset and scan on the east edge level with the channel between the rows
+# The clock mux and the reset synchronizer then sit at the tree's centre line, and the scan wires
+# reach the tiles' control pins of both rows, which face the north strip and this channel.
+set_io_pin_constraint -region right:[expr {$row_channel_bottom + $halo}]-[expr {$row_channel_top - $halo}] \
+    -pin_names [port_names {clk scan_clk rst_n scan_en scan_mode scan_in* scan_out*}]
+
+# Put each port's issue pins under its tile's column and its credit pin over it
+dict for {name place} $tile_places {
+    set port [string range $name 7 end]
+    lassign [tile_box [dict get $tiles $name]] left bottom right top
+    set issue_pins [list "iss_valid\[$port\]"]
+    for {set bit 0} {$bit < 72} {incr bit} {
+        lappend issue_pins "iss_op\[[expr {$port * 72 + $bit}]\]"
+    }
+    set_io_pin_constraint -region bottom:$left-$right -pin_names $issue_pins
+    set_io_pin_constraint -region top:$left-$right -pin_names [list "crd_return\[$port\]"]
+}
+
+# Put the completion pins at the middle of the south edge, since every tile takes all four tags
+set middle_x [expr {($middle_left + $middle_right) / 2}]
+set_io_pin_constraint -region bottom:[expr {$middle_x - 20}]-[expr {$middle_x + 20}] -pin_names [port_names {cpl_*}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

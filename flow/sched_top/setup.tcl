@@ -1,0 +1,39 @@
+# Top settings
+
+# Rows and taps
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set core_margin 1.08
+set core_utilization 0.52
+
+# Routing layers, M7 being the top's own top layer and M8 and M9 power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan, the top's own chains being 16 to 19 of the block's 20
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$}
+set scan_twin_name {SDFHx\1_ASAP7_75t_\2}
+set scan_chains 4
+set scan_first_chain 16
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+set reset_sync_pattern {u_reset_sync.*}
+
+# Placement
+set place_density 0.55
+set max_fanout 24
+
+# Hardened tile
+set tile_master sched_tile
+
+# Parts of the top's logic, by instance name
+set floorplan_groups {
+    north {^u_(dispatch|scoreboard|steer|config|credits)\.}
+    south {^u_issue_out\.|^u_broadcast\.completion_}
+    middle {^u_broadcast\.copy_}
+}
+set clamp_master AND2x2_ASAP7_75t_R
