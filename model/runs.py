@@ -1,0 +1,862 @@
+# Runs of the testbench, played on the model
+
+from sched_model import ENTRIES, HALF, PORTS
+from traffic import (FLAG_CREDIT, FLAG_CROSS_CONSUMER, FLAG_CROSS_PRODUCER, FLAG_LATENCY,
+                     FLAG_SAME_CONSUMER, FLAG_SAME_PRODUCER, Harness)
+
+BACKGROUND_TAGS = range(0x00, 0xC0)
+ALL_PORTS = 0xFF
+
+
+class Traffic:
+    """Random operations for the renamer's tags, sent only against credits."""
+
+    def __init__(self, h, single=0.75, source=0.7, chain=0.6, destination=0.9,
+                 collision=0.1, latency=(1, 12)):
+        self.h = h
+        self.rng = h.rng
+        self.single = single
+        self.source = source
+        self.chain = chain
+        self.destination = destination
+        self.collision = collision
+        self.latency = latency
+        self.rotation = 0
+
+    def operation(self, port, independent=False):
+        h = self.h
+        renamer = h.renamer
+        sources = [None, None]
+        if not independent:
+            for s in range(2):
+                if self.rng.random() < self.source:
+                    _, tag = renamer.source(self.chain)
+                    sources[s] = tag
+        dst = None
+        if self.rng.random() < self.destination and renamer.can_allocate():
+            dst = renamer.allocate(self.rng.randrange(renamer.registers), len(h.ops))
+        single = int(self.rng.random() < self.single)
+        latency = self.rng.randint(*self.latency)
+        op = h.build(port, dst=dst, src0=sources[0], src1=sources[1], single=single,
+                     latency=latency)
+        for tag in sources:
+            if tag is not None:
+                renamer.read(tag)
+        return op
+
+    def beat(self, count, ports, spread=False):
+        h = self.h
+        used = {p: 0 for p in ports}
+        ops = []
+
+        def room(p):
+            return h.credits[p] - used[p] > 0 and used[p] < 2
+
+        # Force a collision by two independent operations to one port
+        if count >= 2 and self.rng.random() < self.collision:
+            choices = [p for p in ports if h.credits[p] >= 2]
+            if choices:
+                port = self.rng.choice(choices)
+                for _ in range(2):
+                    ops.append(self.operation(port, independent=True))
+                    used[port] += 1
+        while len(ops) < count:
+            choices = [p for p in ports if room(p)]
+            if not choices:
+                break
+            if spread:
+                choices.sort(key=lambda p: ((p - self.rotation) % PORTS, used[p]))
+                choices.sort(key=lambda p: used[p])
+                port = choices[0]
+                self.rotation = (port + 1) % PORTS
+            else:
+                port = self.rng.choice(choices)
+            ops.append(self.operation(port))
+            used[port] += 1
+        return ops
+
+
+def start(h, vector=True, policy=0):
+    h.log("reset")
+    h.reset(6)
+    h.wait_credits(range(HALF))
+    if vector:
+        h.log("vector tiles woken")
+        h.wake_vector(policy)
+
+
+def finish(h, ports=ALL_PORTS):
+    h.log("draining")
+    h.drain(ports=[p for p in range(PORTS) if (ports >> p) & 1])
+    h.idle(4)
+    return ports
+
+
+def check(condition, text):
+    if not condition:
+        raise AssertionError(text)
+
+
+def issued_cycle(h, op, expected, text):
+    check(op.issued == expected, f"{text}: op {op.index} issued in {op.issued}, "
+          f"the specification gives {expected}")
+
+
+def kills(h, tile, since):
+    return [e for e in h.events if e[1] == tile and e[2] == "kill" and e[0] >= since]
+
+
+# Random traffic
+
+def run_random(seed):
+    h = Harness(f"random_{seed}", seed=seed, pool=BACKGROUND_TAGS)
+    start(h)
+    traffic = Traffic(h)
+    rng = h.rng
+    h.log("random traffic")
+    for phase in range(12):
+        rate = rng.choice([1, 2, 3, 4, 5, 6])
+        traffic.chain = rng.choice([0.2, 0.6, 0.9])
+        traffic.single = rng.choice([0.5, 0.75, 0.95])
+        for _ in range(rng.randint(120, 220)):
+            count = rng.randint(0, rate)
+            ops = traffic.beat(count, range(PORTS))
+            if rng.random() < 0.01 and len(ops) < 6:
+                ops.append(h.config(h.enables, policy=rng.randint(0, 1)))
+            h.tick(ops)
+        if rng.random() < 0.3:
+            h.idle(rng.randint(1, 30))
+    return h, finish(h)
+
+
+# Peak workload
+
+def run_workload():
+    h = Harness("workload", seed=7, pool=BACKGROUND_TAGS)
+    start(h)
+    traffic = Traffic(h, single=0.85, source=0.55, chain=0.4, collision=0.2, latency=(2, 6))
+    h.log("warm up")
+    for _ in range(40):
+        h.tick(traffic.beat(6, range(PORTS), spread=True))
+    window_start = h.cycle
+    short = 0
+    for step in range(1200):
+        # Hold every port behind one long completion now and then, so all wake at once
+        if step % 150 == 0:
+            ops = barrier(h, traffic)
+        else:
+            ops = traffic.beat(6, range(PORTS), spread=True)
+        if len(ops) < 6:
+            short += 1
+        h.tick(ops)
+    h.window = (window_start, h.cycle)
+    h.log(f"steady part {window_start} to {h.cycle}, {short} beats below six")
+    return h, finish(h)
+
+
+def barrier(h, traffic):
+    """One long multi-cycle producer and dependents on every port."""
+    renamer = h.renamer
+    ops = []
+    if not renamer.can_allocate():
+        return traffic.beat(6, range(PORTS), spread=True)
+    register = h.rng.randrange(renamer.registers)
+    tag = renamer.allocate(register, len(h.ops))
+    ports = [p for p in range(PORTS) if h.credits[p] > 2]
+    if len(ports) < 6:
+        return traffic.beat(6, range(PORTS), spread=True)
+    producer = h.build(ports[0], dst=tag, single=0, latency=12)
+    ops.append(producer)
+    for p in ports[1:6]:
+        dst = renamer.allocate(h.rng.randrange(renamer.registers), len(h.ops)) \
+            if renamer.can_allocate() else None
+        ops.append(h.build(p, dst=dst, src0=tag))
+        renamer.read(tag)
+    return ops
+
+
+# Latency figures
+
+def run_latency():
+    h = Harness("latency", seed=3)
+    start(h)
+
+    # Dispatch to issue with ready sources
+    h.log("dispatch to issue")
+    probe = h.build(0, dst=0xC0, flags=FLAG_CREDIT | FLAG_LATENCY)
+    h.tick([probe])
+    h.idle(10)
+    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue")
+    probe = h.build(6, dst=0xC1, flags=FLAG_CREDIT | FLAG_LATENCY)
+    h.tick([probe])
+    h.idle(10)
+    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue, vector port")
+
+    # Wakeup within a half, consumer waiting first
+    h.log("wakeup gaps")
+    for producer_port, consumer_port, flags in ((1, 2, (FLAG_SAME_PRODUCER, FLAG_SAME_CONSUMER)),
+                                                (5, 7, (FLAG_SAME_PRODUCER, FLAG_SAME_CONSUMER)),
+                                                (1, 6, (FLAG_CROSS_PRODUCER, FLAG_CROSS_CONSUMER)),
+                                                (4, 3, (FLAG_CROSS_PRODUCER, FLAG_CROSS_CONSUMER))):
+        gate = h.build(0, dst=0xC8, single=0, latency="manual")
+        producer = h.build(producer_port, dst=0xC9, src0=0xC8, flags=FLAG_CREDIT | flags[0])
+        consumer = h.build(consumer_port, dst=0xCA, src0=0xC9, flags=FLAG_CREDIT | flags[1])
+        h.tick([gate, producer, consumer])
+        h.idle(12)
+        h.tick(extra_cpl=[0xC8])
+        gate.completed = h.cycle - 1
+        h.idle(12)
+        gap = consumer.issued - producer.issued
+        same = (producer_port < HALF) == (consumer_port < HALF)
+        check(gap == (1 if same else 2), f"wakeup gap {gap} from port {producer_port} "
+              f"to {consumer_port}")
+        h.log(f"gap {gap} from port {producer_port} to port {consumer_port}")
+    return h, finish(h)
+
+
+# Collisions and the review's cases
+
+def run_collide():
+    h = Harness("collide", seed=5)
+    start(h)
+
+    # O1 lone request, then a second requester in the next cycle
+    h.log("O1 lone request then a second requester")
+    first = h.build(0, dst=0xC0)
+    second = h.build(0, dst=0xC1)
+    h.tick([first])
+    h.tick([second])
+    h.idle(10)
+    issued_cycle(h, first, first.sent + 5, "O1 first")
+    issued_cycle(h, second, second.sent + 5, "O1 second")
+    finish(h)
+
+    # B3 winner after a collision, oldest first
+    h.log("B3 winner's issue cycle after a collision")
+    a = h.build(3, dst=0xC2)
+    b = h.build(3, dst=0xC3)
+    h.tick([a, b])
+    h.idle(10)
+    issued_cycle(h, a, a.sent + 6, "B3 winner")
+    issued_cycle(h, b, a.sent + 7, "B3 second")
+    finish(h)
+
+    # O2 alias of a live tag, live producer alone in the cancel cycle
+    h.log("O2 alias with the live producer alone in the cancel cycle")
+    gate = h.build(0, dst=0xD0, single=0, latency="manual")
+    producer = h.build(3, dst=0xC5, src0=0xD0)
+    consumer = h.build(2, dst=0xE0, src0=0xC5)
+    h.tick([gate, producer, consumer])
+    h.idle(10)
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    send = h.cycle
+    h.tick([x, y])
+    h.tick()
+    h.tick(extra_cpl=[0xD0])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    collide_cycle = send + 3
+    check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "O2 collision not at the planned cycle")
+    check(kills(h, 2, collide_cycle), "O2 consumer not killed")
+    issued_cycle(h, producer, collide_cycle + 3, "O2 producer")
+    issued_cycle(h, consumer, collide_cycle + 5, "O2 consumer")
+    finish(h)
+
+    # O2 alias of a live tag, completion in the cancel cycle
+    h.log("O2 alias with a completion in the cancel cycle")
+    producer = h.build(3, dst=0xC5, single=0, latency="manual")
+    consumer = h.build(2, dst=0xE0, src0=0xC5)
+    h.tick([producer, consumer])
+    h.idle(10)
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    send = h.cycle
+    h.tick([x, y])
+    h.tick()
+    h.tick()
+    h.tick(extra_cpl=[0xC5])
+    producer.completed = h.cycle - 1
+    h.idle(12)
+    collide_cycle = send + 3
+    check(kills(h, 2, collide_cycle), "O2 completion: consumer not killed")
+    issued_cycle(h, consumer, collide_cycle + 5, "O2 completion consumer")
+    finish(h)
+
+    # O3 alias in the same cycle as the real broadcast
+    h.log("O3 alias in the same cycle as the real broadcast")
+    gate = h.build(0, dst=0xD0, single=0, latency="manual")
+    late = h.build(0, dst=0xD1, single=0, latency="manual")
+    producer = h.build(3, dst=0xC5, src0=0xD0)
+    near = h.build(2, dst=0xE0, src0=0xC5)
+    far = h.build(6, dst=0xE1, src0=0xC5)
+    waiting = h.build(7, dst=0xE2, src0=0xC5, src1=0xD1)
+    h.tick([gate, late, producer, near, far, waiting])
+    h.idle(10)
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    send = h.cycle
+    h.tick([x, y])
+    h.tick(extra_cpl=[0xD0])
+    gate.completed = h.cycle - 1
+    h.idle(10)
+    h.tick(extra_cpl=[0xD1])
+    late.completed = h.cycle - 1
+    h.idle(10)
+    collide_cycle = send + 3
+    issued_cycle(h, producer, collide_cycle + 2, "O3 producer")
+    check(near.issued is not None and far.issued is not None and waiting.issued is not None,
+          "O3 consumer deadlocked")
+    finish(h)
+
+    # R1 completion and a colliding alias in one cycle
+    h.log("R1 completion beside a colliding alias")
+    producer = h.build(3, dst=0xC5, single=0, latency="manual")
+    late = h.build(0, dst=0xD1, single=0, latency="manual")
+    consumer = h.build(2, dst=0xE0, src0=0xC5, src1=0xD1)
+    h.tick([producer, late, consumer])
+    h.idle(10)
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    send = h.cycle
+    h.tick([x, y])
+    h.tick()
+    h.tick(extra_cpl=[0xC5])
+    producer.completed = h.cycle - 1
+    h.idle(6)
+    h.tick(extra_cpl=[0xD1])
+    late.completed = h.cycle - 1
+    h.idle(10)
+    check(consumer.issued == late.completed + 4, "R1 consumer lost its ready source")
+    finish(h)
+
+    # R1 final broadcast and a colliding alias in one cycle
+    h.log("R1 final broadcast beside a colliding alias")
+    late = h.build(0, dst=0xD1, single=0, latency="manual")
+    h.tick([late])
+    producer = h.build(3, dst=0xC5)
+    other = h.build(3, dst=0x02)
+    consumer = h.build(2, dst=0xE0, src0=0xC5, src1=0xD1)
+    send = h.cycle
+    h.tick([producer, other])
+    h.tick([consumer])
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    h.tick([x, y])
+    h.idle(4)
+    grant_cycle = send + 5
+    check(any(e[0] == grant_cycle and e[1] == 3 and e[2] == "issue" and e[3]["grant"]
+              and e[3]["op"] == producer.index for e in h.events), "R1 grant not at its cycle")
+    check(any(e[0] == grant_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "R1 alias not beside the final broadcast")
+    h.idle(4)
+    h.tick(extra_cpl=[0xD1])
+    late.completed = h.cycle - 1
+    h.idle(10)
+    check(consumer.issued == late.completed + 4, "R1 final: consumer lost its ready source")
+    finish(h)
+
+    # R2 good speculative wakeup, then a colliding alias
+    h.log("R2 speculative wakeup followed by a colliding alias")
+    gate = h.build(0, dst=0xD0, single=0, latency="manual")
+    late = h.build(0, dst=0xD1, single=0, latency="manual")
+    producer = h.build(3, dst=0xC5, src0=0xD0)
+    consumer = h.build(2, dst=0xE0, src0=0xC5, src1=0xD1)
+    h.tick([gate, late, producer, consumer])
+    h.idle(10)
+    x = h.build(1, dst=0xC1)
+    y = h.build(1, dst=0xC4)
+    h.tick([x, y], extra_cpl=[0xD0])
+    gate.completed = h.cycle - 1
+    h.idle(8)
+    request = gate.completed + 2
+    check(any(e[0] == request + 1 and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "R2 alias not one cycle after the wakeup")
+    h.tick(extra_cpl=[0xD1])
+    late.completed = h.cycle - 1
+    h.idle(10)
+    check(consumer.issued == late.completed + 4, "R2 consumer lost its ready source")
+    finish(h)
+
+    # R4 a wakeup in the pick cycle of a collision
+    h.log("R4 request in the pick cycle of a collision")
+    gate = h.build(1, dst=0xD0, single=0, latency="manual")
+    producer = h.build(1, dst=0xC6, src0=0xD0)
+    woken = h.build(0, dst=0xE3, src0=0xC6)
+    h.tick([gate, producer, woken])
+    h.idle(10)
+    a = h.build(0, dst=0xC7)
+    b = h.build(0, dst=0xC8)
+    send = h.cycle
+    h.tick([a, b])
+    h.tick(extra_cpl=[0xD0])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    collide_cycle = send + 3
+    check(producer.issued == collide_cycle + 2, "R4 producer not alone in the collision cycle")
+    issued_cycle(h, a, collide_cycle + 3, "R4 first grant")
+    issued_cycle(h, woken, collide_cycle + 4, "R4 woken entry, older than both")
+    issued_cycle(h, b, collide_cycle + 5, "R4 second grant")
+    finish(h)
+
+    # O5 kills across both halves
+    h.log("O5 chain of kills across both halves")
+    first = h.build(0, dst=0x13)
+    second = h.build(0, dst=0x01)
+    d1 = h.build(4, dst=0x20, src0=0x13)
+    d2 = h.build(1, dst=0x21, src0=0x20)
+    d3 = h.build(5, dst=0x22, src0=0x21)
+    d4 = h.build(2, dst=0x23, src0=0x22)
+    send = h.cycle
+    h.tick([first, second, d1, d2, d3, d4])
+    h.idle(20)
+    collide_cycle = send + 3
+    check(kills(h, 4, collide_cycle) and kills(h, 1, collide_cycle) and kills(h, 5, collide_cycle),
+          "O5 kills did not travel across both halves")
+    finish(h)
+
+    # Three-way collision under both policies with age and index crossed
+    for policy in (0, 1):
+        h.log(f"three-way collision, policy {policy}")
+        h.tick([h.config(ALL_PORTS, policy=policy)])
+        h.idle(3)
+        gate = h.build(7, dst=0xD2, single=0, latency="manual")
+        filler = h.build(2, dst=0xCB)
+        older = h.build(2, dst=0xCC, src0=0xD2)
+        h.tick([gate, filler, older])
+        h.idle(8)
+        middle = h.build(2, dst=0xCD, src0=0xD2)
+        younger = h.build(2, dst=0xCE, src0=0xD2)
+        h.tick([middle, younger])
+        h.idle(6)
+        h.tick(extra_cpl=[0xD2])
+        gate.completed = h.cycle - 1
+        h.idle(10)
+        order = sorted((older, middle, younger), key=lambda op: op.issued)
+        expected = [older, middle, younger] if policy == 0 else [middle, older, younger]
+        check(order == expected, f"policy {policy} order {[op.index for op in order]}")
+        finish(h)
+    h.tick([h.config(ALL_PORTS, policy=0)])
+    return h, finish(h)
+
+
+# Dispatch-stage cases
+
+def run_dispatch():
+    h = Harness("dispatch", seed=9)
+    h.log("reset")
+    h.reset(6)
+    h.wait_credits(range(HALF))
+
+    # R5 a never-written tag after reset is ready
+    h.log("R5 first operation reads never-written tags")
+    first = h.build(0, dst=0xC0, src0=0xEE, src1=0x77)
+    h.tick([first])
+    h.idle(8)
+    issued_cycle(h, first, first.sent + 5, "R5")
+    h.wake_vector()
+
+    # O4 consumers around their producer's request cycle
+    h.log("O4 consumers near the producer's request cycle")
+    for offset in range(1, 6):
+        producer = h.build(0, dst=0xC1)
+        near = h.build(1, dst=0xC2, src0=0xC1)
+        far = h.build(5, dst=0xC3, src0=0xC1)
+        h.tick([producer])
+        h.idle(offset - 1)
+        h.tick([near, far])
+        h.idle(12)
+        request = producer.sent + 3
+        check(producer.issued == request + 2, "O4 producer")
+        if offset == 3:
+            issued_cycle(h, near, near.sent + 5, "O4 same half")
+            issued_cycle(h, far, far.sent + 5, "O4 other half")
+        check(near.issued >= producer.issued + 1 and far.issued >= producer.issued + 2,
+              "O4 consumer early")
+        finish(h)
+
+    # R3 a source names an earlier slot's destination
+    h.log("R3 source names an earlier slot's destination")
+    gate = h.build(2, dst=0xD0, single=0, latency="manual")
+    h.tick([gate])
+    h.idle(8)
+    producer = h.build(0, dst=0xC4, src0=0xD0)
+    reader = h.build(1, dst=0xC5, src0=0xC4)
+    far = h.build(6, dst=0xC6, src1=0xC4)
+    h.tick([producer, reader, far])
+    h.idle(8)
+    check(reader.issued is None and far.issued is None, "R3 reader did not wait")
+    h.tick(extra_cpl=[0xD0])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    check(reader.issued == producer.issued + 1 and far.issued == producer.issued + 2,
+          "R3 readers")
+    finish(h)
+
+    # Two slots name one destination
+    h.log("two slots name one destination")
+    gate_a = h.build(2, dst=0xD1, single=0, latency="manual")
+    gate_b = h.build(3, dst=0xD2, single=0, latency="manual")
+    h.tick([gate_a, gate_b])
+    h.idle(8)
+    p1 = h.build(0, dst=0xC7, src0=0xD1)
+    p2 = h.build(4, dst=0xC7, src0=0xD2)
+    reader = h.build(1, dst=0xC8, src0=0xC7)
+    h.tick([p1, p2, reader])
+    h.idle(8)
+    h.tick(extra_cpl=[0xD2])
+    gate_b.completed = h.cycle - 1
+    h.idle(12)
+    check(reader.issued == p2.issued + 2, "duplicate destination: reader not woken by p2")
+    h.tick(extra_cpl=[0xD1])
+    gate_a.completed = h.cycle - 1
+    finish(h)
+
+    # Scoreboard set and clear of one tag in one cycle, by a confirmation
+    h.log("scoreboard set and clear in one cycle, confirmation")
+    gate = h.build(2, dst=0xD3, single=0, latency="manual")
+    old = h.build(0, dst=0xC9)
+    h.tick([gate, old])
+    h.tick()
+    h.tick()
+    new = h.build(1, dst=0xC9, src0=0xD3)
+    h.tick([new])
+    h.tick()
+    reader = h.build(3, dst=0xCA, src0=0xC9)
+    h.tick([reader])
+    h.idle(10)
+    check(old.issued == old.sent + 5, "set and clear: old producer")
+    check(reader.issued is None, "set and clear: the set won over the clear")
+    h.tick(extra_cpl=[0xD3])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    check(reader.issued == new.issued + 1, "set and clear: reader")
+    finish(h)
+
+    # Scoreboard set and clear of one tag in one cycle, by a completion
+    h.log("scoreboard set and clear in one cycle, completion")
+    gate = h.build(2, dst=0xD4, single=0, latency="manual")
+    old = h.build(0, dst=0xCB, single=0, latency="manual")
+    h.tick([gate, old])
+    h.idle(10)
+    new = h.build(1, dst=0xCB, src0=0xD4)
+    h.tick([new], extra_cpl=[0xCB])
+    old.completed = h.cycle - 1
+    h.tick()
+    reader = h.build(5, dst=0xCC, src0=0xCB)
+    h.tick([reader])
+    h.idle(10)
+    check(reader.issued is None, "set and clear by completion: the set won")
+    h.tick(extra_cpl=[0xD4])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    check(reader.issued == new.issued + 2, "set and clear by completion: reader")
+    finish(h)
+
+    # Three operations to one port in a beat
+    h.log("three operations to one port in a beat")
+    a = h.build(3, dst=0xCD)
+    b = h.build(3, dst=0xCE)
+    c = h.build(3, dst=0xCF, flags=0)
+    d = h.build(3, flags=0)
+    h.tick([a, b, c, d])
+    h.idle(12)
+    check(a.issued and b.issued and c.issued is None and d.issued is None, "third accepted")
+    finish(h)
+
+    # Configuration bit in slots 0 to 4 is ignored
+    h.log("configuration bit outside slot 5")
+    ops = [h.build(p, dst=0xD8 + p, config_bit=1) for p in range(5)]
+    h.tick(ops)
+    h.idle(10)
+    check(all(op.issued == op.sent + 5 for op in ops), "configuration bit not ignored")
+    finish(h)
+
+    # An operation without a credit, and a reader of its destination in the same beat
+    h.log("operation sent without a credit")
+    gate = h.build(0, dst=0xD5, single=0, latency="manual")
+    h.tick([gate])
+    held = []
+    while h.credits[7] > 0:
+        count = min(2, h.credits[7])
+        group = [h.build(7, src0=0xD5) for _ in range(count)]
+        held.extend(group)
+        h.tick(group)
+    h.idle(2)
+    check(h.top.balance[7] == 0, "port 7 balance not spent")
+    lost = h.build(7, dst=0xC0, flags=0)
+    reader = h.build(1, dst=0xC1, src0=0xC0)
+    h.tick([lost, reader])
+    h.idle(10)
+    check(reader.issued is None, "reader of a discarded destination did not wait")
+    writer = h.build(2, dst=0xC0)
+    h.tick([writer])
+    h.tick(extra_cpl=[0xD5])
+    gate.completed = h.cycle - 1
+    h.idle(40)
+    check(lost.issued is None and all(op.issued for op in held), "credit case")
+    check(reader.issued == writer.issued + 1, "reader woken by the later writer")
+    return h, finish(h)
+
+
+# Core reset
+
+def run_core_reset():
+    h = Harness("core_reset", seed=11, pool=BACKGROUND_TAGS)
+    start(h)
+    traffic = Traffic(h, latency=(3, 20))
+    h.log("traffic before the reset")
+    for _ in range(150):
+        h.tick(traffic.beat(h.rng.randint(2, 6), range(PORTS)))
+    h.log("core reset in mid-traffic")
+    check(h.outstanding, "nothing in flight at the reset")
+    h.tick(traffic.beat(4, range(PORTS)), rst_n=0)
+    for _ in range(5):
+        h.tick(rst_n=0)
+    release = h.cycle
+    # Access in the two cycles before the top leaves reset and in the first after it
+    for cycle in range(3):
+        early = h.build(cycle % 2, dst=0xC0 + cycle, flags=0)
+        vector = h.build(4 + cycle, dst=0xC8 + cycle, flags=0)
+        h.tick([early, vector], rst_n=1)
+    # The top counts the first credit one cycle before crd_return shows it, so nothing is sent
+    # in the cycle before the first credit.
+    h.tick()
+    h.tick()
+    first = h.build(0, dst=0xD0, src0=0x10)
+    h.tick([first])
+    crd = [r["crd"] for r in h.records[release:release + 6]]
+    check(crd[:4] == [0, 0, 0, 0] and crd[4] == 0x0F, f"first credits {crd}")
+    check(first.sent == release + 5, "first operation cycle")
+    h.idle(8)
+    issued_cycle(h, first, first.sent + 5, "first operation after reset")
+    h.wait_credits(range(HALF))
+    check(all(h.credits[p] == 0 for p in range(HALF, PORTS)), "vector credits after reset")
+    h.log("traffic after the reset")
+    h.wake_vector()
+    for _ in range(150):
+        h.tick(traffic.beat(h.rng.randint(1, 6), range(PORTS)))
+    return h, finish(h)
+
+
+# Vector-domain reset and isolation
+
+def run_vector_reset():
+    h = Harness("vector_reset", seed=13, pool=BACKGROUND_TAGS)
+    start(h)
+    traffic = Traffic(h, latency=(4, 24))
+    east = range(HALF)
+    vector = range(HALF, PORTS)
+
+    # L1 isolation and reset requested while the vector ports still accept
+    h.log("L1 isolation and reset requested with vector operations in flight")
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+    packet = h.config(ALL_PORTS, isolate=1, vreset=1)
+    h.tick(traffic.beat(4, range(PORTS)) + [packet])
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+        check(not h.top.isolate_eff and not h.top.vreset_eff, "L1 request took effect early")
+    h.log("vector ports stop and drain")
+    for _ in range(200):
+        if all(h.credits[p] == ENTRIES for p in vector):
+            break
+        h.tick(traffic.beat(3, east))
+    check(all(h.credits[p] == ENTRIES for p in vector), "vector credits not home")
+    packet = h.config(0x0F, isolate=1, vreset=1)
+    h.tick(traffic.beat(3, east) + [packet])
+    h.tick(traffic.beat(3, east))
+    check(not h.top.isolate_eff, "parking took effect before three cycles")
+    h.tick(traffic.beat(3, east))
+    check(h.top.isolate_eff and h.top.vreset_eff, "parking did not take effect three cycles on")
+    for _ in range(40):
+        h.tick(traffic.beat(4, east))
+
+    # Wake, then disable with operations still in the vector tiles
+    h.log("wake, then disable with vector operations in flight")
+    packet = h.config(ALL_PORTS)
+    h.tick(traffic.beat(3, east) + [packet])
+    wake = packet.sent
+    while h.cycle < wake + 6:
+        h.tick(traffic.beat(3, east))
+    crd = [r["crd"] for r in h.records[wake:wake + 6]]
+    check(all(c & 0xF0 == 0 for c in crd[:5]) and crd[5] & 0xF0 == 0xF0,
+          f"vector credits after waking {crd}")
+    first = h.build(4, dst=None)
+    h.tick([first] + traffic.beat(3, east))
+    check(first.sent == wake + 6, "first vector operation cycle")
+    for _ in range(40):
+        h.tick(traffic.beat(5, range(PORTS)))
+    while any(h.credits[p] == 0 for p in [0] + list(vector)):
+        h.tick()
+    gate = h.build(0, dst=0xD0, single=0, latency=30)
+    held = [h.build(p, src0=0xD0) for p in vector]
+    h.tick([gate] + held)
+    packet = h.config(0x0F, isolate=1, vreset=1)
+    h.tick(traffic.beat(3, east) + [packet])
+    waited = 0
+    in_flight = [op for op in h.ops if op.port >= HALF and op.sent is not None
+                 and op.flags & FLAG_CREDIT and op.issued is None]
+    while any(op.issued is None for op in in_flight):
+        check(not h.top.isolate_eff, "isolated before the vector tiles drained")
+        h.tick(traffic.beat(3, east))
+        waited += 1
+    h.log(f"held {waited} cycles until drained")
+    for _ in range(2):
+        h.tick(traffic.beat(3, east))
+    check(h.top.isolate_eff and h.top.vreset_eff, "isolation after draining")
+    for _ in range(20):
+        h.tick(traffic.beat(4, east))
+
+    # L2 vector-domain reset alone while ports 0-3 carry traffic
+    h.log("L2 vector-domain reset alone")
+    packet = h.config(ALL_PORTS)
+    h.tick(traffic.beat(3, east) + [packet])
+    h.wait_credits(vector)
+    for _ in range(30):
+        h.tick(traffic.beat(5, range(PORTS)))
+    for _ in range(200):
+        if all(h.credits[p] == ENTRIES for p in vector):
+            break
+        h.tick(traffic.beat(4, east))
+    packet = h.config(0x0F, vreset=1)
+    h.tick(traffic.beat(4, east) + [packet])
+    for _ in range(20):
+        h.tick(traffic.beat(4, east))
+    check(h.top.vreset_eff and not h.top.isolate_eff, "reset alone")
+    packet = h.config(ALL_PORTS)
+    h.tick(traffic.beat(4, east) + [packet])
+    release = packet.sent
+    while h.cycle < release + 6:
+        h.tick(traffic.beat(4, east))
+    crd = [r["crd"] for r in h.records[release:release + 6]]
+    check(crd[5] & 0xF0 == 0xF0 and all(c & 0xF0 == 0 for c in crd[:5]), f"credits {crd}")
+    firsts = [h.build(p, dst=0xC0 + p) for p in vector]
+    h.tick(firsts + traffic.beat(2, east))
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+    return h, finish(h)
+
+
+# Configuration changes
+
+def run_config():
+    h = Harness("config", seed=17, pool=BACKGROUND_TAGS)
+    start(h, vector=False)
+    traffic = Traffic(h)
+    east = range(HALF)
+    vector = range(HALF, PORTS)
+
+    # L4 enables before isolation is released
+    h.log("L4 enables sent while isolation holds")
+    for _ in range(30):
+        h.tick(traffic.beat(4, east))
+    packet = h.config(ALL_PORTS, isolate=1, vreset=0)
+    h.tick(traffic.beat(3, east) + [packet])
+    for _ in range(6):
+        h.tick(traffic.beat(3, east))
+    refused = [h.build(p, dst=0xC0 + p, flags=0) for p in vector]
+    h.tick(refused)
+    for _ in range(25):
+        h.tick(traffic.beat(4, east))
+    check(not h.top.vreset_eff and h.top.isolate_eff, "L4 state")
+    check(all(r["crd"] & 0xF0 == 0 for r in h.records[packet.sent:]), "L4 credit while isolated")
+    check(all(op.issued is None for op in refused), "L4 operation accepted while isolated")
+    packet = h.config(ALL_PORTS)
+    h.tick(traffic.beat(3, east) + [packet])
+    release = packet.sent
+    while h.cycle < release + 6:
+        h.tick(traffic.beat(3, east))
+    crd = [r["crd"] for r in h.records[release:release + 6]]
+    check(crd[5] & 0xF0 == 0xF0 and all(c & 0xF0 == 0 for c in crd[:5]), f"credits {crd}")
+    h.wait_credits(vector)
+
+    # Port enables in mid-traffic
+    h.log("port 2 disabled and enabled in mid-traffic")
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+    others = [p for p in range(PORTS) if p != 2]
+    for _ in range(200):
+        if h.credits[2] == ENTRIES:
+            break
+        h.tick(traffic.beat(4, others))
+    packet = h.config(ALL_PORTS & ~(1 << 2))
+    h.tick(traffic.beat(4, others) + [packet])
+    for _ in range(3):
+        h.tick(traffic.beat(4, others))
+    refused = h.build(2, dst=0xC4, flags=0)
+    h.tick([refused] + traffic.beat(4, others))
+    for _ in range(30):
+        h.tick(traffic.beat(5, others))
+    check(refused.issued is None, "disabled port accepted")
+    h.tick(traffic.beat(4, others) + [h.config(ALL_PORTS)])
+    h.wait_credits([2])
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+
+    # A packet beside an operation of the port it disables
+    h.log("packet beside an operation of the port it disables")
+    for _ in range(200):
+        if h.credits[3] == ENTRIES:
+            break
+        h.tick(traffic.beat(4, [p for p in range(PORTS) if p != 3]))
+    beside = h.build(3, dst=0xC5)
+    h.tick([beside, h.config(ALL_PORTS & ~(1 << 3))])
+    h.idle(10)
+    issued_cycle(h, beside, beside.sent + 5, "operation beside the packet")
+    h.tick([h.config(ALL_PORTS)])
+    h.wait_credits([3])
+
+    # Policy switch in the middle of a grant sequence
+    h.log("policy switch among pending grants")
+    finish(h)
+    gate = h.build(7, dst=0xD2, single=0, latency="manual")
+    filler = h.build(1, dst=0xCB)
+    h.tick([gate, filler])
+    group = [h.build(1, dst=0xCC + i, src0=0xD2) for i in range(2)]
+    h.tick(group)
+    h.idle(6)
+    later = [h.build(1, dst=0xCE + i, src0=0xD2) for i in range(2)]
+    h.tick(later)
+    h.idle(6)
+    h.tick(extra_cpl=[0xD2])
+    gate.completed = h.cycle - 1
+    h.tick()
+    h.tick([h.config(ALL_PORTS, policy=1)])
+    h.idle(12)
+    order = [op.index for op in sorted(group + later, key=lambda op: op.issued)]
+    expected = [group[0].index, later[0].index, group[1].index, later[1].index]
+    check(order == expected, f"grant order {order}, expected {expected}")
+    h.tick([h.config(ALL_PORTS, policy=0)])
+
+    # Park and wake the vector tiles while ports 0-3 carry traffic
+    h.log("park and wake in mid-traffic")
+    for _ in range(40):
+        h.tick(traffic.beat(5, range(PORTS)))
+    for _ in range(200):
+        if all(h.credits[p] == ENTRIES for p in vector):
+            break
+        h.tick(traffic.beat(4, east))
+    h.tick(traffic.beat(4, east) + [h.config(0x0F, isolate=1, vreset=1)])
+    for _ in range(30):
+        h.tick(traffic.beat(4, east))
+    check(h.top.isolate_eff and h.top.vreset_eff, "parked")
+    h.tick(traffic.beat(4, east) + [h.config(ALL_PORTS)])
+    h.wait_credits(vector)
+    for _ in range(60):
+        h.tick(traffic.beat(5, range(PORTS)))
+    return h, finish(h)
+
+
+RUNS = {
+    "random_1": lambda: run_random(1),
+    "random_2": lambda: run_random(2),
+    "workload": run_workload,
+    "latency": run_latency,
+    "collide": run_collide,
+    "dispatch": run_dispatch,
+    "core_reset": run_core_reset,
+    "vector_reset": run_vector_reset,
+    "config": run_config,
+}
