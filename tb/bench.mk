@@ -1,0 +1,80 @@
+# Testbench runs
+
+BENCH_DIR := build/bench
+BENCH_BUILD := $(BENCH_DIR)/verilated
+BENCH_TOP := sched_tb
+BENCH_RTL = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = $(sort $(wildcard tests/models/*.v))
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/sched_tb.sv
+BENCH_PERIOD := 1.176
+BENCH_RUNS := random_1 random_2 workload latency collide dispatch core_reset vector_reset config
+BENCH_PLANTED := $(sort $(basename $(notdir $(wildcard tests/cases/bad_*.vec))))
+
+include tools/sim.mk
+
+# Plusargs of a run, with the period last as sign-off adds it
+bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
+
+.PHONY: vectors bench bench-one bench-build bench-planted bench-poppy
+
+# Regenerate the vectors from the model
+vectors:
+	python3 model/generate.py --out tests/cases
+
+bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
+
+$(BENCH_BUILD)/$(BENCH_TOP): $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
+	$(call sim_build,$(BENCH_BUILD),$(BENCH_TOP),$(BENCH_FILES)) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -30 $(BENCH_DIR)/build.log; exit 1)
+	@echo "testbench built"
+
+# Run one: make bench-one RUN=collide
+bench-one: bench-build
+	@mkdir -p $(BENCH_DIR)/logs
+	$(call sim_binary,$(BENCH_BUILD),$(BENCH_TOP)) $(call bench_args,$(RUN)) \
+		| tee $(BENCH_DIR)/logs/$(RUN).log | grep -E "^(ERROR|FIGURE|BENCH|run )"
+	@! grep -q "^BENCH FAIL" $(BENCH_DIR)/logs/$(RUN).log
+	@grep "^BENCH " $(BENCH_DIR)/logs/$(RUN).log | tail -1 | grep -q "^BENCH PASS$$"
+
+# Run every run and list the results
+bench: bench-build
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
+		start=$$(date +%s.%N); \
+		$(call sim_binary,$(BENCH_BUILD),$(BENCH_TOP)) $$args +period_ns=$(BENCH_PERIOD) \
+			> $(BENCH_DIR)/logs/$$run.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		result=$$(grep "^BENCH FAIL" $(BENCH_DIR)/logs/$$run.log | head -1); \
+		[ -n "$$result" ] || result=$$(grep "^BENCH PASS" $(BENCH_DIR)/logs/$$run.log | tail -1); \
+		[ -n "$$result" ] || result="BENCH FAIL no verdict"; \
+		printf "%-14s %6.2f s  %s\n" $$run $$seconds "$$result"; \
+		grep "^FIGURE" $(BENCH_DIR)/logs/$$run.log | sed 's/^/               /'; \
+		[ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Every planted error must make its run fail
+bench-planted: bench-build
+	@mkdir -p $(BENCH_DIR)/logs
+	@missed=0; \
+	for bad in $(BENCH_PLANTED); do \
+		$(call sim_binary,$(BENCH_BUILD),$(BENCH_TOP)) +test=$$bad +vectors=tests/cases/$$bad.vec \
+			+period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$bad.log 2>&1; \
+		verdict=$$(grep "^BENCH " $(BENCH_DIR)/logs/$$bad.log | tail -1); \
+		case "$$verdict" in "BENCH FAIL"*) echo "$$bad caught: $$verdict";; \
+			*) echo "$$bad missed: $$verdict"; missed=1;; esac; \
+	done; \
+	exit $$missed
+
+# The same runs in the four-state simulator
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/poppy $(BENCH_DIR)/logs
+	@for run in $(BENCH_RUNS); do \
+		case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
+		$(call poppy_run,$(BENCH_DIR)/poppy,$(BENCH_TOP),$(BENCH_FILES),$$args +period_ns=$(BENCH_PERIOD)) \
+			> $(BENCH_DIR)/logs/$$run.poppy.log 2>&1; \
+		echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.poppy.log | tail -1)"; \
+	done
