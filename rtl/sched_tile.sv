@@ -45,7 +45,7 @@ module sched_tile
   logic [ENTRIES-1:0] allocate1;
   logic [3:0] stage_ready;
   logic [15:0] stage_mask;
-  logic [2*ENTRIES*TAG_W-1:0] new_source;
+  logic [4*TAG_W-1:0] stage_source;
   logic [ENTRIES*PAYLOAD_W-1:0] entry_payload;
   logic [ENTRIES*TAG_W-1:0] entry_dst;
   logic [2*ENTRIES*TAG_W-1:0] entry_source;
@@ -102,7 +102,7 @@ module sched_tile
     .allocate1(allocate1),
     .stage_ready(stage_ready),
     .stage_mask(stage_mask),
-    .new_source(new_source),
+    .stage_source(stage_source),
     .entry_payload(entry_payload),
     .entry_dst(entry_dst),
     .entry_source(entry_source),
@@ -115,7 +115,7 @@ module sched_tile
     .allocate1(allocate1),
     .stage_ready(stage_ready),
     .stage_mask(stage_mask),
-    .new_source(new_source),
+    .stage_source(stage_source),
     .entry_source(entry_source),
     .bus_valid(local_valid),
     .bus_tag(local_tag),

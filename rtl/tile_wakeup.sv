@@ -8,7 +8,7 @@ module tile_wakeup
   input  logic [ENTRIES-1:0] allocate1,
   input  logic [3:0] stage_ready,
   input  logic [15:0] stage_mask,
-  input  logic [2*ENTRIES*TAG_W-1:0] new_source,
+  input  logic [4*TAG_W-1:0] stage_source,
   input  logic [2*ENTRIES*TAG_W-1:0] entry_source,
   input  logic [LOCAL_BUSES-1:0] bus_valid,
   input  logic [LOCAL_BUSES*TAG_W-1:0] bus_tag,
@@ -21,59 +21,90 @@ module tile_wakeup
   output logic [ENTRIES-1:0] cancel_hit
 );
 
+  // Sources: two of each entry, then two of each write-stage register
+  localparam int SOURCES = 2 * ENTRIES + 4;
+
+  logic [SOURCES*TAG_W-1:0] tag;
+  logic [SOURCES-1:0] ready_now;
+  logic [SOURCES*LOCAL_BUSES-1:0] mask_now;
+  logic [SOURCES-1:0] ready_in;
+  logic [SOURCES-1:0] settled_in;
+  logic [SOURCES*LOCAL_BUSES-1:0] mask_in;
+  logic [2*ENTRIES-1:0] ready_q;
+  logic [2*ENTRIES*LOCAL_BUSES-1:0] mask_q;
+
+  // Gather the source state
+  assign tag = {stage_source, entry_source};
+  assign ready_now = {stage_ready, ready_q};
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    assign mask_now[(2*ENTRIES+k)*LOCAL_BUSES +: LOCAL_BUSES] = LOCAL_BUSES'(stage_mask[k*NEAR_BUSES +: NEAR_BUSES]);
+  end
+
+  assign mask_now[2*ENTRIES*LOCAL_BUSES-1:0] = mask_q;
+
+  // Update every source from the buses and completions
+  for (genvar k = 0; k < SOURCES; k++) begin : g_source
+    logic [TAG_W-1:0] source_tag;
+    logic [LOCAL_BUSES-1:0] mask;
+    logic [LOCAL_BUSES-1:0] match;
+    logic [CPL-1:0] done;
+    logic final_hit;
+    logic keep;
+
+    assign source_tag = tag[k*TAG_W +: TAG_W];
+    assign mask = mask_now[k*LOCAL_BUSES +: LOCAL_BUSES];
+
+    for (genvar b = 0; b < LOCAL_BUSES; b++) begin : g_bus
+      assign match[b] = bus_valid[b] & (bus_tag[b*TAG_W +: TAG_W] == source_tag);
+    end
+
+    for (genvar c = 0; c < CPL; c++) begin : g_completion
+      assign done[c] = cpl_valid[c] & (cpl_tag[c*TAG_W +: TAG_W] == source_tag);
+    end
+
+    assign final_hit = (|(match & bus_final)) | (|done);
+    assign keep = ready_now[k] & ((mask == '0) | (|(mask & ~bus_cancel)));
+    assign settled_in[k] = final_hit | keep;
+    assign mask_in[k*LOCAL_BUSES +: LOCAL_BUSES] = settled_in[k] ? '0 : (match & ~bus_final);
+
+    // Any match sets the source, final or not, which keeps the late buses short
+    assign ready_in[k] = keep | (|done) | (|match);
+  end
+
+  // Load the entries, new ones from their write port
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic [1:0] ready_q;
-    logic [2*LOCAL_BUSES-1:0] mask_q;
-    logic [1:0] ready_in;
-    logic [1:0] settled_in;
-    logic [2*LOCAL_BUSES-1:0] mask_in;
+    logic [1:0] entry_ready;
+    logic [1:0] entry_settled;
     logic [1:0] hit;
 
-    for (genvar s = 0; s < 2; s++) begin : g_source
-      logic [TAG_W-1:0] tag;
-      logic ready_now;
-      logic [LOCAL_BUSES-1:0] mask_now;
-      logic [LOCAL_BUSES-1:0] match;
-      logic [CPL-1:0] done;
-      logic [LOCAL_BUSES-1:0] speculative;
-      logic final_hit;
-      logic keep;
-      logic settled;
+    for (genvar s = 0; s < 2; s++) begin : g_side
+      localparam int OWN = 2 * e + s;
+      localparam int PORT0 = 2 * ENTRIES + s;
+      localparam int PORT1 = 2 * ENTRIES + 2 + s;
 
-      // Take the write-stage state on allocation
-      assign tag = (allocate0[e] | allocate1[e]) ? new_source[(2*e+s)*TAG_W +: TAG_W] : entry_source[(2*e+s)*TAG_W +: TAG_W];
-      assign ready_now = allocate0[e] ? stage_ready[s] : allocate1[e] ? stage_ready[2+s] : ready_q[s];
-      assign mask_now = allocate0[e] ? LOCAL_BUSES'(stage_mask[s*NEAR_BUSES +: NEAR_BUSES]) : allocate1[e] ? LOCAL_BUSES'(stage_mask[(2+s)*NEAR_BUSES +: NEAR_BUSES]) : mask_q[s*LOCAL_BUSES +: LOCAL_BUSES];
+      logic [LOCAL_BUSES-1:0] entry_mask;
+      logic ready_reg;
+      logic [LOCAL_BUSES-1:0] mask_reg;
 
-      // Compare against the buses and completions
-      for (genvar b = 0; b < LOCAL_BUSES; b++) begin : g_bus
-        assign match[b] = bus_valid[b] & (bus_tag[b*TAG_W +: TAG_W] == tag);
+      assign entry_ready[s] = allocate0[e] ? ready_in[PORT0] : allocate1[e] ? ready_in[PORT1] : ready_in[OWN];
+      assign entry_settled[s] = allocate0[e] ? settled_in[PORT0] : allocate1[e] ? settled_in[PORT1] : settled_in[OWN];
+      assign entry_mask = allocate0[e] ? mask_in[PORT0*LOCAL_BUSES +: LOCAL_BUSES] : allocate1[e] ? mask_in[PORT1*LOCAL_BUSES +: LOCAL_BUSES] : mask_in[OWN*LOCAL_BUSES +: LOCAL_BUSES];
+
+      always_ff @(posedge clk) begin
+        ready_reg <= entry_ready[s];
+        mask_reg <= entry_mask;
       end
 
-      for (genvar c = 0; c < CPL; c++) begin : g_completion
-        assign done[c] = cpl_valid[c] & (cpl_tag[c*TAG_W +: TAG_W] == tag);
-      end
-
-      // Update ready and mask
-      assign final_hit = (|(match & bus_final)) | (|done);
-      assign speculative = match & ~bus_final;
-      assign keep = ready_now & ((mask_now == '0) | (|(mask_now & ~bus_cancel)));
-      assign settled = final_hit | keep;
-      assign settled_in[s] = settled;
-      assign ready_in[s] = settled | (|speculative);
-      assign mask_in[s*LOCAL_BUSES +: LOCAL_BUSES] = settled ? '0 : speculative;
+      assign ready_q[OWN] = ready_reg;
+      assign mask_q[OWN*LOCAL_BUSES +: LOCAL_BUSES] = mask_reg;
 
       // Flag a cancel on any bus of the mask
-      assign hit[s] = |(mask_q[s*LOCAL_BUSES +: LOCAL_BUSES] & bus_cancel);
+      assign hit[s] = |(mask_q[OWN*LOCAL_BUSES +: LOCAL_BUSES] & bus_cancel);
     end
 
-    always_ff @(posedge clk) begin
-      ready_q <= ready_in;
-      mask_q <= mask_in;
-    end
-
-    assign ready_next[e] = &ready_in;
-    assign settled_next[e] = &settled_in;
+    assign ready_next[e] = &entry_ready;
+    assign settled_next[e] = &entry_settled;
     assign cancel_hit[e] = |hit;
   end
 

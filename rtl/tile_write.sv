@@ -22,7 +22,7 @@ module tile_write
   output logic [ENTRIES-1:0] allocate1,
   output logic [3:0] stage_ready,
   output logic [15:0] stage_mask,
-  output logic [2*ENTRIES*TAG_W-1:0] new_source,
+  output logic [4*TAG_W-1:0] stage_source,
   output logic [ENTRIES*PAYLOAD_W-1:0] entry_payload,
   output logic [ENTRIES*TAG_W-1:0] entry_dst,
   output logic [2*ENTRIES*TAG_W-1:0] entry_source,
@@ -39,6 +39,9 @@ module tile_write
   logic [ENTRIES-1:0] rest;
   logic [ENTRIES-1:0] second;
   logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] valid_in;
+  logic [ENTRIES-1:0] lowest_q;
+  logic [ENTRIES-1:0] second_q;
 
   // Register the write ports at the pins
   always_ff @(posedge clk) begin
@@ -58,8 +61,16 @@ module tile_write
     stage_mask <= wr_mask;
   end
 
-  // Find the two lowest free entries
-  assign free = ~valid;
+  // Free the issued entry and fill the new ones
+  assign valid_next = (valid & ~issued) | allocate;
+  assign valid_in = reset ? '0 : valid_next;
+
+  always_ff @(posedge clk) begin
+    valid <= valid_in;
+  end
+
+  // Find the two lowest free entries of the next cycle
+  assign free = ~valid_in;
   assign lowest[0] = free[0];
   assign second[0] = 1'b0;
 
@@ -70,20 +81,18 @@ module tile_write
 
   assign rest = free & ~lowest;
 
-  // Port 1 takes the next free entry after port 0's
-  assign allocate0 = lowest & {ENTRIES{stage_valid[0]}};
-  assign allocate1 = (stage_valid[0] ? second : lowest) & {ENTRIES{stage_valid[1]}};
+  always_ff @(posedge clk) begin
+    lowest_q <= lowest;
+    second_q <= second;
+  end
+
+  // Give port 0 the lowest free entry and port 1 the next
+  assign allocate0 = lowest_q & {ENTRIES{stage_valid[0]}};
+  assign allocate1 = second_q & {ENTRIES{stage_valid[1]}};
   assign allocate = allocate0 | allocate1;
 
-  // Free the issued entry and fill the new ones
-  assign valid_next = (valid & ~issued) | allocate;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      valid <= '0;
-    else
-      valid <= valid_next;
-  end
+  // Hand the write-stage sources to the wakeup, port by port
+  assign stage_source = {stage_src1[TAG_W +: TAG_W], stage_src0[TAG_W +: TAG_W], stage_src1[0 +: TAG_W], stage_src0[0 +: TAG_W]};
 
   // Entry store, written only on allocation
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -99,12 +108,12 @@ module tile_write
     logic [TAG_W-1:0] src1_q;
     logic bcast_q;
 
-    // Select the port that writes this entry
-    assign payload_in = allocate1[e] ? stage_payload[PAYLOAD_W +: PAYLOAD_W] : stage_payload[0 +: PAYLOAD_W];
-    assign dst_in = allocate1[e] ? stage_dst[TAG_W +: TAG_W] : stage_dst[0 +: TAG_W];
-    assign src0_in = allocate1[e] ? stage_src0[TAG_W +: TAG_W] : stage_src0[0 +: TAG_W];
-    assign src1_in = allocate1[e] ? stage_src1[TAG_W +: TAG_W] : stage_src1[0 +: TAG_W];
-    assign bcast_in = allocate1[e] ? stage_bcast[1] : stage_bcast[0];
+    // Select the port that can write this entry
+    assign payload_in = second_q[e] ? stage_payload[PAYLOAD_W +: PAYLOAD_W] : stage_payload[0 +: PAYLOAD_W];
+    assign dst_in = second_q[e] ? stage_dst[TAG_W +: TAG_W] : stage_dst[0 +: TAG_W];
+    assign src0_in = second_q[e] ? stage_src0[TAG_W +: TAG_W] : stage_src0[0 +: TAG_W];
+    assign src1_in = second_q[e] ? stage_src1[TAG_W +: TAG_W] : stage_src1[0 +: TAG_W];
+    assign bcast_in = second_q[e] ? stage_bcast[1] : stage_bcast[0];
 
     sched_clock_gate u_clock_gate (
       .clk(clk),
@@ -121,8 +130,6 @@ module tile_write
       bcast_q <= bcast_in;
     end
 
-    assign new_source[(2*e)*TAG_W +: TAG_W] = src0_in;
-    assign new_source[(2*e+1)*TAG_W +: TAG_W] = src1_in;
     assign entry_payload[e*PAYLOAD_W +: PAYLOAD_W] = payload_q;
     assign entry_dst[e*TAG_W +: TAG_W] = dst_q;
     assign entry_source[(2*e)*TAG_W +: TAG_W] = src0_q;
