@@ -9,3 +9,23 @@ include flow/sched_tile/block.mk
 
 .PHONY: all
 all: sched_tile
+
+# Check scripts, each seen to pass on a good case and to fail on a bad one
+CASES := tests/cases
+CASE_LEFS = $(LEFS) $(CASES)/check_block.lef
+pass = echo "check-scripts: $(1) on $(2) should pass"; python3 scripts/$(1).py $(CASES)/$(2) $(3) --lef $(CASE_LEFS)
+fail = echo "check-scripts: $(1) on $(2) should fail"; python3 scripts/$(1).py $(CASES)/$(2) $(3) --lef $(CASE_LEFS); test $$? -eq 1
+FLOORPLAN_CASE = --targets $(CASES)/check_targets.toml --settings $(CASES)/check_setup.tcl
+
+.PHONY: check-scripts
+check-scripts:
+	@$(call pass,check_vt_share,check_tile_good.def)
+	@$(call fail,check_vt_share,check_tile_slvt_bad.def)
+	@$(call pass,check_utilization,check_tile_good.def)
+	@$(call fail,check_utilization,check_tile_sparse_bad.def)
+	@$(call pass,check_channels,check_top_good.def,--instances 'u_block_*')
+	@$(call fail,check_channels,check_top_wide_bad.def,--instances 'u_block_*')
+	@$(call pass,check_floorplan,check_tile_good.def,$(FLOORPLAN_CASE))
+	@$(call fail,check_floorplan,check_tile_pins_bad.def,$(FLOORPLAN_CASE))
+	@$(call fail,check_floorplan,check_tile_chain_bad.def,$(FLOORPLAN_CASE))
+	@echo "check-scripts: every check passed its good case and failed its bad one"

@@ -15,7 +15,7 @@ class Macro:
         self.name = name
         self.width = 0.0
         self.height = 0.0
-        self.pins = {}
+        self.kind = None
 
 
 def read_lef(paths):
@@ -30,6 +30,8 @@ def read_lef(paths):
                 if words[0] == "MACRO":
                     macro = Macro(words[1])
                     macros[macro.name] = macro
+                elif macro and words[0] == "CLASS" and macro.kind is None:
+                    macro.kind = words[1].rstrip(";")
                 elif macro and words[0] == "SIZE":
                     macro.width = float(words[1])
                     macro.height = float(words[3])
@@ -80,12 +82,19 @@ class Design:
                 max(r[2] for r in self.rows), max(r[3] for r in self.rows))
 
 
+def unescape(name):
+    return name.replace("\\", "")
+
+
 def def_statements(path):
     """Yield the statements of a DEF, each as a list of words up to its semicolon"""
     words = []
     with open_text(path) as text:
         for line in text:
             if line.lstrip().startswith("#"):
+                continue
+            if line.split()[:1] == ["END"] and not words:
+                yield line.split()
                 continue
             for word in line.split():
                 if word == ";":
@@ -133,7 +142,7 @@ def read_def(path, macros=None):
             pin = read_pin(words, design.units)
             design.pins[pin.name] = pin
         elif section == "NETS" and head == "-":
-            design.nets[words[1]] = read_net(words)
+            design.nets[unescape(words[1])] = read_net(words)
         elif section == "SPECIALNETS" and head == "-":
             design.special_nets[words[1]] = words
         elif section == "BLOCKAGES" and head == "-":
@@ -158,7 +167,7 @@ def row_box(words, units, macros):
 
 
 def read_component(words, units):
-    component = Component(words[1], words[2])
+    component = Component(unescape(words[1]), words[2])
     for i, word in enumerate(words):
         if word == "+" and i + 1 < len(words) and words[i + 1] in ("PLACED", "FIXED", "COVER"):
             component.status = words[i + 1]
@@ -169,13 +178,13 @@ def read_component(words, units):
 
 
 def read_pin(words, units):
-    pin = Pin(words[1])
+    pin = Pin(unescape(words[1]))
     for i, word in enumerate(words):
         if word != "+" or i + 1 >= len(words):
             continue
         key = words[i + 1]
         if key == "NET":
-            pin.net = words[i + 2]
+            pin.net = unescape(words[i + 2])
         elif key == "DIRECTION":
             pin.direction = words[i + 2]
         elif key == "USE":
@@ -195,7 +204,7 @@ def read_net(words):
     i = 2
     while i < len(words) and words[i] != "+":
         if words[i] == "(":
-            connections.append((words[i + 1], words[i + 2]))
+            connections.append((unescape(words[i + 1]), words[i + 2]))
             i += 4
         else:
             i += 1
@@ -240,3 +249,47 @@ def cell_kind(master):
 def threshold(master):
     match = THRESHOLD.search(master)
     return {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}[match.group(1)] if match else None
+
+
+def utilization(design, macros):
+    """Cell area without taps and fill, the core area, and their ratio"""
+    cell_area = 0.0
+    for component in design.components.values():
+        if component.master not in macros:
+            raise ValueError(f"no LEF for cell {component.master}")
+        if cell_kind(component.master) == "physical":
+            continue
+        macro = macros[component.master]
+        cell_area += macro.width * macro.height
+    left, bottom, right, top = design.core()
+    core_area = (right - left) * (top - bottom)
+    return cell_area, core_area, cell_area / core_area
+
+
+def pin_side(design, pin):
+    """The die edge nearest to a placed pin"""
+    left, bottom, right, top = design.die
+    distances = {"west": pin.x - left, "east": right - pin.x, "south": pin.y - bottom, "north": top - pin.y}
+    return min(distances, key=distances.get)
+
+
+def read_settings(path):
+    """Scalar Tcl variables set at the top level of a settings script"""
+    settings = {}
+    with open(path) as script:
+        for line in script:
+            match = re.match(r"^set\s+(\w+)\s+(\{.*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def run(main):
+    """Exit 1 when the check fails and 2 when it cannot run, so that the two are never confused"""
+    try:
+        passed = main()
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"ERROR: {error}")
+        raise SystemExit(2)
+    print("PASS" if passed else "FAIL")
+    raise SystemExit(0 if passed else 1)

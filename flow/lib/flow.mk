@@ -57,7 +57,7 @@ $(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_DIR) \
   FLOW_LEFS="$$(LEFS)" FLOW_LIBS="$$(SLOW_LIBS)" FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
 
-.PHONY: $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract
+.PHONY: $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check
 
 # Synthesis
 build/$(1)/synth.inputs: FORCE
@@ -123,4 +123,10 @@ build/$(1)/abstract/$(1)_$$(CORNER).lib: build/$(1)/report.inputs flow/lib/abstr
 	@grep -h '^flow:' build/$(1)/logs/abstract_$$(CORNER).log
 
 $(1)-abstract: build/$(1)/abstract/$(1)_$$(CORNER).lib
+
+# Placed block against its floorplan, scan and threshold voltage targets
+$(1)-check: build/$(1)/placed.def
+	@python3 scripts/check_floorplan.py $$< --targets flow/$(1)/targets.toml --settings flow/$(1)/setup.tcl --lef $$(LEFS)
+	@python3 scripts/check_utilization.py $$< --lef $$(LEFS)
+	@python3 scripts/check_vt_share.py $$< --lef $$(LEFS)
 endef
