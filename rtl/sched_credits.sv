@@ -29,8 +29,10 @@ module sched_credits
   logic [PORTS-1:0][COUNT_W-1:0] balance_next;
   logic [PORTS-1:0][COUNT_W-1:0] occupancy_next;
   logic [PORTS-1:0]              can_q;
-  logic [PORTS-1:0]              reset_late;
+  logic                          core_reset_late;
+  logic                          vector_reset_late;
   logic [PORTS-1:0]              tile_reset;
+  logic [PORTS-1:0]              tile_reset_late;
   logic [PORTS-1:0]              can;
   logic [PORTS-1:0]              rise;
   logic [PORTS-1:0]              returned;
@@ -48,8 +50,10 @@ module sched_credits
     // Reset the vector tiles also by the vector-domain reset
     if (p < HALF) begin : core
       assign tile_reset[p] = rst;
+      assign tile_reset_late[p] = core_reset_late;
     end else begin : vector
       assign tile_reset[p] = rst || vreset_eff;
+      assign tile_reset_late[p] = vector_reset_late;
     end
 
     assign can[p] = enable_eff[p] && !tile_reset[p];
@@ -58,7 +62,7 @@ module sched_credits
 
     // Clear the occupancy until the tile has taken its reset, because the tile registers its
     // reset pin and may still free an entry in the cycle after the top's reset.
-    assign occupancy_next[p] = (tile_reset[p] || reset_late[p]) ? '0 : occupancy[p] + taken - back;
+    assign occupancy_next[p] = (tile_reset[p] || tile_reset_late[p]) ? '0 : occupancy[p] + taken - back;
 
     always_comb begin
       if (!can[p]) begin
@@ -90,7 +94,8 @@ module sched_credits
     balance <= balance_next;
     occupancy <= occupancy_next;
     can_q <= can;
-    reset_late <= tile_reset;
+    core_reset_late <= rst;
+    vector_reset_late <= rst || vreset_eff;
     crd_return <= returned;
   end
 
