@@ -8,6 +8,7 @@ module sched_tb;
 
   localparam int NEVER = 32'h3fffffff;
   localparam int REPORTED = 20;
+  localparam int WAIT_LIMIT = 600;
 
   localparam int FLAG_CREDIT = 1;
   localparam int FLAG_LATENCY = 2;
@@ -106,7 +107,7 @@ module sched_tb;
   endfunction
 
   // Read the run's vectors
-  task automatic load(string path);
+  task automatic load(string path, output string problem);
     int fd;
     int count;
     int cycle;
@@ -116,10 +117,11 @@ module sched_tb;
     byte kind;
     logic [OP_W-1:0] word;
 
+    problem = "";
     fd = $fopen(path, "r");
     if (fd == 0) begin
-      $display("BENCH FAIL cannot open %s", path);
-      $finish;
+      problem = $sformatf("cannot open %s", path);
+      return;
     end
     cycle = 0;
     end_ports = -1;
@@ -174,14 +176,15 @@ module sched_tb;
         default: count = 0;
       endcase
       if (count != 1) begin
-        $display("BENCH FAIL unreadable vector record '%c' near cycle %0d", kind, cycle);
-        $finish;
+        problem = $sformatf("unreadable vector record '%c' near cycle %0d", kind, cycle);
+        $fclose(fd);
+        return;
       end
     end
     $fclose(fd);
     if (total_cycles == 0 || end_ports < 0) begin
-      $display("BENCH FAIL %s lacks its header or its end record", path);
-      $finish;
+      problem = $sformatf("%s lacks its header or its end record", path);
+      return;
     end
     $display("loaded %s: %0d cycles, %0d operations, %0d records", path, total_cycles,
              op_word.size(), record_kind.size());
@@ -280,10 +283,16 @@ module sched_tb;
     end
   endtask
 
-  // Replay
   initial begin
+    replay();
+    $finish;
+  end
+
+  // Replay a run and judge it
+  task automatic replay();
     string test;
     string path;
+    string problem;
     int seed;
     int pointer;
     int reset_low;
@@ -302,6 +311,7 @@ module sched_tb;
     int cross_gap;
     int producer[4];
     int pairs[4];
+    int oldest;
 
     scan_clk = 1'b0;
     scan_en = 1'b0;
@@ -315,7 +325,7 @@ module sched_tb;
 
     if (!$value$plusargs("test=%s", test)) begin
       $display("BENCH FAIL no +test given");
-      $finish;
+      return;
     end
     if ($value$plusargs("vectors=%s", path)) begin
       // A copy of a run's vectors with a planted error
@@ -324,7 +334,11 @@ module sched_tb;
     end else begin
       path = $sformatf("tests/cases/%s.vec", test);
     end
-    load(path);
+    load(path, problem);
+    if (problem != "") begin
+      $display("BENCH FAIL %s", problem);
+      return;
+    end
     $display("run %s, clock period %0.3f ns", test, period_ns);
 
     // Stop a run that outlives its vectors
@@ -349,6 +363,7 @@ module sched_tb;
       pairs[k] = 0;
     end
     pointer = 0;
+    oldest = 0;
 
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
       if (cycle > 0) begin
@@ -434,6 +449,19 @@ module sched_tb;
             end
           end
         end
+      end
+
+      // Stop when an accepted operation has waited far longer than any run needs
+      while (oldest < op_word.size() && op_sent[oldest] < cycle
+             && ((op_flags[oldest] & FLAG_CREDIT) == 0 || op_lost[oldest]
+                 || op_issued[oldest] >= 0)) begin
+        oldest++;
+      end
+      if (oldest < op_word.size() && op_sent[oldest] < cycle - WAIT_LIMIT) begin
+        $display("ERROR cycle %0d operation %0d sent in cycle %0d has not issued", cycle, oldest,
+                 op_sent[oldest]);
+        $display("BENCH FAIL watchdog: operation %0d waited %0d cycles", oldest, WAIT_LIMIT);
+        return;
       end
 
       // Apply the sender's own count resets
@@ -560,7 +588,6 @@ module sched_tb;
       $display("%0d errors", errors);
       $display("BENCH FAIL %s", first_error);
     end
-    $finish;
-  end
+  endtask
 
 endmodule
