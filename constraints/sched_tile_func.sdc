@@ -20,6 +20,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4.0 [all_outputs]
 
+# Limit the slew at the outputs, where the top's wires begin
+set_max_transition 100 [all_outputs]
+
 # Count port budgets from the mean clock arrival of the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage
 estimate_parasitics -placement
 
+# Gaps in the constraints
+check_setup -verbose
+
 # Slack
 puts "flow: setup wns [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps"
 puts "flow: hold wns [format %.1f [worst_slack -min]] ps, tns [format %.1f [total_negative_slack -min]] ps"

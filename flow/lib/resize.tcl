@@ -1,4 +1,4 @@
-# Electrical repair
+# Electrical and timing repair
 
 source [file join [file dirname [info script]] common.tcl]
 read_stage
@@ -7,5 +7,9 @@ read_stage
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Repair setup against ideal clocks, leaving hold to the clock tree stage
+repair_timing -setup
+puts "flow: setup wns [format %.1f [worst_slack -max]] ps after repair"
 
 save_stage

@@ -8,7 +8,9 @@ set_io_pin_constraint -region top:* -pin_names [port_names {wr_*}]
 set_io_pin_constraint -region bottom:* -pin_names [port_names {issue_*}]
 set_io_pin_constraint -region right:* -pin_names [port_names {bus_* peer_* far_* cpl_*}]
 
-# Put clock, reset, policy and scan in the middle third of the north edge, towards the top's north strip
+# Put clock, reset, policy and scan in the middle third of the north edge. Reset and policy come from
+# registers in the top's north strip, and the west edge of a tile in column 0 faces the block's outer
+# edge, so the north edge gives the shortest wires in every column, mirrored or not.
 set die [ord::get_die_area]
 set width [expr {[lindex $die 2] - [lindex $die 0]}]
 set first [expr {[lindex $die 0] + $width / 3}]
