@@ -21,7 +21,7 @@ module tile_wakeup
   output logic [ENTRIES-1:0] cancel_hit
 );
 
-  // Sources: two of each entry, then two of each write-stage register
+  // Two sources of each entry, then two of each write-stage register
   localparam int SOURCES = 2 * ENTRIES + 4;
 
   logic [SOURCES*TAG_W-1:0] tag;

@@ -108,7 +108,7 @@ module tile_write
     logic [TAG_W-1:0] src1_q;
     logic bcast_q;
 
-    // Select the port that can write this entry
+    // Only the entry after the lowest free one can take port 1, so a flop selects the port
     assign payload_in = second_q[e] ? stage_payload[PAYLOAD_W +: PAYLOAD_W] : stage_payload[0 +: PAYLOAD_W];
     assign dst_in = second_q[e] ? stage_dst[TAG_W +: TAG_W] : stage_dst[0 +: TAG_W];
     assign src0_in = second_q[e] ? stage_src0[TAG_W +: TAG_W] : stage_src0[0 +: TAG_W];
