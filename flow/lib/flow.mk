@@ -32,17 +32,18 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize placed
 stage_script = $(if $(filter placed,$(1)),place_detail,$(1))
 
-# $(1) block, $(2) stage, $(3) input file
+# $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl \
-	  flow/lib/$(call stage_script,$(2)).tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC)
+	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
+	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	@$$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
-	  $$(PNR) flow/lib/$(call stage_script,$(2)).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  $$(PNR) $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
 	@grep -h '^flow:' build/$(1)/logs/$(2).log || true
 
@@ -55,24 +56,26 @@ endef
 define flow_block
 $(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_DIR) \
-  FLOW_LEFS="$$(LEFS)" FLOW_LIBS="$$(SLOW_LIBS)" FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
+  FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
+  FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
 
 .PHONY: $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check
 
 # Synthesis
 build/$(1)/synth.inputs: FORCE
-	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS) $$(SYNTH_DONT_USE)' $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS) $$(SYNTH_DONT_USE)' $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl \
+	  $$($(1)_MACRO_LIBS)
 
 build/$(1)/synth.v: build/$(1)/synth.inputs
 	@echo "flow: $(1) synthesis"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
-	  SYNTH_LIBS="$$(SLOW_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+	  SYNTH_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_THREADS=$$(SYNTH_THREADS) \
 	  SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_NETLIST=$$@.new \
 	  $$(SYNTH) > build/$(1)/logs/synth.log 2>&1 || { tail -40 build/$(1)/logs/synth.log; exit 1; }
 	@mv $$@.new $$@
 	@cp $$($(1)_SDC) build/$(1)/synth.sdc
-	@python3 scripts/cell_count.py --lef $$(LEFS) -- $$@ | tee build/$(1)/reports/synth_cells.txt
+	@python3 scripts/cell_count.py --lef $$(LEFS) $$($(1)_MACRO_LEFS) -- $$@ | tee build/$(1)/reports/synth_cells.txt
 
 $(1)-synth: build/$(1)/synth.v
 
@@ -90,7 +93,7 @@ $(1): build/$(1)/placed.odb
 # Timing and area after placement
 build/$(1)/report.inputs: build/$(1)/placed.odb FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/placed.odb flow/lib/common.tcl flow/lib/report.tcl \
-	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/report.tcl) $$($(1)_SDC)
+	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/report.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
 
 build/$(1)/reports/placed_timing.txt: build/$(1)/report.inputs
 	@echo "flow: $(1) report"
@@ -106,7 +109,7 @@ $(1)-report: build/$(1)/reports/placed_timing.txt
 doc/images/$(1)_placed.png: build/$(1)/placed.def flow/lib/picture.tcl
 	@echo "flow: $(1) picture"
 	@mkdir -p doc/images
-	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ \
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ \
 	  FLOW_RESOLUTION=$$(or $$($(1)_PICTURE_RESOLUTION),0.18) \
 	  $$(OPENROAD) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
 	@test -s $$@ || { tail -20 build/$(1)/logs/picture.log; exit 1; }
@@ -126,7 +129,8 @@ $(1)-abstract: build/$(1)/abstract/$(1)_$$(CORNER).lib
 
 # Placed block against its floorplan, scan and threshold voltage targets
 $(1)-check: build/$(1)/placed.def
-	@python3 scripts/check_floorplan.py $$< --targets flow/$(1)/targets.toml --settings flow/$(1)/setup.tcl --lef $$(LEFS)
-	@python3 scripts/check_utilization.py $$< --lef $$(LEFS)
-	@python3 scripts/check_vt_share.py $$< --lef $$(LEFS)
+	@python3 scripts/check_floorplan.py $$< --targets flow/$(1)/targets.toml --settings flow/$(1)/setup.tcl \
+	  --lef $$(LEFS) $$($(1)_MACRO_LEFS)
+	@python3 scripts/check_utilization.py $$< --lef $$(LEFS) $$($(1)_MACRO_LEFS)
+	@python3 scripts/check_vt_share.py $$< --lef $$(LEFS) $$($(1)_MACRO_LEFS)
 endef
