@@ -86,9 +86,9 @@ module tile_write
     second_q <= second;
   end
 
-  // Give port 0 the lowest free entry and port 1 the next
+  // Give port 0 the lowest free entry and port 1 the next one left
   assign allocate0 = lowest_q & {ENTRIES{stage_valid[0]}};
-  assign allocate1 = second_q & {ENTRIES{stage_valid[1]}};
+  assign allocate1 = (stage_valid[0] ? second_q : lowest_q) & {ENTRIES{stage_valid[1]}};
   assign allocate = allocate0 | allocate1;
 
   // Hand the write-stage sources to the wakeup, port by port
@@ -97,6 +97,7 @@ module tile_write
   // Entry store, written only on allocation
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
+    logic take_port1;
     logic [PAYLOAD_W-1:0] payload_in;
     logic [TAG_W-1:0] dst_in;
     logic [TAG_W-1:0] src0_in;
@@ -108,12 +109,14 @@ module tile_write
     logic [TAG_W-1:0] src1_q;
     logic bcast_q;
 
-    // Only the entry after the lowest free one can take port 1, so a flop selects the port
-    assign payload_in = second_q[e] ? stage_payload[PAYLOAD_W +: PAYLOAD_W] : stage_payload[0 +: PAYLOAD_W];
-    assign dst_in = second_q[e] ? stage_dst[TAG_W +: TAG_W] : stage_dst[0 +: TAG_W];
-    assign src0_in = second_q[e] ? stage_src0[TAG_W +: TAG_W] : stage_src0[0 +: TAG_W];
-    assign src1_in = second_q[e] ? stage_src1[TAG_W +: TAG_W] : stage_src1[0 +: TAG_W];
-    assign bcast_in = second_q[e] ? stage_bcast[1] : stage_bcast[0];
+    // Select the port without the allocation, which is late. Port 1 can
+    // write this entry only if it is the second free one or port 0 is idle.
+    assign take_port1 = second_q[e] | ~stage_valid[0];
+    assign payload_in = take_port1 ? stage_payload[PAYLOAD_W +: PAYLOAD_W] : stage_payload[0 +: PAYLOAD_W];
+    assign dst_in = take_port1 ? stage_dst[TAG_W +: TAG_W] : stage_dst[0 +: TAG_W];
+    assign src0_in = take_port1 ? stage_src0[TAG_W +: TAG_W] : stage_src0[0 +: TAG_W];
+    assign src1_in = take_port1 ? stage_src1[TAG_W +: TAG_W] : stage_src1[0 +: TAG_W];
+    assign bcast_in = take_port1 ? stage_bcast[1] : stage_bcast[0];
 
     sched_clock_gate u_clock_gate (
       .clk(clk),
