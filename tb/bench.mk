@@ -76,5 +76,35 @@ bench-poppy:
 		case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
 		$(call poppy_run,$(BENCH_DIR)/poppy,$(BENCH_TOP),$(BENCH_FILES),$$args +period_ns=$(BENCH_PERIOD)) \
 			> $(BENCH_DIR)/logs/$$run.poppy.log 2>&1; \
-		echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.poppy.log | tail -1)"; \
+		echo "$$run: exit $$?, $$(grep -c 'ProcAssertFail' $(BENCH_DIR)/logs/$$run.poppy.log) failed assertions, $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.poppy.log | tail -1)"; \
 	done
+
+# Every port check must fail on a top with a planted port fault
+BENCH_FAULT_BUILD := $(BENCH_DIR)/faults
+BENCH_FAULT_FILES = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv rtl/sched_top.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(BENCH_FAULT_BUILD)/sched_top_core.sv $(BENCH_MODELS) tb/sched_faults.sv tb/sched_tb.sv
+BENCH_FAULTS := idle_word:collide:while.iss_valid.is.0 port_swap:collide:sent.to.port \
+	word:collide:issue.word repeat:collide:issued.again after_reset:core_reset:after.a.core.reset
+
+.PHONY: bench-faults
+
+$(BENCH_FAULT_BUILD)/sched_top_core.sv: rtl/sched_top.sv
+	@mkdir -p $(BENCH_FAULT_BUILD)
+	sed -E 's/^module sched_top\b/module sched_top_core/' $< > $@
+
+$(BENCH_FAULT_BUILD)/$(BENCH_TOP): $(BENCH_FAULT_FILES)
+	$(call sim_build,$(BENCH_FAULT_BUILD),$(BENCH_TOP),$(BENCH_FAULT_FILES)) > $(BENCH_FAULT_BUILD)/build.log 2>&1 \
+		|| (tail -30 $(BENCH_FAULT_BUILD)/build.log; exit 1)
+
+bench-faults: $(BENCH_FAULT_BUILD)/$(BENCH_TOP)
+	@missed=0; \
+	for item in $(BENCH_FAULTS); do \
+		fault=$${item%%:*}; rest=$${item#*:}; run=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
+		$(call sim_binary,$(BENCH_FAULT_BUILD),$(BENCH_TOP)) +test=$$run +fault=$$fault \
+			+period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/fault_$$fault.log 2>&1; \
+		if grep "^ERROR" $(BENCH_DIR)/logs/fault_$$fault.log | grep -q "$$text" \
+			&& grep -q "^BENCH FAIL" $(BENCH_DIR)/logs/fault_$$fault.log; then \
+			echo "$$fault caught: $$(grep "^ERROR" $(BENCH_DIR)/logs/fault_$$fault.log | grep "$$text" | head -1)"; \
+		else echo "$$fault missed"; missed=1; fi; \
+	done; \
+	exit $$missed
