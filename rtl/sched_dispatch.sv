@@ -66,10 +66,13 @@ module sched_dispatch
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
 
-    logic [SLOTS-1:0] ahead;
-    logic [1:0] limit;
-    logic       first;
-    logic       second;
+    logic [SLOTS-1:0]                 ahead;
+    logic [1:0]                       limit;
+    logic                             first;
+    logic                             second;
+    logic [NEAR_BUSES-1:0]            near_valid;
+    logic [NEAR_BUSES-1:0][TAG_W-1:0] near_tag;
+    logic [NEAR_BUSES-1:0]            near_final;
 
     // Decode the operation
     if (s == CONFIG_SLOT) begin : config_slot
@@ -109,10 +112,6 @@ module sched_dispatch
     assign slot_bcast[s] = op[s][OP_SINGLE] && op[s][OP_DST_VALID];
 
     // Take the four buses of the target's half
-    logic [NEAR_BUSES-1:0]            near_valid;
-    logic [NEAR_BUSES-1:0][TAG_W-1:0] near_tag;
-    logic [NEAR_BUSES-1:0]            near_final;
-
     for (genvar b = 0; b < NEAR_BUSES; b++) begin : near
       assign near_valid[b] = port[s][PORT_W-1] ? bus_valid[HALF+b] : bus_valid[b];
       assign near_tag[b] = port[s][PORT_W-1] ? bus_tag[(HALF+b)*TAG_W +: TAG_W] : bus_tag[b*TAG_W +: TAG_W];
