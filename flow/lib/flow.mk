@@ -32,7 +32,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize placed
 stage_script = $(if $(filter placed,$(1)),place_detail,$(1))
 
-# $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own
+# $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own.
+# Every run holds the block's lock, so that a level whose rules reach another's waits for it.
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl \
@@ -42,10 +43,10 @@ build/$(1)/$(2).inputs: $(3) FORCE
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
-	@$$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
+	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
 	  $$(PNR) $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
-	@grep -h '^flow:' build/$(1)/logs/$(2).log || true
+	@grep -ah '^flow:' build/$(1)/logs/$(2).log || true
 
 build/$(1)/$(2).def: build/$(1)/$(2).odb
 
@@ -69,7 +70,7 @@ build/$(1)/synth.inputs: FORCE
 build/$(1)/synth.v: build/$(1)/synth.inputs
 	@echo "flow: $(1) synthesis"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
+	@flock build/$(1)/.lock env DESIGN=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
 	  SYNTH_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_THREADS=$$(SYNTH_THREADS) \
 	  SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_NETLIST=$$@.new \
 	  $$(SYNTH) > build/$(1)/logs/synth.log 2>&1 || { tail -40 build/$(1)/logs/synth.log; exit 1; }
@@ -98,10 +99,10 @@ build/$(1)/report.inputs: build/$(1)/placed.odb FORCE
 build/$(1)/reports/placed_timing.txt: build/$(1)/report.inputs
 	@echo "flow: $(1) report"
 	@mkdir -p build/$(1)/reports
-	@$$($(1)_ENV) FLOW_INPUT=build/$(1)/placed.odb $$(PNR) flow/lib/report.tcl > $$@.new 2>&1 \
+	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_INPUT=build/$(1)/placed.odb $$(PNR) flow/lib/report.tcl > $$@.new 2>&1 \
 	  || { tail -40 $$@.new; exit 1; }
 	@mv $$@.new $$@
-	@grep -h '^flow:' $$@
+	@grep -ah '^flow:' $$@
 
 $(1)-report: build/$(1)/reports/placed_timing.txt
 
@@ -120,10 +121,10 @@ $(1)-picture: doc/images/$(1)_placed.png
 build/$(1)/abstract/$(1)_$$(CORNER).lib: build/$(1)/report.inputs flow/lib/abstract.tcl
 	@echo "flow: $(1) abstract at the $$(CORNER) corner"
 	@mkdir -p build/$(1)/abstract
-	@$$($(1)_ENV) FLOW_LIBS="$$(CORNER_LIBS)" FLOW_CORNER=$$(CORNER) FLOW_INPUT=build/$(1)/placed.odb \
+	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_LIBS="$$(CORNER_LIBS)" FLOW_CORNER=$$(CORNER) FLOW_INPUT=build/$(1)/placed.odb \
 	  FLOW_OUTPUT=build/$(1)/abstract/$(1) $$(PNR) flow/lib/abstract.tcl > build/$(1)/logs/abstract_$$(CORNER).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/abstract_$$(CORNER).log; exit 1; }
-	@grep -h '^flow:' build/$(1)/logs/abstract_$$(CORNER).log
+	@grep -ah '^flow:' build/$(1)/logs/abstract_$$(CORNER).log
 
 $(1)-abstract: build/$(1)/abstract/$(1)_$$(CORNER).lib
 
