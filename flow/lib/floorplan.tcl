@@ -9,29 +9,31 @@ read_constraints
 
 # Sum the cell area, counting each flop at the size of its scan twin
 set database [ord::get_db]
+set micron [$database getDbuPerMicron]
+set square_micron [expr {double($micron) * $micron}]
 set cell_area 0.0
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set area [expr {[$master getWidth] * [$master getHeight] / $square_micron}]
     set cell_area [expr {$cell_area + $area}]
     if {[regsub $scan_flop_pattern [$master getName] $scan_twin_name twin]} {
         set scan_master [$database findMaster $twin]
-        set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / 1e6}]
+        set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / $square_micron}]
         set scan_growth [expr {$scan_growth + $scan_area - $area}]
     }
 }
 puts [format "flow: cell area %.1f um2, %.1f um2 more with scan flops" $cell_area $scan_growth]
 
-# Size a square core for the target utilization, on the grid of rows and sites
+# Size a square core for the target utilization, side = sqrt(area / utilization), rounded up to whole rows
 foreach library [$database getLibs] {
     set site [$library findSite $site_name]
     if {$site ne "NULL"} {
         break
     }
 }
-set row_height [expr {[$site getHeight] / 1000.0}]
-set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {double([$site getHeight]) / $micron}]
+set site_width [expr {double([$site getWidth]) / $micron}]
 set side [expr {sqrt(($cell_area + $scan_growth) / $core_utilization)}]
 set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(round($rows * $row_height / $site_width))}]

@@ -22,13 +22,14 @@ block_step report
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Area
+set square_micron [expr {double([[ord::get_db] getDbuPerMicron]) ** 2}]
 set core [[ord::get_db_block] getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+set core_area [expr {double([$core dx]) * [$core dy] / $square_micron}]
 set cell_area 0.0
 set tap_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $square_micron}]
     if {[$master getType] eq "CORE_WELLTAP" || [$master getName] eq $tap_cell} {
         set tap_area [expr {$tap_area + $area}]
     } else {
