@@ -35,6 +35,27 @@ proc block_step {name} {
     }
 }
 
+# Stop on unconstrained endpoints and on unconnected supply pins
+proc check_design {} {
+    set listing [file join [file dirname $::env(FLOW_INPUT)] unconstrained.txt]
+    check_setup -verbose -unconstrained_endpoints > $listing
+    if {[file size $listing] > 0} {
+        error "flow: unconstrained endpoints, listed in $listing"
+    }
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr floating
+            }
+        }
+    }
+    if {$floating > 0} {
+        error "flow: $floating supply pins are not connected"
+    }
+    puts "flow: every endpoint is constrained and every supply pin connected"
+}
+
 # Write the stage as a database and as DEF
 proc save_stage {} {
     set output $::env(FLOW_OUTPUT)

@@ -47,6 +47,8 @@ build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	  $$(PNR) $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
 	@grep -ah '^flow:' build/$(1)/logs/$(2).log || true
+	@! grep -aE '^\[WARNING STA-[0-9]+\] .*not found' build/$(1)/logs/$(2).log \
+	  || { echo "flow: a constraint or setting matches nothing"; exit 1; }
 
 build/$(1)/$(2).def: build/$(1)/$(2).odb
 

@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 # Gaps in the constraints
 check_setup -verbose
+check_design
 
 # Slack
 puts "flow: setup wns [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps"
