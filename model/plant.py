@@ -141,7 +141,7 @@ def main():
     for line in reversed(removed):
         del vectors.lines[line]
     header = vectors.lines[0].split()
-    header[2] = str(int(header[2]) + 800)
+    header[2] = str(int(header[2]) + 1700)
     vectors.lines[0] = " ".join(header)
     vectors.write("bad_completion")
 

@@ -849,6 +849,56 @@ def run_config():
     return h, finish(h)
 
 
+# Stress: resets, parking, policy flips and strays among random traffic
+
+def run_stress():
+    h = Harness("stress", seed=8, pool=BACKGROUND_TAGS)
+    start(h)
+    rng = h.rng
+    traffic = Traffic(h, single=0.5, chain=0.9, latency=(1, 3))
+    vector_on = True
+    vector_off = 0
+    for phase in range(25):
+        traffic.chain = rng.choice([0.5, 0.9, 1.0])
+        traffic.single = rng.choice([0.3, 0.6, 0.9])
+        traffic.latency = rng.choice([(1, 1), (1, 3), (5, 40)])
+        traffic.collision = rng.choice([0.0, 0.3, 0.8])
+        ports = range(PORTS) if vector_on else range(HALF)
+        for _ in range(rng.randint(40, 120)):
+            ops = traffic.beat(rng.randint(0, 6), ports)
+            # Send strays to the parked vector ports, which must discard them
+            if len(ops) < 5 and rng.random() < 0.2 and not vector_on and h.cycle > vector_off + 6:
+                ops.append(h.build(rng.randrange(HALF, PORTS), src0=rng.randrange(256), flags=0))
+            if len(ops) < 6 and rng.random() < 0.05:
+                ops.append(h.config(h.enables, policy=rng.randint(0, 1)))
+            h.tick(ops)
+        choice = rng.random()
+        if choice < 0.15:
+            h.log("core reset")
+            for _ in range(rng.randint(2, 6)):
+                h.tick(rst_n=0)
+            h.tick(rst_n=1)
+            h.wait_credits(range(HALF))
+            vector_on = False
+            vector_off = h.cycle
+        elif choice < 0.35 and vector_on:
+            h.log("park")
+            for _ in range(300):
+                if all(h.credits[p] == ENTRIES for p in range(HALF, PORTS)):
+                    break
+                h.tick(traffic.beat(3, range(HALF)))
+            packet = h.config(0x0F, policy=h.top.policy, isolate=1, vreset=rng.randint(0, 1))
+            h.tick(traffic.beat(3, range(HALF)) + [packet])
+            vector_on = False
+            vector_off = h.cycle
+        elif choice < 0.6 and not vector_on:
+            h.log("wake")
+            h.tick(traffic.beat(3, range(HALF)) + [h.config(ALL_PORTS, policy=rng.randint(0, 1))])
+            h.wait_credits(range(HALF, PORTS), count=1)
+            vector_on = True
+    return h, finish(h, ALL_PORTS if vector_on else 0x0F)
+
+
 RUNS = {
     "random_1": lambda: run_random(1),
     "random_2": lambda: run_random(2),
@@ -859,4 +909,5 @@ RUNS = {
     "core_reset": run_core_reset,
     "vector_reset": run_vector_reset,
     "config": run_config,
+    "stress": run_stress,
 }

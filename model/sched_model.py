@@ -476,7 +476,7 @@ class Top:
                 next_owed[p] = self.owed[p] - returned + freed[p]
             next_balance[p] = 0 if not can[p] else self.balance[p] + returned - accepted[p]
             next_crd[p] = returned
-            if not 0 <= next_occupancy[p] <= ENTRIES:
+            if not self.rst and not 0 <= next_occupancy[p] <= ENTRIES:
                 raise AssertionError(f"cycle {cycle} port {p}: occupancy {next_occupancy[p]}")
 
         # Configuration

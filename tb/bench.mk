@@ -7,7 +7,7 @@ BENCH_RTL = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv,$(sort $(wildcard rtl
 BENCH_MODELS = $(sort $(wildcard tests/models/*.v))
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/sched_tb.sv
 BENCH_PERIOD := 1.176
-BENCH_RUNS := random_1 random_2 workload latency collide dispatch core_reset vector_reset config
+BENCH_RUNS := random_1 random_2 workload latency collide dispatch core_reset vector_reset config stress
 BENCH_PLANTED := $(sort $(basename $(notdir $(wildcard tests/cases/bad_*.vec))))
 
 include tools/sim.mk

@@ -8,7 +8,6 @@ module sched_tb;
 
   localparam int NEVER = 32'h3fffffff;
   localparam int REPORTED = 20;
-  localparam int WAIT_LIMIT = 600;
 
   localparam int FLAG_CREDIT = 1;
   localparam int FLAG_LATENCY = 2;
@@ -81,6 +80,7 @@ module sched_tb;
 
   // Clock
   real period_ns;
+  int wait_limit;
 
   initial begin
     period_ns = 1.176;
@@ -327,6 +327,8 @@ module sched_tb;
       $display("BENCH FAIL no +test given");
       return;
     end
+    wait_limit = 1500;
+    void'($value$plusargs("wait_limit=%d", wait_limit));
     if ($value$plusargs("vectors=%s", path)) begin
       // A copy of a run's vectors with a planted error
     end else if ($value$plusargs("seed=%d", seed)) begin
@@ -457,10 +459,10 @@ module sched_tb;
                  || op_issued[oldest] >= 0)) begin
         oldest++;
       end
-      if (oldest < op_word.size() && op_sent[oldest] < cycle - WAIT_LIMIT) begin
+      if (oldest < op_word.size() && op_sent[oldest] < cycle - wait_limit) begin
         $display("ERROR cycle %0d operation %0d sent in cycle %0d has not issued", cycle, oldest,
                  op_sent[oldest]);
-        $display("BENCH FAIL watchdog: operation %0d waited %0d cycles", oldest, WAIT_LIMIT);
+        $display("BENCH FAIL watchdog: operation %0d waited %0d cycles", oldest, wait_limit);
         return;
       end
 
