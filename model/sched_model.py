@@ -248,6 +248,7 @@ class Tile:
                       grant=int(self.grant is not None))
 
         # Form the base set and the joiners
+        # An entry killed in this pick is not pending, so it may join at once.
         base = [i for i, e in enumerate(self.entries)
                 if e is not None and e.pend and i != self.grant] + new_pend
         settled = lambda states: all(r and m == 0 for r, m in states)
@@ -314,9 +315,11 @@ class Tile:
             self.note(cycle, "write", entry=slot, op=write.op_id)
 
         self.grant = next_grant
+        # Colliding entries raise cancel even when none of them broadcast.
         self.cancel = int(collide or any_poison)
 
         # Clear the control state while the pin reset is registered
+        # The first cycle of reset still works on the old state, which the top's own reset hides.
         if self.rst_q:
             self.entries = [None] * ENTRIES
             self.grant = None
@@ -383,6 +386,7 @@ class Top:
         seen = [raw[t].clamped(clamp and t >= HALF) for t in range(PORTS)]
 
         # Confirmations of last cycle's broadcasts
+        # Every bus confirms, not only those of the target's half.
         confirm = [self.bus_q[t].valid and (self.bus_q[t].final or not seen[t].cancel)
                    for t in range(PORTS)]
         confirm_tags = {self.bus_q[t].tag for t in range(PORTS) if confirm[t]}
@@ -401,6 +405,7 @@ class Top:
                 continue
             op = self.disp_op[slot]
             fields = op_fields(op)
+            # Bit 79 makes a packet in slot 5 alone, and a packet clears no tag.
             if slot == CONFIG_SLOT and fields["config"]:
                 config_word = fields["payload"]
                 continue
@@ -427,6 +432,7 @@ class Top:
                     if seen[u].valid and not seen[u].final and seen[u].tag == tag:
                         mask |= 1 << index
                 sources.append(Source(tag, 1 if mask else 0, mask))
+            # A discarded operation still hides its tag from later slots.
             if fields["dst_valid"]:
                 earlier_dst.add(fields["dst"])
                 clears.add(fields["dst"])
@@ -498,6 +504,8 @@ class Top:
                 self.scoreboard[tag] = 0
 
         # Registers
+        # Reset takes every control register of the top, so an operation arriving in the last
+        # cycle of reset is lost and clears no tag.
         if self.rst:
             self.reset_config()
             self.owed = [0] * PORTS

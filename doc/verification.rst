@@ -1,0 +1,359 @@
+Verification
+============
+
+The scheduler is verified at the ports of ``sched_top`` by a self-checking testbench
+(``tb/sched_tb.sv``, top module ``sched_tb``) that replays vectors written by a reference model.
+The model and the testbench were written from the specification and the interface specification
+alone, so a departure of the RTL from either shows up as a mismatch.
+
+Reference model
+---------------
+
+The model in ``model/`` is the specification made executable in Python 3.11 with the standard
+library only. ``model/sched_model.py`` follows the section Top of the specification and the
+tile's ordered steps cycle by cycle, and ``model/traffic.py`` plays the sender around it. The
+sender starts every port at 0 credits, spends one credit an operation, sends at most two
+operations to a port in a beat and clears its own count when it disables a port. A renamer hands
+out the 256 tags under the tag reuse rule of the interface specification, and completion units
+return the tag of every multi-cycle operation between 1 and 40 cycles after its ``iss_valid``.
+The model checks its own bookkeeping as it runs. An operation with a credit that the model
+discards, an operation accepted without one, an entry granted while a lone requester issues, or
+an occupancy outside 0 to 24 stops the generator.
+
+``model/runs.py`` holds the runs below, and each directed case also asserts the issue cycles that
+the specification gives, so a vector file cannot be written for a case that did not happen.
+
+Where the text leaves a choice open, the model takes the reading below. Each is marked in the
+model's code or in the run that depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - question
+     - reading
+   * - bit 79 of an operation in slots 0 to 4
+     - ignored, and the operation is handled like any other
+   * - a configuration packet and the scoreboard
+     - the packet carries no operation, so it clears no tag and takes no credit
+   * - the earlier-slot check of the dispatch stage
+     - every valid operation of an earlier slot counts, accepted or discarded
+   * - a confirmation of this cycle in the dispatch stage
+     - the registered copy of any of the eight buses, final or not cancelled now
+   * - an entry killed at its pick while other requesters become pending
+     - it is a valid entry that is not pending, so it joins the pending set in that cycle when
+       both its sources are settled
+   * - a collision of entries that do not broadcast
+     - ``cancel`` is still raised in the next cycle, as step 9 reads
+   * - the top's registers while ``rst`` is set
+     - every control register of the top takes its reset value, so an operation presented in the
+       last cycle of reset is lost and clears no tag
+   * - the tile in the first cycle of its registered reset
+     - it still works on its old state and is cleared at the end of that cycle, which the top
+       hides because its own registers are already in reset
+   * - the credit count and ``crd_return``
+     - ``balance`` rises at the same edge as ``crd_return``, so the top would accept an operation
+       sent one cycle before the credit is visible. The sender never does that.
+   * - the sender's count when it disables a port
+     - cleared three cycles after the packet, once the last credit that the port could still
+       return has arrived
+
+The interface specification says that no operation is accepted before cycle X+5 after a core
+reset. By the credit formulas an operation sent in X+3, before the first credit appears on
+``crd_return`` in X+4, would already be accepted. Only a sender that breaks the credit rule can
+see this, and no run sends in X+3 or X+4.
+
+Vectors
+-------
+
+``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
+each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
+every cycle and the outputs the model expects, in a sparse text form, and all runs together take
+about 1.2 MB. Regenerate and commit the vectors with any change to the model or a run.
+
+Testbench
+---------
+
+The testbench reads ``tests/cases/TEST.vec`` (or ``TEST_SEED.vec`` with ``+seed``) from the
+project root, drives the inputs at the falling edge of ``clk`` and runs ``clk`` at
+``+period_ns`` (1.176 ns by default). It holds ``scan_en``, ``scan_mode``, ``scan_in`` and
+``scan_clk`` at 0. From cycle 4, once the reset has acted, it compares ``crd_return``,
+``iss_valid`` and ``iss_op`` with the model in every cycle. ``scan_out`` is not compared, because
+it carries chain data once the chains are stitched.
+
+The testbench also checks the ports on its own, without the model's outputs:
+
+* ``iss_op`` is 0 on every port whose ``iss_valid`` is 0.
+* Every operation sent with a credit issues exactly once, on its own port, with its own word, and
+  no earlier than five cycles after it was sent. An operation without a credit never issues.
+* No operation issues before its sources allow it. A consumer in the producer's half issues at
+  least one cycle after the producer's ``iss_valid``, a consumer in the other half at least two
+  cycles after it, and a consumer of a multi-cycle result at least four cycles after the
+  completion tag was presented. The producer of a tag is the latest operation sent with it as
+  destination, whether accepted or not.
+* The testbench keeps the sender's credit count for each port. A credit is never spent before it
+  was returned, a port never holds more than 24, and every enabled port holds all 24 at the end.
+* A core reset discards every operation in flight. Such an operation must never issue later.
+* A watchdog ends the run when an accepted operation has waited 1500 cycles
+  (``+wait_limit=N`` changes it), and another when simulated time passes the run's length.
+
+The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the first error. Up to 20 errors are
+printed before it.
+
+Runs
+----
+
+The findings named below are those of the table in the Design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - plusargs
+     - content
+     - review findings
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random traffic on all eight ports in phases of different rate, chain depth and share of
+       multi-cycle operations, with forced collisions and policy changes
+     -
+   * - ``+test=workload``
+     - six operations offered in every cycle for 1200 cycles, spread over all ports, with
+       dependent chains, forced collisions and a long multi-cycle producer every 150 cycles on
+       which five ports wait
+     -
+   * - ``+test=latency``
+     - dispatch to issue on an idle port, and wakeup gaps within and between the halves with the
+       consumer already waiting
+     -
+   * - ``+test=collide``
+     - the directed collision cases below
+     - O1, O2, O3, O5, B3, R1, R2, R4
+   * - ``+test=dispatch``
+     - the directed dispatch-stage cases below
+     - O4, R3, R5
+   * - ``+test=core_reset``
+     - traffic on all ports, a core reset in mid-traffic, accesses in the two cycles before the
+       top leaves reset and in the first after it, the first credits in X+4 and the first
+       operation in X+5, then traffic again
+     - L2
+   * - ``+test=vector_reset``
+     - isolation and vector-domain reset requested with vector operations in flight, parking
+       after the vector credits are home, disabling with operations still in the vector tiles,
+       the vector-domain reset alone while ports 0-3 carry traffic, and the first operation with
+       the first credit after it
+     - L1, L2
+   * - ``+test=config``
+     - enables sent while isolation holds, a port disabled and enabled in mid-traffic, a packet
+       beside an operation of the port it disables, a policy switch among pending grants, and
+       parking and waking in mid-traffic
+     - L4
+   * - ``+test=stress``
+     - random traffic with core resets of 2 to 6 cycles, parking with and without the
+       vector-domain reset, waking, policy flips, completions from 1 to 40 cycles, and stray
+       operations to parked ports
+     -
+
+Directed cases
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - finding
+     - case
+     - checked by
+   * - O1
+     - a lone request, then a second requester on the same port one cycle later
+     - issue cycles, exactly one issue each, credits
+   * - O2
+     - two colliding tags whose OR is a live tag, with the live producer requesting alone in the
+       cancel cycle, and again with the tag's completion in the cancel cycle
+     - the consumer is killed and issues two cycles after the producer, or five cycles after the
+       completion
+   * - O3
+     - an OR alias equal to a live tag in the same cycle as the real broadcast, with consumers in
+       both halves and one that waits on a second source
+     - no consumer hangs
+   * - O4
+     - consumers sent one to five cycles after their producer, so that one arrives in the
+       producer's request cycle, in the same half and in the other half
+     - issue five cycles after dispatch for the consumer of the request cycle
+   * - O5
+     - two collided tags in tile 0 wake a chain of single-cycle consumers in tiles 4, 1, 5 and 2
+     - kills in tiles 4, 1 and 5, and every consumer issues after its producer
+   * - B3
+     - two ready operations collide on one port
+     - the winner issues six cycles after dispatch and the other one cycle later
+   * - R1
+     - a completion, and then a final broadcast, in the same cycle as a colliding alias
+     - the source stays ready and the consumer issues four cycles after its second source completes
+   * - R2
+     - a good speculative wakeup followed one cycle later by a colliding alias
+     - as R1
+   * - R3
+     - a source names the destination of an earlier slot while the scoreboard reads the tag ready
+     - the readers wait and issue one and two cycles after the producer
+   * - R4
+     - an entry woken in the collision cycle would request in the pick cycle
+     - it joins the pending set, and all three issue one a cycle by age
+   * - R5
+     - the first operation after reset reads two tags that were never written
+     - it issues five cycles after dispatch
+   * - interface
+     - two slots name one destination, a scoreboard set and clear of one tag in one cycle (by a
+       confirmation and by a completion), three operations to one port in a beat, bit 79 in
+       slots 0 to 4, and an operation without a credit whose destination a later slot reads
+     - the clear wins, the third operation is discarded, the reader of a discarded destination
+       waits for the next writer
+   * - policy
+     - three-way collisions with age and entry order crossed, under policy 0 and policy 1, and a
+       policy switch that lands between two grants
+     - the grant order
+
+Figures
+-------
+
+The figures are printed by the testbench as it measures them at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - limit
+     - measured
+   * - ``dispatched_per_cycle``
+     - ``workload``
+     - at least 6.0
+     - 6.00
+   * - ``peak_issued_per_cycle``
+     - ``workload``
+     - 8
+     - 8
+   * - ``dispatch_to_issue_cycles``
+     - ``latency``
+     - at most 7
+     - 5
+   * - ``wakeup_gap_same_half``
+     - ``latency``
+     - at most 1
+     - 1
+   * - ``wakeup_gap_cross_half``
+     - ``latency``
+     - at most 2
+     - 2
+
+``dispatched_per_cycle`` counts the operations sent with a credit over the 1200 steady cycles of
+the workload, every one of which the testbench sees issue. The workload runs at 1.176 ns and is
+the activity for power.
+
+Running
+-------
+
+The testbench builds with Verilator (``--binary --timing``) as sign-off builds it. The commands
+live in ``tools/sim.mk``, and ``tb/bench.mk`` holds the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make vectors``
+     - regenerates ``tests/cases`` from the model
+   * - ``make bench``
+     - builds the testbench in ``build/bench`` and runs every run, with logs in
+       ``build/bench/logs``
+   * - ``make bench-one RUN=collide``
+     - runs one run (``random_1`` for the first random seed)
+   * - ``make bench-planted``
+     - runs every ``tests/cases/bad_*.vec`` and fails unless each one fails
+   * - ``make bench-faults``
+     - builds the top inside a wrapper that plants one port fault at a time and fails unless each
+       fault is caught
+   * - ``make bench-poppy``
+     - runs every run in the four-state simulator
+
+All ten runs together take about 2 seconds in Verilator, well inside the 40 seconds of sign-off.
+
+Checks seen to fail
+-------------------
+
+Every check of the testbench has been seen to fail. ``model/plant.py`` writes the copies with a
+planted error from the good vectors, and ``make bench-planted`` shows each one failing. Checks
+that only a faulty top can trip are shown by ``make bench-faults``, which renames the top in a
+copy under ``build/bench/faults`` and wraps it in ``tb/sched_faults.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - input
+     - planted error
+     - check that fails
+   * - ``bad_crd.vec``
+     - one expected ``crd_return`` bit flipped
+     - comparison of ``crd_return``
+   * - ``bad_issue_valid.vec``
+     - one expected issue removed
+     - comparison of ``iss_valid`` and ``iss_op``
+   * - ``bad_issue_word.vec``
+     - one expected issue points at another operation
+     - comparison of ``iss_op``
+   * - ``bad_credit_flag.vec``
+     - a discarded operation marked as sent with a credit
+     - issue of every accepted operation, credits home at the end
+   * - ``bad_unflagged.vec``
+     - an accepted operation marked as sent without a credit
+     - no issue without a credit, at most 24 credits
+   * - ``bad_spend.vec``
+     - a credit spent right after the core reset
+     - no credit spent before it is returned
+   * - ``bad_dependency.vec``
+     - a later operation made to write a waiting consumer's source tag
+     - no issue before the producer allows
+   * - ``bad_alias.vec``
+     - two operations given one payload
+     - five cycles from dispatch, exactly one issue
+   * - ``bad_completion.vec``
+     - the completions withheld and the run made longer
+     - watchdog
+   * - ``bad_format.vec``
+     - a record the testbench cannot read
+     - reading the vectors
+   * - fault ``idle_word``
+     - a bit of ``iss_op`` set on an idle port
+     - ``iss_op`` is 0 while ``iss_valid`` is 0
+   * - fault ``port_swap``
+     - an issue moved to the neighbouring port
+     - issue on the operation's own port
+   * - fault ``word``
+     - a source tag bit of an issue word flipped
+     - issue word equals the operation sent
+   * - fault ``repeat``
+     - an issue repeated in the next cycle
+     - exactly one issue
+   * - fault ``after_reset``
+     - an operation lost in a core reset issued afterwards
+     - nothing issues after a core reset discarded it
+
+Results
+-------
+
+Against the RTL, all ten runs pass in Verilator and in the four-state simulator, with the figures
+above. Twenty more random seeds and twenty more stress seeds, generated in the build folder and
+not kept, also pass.
+
+In the four-state simulator the RTL's own concurrent assertions in the tiles, the dispatch stage
+and the credit unit (40 in all) fail once each at the first clock edge, before the reset
+synchronizer holds a known value.
+Their ``disable iff`` term is then unknown. The testbench passes in that simulator, but sign-off
+counts a failed assertion as a failure, so the assertions must be disabled while the reset is
+unknown as well.
+
+Not covered here
+----------------
+
+The testbench does not exercise scan shift or ``scan_mode``, the power-down of the vector domain,
+or the bound of four cycles on a victim's effects, which no port shows. Gate-level runs belong to
+sign-off.
