@@ -659,7 +659,7 @@ def run_vector_reset():
         h.tick(traffic.beat(5, range(PORTS)))
         check(not h.top.isolate_eff and not h.top.vreset_eff, "L1 request took effect early")
     h.log("vector ports stop and drain")
-    for _ in range(200):
+    for _ in range(2000):
         if all(h.credits[p] == ENTRIES for p in vector):
             break
         h.tick(traffic.beat(3, east))
@@ -716,7 +716,7 @@ def run_vector_reset():
     h.wait_credits(vector)
     for _ in range(30):
         h.tick(traffic.beat(5, range(PORTS)))
-    for _ in range(200):
+    for _ in range(2000):
         if all(h.credits[p] == ENTRIES for p in vector):
             break
         h.tick(traffic.beat(4, east))
@@ -777,7 +777,7 @@ def run_config():
     for _ in range(60):
         h.tick(traffic.beat(5, range(PORTS)))
     others = [p for p in range(PORTS) if p != 2]
-    for _ in range(200):
+    for _ in range(2000):
         if h.credits[2] == ENTRIES:
             break
         h.tick(traffic.beat(4, others))
@@ -797,7 +797,7 @@ def run_config():
 
     # A packet beside an operation of the port it disables
     h.log("packet beside an operation of the port it disables")
-    for _ in range(200):
+    for _ in range(2000):
         if h.credits[3] == ENTRIES:
             break
         h.tick(traffic.beat(4, [p for p in range(PORTS) if p != 3]))
@@ -834,7 +834,7 @@ def run_config():
     h.log("park and wake in mid-traffic")
     for _ in range(40):
         h.tick(traffic.beat(5, range(PORTS)))
-    for _ in range(200):
+    for _ in range(2000):
         if all(h.credits[p] == ENTRIES for p in vector):
             break
         h.tick(traffic.beat(4, east))

@@ -3,7 +3,7 @@
 import re
 from pathlib import Path
 
-ENTRIES = 24
+ENTRIES = 32
 TAG_W = 8
 TAGS = 1 << TAG_W
 PAYLOAD_W = 48

@@ -3,7 +3,7 @@
 package sched_pkg;
 
   // window and tags
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 32;
   localparam int TAG_W = 8;
   localparam int TAGS = 1 << TAG_W;
   localparam int PAYLOAD_W = 48;
