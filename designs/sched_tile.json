@@ -55,7 +55,8 @@
       "+test=dispatch",
       "+test=core_reset",
       "+test=vector_reset",
-      "+test=config"
+      "+test=config",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,13 +59,16 @@
       "+test=dispatch",
       "+test=core_reset",
       "+test=vector_reset",
-      "+test=config"
+      "+test=config",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sched_model.py",
-  "macros": ["sched_tile"],
+  "macros": [
+    "sched_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/sched_top/block.mk",
