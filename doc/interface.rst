@@ -170,7 +170,7 @@ Credits
    * - start
      - the sender starts every port at 0 credits after ``rst_n``
    * - first credits
-     - once a port can accept, the top returns ``ENTRIES`` (24) credits on ``crd_return``, one a cycle
+     - once a port can accept, the top returns ``ENTRIES`` (32) credits on ``crd_return``, one a cycle
    * - spending
      - one credit an operation; a credit seen on ``crd_return`` in cycle X may be spent from cycle
        X+1 on

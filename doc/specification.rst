@@ -26,7 +26,7 @@ levels that are each hardened and signed off on their own.
    * - tile
      - ``sched_tile``
      - 8 (``u_tile_0`` to ``u_tile_7``)
-     - 26,000
+     - 26,000 (about 24,000 placed at 32 entries)
      - M6
    * - top
      - ``sched_top``
@@ -51,8 +51,8 @@ overridden at an instance.
      - value
      - meaning
    * - ``ENTRIES``
-     - 24
-     - entries per tile (16 to 32 accepted)
+     - 32
+     - entries per tile (16 to 32 accepted, 24 planned)
    * - ``TAG_W``
      - 8
      - physical register tag, 256 registers
@@ -62,6 +62,50 @@ overridden at an instance.
    * - ``TILE_CHAINS``, ``TOP_CHAINS``
      - 2, 4
      - scan chains of each tile and of the top
+
+Size and window
+---------------
+
+The window size was set from the first synthesis of the tile at SS, with every register kept.
+The tile's cell count grows almost linearly with ``ENTRIES``, because every entry adds its payload,
+its two sources' compares against twelve buses and a row of the age matrix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - cells
+     - flip-flops
+     - logic without buffers
+   * - 16
+     - 10,653
+     - 1,875
+     - 8,759
+   * - 20
+     - 13,163
+     - 2,340
+     - 10,800
+   * - 24
+     - 16,005
+     - 2,822
+     - 13,156
+   * - 28
+     - 18,342
+     - 3,320
+     - 14,991
+   * - 32
+     - 21,441
+     - 3,834
+     - 17,572
+
+At the planned 24 entries the tile came to 16,000 cells against the estimate of 26,000, so the
+window was set to 32 entries, the largest accepted and the nearest to the estimate. The window of
+eight tiles is then 256 entries, one for each physical register. Placement, scan flops and the
+clock tree add about 13% to a tile's synthesized count.
+
+The top's own logic synthesized to 16,760 cells, of which 1,599 are flip-flops and 344 are clamp
+gates, against the estimate of 16,000. The scoreboard, read through decoded tag halves and a flat
+AND-OR, came out smaller than the 13,000 cells that a 256-to-1 multiplexer per read port would need.
 
 Pipeline
 --------
