@@ -1,0 +1,69 @@
+# Power intent checks
+
+POWER_DIR := build/power
+POWER_NETLIST ?= build/sched_top/synth.v
+POWER_TILE_LEF ?= $(or $(sched_top_TILE_LEF),build/sched_tile/abstract/sched_tile.lef)
+POWER_RTL = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+POWER_MODELS = $(sort $(wildcard tests/models/*.v))
+POWER_FILES = $(POWER_RTL) $(POWER_MODELS) $(POWER_DIR)/power_flops.sv tests/power/power_tb.sv
+POWER_PERIOD := 1.176
+POWER_THREADS := 4
+
+ifeq ($(origin poppy_run),undefined)
+include tools/sim.mk
+endif
+
+.PHONY: check-clamps check-clamps-fault power-down power-down-fault reset-x
+
+# Clamps of the synthesized top
+check-clamps: $(POWER_NETLIST)
+	@python3 scripts/check_clamps.py $(POWER_NETLIST) --lef $(LEFS) $(POWER_TILE_LEF)
+
+# The clamp check passes its good case and fails the bad ones and the top with one clamp bypassed
+clamp_case = echo "check-clamps-fault: $(1) should $(2)"; \
+	python3 scripts/check_clamps.py tests/cases/$(1) --lef $(LEFS) > $(POWER_DIR)/$(basename $(1)).log; \
+	status=$$?; grep -E "FAIL|PASS" $(POWER_DIR)/$(basename $(1)).log | sed 's/^/  /'; \
+	test $$status -eq $(if $(filter pass,$(2)),0,1)
+
+check-clamps-fault: $(POWER_NETLIST)
+	@mkdir -p $(POWER_DIR)
+	@$(call clamp_case,clamps_good.v,pass)
+	@$(call clamp_case,clamps_missing_bad.v,fail)
+	@$(call clamp_case,clamps_parse_bad.v,fail)
+	@echo "check-clamps-fault: $(POWER_NETLIST) with one clamp bypassed should fail"
+	@python3 tests/power/remove_clamp.py $(POWER_NETLIST) $(POWER_DIR)/sched_top_unclamped.v | sed 's/^/  /'
+	@python3 scripts/check_clamps.py $(POWER_DIR)/sched_top_unclamped.v --lef $(LEFS) $(POWER_TILE_LEF) \
+		> $(POWER_DIR)/sched_top_unclamped.log; \
+	status=$$?; grep -E "FAIL|PASS" $(POWER_DIR)/sched_top_unclamped.log | sed 's/^/  /'; \
+	test $$status -eq 1 && grep -q "u_tile_6 issue_valid reaches .* unclamped" $(POWER_DIR)/sched_top_unclamped.log
+	@echo "check-clamps-fault: every bad netlist failed and the good case passed"
+
+# Flop lists and vectors of the simulations
+$(POWER_DIR)/power_flops.sv: $(POWER_RTL) $(POWER_MODELS) tests/power/flops.py
+	@mkdir -p $(POWER_DIR)
+	python3 tests/power/flops.py --threads $(POWER_THREADS) --out $@ $(POWER_RTL) $(POWER_MODELS)
+
+$(POWER_DIR)/%.vec: tests/power/power_runs.py $(wildcard model/*.py) rtl/sched_pkg.sv
+	@mkdir -p $(POWER_DIR)
+	python3 tests/power/power_runs.py --out $(POWER_DIR) $* | grep -v "^\["
+
+# power_sim MODE VECTORS LOG PLUSARGS
+power_sim = $(call poppy_run,$(POWER_DIR)/poppy,power_tb,$(POWER_FILES),+mode=$(1) \
+	+vectors=$(POWER_DIR)/$(2).vec +period_ns=$(POWER_PERIOD) $(4)) > $(POWER_DIR)/$(3).log 2>&1; \
+	status=$$?; grep -E "^(cycle [0-9]+:|ERROR cycle|FIGURE|POWER)" $(POWER_DIR)/$(3).log | head -40
+
+# Park, power down with every vector flop unknown, power up and wake
+power-down: $(POWER_FILES) $(POWER_DIR)/power.vec
+	@$(call power_sim,power,power,power_down); \
+	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/power_down.log | tail -1 | grep -q "^POWER PASS$$"
+
+# The same with the clamps forced open while the rail is off must fail
+power-down-fault: $(POWER_FILES) $(POWER_DIR)/power.vec
+	@$(call power_sim,power,power,power_down_fault,+fault=open_clamps); \
+	test $$status -ne 0 && grep -q "^POWER FAIL cycle [0-9]* .*unknown" $(POWER_DIR)/power_down_fault.log \
+	&& echo "power-down-fault: caught: $$(grep '^POWER FAIL' $(POWER_DIR)/power_down_fault.log)"
+
+# From every flop unknown, a core reset leaves no control output or always-on control flop unknown
+reset-x: $(POWER_FILES) $(POWER_DIR)/reset_x.vec
+	@$(call power_sim,reset_x,reset_x,reset_x); \
+	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/reset_x.log | tail -1 | grep -q "^POWER PASS$$"
