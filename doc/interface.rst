@@ -235,8 +235,10 @@ values, and all credit counts are 0, so the sender must also clear its own count
 ``iss_op`` and ``crd_return`` are 0 from the cycle after the block enters reset.
 
 If ``rst_n`` is first sampled high in cycle X, the first credits of ports 0-3 appear on
-``crd_return`` in cycle X+4, and an operation sent with such a credit in cycle X+5 is accepted. No
-operation is accepted before that. The vector ports stay disabled, isolated and in reset.
+``crd_return`` in cycle X+4, and an operation sent with such a credit in cycle X+5 is accepted.
+An operation presented in cycle X+2 or earlier is discarded. The top counts a credit one cycle
+before it shows on ``crd_return``, so an operation presented in X+3 or X+4 would be accepted,
+but a sender that keeps the credit rule never sends one there. The vector ports stay disabled, isolated and in reset.
 
 Vector-domain reset
 ~~~~~~~~~~~~~~~~~~~
