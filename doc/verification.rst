@@ -18,7 +18,8 @@ out the 256 tags under the tag reuse rule of the interface specification, and co
 return the tag of every multi-cycle operation between 1 and 40 cycles after its ``iss_valid``.
 The model checks its own bookkeeping as it runs. An operation with a credit that the model
 discards, an operation accepted without one, an entry granted while a lone requester issues, or
-an occupancy outside 0 to 24 stops the generator.
+an occupancy outside 0 to ``ENTRIES`` stops the generator. The generator compares ``ENTRIES``
+and the other sizes with ``rtl/sched_pkg.sv`` and stops when they differ.
 
 ``model/runs.py`` holds the runs below, and each directed case also asserts the issue cycles that
 the specification gives, so a vector file cannot be written for a case that did not happen.
@@ -69,7 +70,7 @@ Vectors
 ``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
 each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
 every cycle and the outputs the model expects, in a sparse text form, and all runs together take
-about 1.2 MB. Regenerate and commit the vectors with any change to the model or a run.
+about 1.4 MB. Regenerate and commit the vectors with any change to the model or a run.
 
 Testbench
 ---------
@@ -92,7 +93,8 @@ The testbench also checks the ports on its own, without the model's outputs:
   completion tag was presented. The producer of a tag is the latest operation sent with it as
   destination, whether accepted or not.
 * The testbench keeps the sender's credit count for each port. A credit is never spent before it
-  was returned, a port never holds more than 24, and every enabled port holds all 24 at the end.
+  was returned, a port never holds more than ``ENTRIES``, and every enabled port holds all of them
+  at the end.
 * A core reset discards every operation in flight. Such an operation must never issue later.
 * A watchdog ends the run when an accepted operation has waited 1500 cycles
   (``+wait_limit=N`` changes it), and another when simulated time passes the run's length.
@@ -305,7 +307,7 @@ copy under ``build/bench/faults`` and wraps it in ``tb/sched_faults.sv``.
      - issue of every accepted operation, credits home at the end
    * - ``bad_unflagged.vec``
      - an accepted operation marked as sent without a credit
-     - no issue without a credit, at most 24 credits
+     - no issue without a credit, at most ``ENTRIES`` credits
    * - ``bad_spend.vec``
      - a credit spent right after the core reset
      - no credit spent before it is returned
