@@ -2,6 +2,7 @@
 
 POWER_DIR := build/power
 POWER_NETLIST ?= build/sched_top/synth.v
+POWER_PLACED ?= build/sched_top/placed.def
 POWER_TILE_LEF ?= $(or $(sched_top_TILE_LEF),build/sched_tile/abstract/sched_tile.lef)
 POWER_RTL = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 POWER_MODELS = $(sort $(wildcard tests/models/*.v))
@@ -13,11 +14,19 @@ ifeq ($(origin poppy_run),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: check-clamps check-clamps-fault power-down power-down-fault reset-x
+.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-fault reset-x
 
 # Clamps of the synthesized top
 check-clamps: $(POWER_NETLIST)
 	@python3 scripts/check_clamps.py $(POWER_NETLIST) --lef $(LEFS) $(POWER_TILE_LEF)
+
+# Clamps of the placed top, whose repair must leave them alone
+check-clamps-placed: $(POWER_PLACED)
+	@mkdir -p $(POWER_DIR)
+	@NETLIST_LEFS="$(LEFS) $(POWER_TILE_LEF)" NETLIST_DEF=$(POWER_PLACED) NETLIST_OUT=$(POWER_DIR)/sched_top_placed.v \
+		$(OPENROAD) tests/power/write_netlist.tcl > $(POWER_DIR)/write_netlist.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/write_netlist.log; exit 1; }
+	@python3 scripts/check_clamps.py $(POWER_DIR)/sched_top_placed.v --lef $(LEFS) $(POWER_TILE_LEF)
 
 # The clamp check passes its good case and fails the bad ones and the top with one clamp bypassed
 clamp_case = echo "check-clamps-fault: $(1) should $(2)"; \
