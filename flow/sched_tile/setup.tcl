@@ -7,8 +7,8 @@ set tap_distance 25
 set core_margin 1.08
 
 # Size the core for 52% of the cell area after the scan swap. The tile's synthesized netlist holds
-# 2,323 um2 of cells, and the scan twins of its 2,824 flops add 206 um2, so the core side is
-# sqrt(2,529 / 0.52) = 69.7 um, rounded up to 259 rows (69.93 um), and the die is 72.09 um square.
+# 3,150 um2 of cells at 32 entries, and the scan twins of its 3,836 flops add 280 um2, so the core side
+# is sqrt(3,429 / 0.52) = 81.2 um, rounded up to 301 rows (81.27 um), and the die is 83.43 um square.
 set core_utilization 0.52
 
 # Routing layers, M6 being the tile's top layer
