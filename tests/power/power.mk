@@ -56,6 +56,11 @@ $(POWER_DIR)/%.vec: tests/power/power_runs.py $(wildcard model/*.py) rtl/sched_p
 	@mkdir -p $(POWER_DIR)
 	python3 tests/power/power_runs.py --out $(POWER_DIR) $* | grep -v "^\["
 
+# The rail switched off a cycle before the interface specification allows
+$(POWER_DIR)/early/power.vec: tests/power/power_runs.py $(wildcard model/*.py) rtl/sched_pkg.sv
+	@mkdir -p $(POWER_DIR)/early
+	python3 tests/power/power_runs.py --out $(POWER_DIR)/early --off-after 2 power | grep -v "^\["
+
 # power_sim MODE VECTORS LOG PLUSARGS
 power_sim = $(call poppy_run,$(POWER_DIR)/poppy,power_tb,$(POWER_FILES),+mode=$(1) \
 	+vectors=$(POWER_DIR)/$(2).vec +period_ns=$(POWER_PERIOD) $(4)) > $(POWER_DIR)/$(3).log 2>&1; \
@@ -66,11 +71,15 @@ power-down: $(POWER_FILES) $(POWER_DIR)/power.vec
 	@$(call power_sim,power,power,power_down); \
 	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/power_down.log | tail -1 | grep -q "^POWER PASS$$"
 
-# The same with the clamps forced open while the rail is off must fail
-power-down-fault: $(POWER_FILES) $(POWER_DIR)/power.vec
-	@$(call power_sim,power,power,power_down_fault,+fault=open_clamps); \
-	test $$status -ne 0 && grep -q "^POWER FAIL cycle [0-9]* .*unknown" $(POWER_DIR)/power_down_fault.log \
-	&& echo "power-down-fault: caught: $$(grep '^POWER FAIL' $(POWER_DIR)/power_down_fault.log)"
+# The same with the clamps forced open, or with the rail off too early, must fail
+power_caught = test $$status -ne 0 && grep -q "^POWER FAIL cycle [0-9]* .*unknown" $(POWER_DIR)/$(1).log \
+	&& echo "power-down-fault: caught: $$(grep '^POWER FAIL' $(POWER_DIR)/$(1).log)"
+
+power-down-fault: $(POWER_FILES) $(POWER_DIR)/power.vec $(POWER_DIR)/early/power.vec
+	@echo "power-down-fault: clamps forced open while the rail is off should fail"
+	@$(call power_sim,power,power,power_down_fault,+fault=open_clamps); $(call power_caught,power_down_fault)
+	@echo "power-down-fault: rail off two cycles after the parking packet should fail"
+	@$(call power_sim,power,early/power,power_down_early); $(call power_caught,power_down_early)
 
 # From every flop unknown, a core reset leaves no control output or always-on control flop unknown
 reset-x: $(POWER_FILES) $(POWER_DIR)/reset_x.vec

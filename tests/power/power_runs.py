@@ -13,7 +13,7 @@ from sched_model import ENTRIES, HALF, PORTS, check_package  # noqa: E402
 from traffic import Harness  # noqa: E402
 
 
-def run_power():
+def run_power(off_after=3):
     h = Harness("power", seed=29, pool=BACKGROUND_TAGS)
     start(h)
     traffic = Traffic(h, latency=(3, 16))
@@ -37,9 +37,10 @@ def run_power():
     packet = h.config(0x0F, isolate=1, vreset=1)
     h.tick(traffic.beat(4, east) + [packet])
     h.log("parking packet sent")
-    while h.cycle < packet.sent + 3:
+    while h.cycle < packet.sent + off_after:
         h.tick(traffic.beat(4, east))
-    check(h.top.isolate_eff and h.top.vreset_eff, "not parked three cycles after the packet")
+    if off_after >= 3:
+        check(h.top.isolate_eff and h.top.vreset_eff, "not parked three cycles after the packet")
     off = h.cycle
     h.log("vector rail off")
     for _ in range(200):
@@ -109,13 +110,14 @@ def write(h, path, end_ports, power):
 def main():
     parser = argparse.ArgumentParser(description="Play the power runs on the model and write their vectors")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--off-after", type=int, default=3, help="cycles from the parking packet to the rail off")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
     check_package(ROOT)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs:
-        h, end_ports, power = RUNS[name]()
+        h, end_ports, power = RUNS[name](arguments.off_after) if name == "power" else RUNS[name]()
         write(h, out / f"{name}.vec", end_ports, power)
         sent = sum(1 for op in h.ops if op.sent is not None and not op.packet)
         vector = sum(1 for op in h.ops if op.issued is not None and op.port >= HALF)
