@@ -359,3 +359,185 @@ Not covered here
 The testbench does not exercise scan shift or ``scan_mode``, the power-down of the vector domain,
 or the bound of four cycles on a victim's effects, which no port shows. Gate-level runs belong to
 sign-off.
+
+Power intent checks
+-------------------
+
+Three checks cover the clamps and the power-down of the vector domain (tiles 4-7 on ``VDD_V``).
+Sign-off makes none of them. Their targets are in ``tests/power/power.mk``, and every run writes
+to ``build/power``.
+
+Clamp check
+~~~~~~~~~~~
+
+``scripts/check_clamps.py`` reads a structural netlist of ``sched_top``, flat or hierarchical, in
+which the tiles are black-box instances of ``sched_tile``. Pin directions come from the kit's LEF
+and the tile's abstract, or from a port declaration of ``sched_tile`` in the netlist itself. The
+script flattens the netlist, joins the nets of every ``assign`` and port connection, and follows
+each output pin of ``u_tile_4`` to ``u_tile_7``. Each such net must load exactly one kit AND2 cell
+under ``u_clamp_<n>`` of the same tile and nothing else, so a port, a tile or any other cell on
+that net fails the check. The other input of every clamp, traced back through buffers, must be
+one common enable. The enable's logic is then followed back to flops and ports, and it must reach
+no output of a vector tile and pass through no clamp. A statement that the script cannot read, a
+cell without a LEF or a missing tile fails the check as well.
+
+``make check-clamps-placed`` writes a netlist from the placed top's DEF with OpenROAD
+(``tests/power/write_netlist.tcl``) and runs the same check on it.
+
+Power-down simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/power/power_tb.sv`` runs the RTL of ``sched_top`` in the four-state simulator.
+``tests/power/power_runs.py`` plays the run on the reference model with its traffic generator
+and writes the vectors, adding a record for each switch of the rail. The testbench compares
+every output with the model in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cycles
+     - stimulus
+   * - 0 to 343
+     - core reset, ports 4-7 woken, traffic on all ports, then ports 4-7 drained while ports 0-3
+       keep going, and the parking packet (enables 0x0F, isolation and reset set) in cycle 341
+   * - 344 to 543
+     - rail off three cycles after the packet, as the interface specification allows. Every flop
+       and latch of tiles 4-7 and every output of those tiles is forced unknown, while ports 0-3
+       carry traffic
+   * - 544 to 547
+     - rail on. The forces are released, so each flop stays unknown until the vector-domain
+       reset or a write sets it. Isolation and reset are held four more cycles
+   * - 548 to 949
+     - packet that clears isolation and reset and enables ports 4-7, traffic on all ports, drain
+
+``tests/power/flops.py`` elaborates the RTL flat with the Yosys SystemVerilog reader and names
+every flop and latch by the variable that it writes, so no list is typed by hand. It writes
+``build/power/power_flops.sv`` with the forces, the releases and the unknown checks.
+
+The run passes only if, from the release of the core reset, no always-on flop (every flop of the
+top and of tiles 0-3) is unknown in any cycle, and no output of ``sched_top`` is unknown or
+differs from the model from cycle 4 on. It also fails if the forced unknowns do not reach the
+tiles' outputs while the rail is off, if a control flop of tiles 4-7 is still unknown four cycles
+after the rail comes on, or if nothing issues on ports 4-7 afterwards.
+
+Flops without a reset (payload, tags, age matrix) start unknown in the simulator and stay so
+until written. When the core reset is released, the testbench sets every always-on bit that is
+still unknown to 0, as silicon starts from some value, so that an unknown seen later can only
+have come from the vector tiles. The design's own assertions are turned off until that cycle,
+because their ``disable iff`` term is unknown before the reset synchronizer fills.
+
+Reset from unknown flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``reset_x`` starts with every flop unknown, holds ``rst_n`` low for six cycles, sends
+traffic to ports 0-3, wakes ports 4-7 and sends traffic to all ports (267 cycles). It passes if
+no output is unknown or differs from the model from cycle 4 on, and no always-on control flop is
+unknown from the release of ``rst_n``. A control flop is one whose next value depends through
+logic alone on a reset (``rst_n``, the top's ``rst``, a tile's ``rst`` pin or its registered
+``reset``), as ``tests/power/flops.py`` finds it.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make check-clamps``
+     - the clamp check on the synthesized top (``build/sched_top/synth.v``)
+   * - ``make check-clamps-placed``
+     - the clamp check on a netlist written from ``build/sched_top/placed.def``
+   * - ``make check-clamps-fault``
+     - the clamp check on its cases in ``tests/cases`` and on the synthesized top with one clamp
+       bypassed, failing unless the good case passes and every bad one fails
+   * - ``make power-down``
+     - the power-down run
+   * - ``make power-down-fault``
+     - the power-down run with the clamps forced open, and with the rail off a cycle early,
+       failing unless both runs fail
+   * - ``make reset-x``
+     - the reset from unknown flops
+
+Results
+~~~~~~~
+
+The runs below used the RTL with ``ENTRIES`` at 32. The synthesized top was the one that the
+flow had written from that RTL, and the placed top was the flow's ``placed.def`` made from that
+netlist (its clamp enable is the same net). The clamp targets were run with ``-o`` on both files,
+so that make did not rebuild them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - command
+     - result
+     - figures
+   * - ``make check-clamps``
+     - pass
+     - 4 tiles, 344 outputs, 344 clamps, one enable from ``u_config.isolate_eff`` and
+       ``scan_mode``
+   * - ``make check-clamps-placed``
+     - fail
+     - 293 of 344 outputs clamped, 66 problems. The repair after placement put buffers
+       (``rebuffer*``) between tile outputs and their clamps and merged clamps into remapped
+       AND2 and AND3 cells (``remap*``), which are no longer under ``u_clamp_<n>``
+   * - ``make power-down``
+     - pass
+     - 3,344 variables of tiles 4-7 (15,472 bits) and 28 tile outputs unknown for 200 cycles,
+       unknown at the tiles' outputs in all 200, 80 control variables of tiles 4-7 known four
+       cycles after the rail came on, 311 issues on ports 4-7 afterwards as the model has them,
+       11,584 always-on bits without a reset set to 0 at the release of the core reset
+   * - ``make reset-x``
+     - pass
+     - all 3,371 always-on variables unknown in cycle 0, 104 of them on a reset, none unknown
+       after the release of ``rst_n``
+
+The placed top fails because the repair treats the clamps as ordinary logic. The clamp cells and
+the nets from the tiles' outputs to them must be kept from the repair (for example with
+``set_dont_touch``) before the placed top can pass.
+
+Each check has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - input
+     - fault
+     - failure
+   * - ``tests/cases/clamps_missing_bad.v`` (twin of ``clamps_good.v``)
+     - one clamp of tile 6 replaced by an ``assign``
+     - ``u_tile_6 bus_tag[0]`` reaches ``u_tag_6`` unclamped
+   * - ``tests/cases/clamps_parse_bad.v``
+     - a gate primitive connected by order
+     - the netlist cannot be read completely
+   * - synthesized top, copied by ``tests/power/remove_clamp.py``
+     - ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` replaced by an ``assign``
+     - ``u_tile_6 issue_valid`` reaches two cells unclamped
+   * - power-down run, ``+fault=open_clamps``
+     - ``clamp_enable`` forced to 1 while the rail is off
+     - ``scan_out`` unknown in cycle 344, then ``iss_valid``, ``iss_op`` and
+       ``u_broadcast.copy_cancel``
+   * - power-down run, ``--off-after 2``
+     - rail off two cycles after the parking packet
+     - ``scan_out`` unknown in cycle 343
+
+The second power-down fault shows that the three cycles of the interface specification are also
+the least that is safe.
+
+Not covered by these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clamp check reads connections only. It does not check that the clamps sit in always-on
+  rows beside the tiles' pins, and it follows buffers but no inverter pair on the enable.
+- No routed netlist of the top exists yet, so only the synthesized and the placed top were
+  checked.
+- The simulation is of the RTL. Unknowns stand for an unpowered tile, and the rail's ramp, leakage
+  and a floating input's current are not modelled. Outputs and flops are sampled once a cycle, a
+  quarter period after the falling clock edge.
+- Setting the always-on bits without a reset to 0 means that the power-down run cannot see a
+  dependence on those bits. The reset run covers that for the outputs and the control flops.
+- One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.
