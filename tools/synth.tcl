@@ -19,8 +19,12 @@ read_rtl -top $::env(DESIGN) {*}$::env(SYNTH_RTL)
 link_design $::env(DESIGN)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# Build for the clock
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build for the clock, keeping the inner stages when the equivalence check asks for them
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+    set stage_options [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 
 # Write results
 write_netlist -flat $::env(SYNTH_NETLIST)
