@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/lib/flow.mk
 include flow/sched_tile/block.mk
 -include flow/sched_top/block.mk
+include tools/eqcheck.mk
+include ci/ci.mk
 
 .PHONY: all
 all: sched_tile

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+results=build/ci/results
+logs=build/ci/logs
+rm -rf "$results"
+mkdir -p "$results" "$logs"
+
+function_steps="check-scripts signoff-sched_tile signoff-sched_top"
+layout_steps="flow equivalence equivalence-bad tile-check early-sched_tile views early-sched_top"
+
+# Run one step through make, unless a step that it needs has not passed
+run_step() {
+    local step=$1
+    local needs=${2:-}
+    if [ -n "$needs" ] && [ "$(cut -d' ' -f1 "$results/$needs" 2>/dev/null)" != passed ]; then
+        echo "failed 0 not run, because $needs did not pass" > "$results/$step"
+        echo "ci: $step not run, because $needs did not pass"
+        return
+    fi
+    echo "ci: $step started"
+    touch "$results/$step.running"
+    local start=$SECONDS
+    make --no-print-directory "ci-$step" > "$logs/$step.log" 2>&1
+    local status=$?
+    local seconds=$((SECONDS - start))
+    rm -f "$results/$step.running"
+
+    # Print the verdicts of the step in one piece, so that the other lane's lines stay apart
+    local digest
+    digest=$(grep -aE '^(PASS|FAIL|N/A|SIGNOFF|equivalence:|ci:)|(PASS|FAIL)$' "$logs/$step.log" | head -n 20 | sed 's/^/    /')
+    if [ $status -eq 0 ]; then
+        echo "passed $seconds" > "$results/$step"
+        printf 'ci: %s passed in %d s\n%s\n' "$step" $seconds "$digest"
+    else
+        echo "failed $seconds" > "$results/$step"
+        printf 'ci: %s failed in %d s (log %s), last lines:\n%s\n' "$step" $seconds "$logs/$step.log" \
+            "$(tail -n 25 "$logs/$step.log" | sed 's/^/    /')"
+    fi
+}
+
+# Check the tools first
+start_all=$SECONDS
+run_step tools
+
+# Run the function and the layout in two lanes side by side
+(
+    for step in $function_steps; do
+        run_step "$step"
+    done
+) &
+function_lane=$!
+(
+    run_step flow
+    run_step equivalence flow
+    run_step equivalence-bad flow
+    run_step tile-check flow
+    run_step early-sched_tile flow
+    run_step views flow
+    run_step early-sched_top views
+) &
+layout_lane=$!
+
+# Report the running steps every two minutes until both lanes end
+(
+    last=$SECONDS
+    while [ ! -f "$results/done" ]; do
+        sleep 5
+        if [ $((SECONDS - last)) -ge 120 ]; then
+            running=$(cd "$results" && ls -- *.running 2>/dev/null | sed 's/\.running$//' | xargs)
+            echo "ci: $((SECONDS - start_all)) s, running: ${running:-nothing}"
+            last=$SECONDS
+        fi
+    done
+) &
+heartbeat=$!
+
+wait $function_lane $layout_lane
+touch "$results/done"
+wait $heartbeat
+
+# List the results
+passed=0
+failed=0
+echo "ci: results after $((SECONDS - start_all)) s"
+for step in tools $function_steps $layout_steps; do
+    if [ -f "$results/$step" ]; then
+        read -r verdict seconds note < "$results/$step"
+    else
+        verdict=failed
+        seconds=0
+        note="left no result"
+    fi
+    printf '    %-18s %-7s %5d s %s\n' "$step" "$verdict" "$seconds" "${note:-}"
+    note=
+    if [ "$verdict" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
