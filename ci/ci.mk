@@ -20,8 +20,9 @@ ci-tools:
 ci-check-scripts: check-scripts
 
 # Function of each level, mutants included
-ci-signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$*
+ci-signoff-sched_tile ci-signoff-sched_top:
+	signoff run signoff/$(@:ci-signoff-%=%).toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	  --out $(CI_DIR)/signoff/$(@:ci-signoff-%=%)
 
 # Tile through detailed placement, and its report, which stop on the faults that the flow checks
 ci-flow: sched_tile-placed sched_tile-report

@@ -29,7 +29,11 @@ run_step() {
 
     # Print the verdicts of the step in one piece, so that the other lane's lines stay apart
     local digest
-    digest=$(grep -aE '^(PASS|FAIL|N/A|SIGNOFF|equivalence:|ci:)|(PASS|FAIL)$' "$logs/$step.log" | head -n 20 | sed 's/^/    /')
+    digest=$(grep -aE '^(PASS|FAIL|N/A) +[a-z]|^SIGNOFF |^(ci|check-scripts|equivalence):' "$logs/$step.log" | head -n 20)
+    if [ -z "$digest" ]; then
+        digest=$(tail -n 3 "$logs/$step.log")
+    fi
+    digest=$(echo "$digest" | cut -c1-240 | sed 's/^/    /')
     if [ $status -eq 0 ]; then
         echo "passed $seconds" > "$results/$step"
         printf 'ci: %s passed in %d s\n%s\n' "$step" $seconds "$digest"
