@@ -1,15 +1,15 @@
 # Abstract and timing model
 
 source [file join [file dirname [info script]] common.tcl]
+read_db $::env(FLOW_INPUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Read the constraints without their input drivers, because the model would count the clock port's driver into every arc
-read_db $::env(FLOW_INPUT)
 rename set_driving_cell constraint_driving_cell
 proc set_driving_cell {args} {}
-read_constraints
+read_clocked_constraints routing
 rename set_driving_cell {}
 rename constraint_driving_cell set_driving_cell
-estimate_parasitics -placement
 
 # Write the views of this session's one corner
 set output $::env(FLOW_OUTPUT)

@@ -5,8 +5,20 @@ set platform $::env(FLOW_PLATFORM)
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
 }
-foreach library $::env(FLOW_LIBS) {
-    read_liberty $library
+
+# Read the slow corner alone, or both corners where the stage repairs hold
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    define_corners slow fast
+    foreach library $::env(FLOW_LIBS) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+} else {
+    foreach library $::env(FLOW_LIBS) {
+        read_liberty $library
+    }
 }
 
 # Read the block's settings
@@ -22,8 +34,58 @@ proc read_stage {} {
 
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
-    source [file join $::platform setRC.tcl]
+    set_wire_values
     set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc set_wire_values {} {
+    source [file join $::platform setRC.tcl]
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
+}
+
+# Load a stage that has a clock tree. The wires are estimated or extracted ahead of the constraints, so
+# that the port budgets count from the tree's mean arrival as sign-off measures it.
+proc read_clocked_stage {parasitics} {
+    read_db $::env(FLOW_INPUT)
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    read_clocked_constraints $parasitics
+}
+
+# Extraction drops the router's patches, so a stage saves its layout before it extracts
+proc read_clocked_constraints {parasitics} {
+    set_wire_values
+    read_parasitics $parasitics
+    set ::clock_tree_built 1
+    read_constraints
+    read_parasitics $parasitics
+}
+
+proc read_parasitics {parasitics} {
+    switch $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        routing {
+            extract_parasitics -for_timing -ext_model_file [file join $::platform rcx_patterns.rules]
+        }
+        default {
+            error "flow: no parasitics of kind $parasitics"
+        }
+    }
+}
+
+# Print setup and hold slack at each corner of the session
+proc report_slack {label} {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set setup [worst_slack -max -corner $corner]
+        set setup_total [total_negative_slack -max -corner $corner]
+        set hold [worst_slack -min -corner $corner]
+        set hold_total [total_negative_slack -min -corner $corner]
+        puts [format "flow: %s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+            $label $corner $setup $setup_total $hold $hold_total]
+    }
 }
 
 # Run the block's own part of a stage, where it has one
@@ -32,7 +94,9 @@ proc block_step {name} {
     if {[file exists $script]} {
         puts "flow: $script"
         uplevel #0 [list source $script]
+        return 1
     }
+    return 0
 }
 
 # Stop on unconstrained endpoints and on unconnected supply pins

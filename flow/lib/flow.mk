@@ -17,20 +17,21 @@ SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Cells left out: fractional drive sizes, the flop without a scan twin, latches and falling-edge flops
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
-# Corner of the views that one session writes
-CORNER ?= slow
-CORNER_LIBS = $(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))
-
 OPENROAD := openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
 
 # Stages of a block, each from the output of the one before
-FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize placed
-stage_script = $(if $(filter placed,$(1)),place_detail,$(1))
+FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize placed clock global_route route eco final
+stage_script = $(if $(filter placed,$(1)),place_detail,$(if $(filter final,$(1)),finish,$(1)))
+
+# Stages from the clock tree on time the slow and the fast corner together
+CORNER_STAGES := clock global_route route eco final
 
 # $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own.
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
@@ -38,12 +39,14 @@ define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl \
 	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
-	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
+	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
+	  $$(if $$(filter $(2),$$(CORNER_STAGES)),$$($(1)_MACRO_FAST_LIBS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=build/$(1)/$(2) \
+	  $$(if $$(filter $(2),$$(CORNER_STAGES)),FLOW_FAST_LIBS="$$(FAST_LIBS) $$($(1)_MACRO_FAST_LIBS)") \
 	  $$(PNR) $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
 	@grep -ah '^flow:' build/$(1)/logs/$(2).log || true
@@ -55,6 +58,17 @@ build/$(1)/$(2).def: build/$(1)/$(2).odb
 $(1)-$(2): build/$(1)/$(2).odb
 endef
 
+# $(1) block, $(2) corner, $(3) its libraries
+define flow_views
+build/$(1)/abstract/$(1)_$(2).lib: build/$(1)/abstract.inputs
+	@echo "flow: $(1) abstract at the $(2) corner"
+	@mkdir -p build/$(1)/abstract
+	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_LIBS="$(3)" FLOW_CORNER=$(2) FLOW_INPUT=build/$(1)/final.odb \
+	  FLOW_OUTPUT=build/$(1)/abstract/$(1) $$(PNR) flow/lib/abstract.tcl > build/$(1)/logs/abstract_$(2).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/abstract_$(2).log; exit 1; }
+	@grep -ah '^flow:' build/$(1)/logs/abstract_$(2).log
+endef
+
 # $(1) block
 define flow_block
 $(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
@@ -62,7 +76,7 @@ $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_D
   FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
   FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
 
-.PHONY: $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check
+.PHONY: $(1)-routed-picture $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check $(1)-gds
 
 # Synthesis
 build/$(1)/synth.inputs: FORCE
@@ -90,8 +104,22 @@ $$(eval $$(call flow_stage,$(1),stitch,build/$(1)/place_first.odb))
 $$(eval $$(call flow_stage,$(1),place_global,build/$(1)/stitch.odb))
 $$(eval $$(call flow_stage,$(1),resize,build/$(1)/place_global.odb))
 $$(eval $$(call flow_stage,$(1),placed,build/$(1)/resize.odb))
+$$(eval $$(call flow_stage,$(1),clock,build/$(1)/placed.odb))
+$$(eval $$(call flow_stage,$(1),global_route,build/$(1)/clock.odb))
+$$(eval $$(call flow_stage,$(1),route,build/$(1)/global_route.odb))
+$$(eval $$(call flow_stage,$(1),eco,build/$(1)/route.odb))
+$$(eval $$(call flow_stage,$(1),final,build/$(1)/eco.odb))
 
 $(1): build/$(1)/placed.odb
+
+# Layout stream of the final block, with the kit's cells merged in
+build/$(1)/final.gds: build/$(1)/final.def flow/lib/gds.py
+	@echo "flow: $(1) stream"
+	@$$(PYTHON_EXE) flow/lib/gds.py --def $$< --lef $$(LEFS) $$($(1)_MACRO_LEFS) --cells $$(CELL_GDS) $$($(1)_MACRO_GDS) \
+	  --output $$@ 2>&1 | tee build/$(1)/logs/gds.log
+	@test -s $$@
+
+$(1)-gds: build/$(1)/final.gds
 
 # Timing and area after placement
 build/$(1)/report.inputs: build/$(1)/placed.odb FORCE
@@ -119,16 +147,28 @@ doc/images/$(1)_placed.png: build/$(1)/placed.def flow/lib/picture.tcl
 
 $(1)-picture: doc/images/$(1)_placed.png
 
-# Abstract and timing model of one corner a session
-build/$(1)/abstract/$(1)_$$(CORNER).lib: build/$(1)/report.inputs flow/lib/abstract.tcl
-	@echo "flow: $(1) abstract at the $$(CORNER) corner"
-	@mkdir -p build/$(1)/abstract
-	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_LIBS="$$(CORNER_LIBS)" FLOW_CORNER=$$(CORNER) FLOW_INPUT=build/$(1)/placed.odb \
-	  FLOW_OUTPUT=build/$(1)/abstract/$(1) $$(PNR) flow/lib/abstract.tcl > build/$(1)/logs/abstract_$$(CORNER).log 2>&1 \
-	  || { tail -40 build/$(1)/logs/abstract_$$(CORNER).log; exit 1; }
-	@grep -ah '^flow:' build/$(1)/logs/abstract_$$(CORNER).log
+# Picture of the routed block
+doc/images/$(1)_routed.png: build/$(1)/final.def flow/lib/picture.tcl
+	@echo "flow: $(1) routed picture"
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_ROUTES=1 \
+	  FLOW_RESOLUTION=$$(or $$($(1)_ROUTED_PICTURE_RESOLUTION),0.3) \
+	  $$(OPENROAD) flow/lib/picture.tcl > build/$(1)/logs/picture_routed.log 2>&1
+	@test -s $$@ || { tail -20 build/$(1)/logs/picture_routed.log; exit 1; }
 
-$(1)-abstract: build/$(1)/abstract/$(1)_$$(CORNER).lib
+$(1)-routed-picture: doc/images/$(1)_routed.png
+
+# Abstract and timing models of the final block, each corner in a session of its own
+build/$(1)/abstract.inputs: build/$(1)/final.odb FORCE
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/final.odb flow/lib/common.tcl flow/lib/abstract.tcl \
+	  $$(wildcard flow/$(1)/setup.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_FAST_LIBS)
+
+$$(eval $$(call flow_views,$(1),slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))
+$$(eval $$(call flow_views,$(1),fast,$$(FAST_LIBS) $$($(1)_MACRO_FAST_LIBS)))
+
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1)_slow.lib
+
+$(1)-abstract: build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_fast.lib
 
 # Placed block against its floorplan, scan and threshold voltage targets
 $(1)-check: build/$(1)/placed.def

@@ -28,3 +28,16 @@ set scan_output scan_out
 # Placement
 set place_density 0.60
 set max_fanout 24
+
+# Clock tree, estimated on M5 where its trunk runs
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# Repair after the tree. Hold keeps 5 ps beyond the constraints' 10 ps, because flat timing of the top
+# read hold inside a block a few picoseconds worse than the block alone.
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

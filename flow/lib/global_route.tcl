@@ -1,0 +1,27 @@
+# Global routing and repair
+
+source [file join [file dirname [info script]] common.tcl]
+read_clocked_stage placement
+
+# Route on grid cells, keeping a share of each layer's tracks for the detailed router
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
+file mkdir $reports
+global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair on the routes' wires, with the scan enable free for hold as after the tree
+unset_case_analysis [get_ports $scan_enable]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
+check_placement
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+save_stage
