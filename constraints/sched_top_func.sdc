@@ -46,10 +46,11 @@ set_input_delay {*}$reference -max 590 [get_ports {cpl_valid* cpl_tag*}]
 set_input_delay {*}$reference -min 0 [get_ports {cpl_valid* cpl_tag*}]
 
 # Scan ports
-# The chains carry no functional data in this mode; half a period each way keeps them timed.
-set_input_delay {*}$reference -max 588 [get_ports scan_in*]
+# The chains carry no functional data in this mode and nothing outside reads them, so a tenth of
+# a period each way keeps them timed without claiming the wires of the west tiles' chains.
+set_input_delay {*}$reference -max 118 [get_ports scan_in*]
 set_input_delay {*}$reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$reference -max 588 [get_ports scan_out*]
+set_output_delay {*}$reference -max 118 [get_ports scan_out*]
 set_output_delay {*}$reference -min 0 [get_ports scan_out*]
 
 # Asynchronous reset
