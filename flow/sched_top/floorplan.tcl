@@ -61,6 +61,48 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south, %.1f um2 middle" \
     [dict get $areas north] [dict get $areas south] [dict get $areas middle]]
 
+# Add the crossbar to the north strip: the logic that drives the tiles' write ports, back to its registers
+# Placed beside the south row's write pins, its six slots of 80 bits would run along the channel
+# between the rows, which has no room for them; from the north strip each tile's own 168 bits run
+# down over the tiles on M7 instead.
+set cone {}
+set front {}
+foreach inst [dict values $tiles] {
+    foreach iterm [$inst getITerms] {
+        if {[string match wr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+}
+set seen {}
+while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getName] eq $clamp_master
+            || [dict exists $cone [$driver getName]]} {
+            continue
+        }
+        dict set cone [$driver getName] $driver
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend front [$input getNet]
+            }
+        }
+    }
+}
+dict lappend members north {*}[dict values $cone]
+puts "floorplan: crossbar cone of the write ports holds [dict size $cone] cells"
+
 # Width of the core
 # Four tiles side by side with three channels of 12 um, the widest that the specification allows:
 # each channel holds the facing pins of two tiles, 10 um of rows between the halos for the clamps,
@@ -72,13 +114,16 @@ set edge_margin $halo
 set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] $site_width]
 
 # Height of the strips
-# Each strip holds its share of the top's cells at 45%, but no less than its routes need. The
-# north strip carries six 80-bit slots across the crossbar, about 480 horizontal wires, which the
-# 580 tracks of M4 and M6 in 16 um hold at 83%. The south strip carries the 36 completion wires to
-# every tile and the issue words of the south row, 8 um.
+# Each strip holds its share of the top's cells at 45%, but no less than its routes need, since
+# only the strips and the channels carry horizontal wires past the tiles. In the placed top about
+# 860 nets lie wholly in the north strip and cross its middle: the crossbar's slots and its logic
+# for all eight tiles. M2 (half left by the cells), M4 and M6 give about 50 tracks a micron, 38
+# after the router's reserve of a quarter, so the north strip takes 24.3 um (90 rows) for about
+# 920 tracks. The south strip holds the issue and completion flops at low density and takes the
+# 36 completion wires across, 8.1 um (30 rows).
 set strip_density 0.45
-set north_height [expr {max(16.0, [dict get $areas north] / $core_width / $strip_density)}]
-set south_height [expr {max(8.0, [dict get $areas south] / $core_width / $strip_density)}]
+set north_height [expr {max(24.3, [dict get $areas north] / $core_width / $strip_density)}]
+set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]
 set north_height [snap $north_height $row_height]
 set south_height [snap $south_height $row_height]
 set channel_height [snap $channel $row_height]
@@ -140,7 +185,7 @@ set row_channel_top [lindex [tile_box [dict get $tiles u_tile_1]] 1]
 
 # Hold each part of the top's logic where its data flow runs
 # Regions are inclusive, so repeaters and other logic may still use them. A band of 3 um next to
-# the tiles stays outside the strips for the clamps and the pin repeaters.
+# the tiles stays outside the strips for the pin repeaters.
 proc keep_in_region {name box insts} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -159,50 +204,6 @@ keep_in_region south_strip [list $core_x $core_y $core_right [expr {$tiles_botto
     [dict get $members south]
 keep_in_region middle_channel [list $middle_left $tiles_bottom $middle_right $tiles_top] \
     [dict get $members middle]
-
-# Put each clamp beside the tile pin that it clamps, in the always-on rows next to the tile
-# The clamp's input net leads to the pin, and the pin's side of the tile gives the box.
-foreach tile_name {u_tile_4 u_tile_5 u_tile_6 u_tile_7} {
-    set inst [dict get $tiles $tile_name]
-    lassign [tile_box $inst] left bottom right top
-    set sides {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            set clamp [$load getInst]
-            if {[[$clamp getMaster] getName] ne $clamp_master} {
-                continue
-            }
-            set pin [[$iterm getMTerm] getName]
-            if {[string match issue_* $pin]} {
-                dict lappend sides issue $clamp
-            } elseif {[string match bus_* $pin]} {
-                dict lappend sides bus $clamp
-            } else {
-                dict lappend sides control $clamp
-            }
-        }
-    }
-
-    # Bus pins face the inner channel, issue pins the south, scan pins the middle of the north edge
-    set column [lindex [dict get $tile_places $tile_name] 0]
-    if {$column % 2} {
-        set bus_box [list [expr {$left - $band}] $bottom [expr {$left - $halo}] $top]
-    } else {
-        set bus_box [list [expr {$right + $halo}] $bottom [expr {$right + $band}] $top]
-    }
-    set issue_box [list $left [expr {$bottom - $band}] $right [expr {$bottom - $halo}]]
-    set third [expr {($right - $left) / 3}]
-    set control_box [list [expr {$left + $third}] [expr {$top + $halo}] [expr {$right - $third}] [expr {$top + $band}]]
-    foreach side {bus issue control} {
-        if {[dict exists $sides $side]} {
-            keep_in_region ${tile_name}_clamp_$side [set ${side}_box] [dict get $sides $side]
-        }
-    }
-}
 
 # Pins of each interface on its edge
 proc port_names {patterns} {

@@ -37,3 +37,7 @@ set floorplan_groups {
     middle {^u_broadcast\.copy_}
 }
 set clamp_master AND2x2_ASAP7_75t_R
+
+# Resistance of the power-only layers, which the platform leaves at none
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,16 @@
+# Top layout picture
+
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+read_def $::env(FLOW_INPUT)
+
+# Draw the cells, the tiles and the pins without any metal, which the straps of M7 to M9 would cover,
+# and without the region boxes, which would hide the strips' cells
+set options [list -display_option {Misc/Regions false}]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
+}
+save_image -resolution $::env(FLOW_RESOLUTION) {*}$options $::env(FLOW_OUTPUT)
