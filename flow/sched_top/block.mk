@@ -90,7 +90,7 @@ doc/images/sched_top_placed.png: build/sched_top/placed.def flow/sched_top/pictu
 	@echo "flow: sched_top picture"
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(sched_top_KIT_LEFS) $(sched_top_TILE_LEF)" FLOW_INPUT=$< \
-	  FLOW_OUTPUT=$@ FLOW_RESOLUTION=0.25 \
+	  FLOW_OUTPUT=$@ FLOW_RESOLUTION=0.3 \
 	  $(OPENROAD) flow/sched_top/picture.tcl > build/sched_top/logs/picture.log 2>&1
 	@test -s $@ || { tail -20 build/sched_top/logs/picture.log; exit 1; }
 

@@ -5,9 +5,9 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(FLOW_INPUT)
 
-# Draw the cells, the tiles and the pins without any metal, which the straps of M7 to M9 would cover,
-# and without the region boxes, which would hide the strips' cells
-set options [list -display_option {Misc/Regions false}]
+# Draw the tiles and the pins without any metal, which the straps of M7 to M9 would cover, and
+# shade the placement density, since single cells are too small to see at this scale
+set options [list -display_option {Misc/Regions false} -display_option [list "Heat Maps/Placement Density" true]]
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
         lappend options -display_option [list Layers/[$layer getName] false]
