@@ -1,7 +1,6 @@
 # Scheduler power intent
 
 upf_version 2.0
-set_design_top sched_top
 
 # Supply ports and nets
 create_supply_port VDD
