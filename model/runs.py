@@ -1,6 +1,6 @@
 # Runs of the testbench, played on the model
 
-from sched_model import ENTRIES, HALF, PORTS
+from sched_model import ENTRIES, HALF, PORTS, SLOTS, half_tiles
 from traffic import (FLAG_CREDIT, FLAG_CROSS_CONSUMER, FLAG_CROSS_PRODUCER, FLAG_LATENCY,
                      FLAG_SAME_CONSUMER, FLAG_SAME_PRODUCER, Harness)
 
@@ -438,7 +438,77 @@ def run_collide():
         check(order == expected, f"policy {policy} order {[op.index for op in order]}")
         finish(h)
     h.tick([h.config(ALL_PORTS, policy=0)])
+    finish(h)
+
+    # Floods: every entry of every tile pending at once, with ages scrambled
+    for number, (policy, source) in enumerate(((0, 0), (0, 1), (0, 0), (1, 1))):
+        h.log(f"flood {number}, policy {policy}")
+        flood(h, policy, source)
     return h, finish(h)
+
+
+def flood(h, policy, source):
+    """Fill every tile, swap its entries for waiters in a shuffled order, then wake them all."""
+    gates = [0x80 + k for k in range(ENTRIES)]
+    wake = 0xA0
+    producers = [h.build(k % PORTS, dst=tag, single=0, latency="manual")
+                 for k, tag in enumerate(gates + [wake])]
+    while producers:
+        h.tick(producers[:6])
+        producers = producers[6:]
+    h.drain(ports=range(PORTS))
+
+    # Fill each tile with operations that wait on their own gate
+    orders = []
+    for p in range(PORTS):
+        order = list(gates)
+        h.rng.shuffle(order)
+        orders.append(order)
+    queue = [(p, orders[p][k]) for k in range(ENTRIES) for p in range(PORTS)]
+    while queue:
+        beat = []
+        used = {p: 0 for p in range(PORTS)}
+        for item in list(queue):
+            if len(beat) == 6:
+                break
+            if used[item[0]] < 2:
+                used[item[0]] += 1
+                beat.append(item)
+                queue.remove(item)
+        h.tick([h.build(p, src0=tag, single=h.rng.randint(0, 1)) for p, tag in beat])
+    h.idle(4)
+
+    # Release the gates one a cycle and refill every freed entry with a waiter
+    released = 0
+    refills = [ENTRIES] * PORTS
+    while released < len(gates) or any(refills):
+        lanes = []
+        if released < len(gates):
+            lanes = [gates[released]]
+            released += 1
+        beat = []
+        used = {p: 0 for p in range(PORTS)}
+        for p in sorted(range(PORTS), key=lambda q: -refills[q]):
+            while refills[p] and h.credits[p] - used[p] > 0 and used[p] < 2 and len(beat) < 6:
+                sources = [None, None]
+                sources[source] = wake
+                sources[1 - source] = h.rng.choice([None, 0x10 + p])
+                beat.append(h.build(p, src0=sources[0], src1=sources[1],
+                                    single=h.rng.randint(0, 1)))
+                used[p] += 1
+                refills[p] -= 1
+        h.tick(beat, extra_cpl=lanes)
+    h.idle(4)
+    if policy:
+        h.tick([h.config(ALL_PORTS, policy=1)])
+        h.idle(2)
+
+    # Wake every waiter at once
+    h.tick(extra_cpl=[wake])
+    h.idle(ENTRIES + 12)
+    check(not h.outstanding, "flood did not drain")
+    if policy:
+        h.tick([h.config(ALL_PORTS, policy=0)])
 
 
 # Dispatch-stage cases
@@ -597,7 +667,70 @@ def run_dispatch():
     h.idle(40)
     check(lost.issued is None and all(op.issued for op in held), "credit case")
     check(reader.issued == writer.issued + 1, "reader woken by the later writer")
+    finish(h)
+
+    # Masks from the dispatch stage for every port, write port, source and near bus
+    for half in (0, 1):
+        for source in (0, 1):
+            h.log(f"masks of cancelled broadcasts, half {half}, source {source}")
+            pairs = [(p, first, second) for p in half_tiles(half)
+                     for first, second in ((0, 1), (1, 2), (2, 3), (3, 0))]
+            h.rng.shuffle(pairs)
+            while pairs:
+                chosen = []
+                for pair in list(pairs):
+                    if len(chosen) < 3 and all(pair[0] != c[0] for c in chosen):
+                        chosen.append(pair)
+                        pairs.remove(pair)
+                cancelled_masks(h, half, source, chosen)
     return h, finish(h)
+
+
+def cancelled_masks(h, half, source, chosen):
+    """Collide in every tile of a half while consumers of the aliases sit in C1."""
+    tiles = half_tiles(half)
+    other = half_tiles(1 - half)
+    gate = h.build(other[0], dst=0x50, single=0, latency="manual")
+    hold = h.build(other[1], dst=0x51, single=0, latency="manual")
+    h.tick([gate, hold])
+    h.idle(8)
+
+    # Live producers of the alias tags, in the other half
+    live = [0x40 + 4 * k + 3 for k in range(HALF)]
+    producers = [h.build(other[k], dst=live[k], src0=0x50) for k in range(HALF)]
+    h.tick(producers)
+
+    # Two colliders a tile, held until the same cycle
+    colliders = []
+    for k, t in enumerate(tiles):
+        colliders += [h.build(t, dst=0x40 + 4 * k + 1, src0=0x51),
+                      h.build(t, dst=0x40 + 4 * k + 2, src0=0x51)]
+    h.tick(colliders[:6])
+    h.tick(colliders[6:])
+    h.idle(6)
+
+    # Consumers of the aliases reach the dispatch stage in the collision cycle
+    consumers = []
+    for port, first, second in chosen:
+        near = [port] + [t for t in tiles if t != port]
+        for bus in (first, second):
+            sources = [None, None]
+            sources[source] = live[tiles.index(near[bus])]
+            consumers.append(h.build(port, src0=sources[0], src1=sources[1]))
+    slots = sorted(h.rng.sample(range(SLOTS), len(consumers)))
+    h.tick(extra_cpl=[0x51])
+    hold.completed = h.cycle - 1
+    h.tick(consumers, slots=slots)
+    collide_cycle = h.cycle
+    h.idle(10)
+    check(all(any(e[0] == collide_cycle and e[1] == t and e[2] == "collide" for e in h.events)
+              for t in tiles), "mask sweep: a tile did not collide")
+    check(all(op.issued is None for op in consumers), "mask sweep: consumer issued early")
+    h.tick(extra_cpl=[0x50])
+    gate.completed = h.cycle - 1
+    h.idle(12)
+    check(all(op.issued is not None for op in consumers), "mask sweep: consumer hung")
+    finish(h)
 
 
 # Core reset

@@ -134,14 +134,18 @@ class Harness:
         return op
 
     def payload(self):
-        return (self.rng.getrandbits(24) << 24) | len(self.ops)
+        # Spread the operation number over the low bits, so every payload bit toggles
+        number = ((len(self.ops) * 0x5BD1E9) & 0xFFFFFF) ^ 0xA5A5A5
+        return (self.rng.getrandbits(24) << 24) | number
 
     def build(self, port, dst=None, src0=None, src1=None, single=1, flags=FLAG_CREDIT,
               latency=None, config_bit=0):
+        # Fill unused tag fields with random tags, which the block must ignore
+        unused = [self.rng.randrange(256) for _ in range(3)]
         word = make_op(self.payload(), port,
-                       dst=dst or 0, dst_valid=int(dst is not None),
-                       src0=src0 or 0, src0_valid=int(src0 is not None),
-                       src1=src1 or 0, src1_valid=int(src1 is not None),
+                       dst=unused[0] if dst is None else dst, dst_valid=int(dst is not None),
+                       src0=unused[1] if src0 is None else src0, src0_valid=int(src0 is not None),
+                       src1=unused[2] if src1 is None else src1, src1_valid=int(src1 is not None),
                        single=single, config=config_bit)
         return self.new_op(word, flags, latency)
 

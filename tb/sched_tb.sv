@@ -462,7 +462,12 @@ module sched_tb;
       if (oldest < op_word.size() && op_sent[oldest] < cycle - wait_limit) begin
         $display("ERROR cycle %0d operation %0d sent in cycle %0d has not issued", cycle, oldest,
                  op_sent[oldest]);
-        $display("BENCH FAIL watchdog: operation %0d waited %0d cycles", oldest, wait_limit);
+        if (errors > 0) begin
+          $display("BENCH FAIL watchdog: operation %0d waited %0d cycles, after %s", oldest,
+                   wait_limit, first_error);
+        end else begin
+          $display("BENCH FAIL watchdog: operation %0d waited %0d cycles", oldest, wait_limit);
+        end
         return;
       end
 
