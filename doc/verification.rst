@@ -16,7 +16,9 @@ sender starts every port at 0 credits, spends one credit an operation, sends at 
 operations to a port in a beat and clears its own count when it disables a port. A renamer hands
 out the 256 tags under the tag reuse rule of the interface specification, and completion units
 return the tag of every multi-cycle operation between 1 and 40 cycles after its ``iss_valid``.
-The model checks its own bookkeeping as it runs. An operation with a credit that the model
+Payloads spread the operation's number over every bit, and the tag fields of unused sources and
+destinations carry random tags, which the block must ignore. The model checks its own
+bookkeeping as it runs. An operation with a credit that the model
 discards, an operation accepted without one, an entry granted while a lone requester issues, or
 an occupancy outside 0 to ``ENTRIES`` stops the generator. The generator compares ``ENTRIES``
 and the other sizes with ``rtl/sched_pkg.sv`` and stops when they differ.
@@ -69,8 +71,9 @@ Vectors
 
 ``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
 each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
-every cycle and the outputs the model expects, in a sparse text form, and all runs together take
-about 1.4 MB. Regenerate and commit the vectors with any change to the model or a run.
+every cycle and the outputs the model expects, in a sparse text form. All runs together take
+about 1.2 MB, and 1.7 MB with the copies that carry planted errors. Regenerate and commit the
+vectors with any change to the model or a run.
 
 Testbench
 ---------
@@ -128,10 +131,10 @@ The findings named below are those of the table in the Design review.
        consumer already waiting
      -
    * - ``+test=collide``
-     - the directed collision cases below
+     - the directed collision cases below, then four floods
      - O1, O2, O3, O5, B3, R1, R2, R4
    * - ``+test=dispatch``
-     - the directed dispatch-stage cases below
+     - the directed dispatch-stage cases below, then the sweep of dispatch-stage masks
      - O4, R3, R5
    * - ``+test=core_reset``
      - traffic on all ports, a core reset in mid-traffic, accesses in the two cycles before the
@@ -212,6 +215,20 @@ Directed cases
      - three-way collisions with age and entry order crossed, under policy 0 and policy 1, and a
        policy switch that lands between two grants
      - the grant order
+   * - floods
+     - every tile is filled with operations that wait on their own gate tags, the gates are
+       completed one a cycle in a shuffled order, and each freed entry is refilled with an
+       operation that waits on one common tag. Completing that tag makes all 32 entries of all
+       eight tiles request in one cycle. Three floods run under policy 0 and one under policy 1,
+       and the common tag is source 0 in two and source 1 in the other two.
+     - every pair of entries meets in the age order, and every source of every entry is woken
+       by a completion
+   * - mask sweep
+     - both colliders of every tile of a half are released in one cycle, each pair with an OR
+       equal to a live tag, while up to six consumers of those tags sit in the dispatch stage.
+       The consumers cover every port, both write ports, both sources and all four near buses,
+       in shuffled slots.
+     - the consumers wait for the real producers in the other half
 
 Figures
 -------
