@@ -7,8 +7,9 @@ logs=build/ci/logs
 rm -rf "$results"
 mkdir -p "$results" "$logs"
 
-function_steps="check-scripts signoff-sched_tile signoff-sched_top"
-layout_steps="flow equivalence equivalence-bad tile-check early-sched_tile views early-sched_top"
+# The top's function run is the longest step, so the tile's joins the layout lane
+function_steps="signoff-sched_top check-scripts"
+layout_steps="flow equivalence equivalence-bad tile-check early-sched_tile views early-sched_top signoff-sched_tile"
 
 # Run one step through make, unless a step that it needs has not passed
 run_step() {
@@ -63,6 +64,7 @@ function_lane=$!
     run_step early-sched_tile flow
     run_step views flow
     run_step early-sched_top views
+    run_step signoff-sched_tile
 ) &
 layout_lane=$!
 
