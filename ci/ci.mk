@@ -37,14 +37,10 @@ ci-tile-check: sched_tile-check
 ci-early-sched_tile: build/sched_tile/placed.def
 	signoff run signoff/sched_tile.toml --early $< -j $(CI_CORES) --out $(CI_DIR)/early/sched_tile
 
-# Tile views at both corners, then the top's synthesis on the views that its sign-off configuration names
-CI_TILE_VIEWS := sched_top_TILE_LEF=build/sched_tile/abstract/sched_tile.lef \
-  sched_top_TILE_LIB=build/sched_tile/abstract/sched_tile_slow.lib
-
+# Tile views, then the top's synthesis, which reads them when make starts
 ci-views:
-	$(MAKE) --no-print-directory sched_tile-abstract CORNER=slow
-	$(MAKE) --no-print-directory sched_tile-abstract CORNER=fast
-	$(MAKE) --no-print-directory sched_top-synth $(CI_TILE_VIEWS)
+	$(MAKE) --no-print-directory sched_tile-abstract
+	$(MAKE) --no-print-directory sched_top-synth
 
 # Constraints of the top on its synthesized netlist, until the top is placed here
 ci-early-sched_top:
