@@ -72,7 +72,7 @@ Vectors
 ``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
 each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
 every cycle and the outputs the model expects, in a sparse text form. All runs together take
-about 1.2 MB, and 1.7 MB with the copies that carry planted errors. Regenerate and commit the
+about 1.2 MB, and 1.9 MB with the copies that carry planted errors. Regenerate and commit the
 vectors with any change to the model or a run.
 
 Testbench
@@ -216,18 +216,18 @@ Directed cases
        policy switch that lands between two grants
      - the grant order
    * - floods
-     - every tile is filled with operations that wait on their own gate tags, the gates are
-       completed one a cycle in a shuffled order, and each freed entry is refilled with an
-       operation that waits on one common tag. Completing that tag makes all 32 entries of all
-       eight tiles request in one cycle. Three floods run under policy 0 and one under policy 1,
-       and the common tag is source 0 in two and source 1 in the other two.
-     - every pair of entries meets in the age order, and every source of every entry is woken
-       by a completion
+     - entry k of every tile is filled with an operation that waits on two gate tags, the gates
+       of one entry are completed every six cycles in a shuffled order, and each freed entry is
+       refilled before the next is freed with an operation that waits on two common tags.
+       Completing those makes all 32 entries of all eight tiles request in one cycle, with ages
+       shuffled against entry numbers. Three floods run under policy 0 and two under policy 1,
+       and the completion lanes rotate from flood to flood.
+     - every pair of entries meets in the age order, and both sources of every entry are woken
+       on every completion lane
    * - mask sweep
      - both colliders of every tile of a half are released in one cycle, each pair with an OR
-       equal to a live tag, while up to six consumers of those tags sit in the dispatch stage.
-       The consumers cover every port, both write ports, both sources and all four near buses,
-       in shuffled slots.
+       equal to a live tag, while six consumers of those tags sit in the dispatch stage. Over
+       about 50 rounds a half the consumers cover every slot, port, source and near bus.
      - the consumers wait for the real producers in the other half
 
 Figures
@@ -320,7 +320,7 @@ copy under ``build/bench/faults`` and wraps it in ``tb/sched_faults.sv``.
      - one expected issue points at another operation
      - comparison of ``iss_op``
    * - ``bad_credit_flag.vec``
-     - a discarded operation marked as sent with a credit
+     - a discarded operation marked as sent with a credit, and the run cut short
      - issue of every accepted operation, credits home at the end
    * - ``bad_unflagged.vec``
      - an accepted operation marked as sent without a credit

@@ -77,11 +77,19 @@ def main():
     vectors.lines[line] = f"i {port} {int(number) + 1}"
     vectors.write("bad_issue_word")
 
-    # A discarded operation marked as sent with a credit
+    # A discarded operation marked as sent with a credit, and the run cut short after it
     vectors = Vectors("dispatch")
     ops = vectors.operations()
     op = next(op for op in ops.values() if op["flags"] == 0 and not op["config"])
     vectors.set_op(op, flags=1)
+    last = max(o["issued"] for o in ops.values() if o["issued"] is not None
+               and o["cycle"] <= op["cycle"] + 20) + 10
+    cut = next(n for n, line in enumerate(vectors.lines)
+               if line.startswith("@ ") and int(line.split()[1]) > last)
+    vectors.lines = vectors.lines[:cut] + vectors.lines[-1:]
+    header = vectors.lines[0].split()
+    header[2] = str(last + 1)
+    vectors.lines[0] = " ".join(header)
     vectors.write("bad_credit_flag")
 
     # An accepted operation marked as sent without a credit

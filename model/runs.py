@@ -441,70 +441,67 @@ def run_collide():
     finish(h)
 
     # Floods: every entry of every tile pending at once, with ages scrambled
-    for number, (policy, source) in enumerate(((0, 0), (0, 1), (0, 0), (1, 1))):
+    for number, policy in enumerate((0, 0, 0, 1, 1)):
         h.log(f"flood {number}, policy {policy}")
-        flood(h, policy, source)
+        flood(h, number, policy)
     return h, finish(h)
 
 
-def flood(h, policy, source):
+def flood(h, number, policy):
     """Fill every tile, swap its entries for waiters in a shuffled order, then wake them all."""
-    gates = [0x80 + k for k in range(ENTRIES)]
-    wake = 0xA0
+    first = [0x80 + k for k in range(ENTRIES)]
+    second = [0xA0 + k for k in range(ENTRIES)]
+    wake = [0xC0, 0xC1]
     producers = [h.build(k % PORTS, dst=tag, single=0, latency="manual")
-                 for k, tag in enumerate(gates + [wake])]
+                 for k, tag in enumerate(first + second + wake)]
     while producers:
         h.tick(producers[:6])
         producers = producers[6:]
     h.drain(ports=range(PORTS))
 
-    # Fill each tile with operations that wait on their own gate
-    orders = []
-    for p in range(PORTS):
-        order = list(gates)
-        h.rng.shuffle(order)
-        orders.append(order)
-    queue = [(p, orders[p][k]) for k in range(ENTRIES) for p in range(PORTS)]
+    # Fill entry k of every tile with an operation that waits on gates k
+    queue = [(p, k) for k in range(ENTRIES) for p in range(PORTS)]
     while queue:
         beat = []
         used = {p: 0 for p in range(PORTS)}
         for item in list(queue):
-            if len(beat) == 6:
-                break
-            if used[item[0]] < 2:
+            if len(beat) < 6 and used[item[0]] < 2:
                 used[item[0]] += 1
                 beat.append(item)
                 queue.remove(item)
-        h.tick([h.build(p, src0=tag, single=h.rng.randint(0, 1)) for p, tag in beat])
+        h.tick([h.build(p, src0=first[k], src1=second[k], single=h.rng.randint(0, 1))
+                for p, k in beat])
     h.idle(4)
 
-    # Release the gates one a cycle and refill every freed entry with a waiter
-    released = 0
-    refills = [ENTRIES] * PORTS
-    while released < len(gates) or any(refills):
-        lanes = []
-        if released < len(gates):
-            lanes = [gates[released]]
-            released += 1
-        beat = []
-        used = {p: 0 for p in range(PORTS)}
-        for p in sorted(range(PORTS), key=lambda q: -refills[q]):
-            while refills[p] and h.credits[p] - used[p] > 0 and used[p] < 2 and len(beat) < 6:
-                sources = [None, None]
-                sources[source] = wake
-                sources[1 - source] = h.rng.choice([None, 0x10 + p])
-                beat.append(h.build(p, src0=sources[0], src1=sources[1],
-                                    single=h.rng.randint(0, 1)))
-                used[p] += 1
-                refills[p] -= 1
-        h.tick(beat, extra_cpl=lanes)
+    # Free the entries in a shuffled order, each refilled before the next is freed
+    # Entry k sees its completions on lanes k + number and k + number + 1, so four floods
+    # cover every lane for both sources of every entry.
+    order = list(range(ENTRIES))
+    h.rng.shuffle(order)
+    refills = [0] * PORTS
+    for k in order + [None, None]:
+        for step in range(6):
+            lanes = {}
+            if step == 0 and k is not None:
+                lanes = {(k + number) % 4: first[k], (k + number + 1) % 4: second[k]}
+                refills = [r + 1 for r in refills]
+            beat = []
+            used = {p: 0 for p in range(PORTS)}
+            for p in range(PORTS):
+                while refills[p] and h.credits[p] - used[p] > 0 and used[p] < 2 and len(beat) < 6:
+                    beat.append(h.build(p, src0=wake[0], src1=wake[1],
+                                        single=h.rng.randint(0, 1)))
+                    used[p] += 1
+                    refills[p] -= 1
+            h.tick(beat, extra_cpl=lanes)
+    check(not any(refills), "flood refills left over")
     h.idle(4)
     if policy:
         h.tick([h.config(ALL_PORTS, policy=1)])
         h.idle(2)
 
     # Wake every waiter at once
-    h.tick(extra_cpl=[wake])
+    h.tick(extra_cpl={number % 4: wake[0], (number + 2) % 4: wake[1]})
     h.idle(ENTRIES + 12)
     check(not h.outstanding, "flood did not drain")
     if policy:
@@ -669,66 +666,81 @@ def run_dispatch():
     check(reader.issued == writer.issued + 1, "reader woken by the later writer")
     finish(h)
 
-    # Masks from the dispatch stage for every port, write port, source and near bus
+    # Masks from the dispatch stage for every slot, write port, source and near bus
     for half in (0, 1):
-        for source in (0, 1):
-            h.log(f"masks of cancelled broadcasts, half {half}, source {source}")
-            pairs = [(p, first, second) for p in half_tiles(half)
-                     for first, second in ((0, 1), (1, 2), (2, 3), (3, 0))]
-            h.rng.shuffle(pairs)
-            while pairs:
+        h.log(f"masks of cancelled broadcasts, half {half}")
+        tiles = half_tiles(half)
+        uncovered = {(p, slot, bus, source) for p in tiles for slot in range(SLOTS)
+                     for bus in range(HALF) for source in range(2)}
+        while uncovered:
+            rounds = []
+            for _ in range(12):
+                if not uncovered:
+                    break
+                ports = h.rng.sample(tiles, 3)
+                layout = ports * 2
+                h.rng.shuffle(layout)
                 chosen = []
-                for pair in list(pairs):
-                    if len(chosen) < 3 and all(pair[0] != c[0] for c in chosen):
-                        chosen.append(pair)
-                        pairs.remove(pair)
-                cancelled_masks(h, half, source, chosen)
+                for slot, port in enumerate(layout):
+                    options = [c for c in uncovered if c[0] == port and c[1] == slot]
+                    if options:
+                        combination = h.rng.choice(sorted(options))
+                    else:
+                        combination = (port, slot, h.rng.randrange(HALF), h.rng.randrange(2))
+                    uncovered.discard(combination)
+                    chosen.append(combination)
+                rounds.append(chosen)
+            cancelled_masks(h, half, rounds)
     return h, finish(h)
 
 
-def cancelled_masks(h, half, source, chosen):
-    """Collide in every tile of a half while consumers of the aliases sit in C1."""
+def cancelled_masks(h, half, rounds):
+    """Collide in every tile of a half while consumers of the aliases sit in the dispatch stage."""
     tiles = half_tiles(half)
     other = half_tiles(1 - half)
     gate = h.build(other[0], dst=0x50, single=0, latency="manual")
-    hold = h.build(other[1], dst=0x51, single=0, latency="manual")
-    h.tick([gate, hold])
+    h.tick([gate])
     h.idle(8)
 
     # Live producers of the alias tags, in the other half
     live = [0x40 + 4 * k + 3 for k in range(HALF)]
     producers = [h.build(other[k], dst=live[k], src0=0x50) for k in range(HALF)]
     h.tick(producers)
-
-    # Two colliders a tile, held until the same cycle
-    colliders = []
-    for k, t in enumerate(tiles):
-        colliders += [h.build(t, dst=0x40 + 4 * k + 1, src0=0x51),
-                      h.build(t, dst=0x40 + 4 * k + 2, src0=0x51)]
-    h.tick(colliders[:6])
-    h.tick(colliders[6:])
-    h.idle(6)
-
-    # Consumers of the aliases reach the dispatch stage in the collision cycle
     consumers = []
-    for port, first, second in chosen:
-        near = [port] + [t for t in tiles if t != port]
-        for bus in (first, second):
+    for number, chosen in enumerate(rounds):
+        hold = h.build(other[1], dst=0x51, single=0, latency="manual")
+        h.tick([hold])
+        h.idle(6)
+
+        # Two colliders a tile, held until the same cycle
+        colliders = []
+        for k, t in enumerate(tiles):
+            colliders += [h.build(t, dst=0x40 + 4 * k + 1, src0=0x51),
+                          h.build(t, dst=0x40 + 4 * k + 2, src0=0x51)]
+        h.tick(colliders[:6])
+        h.tick(colliders[6:])
+        h.idle(6)
+
+        # Consumers of the aliases reach the dispatch stage in the collision cycle
+        beat = []
+        for port, slot, bus, source in chosen:
+            near = [port] + [t for t in tiles if t != port]
             sources = [None, None]
             sources[source] = live[tiles.index(near[bus])]
-            consumers.append(h.build(port, src0=sources[0], src1=sources[1]))
-    slots = sorted(h.rng.sample(range(SLOTS), len(consumers)))
-    h.tick(extra_cpl=[0x51])
-    hold.completed = h.cycle - 1
-    h.tick(consumers, slots=slots)
-    collide_cycle = h.cycle
-    h.idle(10)
-    check(all(any(e[0] == collide_cycle and e[1] == t and e[2] == "collide" for e in h.events)
-              for t in tiles), "mask sweep: a tile did not collide")
+            beat.append(h.build(port, src0=sources[0], src1=sources[1]))
+        h.tick(extra_cpl=[0x51])
+        hold.completed = h.cycle - 1
+        h.tick(beat)
+        collide_cycle = h.cycle
+        consumers += beat
+        h.idle(6)
+        check(all(any(e[0] == collide_cycle and e[1] == t and e[2] == "collide"
+                      for e in h.events) for t in tiles), "mask sweep: a tile did not collide")
+    h.idle(4)
     check(all(op.issued is None for op in consumers), "mask sweep: consumer issued early")
     h.tick(extra_cpl=[0x50])
     gate.completed = h.cycle - 1
-    h.idle(12)
+    h.idle(ENTRIES + 12)
     check(all(op.issued is not None for op in consumers), "mask sweep: consumer hung")
     finish(h)
 

@@ -211,17 +211,16 @@ class Harness:
         due = [c for c in self.completions if c[0] <= self.cycle]
         due.sort()
         lanes = [(0, 0)] * CPL
-        lane = 0
-        for tag in extra_cpl:
+        placed_lanes = extra_cpl if isinstance(extra_cpl, dict) else dict(enumerate(extra_cpl))
+        for lane, tag in placed_lanes.items():
             lanes[lane] = (1, tag)
-            lane += 1
+        free_lanes = [lane for lane in range(CPL) if lane not in placed_lanes]
         taken = []
         for item in due:
-            if lane >= CPL:
+            if not free_lanes:
                 break
-            lanes[lane] = (1, item[1])
+            lanes[free_lanes.pop(0)] = (1, item[1])
             self.ops[item[2]].completed = self.cycle
-            lane += 1
             taken.append(item)
         for item in taken:
             self.completions.remove(item)
