@@ -227,7 +227,7 @@ Directed cases
    * - mask sweep
      - both colliders of every tile of a half are released in one cycle, each pair with an OR
        equal to a live tag, while six consumers of those tags sit in the dispatch stage. Over
-       about 50 rounds a half the consumers cover every slot, port, source and near bus.
+       about 45 rounds a half the consumers cover every slot, port, source and near bus.
      - the consumers wait for the real producers in the other half
 
 Figures
