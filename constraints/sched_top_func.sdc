@@ -54,7 +54,8 @@ set_output_delay {*}$reference -max 118 [get_ports scan_out*]
 set_output_delay {*}$reference -min 0 [get_ports scan_out*]
 
 # Asynchronous reset
-set_input_delay {*}$reference 0 [get_ports rst_n]
+# Give rst_n a plain clock edge, not the tree's mean arrival, since the bound below ignores latency.
+set_input_delay 0 -clock clk [get_ports rst_n]
 # Bound the wire of rst_n instead of timing it to clk, because it has no clock and only enters
 # the two-flop synchronizer beside its pin.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
