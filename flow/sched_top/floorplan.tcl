@@ -35,8 +35,8 @@ puts [format "floorplan: tile %.3f x %.3f um" $tile_width $tile_height]
 # other-half bus registers. Synthesis names only registers by their unit, so the north strip is
 # sized for all other cells: dispatch, scoreboard, crossbar, configuration and credits are most of
 # them. Flops count at the size of their scan twins.
-set areas {north 0.0 south 0.0 middle 0.0}
-set members {north {} south {} middle {}}
+set areas {north 0.0 south 0.0 middle 0.0 reset 0.0}
+set members {north {} south {} middle {} reset {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
         set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
     }
     set part north
-    foreach group {north south middle} {
+    foreach group {north south middle reset} {
         if {[regexp [dict get $floorplan_groups $group] $name]} {
             set part $group
             dict lappend members $group $inst
@@ -204,6 +204,11 @@ keep_in_region south_strip [list $core_x $core_y $core_right [expr {$tiles_botto
     [dict get $members south]
 keep_in_region middle_channel [list $middle_left $tiles_bottom $middle_right $tiles_top] \
     [dict get $members middle]
+
+# Keep the reset synchronizer beside the clock and reset pins, at the east end of the channel
+# between the rows, since its input is bounded only by the wire from rst_n
+keep_in_region reset_sync [list [expr {$core_right - $channel}] [expr {$row_channel_bottom + $halo}] \
+    $core_right [expr {$row_channel_top - $halo}]] [dict get $members reset]
 
 # Pins of each interface on its edge
 proc port_names {patterns} {

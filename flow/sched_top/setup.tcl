@@ -27,6 +27,20 @@ set reset_sync_pattern {u_reset_sync.*}
 set place_density 0.55
 set max_fanout 24
 
+# Clock tree, estimated on M5 where its trunk runs. The tree balances the top's flops to the tiles'
+# clock pins plus their own insertion, which the tiles' views give as clock tree paths; 60 ps of
+# the block's 100 ps leaves room for routing.
+set clock_wire_layer M5
+set clock_max_skew 60
+
+# Repair after the tree
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Hardened tile
 set tile_master sched_tile
 
@@ -35,6 +49,7 @@ set floorplan_groups {
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
     south {^u_issue_out\.|^u_broadcast\.completion_}
     middle {^u_broadcast\.copy_}
+    reset {^u_reset_sync\.}
 }
 set clamp_master AND2x2_ASAP7_75t_R
 
