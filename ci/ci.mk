@@ -3,7 +3,7 @@
 CI_DIR := build/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-tools ci-check-scripts ci-flow ci-equivalence ci-equivalence-bad ci-tile-check ci-views
+.PHONY: ci ci-tools ci-check-scripts ci-flow ci-flow-stops ci-equivalence ci-equivalence-bad ci-tile-check ci-views
 .PHONY: ci-signoff-sched_tile ci-signoff-sched_top ci-early-sched_tile ci-early-sched_top
 
 # Run every step and list the results
@@ -32,6 +32,10 @@ ci-equivalence: sched_tile-equivalence
 ci-equivalence-bad: sched_tile-equivalence-bad
 
 ci-tile-check: sched_tile-check
+
+# The flow must stop on each fault planted in a copy of the tile's constraints or stages
+ci-flow-stops: build/sched_tile/stitch.odb build/sched_tile/resize.odb
+	@env $(sched_tile_ENV) PNR="$(PNR)" bash ci/flow_stops.sh
 
 # Constraints and taps of the placed tile
 ci-early-sched_tile: build/sched_tile/placed.def

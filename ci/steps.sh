@@ -9,7 +9,7 @@ mkdir -p "$results" "$logs"
 
 # The top's function run is the longest step, so the tile's joins the layout lane
 function_steps="signoff-sched_top check-scripts"
-layout_steps="flow equivalence equivalence-bad tile-check early-sched_tile views early-sched_top signoff-sched_tile"
+layout_steps="flow equivalence equivalence-bad tile-check flow-stops early-sched_tile views early-sched_top signoff-sched_tile"
 
 # Run one step through make, unless a step that it needs has not passed
 run_step() {
@@ -30,7 +30,7 @@ run_step() {
 
     # Print the verdicts of the step in one piece, so that the other lane's lines stay apart
     local digest
-    digest=$(grep -aE '^(PASS|FAIL|N/A) +[a-z]|^SIGNOFF |^(ci|check-scripts|equivalence):' "$logs/$step.log" | head -n 20)
+    digest=$(grep -aE '^(PASS|FAIL|N/A) +[a-z]|^SIGNOFF |^(ci|check-scripts|equivalence|flow stops):' "$logs/$step.log" | head -n 20)
     if [ -z "$digest" ]; then
         digest=$(tail -n 3 "$logs/$step.log")
     fi
@@ -61,6 +61,7 @@ function_lane=$!
     run_step equivalence flow
     run_step equivalence-bad flow
     run_step tile-check flow
+    run_step flow-stops flow
     run_step early-sched_tile flow
     run_step views flow
     run_step early-sched_top views
