@@ -6,7 +6,7 @@ SIM_TIMESCALE := 1ns/1ps
 # Verilator builds the testbench as sign-off does
 VERILATOR := verilator
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
-	--timescale $(SIM_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style -O2
+	--timescale $(SIM_TIMESCALE) --assert -Wno-fatal -Wno-lint -Wno-style -O2
 
 # sim_build FOLDER TOP FILES
 sim_build = $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1) --top-module $(2) -o $(2) $(3)
