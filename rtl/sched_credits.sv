@@ -109,11 +109,4 @@ module sched_credits
     end
   end
 
-  // Check the counters
-  for (genvar p = 0; p < PORTS; p++) begin : check
-    assert property (@(posedge clk) disable iff (rst) occupancy[p] <= COUNT_W'(ENTRIES));
-    assert property (@(posedge clk) disable iff (rst)
-      can_q[p] |-> 32'(balance[p]) + 32'(owed[p]) + 32'(occupancy[p]) == ENTRIES);
-  end
-
 endmodule

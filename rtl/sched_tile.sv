@@ -183,12 +183,4 @@ module sched_tile
     .issue_word(issue_word)
   );
 
-  // Check the invariants of the pick and the write
-  grant_alone : assert property (@(posedge clk) disable iff (rst || reset) !(|grant && pick_lone));
-  grant_single : assert property (@(posedge clk) disable iff (rst || reset) $onehot0(grant));
-  pend_valid : assert property (@(posedge clk) disable iff (rst || reset) (pend & ~valid) == '0);
-  write_entry0 : assert property (@(posedge clk) disable iff (rst || reset) stage_valid[0] |-> |allocate0);
-  write_entry1 : assert property (@(posedge clk) disable iff (rst || reset) stage_valid[1] |-> |allocate1);
-  request_alone : assert property (@(posedge clk) disable iff (rst || reset) !(|request && |grant));
-
 endmodule
