@@ -7,6 +7,8 @@ include flow/lib/flow.mk
 include flow/sched_tile/block.mk
 -include flow/sched_top/block.mk
 include tools/eqcheck.mk
+include tb/bench.mk
+include tests/power/power.mk
 include ci/ci.mk
 
 .PHONY: all
