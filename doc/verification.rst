@@ -220,8 +220,9 @@ Directed cases
        of one entry are completed every six cycles in a shuffled order, and each freed entry is
        refilled before the next is freed with an operation that waits on two common tags.
        Completing those makes all 32 entries of all eight tiles request in one cycle, with ages
-       shuffled against entry numbers. Three floods run under policy 0 and two under policy 1,
-       and the completion lanes rotate from flood to flood.
+       shuffled against entry numbers. Four floods run under policy 0 and two under policy 1,
+       each shuffled order is followed by its reverse, and the completion lanes rotate from
+       flood to flood.
      - every pair of entries meets in the age order, and both sources of every entry are woken
        on every completion lane
    * - mask sweep

@@ -441,13 +441,19 @@ def run_collide():
     finish(h)
 
     # Floods: every entry of every tile pending at once, with ages scrambled
-    for number, policy in enumerate((0, 0, 0, 1, 1)):
+    # Each shuffled order is followed by its reverse, so every pair of entries meets in both ages
+    for number, policy in enumerate((0, 0, 0, 0, 1, 1)):
+        if number % 2 == 0:
+            order = list(range(ENTRIES))
+            h.rng.shuffle(order)
+        else:
+            order.reverse()
         h.log(f"flood {number}, policy {policy}")
-        flood(h, number, policy)
+        flood(h, number, policy, list(order))
     return h, finish(h)
 
 
-def flood(h, number, policy):
+def flood(h, number, policy, order):
     """Fill every tile, swap its entries for waiters in a shuffled order, then wake them all."""
     first = [0x80 + k for k in range(ENTRIES)]
     second = [0xA0 + k for k in range(ENTRIES)]
@@ -476,8 +482,6 @@ def flood(h, number, policy):
     # Free the entries in a shuffled order, each refilled before the next is freed
     # Entry k sees its completions on lanes k + number and k + number + 1, so four floods
     # cover every lane for both sources of every entry.
-    order = list(range(ENTRIES))
-    h.rng.shuffle(order)
     refills = [0] * PORTS
     for k in order + [None, None]:
         for step in range(6):
