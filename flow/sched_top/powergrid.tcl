@@ -10,14 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_V
 
 # Rails and straps
-# M7 carries the three nets in turn at 1.8 um, so that every row piece of 8 um between tiles
-# meets a strap of each net; 0.288 um straps keep 84% of the M7 tracks for the buses.
+# M7 carries the three nets in turn at 2.5 um, so that every row piece between the tiles, 7.9 um
+# wide once the taps' halo is cut, meets a whole strap of each net; 0.288 um straps keep 88% of
+# the M7 tracks for the buses. At 1.8 um the global route of the placed top overflowed more over
+# the tiles.
 # M8 and M9 carry power only: straps of 1.6 um, 2.8 um apart, put two straps of each net under
 # every bump pad of 16 um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch 5.4 -offset 0.9 -nets {VDD VSS VDD_V}
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch 7.5 -offset 0.9 -nets {VDD VSS VDD_V}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.4 -offset 1.4 -nets {VDD VSS VDD_V}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.4 -offset 1.4 -nets {VDD VSS VDD_V}
 
