@@ -7,9 +7,9 @@ logs=build/ci/logs
 rm -rf "$results"
 mkdir -p "$results" "$logs"
 
-# The top's function run is the longest step, so the tile's joins the layout lane
 function_steps="signoff-sched_top check-scripts"
-layout_steps="flow equivalence equivalence-bad tile-check flow-stops early-sched_tile views early-sched_top signoff-sched_tile"
+layout_steps="flow equivalence equivalence-bad tile-check flow-stops early-sched_tile views early-sched_top"
+shared_steps="signoff-sched_tile"
 
 # Run one step through make, unless a step that it needs has not passed
 run_step() {
@@ -45,6 +45,16 @@ run_step() {
     fi
 }
 
+# Run the steps that no lane owns in whichever lane ends first, claiming each by an atomic mkdir
+take_shared_steps() {
+    local step
+    for step in $shared_steps; do
+        if mkdir "$results/$step.claimed" 2> /dev/null; then
+            run_step "$step"
+        fi
+    done
+}
+
 # Check the tools first
 start_all=$SECONDS
 run_step tools
@@ -54,6 +64,7 @@ run_step tools
     for step in $function_steps; do
         run_step "$step"
     done
+    take_shared_steps
 ) &
 function_lane=$!
 (
@@ -65,7 +76,7 @@ function_lane=$!
     run_step early-sched_tile flow
     run_step views flow
     run_step early-sched_top views
-    run_step signoff-sched_tile
+    take_shared_steps
 ) &
 layout_lane=$!
 
@@ -91,7 +102,7 @@ wait $heartbeat
 passed=0
 failed=0
 echo "ci: results after $((SECONDS - start_all)) s"
-for step in tools $function_steps $layout_steps; do
+for step in tools $function_steps $layout_steps $shared_steps; do
     if [ -f "$results/$step" ]; then
         read -r verdict seconds note < "$results/$step"
     else
