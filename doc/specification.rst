@@ -457,6 +457,59 @@ other-half dependents at the end of N+2, and a dependent that requested on it is
 pick, at N+3 at the latest. The bound of four cycles holds per victim. A killed dependent is a
 victim in turn, and its own dependents are undone within four cycles of its own request.
 
+Floorplan
+---------
+
+The block is two rows of four square tiles. Tiles 4-7 form the west half and tiles 0-3 the east
+half, and the port number rises from the east edge, where the clock, reset and scan pins enter,
+towards the west. The even port of each pair sits in the south row. Within a half the two columns
+are mirrored about the vertical axis, so the bus pins of all four tiles face the half's inner
+channel, where the same-half buses and the clamps run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column (west to east)
+     - north row
+     - south row
+     - orientation
+   * - 0
+     - ``u_tile_7``
+     - ``u_tile_6``
+     - R0
+   * - 1
+     - ``u_tile_5``
+     - ``u_tile_4``
+     - MY
+   * - 2
+     - ``u_tile_3``
+     - ``u_tile_2``
+     - R0
+   * - 3
+     - ``u_tile_1``
+     - ``u_tile_0``
+     - MY
+
+A tile's cells at 32 entries take 3,660 um2 after placement with scan flops. At the 52% target
+the core is 81.3 um square, and the die with its halo is 83.4 um. The tile's write-port pins lie
+on its north edge, its issue pins on its south edge, and its bus, far-bus and completion pins on
+the edge that faces its half's inner channel.
+
+The top's core is 4 x 83.4 + 3 x 12 + 2 x 1 = 371.7 um wide, with 12 um channels and a 1 um
+halo at the tiles, and 8.1 + 2 x 83.4 + 12.2 + 24.3 = 211.4 um tall, so the outline is 1.76:1.
+The north strip holds the dispatch register, the scoreboard, the crossbar, the configuration and
+the credits, and is sized by the wires that cross it (about 860) rather than by its cells. The
+south strip holds the issue output registers. The channel between the halves holds the
+other-half bus registers and the completion register, which is there because it feeds every
+tile and the scoreboard at once. The clamps are fixed beside the pins of tiles 4-7, in always-on
+rows.
+
+Dispatch and credits are on the north edge, issue ports and completions on the south edge, and
+the clock, reset and scan pins on the east edge. The tiles route on M2 to M6 and have their
+supply pins on M6. The top routes on M2 to M7, with M7 running vertically over the tiles, and
+M8 and M9 carry power. VDD and VDD_V each have a grid fed from bumps at a 50 um pitch, with the
+VDD_V bumps over the west tiles only.
+
 Timing budgets
 --------------
 
