@@ -385,8 +385,9 @@ design,bench,mutants`` and ``--only coverage``.
 
 Three mutants survive. Two hold the vector-domain reset term of tiles 4-7 off. That reset only
 takes effect on empty tiles, so it changes nothing that a two-state simulation shows. The third
-drops one bit of the age matrix of tile 5 in the picker, where the lower entry number already
-wins the tie that the bit would break.
+holds one bit of tile 5's age matrix (entries 27 and 28) at 0 in the picker. The floods put
+that pair in both age orders while both are pending, so the bit looks redundant there, but
+this has not been proved.
 
 In the four-state simulator the RTL's own concurrent assertions in the tiles, the dispatch stage
 and the credit unit (40 in all) fail once each at the first clock edge, before the reset
