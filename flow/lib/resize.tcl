@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage
 
+# Put a buffer on every port that switches, so that the level above meets one cell of known drive and load
+buffer_ports -inputs -outputs
+
 # Buffer high-fanout nets such as the scan enable, then fix slew and load
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
