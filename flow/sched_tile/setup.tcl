@@ -33,10 +33,10 @@ set max_fanout 24
 set clock_wire_layer M5
 set clock_max_skew 30
 
-# Repair after the tree. Hold keeps 5 ps beyond the constraints' 10 ps, because flat timing of the top
+# Repair after the tree. Hold keeps 8 ps beyond the constraints' 10 ps, because flat timing of the top
 # read hold inside a block a few picoseconds worse than the block alone.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 8
 
 # Routing
 set route_adjustment 0.25
