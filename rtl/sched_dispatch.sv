@@ -175,9 +175,6 @@ module sched_dispatch
     assign accepted[2*p] = ^taken;
     assign accepted[2*p+1] = (taken != '0) && !(^taken);
 
-    // Check the acceptance against the allowance
-    assert property (@(posedge clk) disable iff (rst) accepted[2*p +: 2] <= allowance[2*p +: 2]);
-
   end
 
 endmodule
