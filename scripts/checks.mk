@@ -1,0 +1,67 @@
+# Flat timing and IR drop of the block
+
+FLAT_DIR := build/flat
+FLAT_MODES := func func_voff scan_shift
+FLAT_CORNERS := SS FF
+FLAT_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+FLAT_LIBS_SS = $(SLOW_LIBS)
+FLAT_LIBS_FF = $(FAST_LIBS)
+
+.PHONY: flat-inputs flat-timing ir-report ir-report-bad
+
+# $(1) level, $(2) its flow stages from the first that has a clock tree, $(3) views of its blocks.
+# A level's sign-off netlist and parasitics are taken where they exist, else the latest stage of its
+# flow is written as a netlist with wires extracted from its routes or estimated. A stage older than
+# the one before it is left over from an earlier run and is passed by.
+define flat_level
+	@signoff=build/signoff/$(1); \
+	if [ -s $$signoff/layout/final.v ] && [ -s $$signoff/parasitics/SS.spef ] && [ -s $$signoff/parasitics/FF.spef ]; then \
+	  printf '%s\n' "$(1)_netlist=$$signoff/layout/final.v" "$(1)_spef_SS=$$signoff/parasitics/SS.spef" \
+	    "$(1)_spef_FF=$$signoff/parasitics/FF.spef" "$(1)_kind=signoff" > $(FLAT_DIR)/$(1).inputs; \
+	else \
+	  database=; \
+	  for stage in $(2); do \
+	    file=build/$(1)/$$stage.odb; \
+	    if [ -f $$file ] && { [ -z "$$database" ] || [ ! $$file -ot $$database ]; }; then database=$$file; last=$$stage; fi; \
+	  done; \
+	  [ -n "$$database" ] || { echo "flat: $(1) has neither a sign-off netlist nor a database with a clock tree"; exit 2; }; \
+	  case $$last in route|eco|final) kind=extracted;; global_route) kind=global_routing;; *) kind=placement;; esac; \
+	  echo "flat: $(1) netlist from $$database, parasitics $$kind"; \
+	  FLAT_LIBS="$(SLOW_LIBS) $(3)" FLAT_DB=$$database FLAT_SETUP=flow/$(1)/setup.tcl FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" \
+	    FLAT_NETLIST=$(FLAT_DIR)/$(1).v FLAT_SPEF=$(FLAT_DIR)/$(1).spef FLAT_PARASITICS=$$kind FLOW_PLATFORM=$(PLATFORM_DIR) \
+	    $(PNR) scripts/flat_netlist.tcl > $(FLAT_DIR)/logs/$(1)_netlist.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/logs/$(1)_netlist.log; exit 2; }; \
+	  printf '%s\n' "$(1)_netlist=$(FLAT_DIR)/$(1).v" "$(1)_spef_SS=$(FLAT_DIR)/$(1).spef" \
+	    "$(1)_spef_FF=$(FLAT_DIR)/$(1).spef" "$(1)_kind=$$kind" "$(1)_database=$$database" > $(FLAT_DIR)/$(1).inputs; \
+	fi; \
+	sed 's/^/flat: /' $(FLAT_DIR)/$(1).inputs
+endef
+
+# Netlists and parasitics of both levels
+flat-inputs:
+	@mkdir -p $(FLAT_DIR)/logs
+	$(call flat_level,sched_tile,clock global_route route eco final,)
+	$(call flat_level,sched_top,clock global_route route eco final,$(sched_top_MACRO_LIBS))
+
+# Flat timing and skew of every mode at both corners, one corner a session
+flat-timing: flat-inputs
+	@. $(FLAT_DIR)/sched_tile.inputs; . $(FLAT_DIR)/sched_top.inputs; \
+	libs_SS="$(FLAT_LIBS_SS)"; libs_FF="$(FLAT_LIBS_FF)"; worst=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    echo "flat: timing $$mode at $$corner"; \
+	    eval libs=\$$libs_$$corner tile_spef=\$$sched_tile_spef_$$corner top_spef=\$$sched_top_spef_$$corner; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/sched_top_$$mode.sdc \
+	      FLAT_TILE_NETLIST=$$sched_tile_netlist FLAT_TILE_SPEF=$$tile_spef \
+	      FLAT_TOP_NETLIST=$$sched_top_netlist FLAT_TOP_SPEF=$$top_spef FLAT_TOP_PARASITICS=$$sched_top_kind \
+	      FLAT_ARRIVALS=$(FLAT_DIR)/arrivals_$${mode}_$$corner.txt \
+	      $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1; \
+	    status=$$?; \
+	    grep -a '^flat: ' $(FLAT_DIR)/logs/$${mode}_$$corner.log > $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	    grep -aE '^flat: (PASS|FAIL|.* worst|.* skew|.* enters)' $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	    grep -aqE '^flat: (PASS|FAIL) '$$mode $(FLAT_DIR)/$${mode}_$$corner.txt || { tail -5 $(FLAT_DIR)/logs/$${mode}_$$corner.log; status=2; }; \
+	    [ $$status -le $$worst ] || worst=$$status; \
+	  done; \
+	done; \
+	grep -ah '^flat: \(PASS\|FAIL\) [a-z_]* [SF][SF]' $(FLAT_DIR)/*_[SF][SF].txt; \
+	exit $$worst
