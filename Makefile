@@ -9,6 +9,7 @@ include flow/sched_tile/block.mk
 include tools/eqcheck.mk
 include tb/bench.mk
 include tests/power/power.mk
+include tests/probe/probe.mk
 include scripts/checks.mk
 include ci/ci.mk
 
