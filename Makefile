@@ -10,6 +10,7 @@ include tools/eqcheck.mk
 include tb/bench.mk
 include tests/power/power.mk
 include tests/probe/probe.mk
+include tests/scan/scan.mk
 include scripts/checks.mk
 include ci/ci.mk
 
