@@ -7,7 +7,7 @@ FLAT_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_
 FLAT_LIBS_SS = $(SLOW_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS)
 
-.PHONY: flat-inputs flat-timing ir-report ir-report-bad
+.PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad
 
 # $(1) level, $(2) its flow stages from the first that has a clock tree, $(3) views of its blocks.
 # A level's sign-off netlist and parasitics are taken where they exist, else the latest stage of its
@@ -65,3 +65,18 @@ flat-timing: flat-inputs
 	done; \
 	grep -ah '^flat: \(PASS\|FAIL\) [a-z_]* [SF][SF]' $(FLAT_DIR)/*_[SF][SF].txt; \
 	exit $$worst
+
+# The flat run on a copy of the tile's parasitics without one net, which must fail
+flat-timing-bad: flat-inputs
+	@mkdir -p $(FLAT_DIR)/bad
+	@. $(FLAT_DIR)/sched_tile.inputs; . $(FLAT_DIR)/sched_top.inputs; \
+	echo "flat: func at SS with tests/cases/flat_spef_bad.awk applied to $$sched_tile_spef_SS, should fail"; \
+	awk -f tests/cases/flat_spef_bad.awk $$sched_tile_spef_SS > $(FLAT_DIR)/bad/sched_tile_SS.spef; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$(FLAT_LIBS_SS)" FLAT_SDC=constraints/sched_top_func.sdc \
+	  FLAT_TILE_NETLIST=$$sched_tile_netlist FLAT_TILE_SPEF=$(FLAT_DIR)/bad/sched_tile_SS.spef \
+	  FLAT_TOP_NETLIST=$$sched_top_netlist FLAT_TOP_SPEF=$$sched_top_spef_SS FLAT_TOP_PARASITICS=$$sched_top_kind \
+	  FLAT_ARRIVALS=$(FLAT_DIR)/bad/arrivals.txt \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/func_SS.log 2>&1; \
+	status=$$?; \
+	grep -a '^flat: .*parasitics' $(FLAT_DIR)/bad/func_SS.log; \
+	test $$status -eq 1 && grep -aq '^flat: FAIL drivers without parasitics' $(FLAT_DIR)/bad/func_SS.log
