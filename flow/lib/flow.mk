@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(VT_LIST),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -165,10 +166,11 @@ build/$(1)/abstract.inputs: build/$(1)/final.odb FORCE
 
 $$(eval $$(call flow_views,$(1),slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))
 $$(eval $$(call flow_views,$(1),fast,$$(FAST_LIBS) $$($(1)_MACRO_FAST_LIBS)))
+$$(eval $$(call flow_views,$(1),typical,$$(TYPICAL_LIBS) $$($(1)_MACRO_TYPICAL_LIBS)))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1)_slow.lib
 
-$(1)-abstract: build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_fast.lib
+$(1)-abstract: build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_fast.lib build/$(1)/abstract/$(1)_typical.lib
 
 # Placed block against its floorplan, scan and threshold voltage targets
 $(1)-check: build/$(1)/placed.def
