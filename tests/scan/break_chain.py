@@ -30,7 +30,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="the flow's chain list")
     parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--mode", choices=["cut", "swap"], required=True)
+    parser.add_argument("--mode", choices=["cut", "swap", "order"], required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -53,6 +53,17 @@ def main():
         lines[index] = lines[index].replace(f".SI({net})", ".SI()")
         print(f"break_chain: chain {arguments.chain} cut at flop {len(flops) // 2 + 1} of {len(flops)} "
               f"({name}), its SI was {net}")
+
+    # Swap two neighbouring flops by turning their scan inputs and the next one's, so the chain keeps its length
+    elif arguments.mode == "order":
+        position = len(flops) // 2
+        names = flops[position:position + 3]
+        found = [find_scan_input(lines, name) for name in names]
+        nets = [net for _, net in found]
+        for (index, net), new in zip(found, [nets[2], nets[0], nets[1]]):
+            lines[index] = lines[index].replace(f".SI({net})", f".SI({new})")
+        print(f"break_chain: chain {arguments.chain} flops {position + 1} and {position + 2} of {len(flops)} "
+              f"change places ({names[0]}, {names[1]})")
 
     # Swap the scan inputs of two flops, which shortens the chain and closes a loop
     else:

@@ -57,7 +57,9 @@ def main():
     parser.add_argument("--tile-chains", help="chain list of the tile, for the top")
     parser.add_argument("--tile-netlist", help="netlist of the tile, for the top")
     parser.add_argument("--tile-module", default="sched_tile")
+    parser.add_argument("--root", required=True, help="hierarchical name of the level in the testbench")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--order-out", required=True, help="taps of every flop's output, chain by chain")
     arguments = parser.parse_args()
 
     # Check the level's own chains against its netlist
@@ -65,6 +67,7 @@ def main():
     instances = read_instances(arguments.netlist)
     check_flops(chains, instances, arguments.chains)
     lengths = {chain: len(flops) for chain, flops in chains.items()}
+    paths = {chain: [f"{arguments.root}.\\{name} " for name in flops] for chain, flops in chains.items()}
     print(f"chains: {arguments.chains}: " + ", ".join(f"chain {c} {n}" for c, n in sorted(lengths.items())))
 
     # Give each tile instance of the top its own chains, chain k of tile t on scan_in[t*chains+k]
@@ -72,16 +75,17 @@ def main():
         tile_chains = read_chains(arguments.tile_chains)
         check_flops(tile_chains, read_instances(arguments.tile_netlist), arguments.tile_chains)
         per_tile = len(tile_chains)
-        tiles = sorted(int(re.search(r"(\d+)$", name).group(1))
+        tiles = sorted((int(re.search(r"(\d+)$", name).group(1)), name)
                        for name, cell in instances.items() if cell == arguments.tile_module)
         if not tiles:
             sys.exit(f"chains: {arguments.netlist} holds no {arguments.tile_module}")
-        for tile in tiles:
+        for tile, instance in tiles:
             for k, flops in sorted(tile_chains.items()):
                 chain = tile * per_tile + k
                 if chain in lengths:
                     sys.exit(f"chains: chain {chain} is both a tile chain and a chain of the top")
                 lengths[chain] = len(flops)
+                paths[chain] = [f"{arguments.root}.{instance}.\\{name} " for name in flops]
         print(f"chains: {len(tiles)} tiles of {per_tile} chains of "
               + " and ".join(str(len(flops)) for _, flops in sorted(tile_chains.items())) + " flops")
 
@@ -93,6 +97,21 @@ def main():
         for chain, length in sorted(lengths.items()):
             handle.write(f"{chain} {length} {length % 2}\n")
     print(f"chains: {len(lengths)} chains written to {arguments.out}")
+
+    # Tap every flop's output, chain after chain from its scan input
+    total = sum(lengths.values())
+    lines = [f"// Chain order taps, written by tests/scan/chains.py from {arguments.chains}", "",
+             "package scan_order_pkg;", f"  localparam int FLOPS = {total};", "endpackage", "",
+             "module scan_order (", "  output logic [scan_order_pkg::FLOPS-1:0] state", ");", ""]
+    bit = 0
+    for chain in sorted(paths):
+        for path in paths[chain]:
+            lines.append(f"  assign state[{bit}] = {path}.QN;")
+            bit += 1
+    lines += ["", "endmodule", ""]
+    with open(arguments.order_out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"chains: {total} flop outputs tapped in {arguments.order_out}")
 
 
 if __name__ == "__main__":

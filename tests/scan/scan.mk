@@ -30,16 +30,18 @@ scan-netlists:
 	@$(call scan_netlist,sched_tile,$(SCAN_TILE_DB))
 	@$(call scan_netlist,sched_top,$(SCAN_TOP_DB))
 	@python3 tests/scan/chains.py --chains $(SCAN_DIR)/sched_tile.chains --netlist $(SCAN_DIR)/sched_tile.v \
-		--out $(SCAN_DIR)/sched_tile.list
+		--root scan_tile_tb.dut --out $(SCAN_DIR)/sched_tile.list --order-out $(SCAN_DIR)/sched_tile_order.sv
 	@python3 tests/scan/chains.py --chains $(SCAN_DIR)/sched_top.chains --netlist $(SCAN_DIR)/sched_top.v \
 		--tile-chains $(SCAN_DIR)/sched_tile.chains --tile-netlist $(SCAN_DIR)/sched_tile.v \
-		--tile-module $(SCAN_TILE_MODULE) --out $(SCAN_DIR)/sched_top.list
+		--tile-module $(SCAN_TILE_MODULE) --root scan_top_tb.dut --out $(SCAN_DIR)/sched_top.list \
+		--order-out $(SCAN_DIR)/sched_top_order.sv
 	@python3 tests/scan/cells.py --libs $(SLOW_LIBS) --netlists $(SCAN_DIR)/sched_tile.v $(SCAN_DIR)/sched_top.v \
 		--skip $(SCAN_TILE_MODULE) --out $(SCAN_DIR)/cells.v
 
-# scan_sim LEVEL NETLISTS LIST RUN
+# scan_sim LEVEL NETLISTS LEVEL_MODULE RUN
 scan_sim = $(call poppy_run,$(SCAN_DIR)/poppy_$(1),scan_$(1)_tb,rtl/sched_pkg.sv $(SCAN_DIR)/cells.v $(2) \
-	tests/scan/scan_shift.sv tests/scan/scan_$(1)_tb.sv,+chains=$(3)) > $(SCAN_DIR)/$(4).log 2>&1; \
+	$(SCAN_DIR)/$(3)_order.sv tests/scan/scan_shift.sv tests/scan/scan_$(1)_tb.sv,+chains=$(SCAN_DIR)/$(3).list) \
+	> $(SCAN_DIR)/$(4).log 2>&1; \
 	status=$$?; { grep "^ERROR" $(SCAN_DIR)/$(4).log | head -3; \
 	grep -E "^(scan: chain [0-9]+ (passed|failed)|FIGURE|SCAN)" $(SCAN_DIR)/$(4).log; } | sed 's/^/  /'
 
@@ -48,25 +50,30 @@ scan_passed = test $$status -eq 0 && grep "^SCAN " $(SCAN_DIR)/$(1).log | tail -
 # Flush every chain of the tile, then all twenty of the top with the tile's netlist in each tile
 scan-shift: scan-netlists
 	@echo "scan-shift: tile"
-	@$(call scan_sim,tile,$(SCAN_DIR)/sched_tile.v,$(SCAN_DIR)/sched_tile.list,tile); $(call scan_passed,tile)
+	@$(call scan_sim,tile,$(SCAN_DIR)/sched_tile.v,sched_tile,tile); $(call scan_passed,tile)
 	@echo "scan-shift: top"
-	@$(call scan_sim,top,$(SCAN_DIR)/sched_tile.v $(SCAN_DIR)/sched_top.v,$(SCAN_DIR)/sched_top.list,top); \
+	@$(call scan_sim,top,$(SCAN_DIR)/sched_tile.v $(SCAN_DIR)/sched_top.v,sched_top,top); \
 		$(call scan_passed,top)
 
 # scan_caught RUN CHAIN: the run fails on that chain alone
 scan_caught = test $$status -eq 0 && grep "^SCAN " $(SCAN_DIR)/$(1).log | tail -1 | grep -q "^SCAN FAIL 1 of" \
 	&& grep -q "^scan: chain $(2) failed" $(SCAN_DIR)/$(1).log && echo "scan-shift-fault: caught on chain $(2)"
 
-# A tile chain cut in its middle and two flops of a top chain swapped must both fail
+# A tile chain cut in its middle, two flops of a top chain swapped, and two neighbours that changed places must fail
 scan-shift-fault: scan-netlists
 	@echo "scan-shift-fault: tile with chain 1 cut should fail"
 	@python3 tests/scan/break_chain.py --netlist $(SCAN_DIR)/sched_tile.v --chains $(SCAN_DIR)/sched_tile.chains \
 		--chain 1 --mode cut --out $(SCAN_DIR)/fault/sched_tile_cut.v | sed 's/^/  /'
-	@$(call scan_sim,tile,$(SCAN_DIR)/fault/sched_tile_cut.v,$(SCAN_DIR)/sched_tile.list,tile_cut); \
+	@$(call scan_sim,tile,$(SCAN_DIR)/fault/sched_tile_cut.v,sched_tile,tile_cut); \
 		$(call scan_caught,tile_cut,1)
 	@echo "scan-shift-fault: top with two flops of chain 17 swapped should fail"
 	@python3 tests/scan/break_chain.py --netlist $(SCAN_DIR)/sched_top.v --chains $(SCAN_DIR)/sched_top.chains \
 		--chain 17 --mode swap --out $(SCAN_DIR)/fault/sched_top_swap.v | sed 's/^/  /'
-	@$(call scan_sim,top,$(SCAN_DIR)/sched_tile.v $(SCAN_DIR)/fault/sched_top_swap.v,$(SCAN_DIR)/sched_top.list,top_swap); \
+	@$(call scan_sim,top,$(SCAN_DIR)/sched_tile.v $(SCAN_DIR)/fault/sched_top_swap.v,sched_top,top_swap); \
 		$(call scan_caught,top_swap,17)
-	@echo "scan-shift-fault: both broken chains were caught"
+	@echo "scan-shift-fault: tile with two flops of chain 0 in each other's places should fail"
+	@python3 tests/scan/break_chain.py --netlist $(SCAN_DIR)/sched_tile.v --chains $(SCAN_DIR)/sched_tile.chains \
+		--chain 0 --mode order --out $(SCAN_DIR)/fault/sched_tile_order.v | sed 's/^/  /'
+	@$(call scan_sim,tile,$(SCAN_DIR)/fault/sched_tile_order.v,sched_tile,tile_order); \
+		$(call scan_caught,tile_order,0) && grep -q "^scan: chain 0 failed, 0 of .* flop checks out of place" $(SCAN_DIR)/tile_order.log
+	@echo "scan-shift-fault: every broken chain was caught"

@@ -3,20 +3,24 @@
 `timescale 1ns/1ps
 
 module scan_shift #(
-  parameter int CHAINS = 2
+  parameter int CHAINS = 2,
+  parameter int FLOPS = 1
 ) (
   output logic clock,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  input  logic [FLOPS-1:0] state
 );
 
   localparam int REPORTED = 20;
 
   int length[CHAINS];
+  int offset[CHAINS];
   bit inverted[CHAINS];
   bit stream[CHAINS][$];
   int errors[CHAINS];
   int first_error[CHAINS];
+  int misplaced[CHAINS];
   real period_ns;
 
   // Read the chain list that the flow's own list was turned into
@@ -52,8 +56,28 @@ module scan_shift #(
       if (!listed[c]) begin
         problem = $sformatf("%s lacks chain %0d", path, c);
       end
+      offset[c] = c == 0 ? 0 : offset[c - 1] + length[c - 1];
+    end
+    if (problem == "" && offset[CHAINS - 1] + length[CHAINS - 1] != FLOPS) begin
+      problem = $sformatf("%s lists %0d flops, the taps %0d", path, offset[CHAINS - 1] + length[CHAINS - 1], FLOPS);
     end
   endtask
+
+  // Once a chain is full, each flop must hold its own bit of the stream
+  function automatic void check_order(int chain, int shift);
+    logic expected;
+
+    for (int position = 1; position <= length[chain]; position++) begin
+      expected = stream[chain][shift - position] ^ position[0];
+      if (state[offset[chain] + position - 1] !== expected) begin
+        misplaced[chain]++;
+        if (misplaced[chain] <= 3) begin
+          $display("ERROR chain %0d shift %0d: flop %0d of the list holds %b, expected %b", chain, shift,
+                   position, state[offset[chain] + position - 1], expected);
+        end
+      end
+    end
+  endfunction
 
   // Build each chain's stream: a 0011 flush, then a second pattern from a shift register
   function automatic void patterns(int chain);
@@ -97,6 +121,7 @@ module scan_shift #(
       patterns(c);
       errors[c] = 0;
       first_error[c] = -1;
+      misplaced[c] = 0;
       longest = length[c] > longest ? length[c] : longest;
       $display("scan: chain %0d has %0d flops%s", c, length[c], inverted[c] ? ", inverting" : "");
     end
@@ -110,6 +135,11 @@ module scan_shift #(
       #(period_ns / 2.0) clock = 1'b1;
       #(period_ns / 2.0) clock = 1'b0;
       for (int c = 0; c < CHAINS; c++) begin
+        // Check the places in two neighbouring shifts of the flush, since a pair of neighbours that changed
+        // places holds the right values whenever its two bits differ, and once more in the second pattern
+        if (shift == length[c] || shift == length[c] + 1 || shift == 2 * length[c]) begin
+          check_order(c, shift);
+        end
         if (shift >= length[c] && shift < 3 * length[c]) begin
           expected = stream[c][shift - length[c]] ^ inverted[c];
           if (scan_out[c] !== expected) begin
@@ -133,12 +163,13 @@ module scan_shift #(
     // Report each chain
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (errors[c] == 0) begin
-        $display("scan: chain %0d passed, %0d bits of flush and %0d of the second pattern after %0d shifts", c,
-                 length[c], length[c], length[c]);
+      if (errors[c] == 0 && misplaced[c] == 0) begin
+        $display("scan: chain %0d passed, %0d bits of flush and %0d of the second pattern after %0d shifts, every flop in its place",
+                 c, length[c], length[c], length[c]);
       end else begin
-        $display("scan: chain %0d failed, %0d of %0d bits wrong, first at shift %0d", c, errors[c],
-                 2 * length[c], first_error[c]);
+        $display("scan: chain %0d failed, %0d of %0d bits wrong at scan_out%s, %0d flop checks out of place", c,
+                 errors[c], 2 * length[c], errors[c] > 0 ? $sformatf(" from shift %0d", first_error[c]) : "",
+                 misplaced[c]);
         failed++;
       end
     end

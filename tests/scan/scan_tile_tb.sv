@@ -5,15 +5,22 @@
 module scan_tile_tb;
 
   import sched_pkg::*;
+  import scan_order_pkg::*;
 
   logic clock;
   logic [TILE_CHAINS-1:0] scan_in;
   logic [TILE_CHAINS-1:0] scan_out;
+  logic [FLOPS-1:0] state;
 
-  scan_shift #(.CHAINS(TILE_CHAINS)) u_shift (
+  scan_order u_order (
+    .state(state)
+  );
+
+  scan_shift #(.CHAINS(TILE_CHAINS), .FLOPS(FLOPS)) u_shift (
     .clock(clock),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .state(state)
   );
 
   // Hold every functional input at 0 and shift on the tile's clock

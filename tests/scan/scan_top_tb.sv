@@ -5,15 +5,22 @@
 module scan_top_tb;
 
   import sched_pkg::*;
+  import scan_order_pkg::*;
 
   logic clock;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
+  logic [FLOPS-1:0] state;
 
-  scan_shift #(.CHAINS(CHAINS)) u_shift (
+  scan_order u_order (
+    .state(state)
+  );
+
+  scan_shift #(.CHAINS(CHAINS), .FLOPS(FLOPS)) u_shift (
     .clock(clock),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .state(state)
   );
 
   // Shift on scan_clk through the clock mux, with the core clock still
