@@ -584,3 +584,274 @@ Not covered by these checks
 - Setting the always-on bits without a reset to 0 means that the power-down run cannot see a
   dependence on those bits. The reset run covers that for the outputs and the control flops.
 - One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.
+
+Cancel-bound probe
+------------------
+
+The section Timing of a victim's effects of the specification bounds what a victim leaves behind,
+but the ports do not show it. The probe watches the tiles of the RTL from inside while the
+testbench replays its vectors, and measures that bound for every victim. Sign-off makes no such
+check. The targets are in ``tests/probe/probe.mk``, and every run writes to ``build/probe``.
+
+How it measures
+~~~~~~~~~~~~~~~
+
+``tests/probe/cancel_probe.sv`` is bound into ``sched_top``, so it runs beside the testbench of the
+section Testbench, which still judges the ports. ``tests/probe/taps.py`` finds the tile instances
+in ``rtl/sched_top.sv`` and writes the bind, which packs each tile's signals into arrays that the
+probe indexes by tile, entry and source. At every falling clock edge the probe reads, for each
+tile, the ready bit and mask of every source, the write-stage registers, ``req``, ``pick``,
+``poison``, the issued entry and the tile's twelve wakeup inputs in its local order.
+
+A victim is an entry with ``bcast`` that requests in cycle N while its bus carries a broadcast
+that is not final, when that bus cancels in N+1. Every tile sees the cancel on one of its wakeup
+inputs (its own bus, a peer or a far bus). The probe links each cancel that a tile sees to the
+oldest victim of the driving tile that this tile has not seen yet, and checks that the tags agree,
+so it assumes no latency between the tiles.
+
+When a tile sees the cancel, every valid source and every valid write-stage source whose mask
+holds that bus carries a ready bit that the victim set. The probe follows each such bit, into the
+entry that a write-stage source is written to, until the bit is cleared or is set again by a
+completion, another match or another bus of its mask that does not cancel. An entry that
+requests while one of its sources carries such a bit must be killed at its pick in the next cycle,
+with ``pick`` and ``poison`` both set.
+
+A victim's figure counts the cycles from its request to the last cycle whose end undoes one of
+its effects, both included. A same-half bit cleared at the end of N+1 counts 2, an other-half bit
+cleared at the end of N+2 counts 3, and a kill at N+3 counts 4. The probe prints
+``FIGURE cancel_bound_cycles`` with the worst victim of the run. It fails when that figure exceeds
+the bound (4, or ``+bound=N``), when no victim was seen, when an entry issues or a request escapes
+its kill while a victim's bit stands, when a tile has not seen a victim's cancel within the bound,
+or when such a bit still stands at the end of the run.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make probe``
+     - builds the testbench with the probe in ``build/probe/verilated`` and replays ``collide``,
+       ``dispatch``, ``workload``, ``stress``, ``random_1`` and ``random_2``. It fails unless the
+       probe and the testbench pass every run, and prints the worst figure over all of them.
+   * - ``make probe-fault``
+     - replays ``collide`` with a bound of 3, and again on a top whose far buses are late, and
+       fails unless both runs fail
+
+The build takes about two minutes and the six runs about four seconds.
+
+Results
+~~~~~~~
+
+``make probe`` was run at commit ``689cbae``, on the RTL as it stands since commit ``fee3d4d``.
+Every run passed, and the testbench passed in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - victims (requests)
+     - bits in the same half
+     - bits in the other half
+     - bits in write stages
+     - kills
+     - figure
+   * - ``collide``
+     - 20 (34)
+     - 3
+     - 6
+     - 0
+     - 8
+     - 4
+   * - ``dispatch``
+     - 373 (746)
+     - 2,904
+     - 0
+     - 558
+     - 0
+     - 2
+   * - ``workload``
+     - 643 (1,156)
+     - 174
+     - 144
+     - 9
+     - 71
+     - 4
+   * - ``stress``
+     - 600 (913)
+     - 331
+     - 230
+     - 22
+     - 216
+     - 4
+   * - ``random_1``
+     - 396 (539)
+     - 227
+     - 213
+     - 7
+     - 217
+     - 4
+   * - ``random_2``
+     - 509 (736)
+     - 175
+     - 226
+     - 15
+     - 212
+     - 4
+
+The worst figure is 4 in five runs, from kills at N+3. Every same-half bit was undone at the end of
+N+1 and every other-half bit at the end of N+2. Of the 5,244 bits, 16 were set again by another
+broadcast or a completion in the cycle of the cancel, and the others were cleared.
+
+Each failure below is made by ``make probe-fault``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - input
+     - fault
+     - failure
+   * - ``collide`` with ``+bound=3``
+     - a bound below the kills at N+3
+     - ``FIGURE cancel_bound_cycles 4``, 5 victims over the bound
+   * - ``collide`` on a copy of the RTL with ``sched_broadcast`` renamed and wrapped by
+       ``tests/probe/late_broadcast.sv``
+     - a second register on the far buses, a stage inside the wakeup loop between the halves
+     - ``FIGURE cancel_bound_cycles 5``, 5 victims over the bound of 4
+
+Not covered by the probe
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The probe reads the RTL in the two-state simulator of the testbench. No netlist is probed.
+- Only the six runs with collisions are replayed. In ``dispatch`` no bit is set in the other half
+  and no request is killed.
+- The scoreboard and the confirmations of the dispatch stage are not watched. That a victim never
+  sets a scoreboard bit is covered only by the comparison with the model at the ports.
+- A victim whose cancel does not reach the other half because a core reset clears the top's far
+  copies is dropped, as the reset clears every entry as well.
+- The probe names signals inside the tile (``u_wakeup.ready_q`` and others), so a renamed signal
+  stops the build rather than passing.
+
+Scan shift
+----------
+
+Sign-off does not trace the scan chains, so this simulation flushes every chain of both stitched
+levels and checks that each flop sits where the flow's chain list puts it. The targets are in
+``tests/scan/scan.mk``, and every run writes to ``build/scan``.
+
+How it runs
+~~~~~~~~~~~
+
+For each level the target takes the latest database in ``build/<block>`` that was written after
+the level's stitch (the final one, then the routed one and so on back to the stitch itself). It
+copies the flow's chain list ``stitch.chains`` and writes a netlist from the database with the
+router (``tests/scan/write_netlist.tcl``), leaving out the cells without signal pins.
+
+``tests/scan/chains.py`` checks that every flop of the chain list is a scan flop of the netlist
+and is listed once. It writes each chain's length and whether the chain inverts. Every scan flop
+drives the next one from its inverted output, so a chain of odd length inverts. For the top,
+chain k of tile t is chain 2t+k and takes the length from the tile's list. The script also writes
+a module that taps the output of every flop in chain order.
+
+``tests/scan/cells.py`` converts the cells that both netlists use from the kit's Liberty files at
+the slow corner, read where they lie, into ``build/scan/cells.v`` with Yosys. Yosys leaves out the
+integrated clock gate, whose function is a state table, so the script writes its own latch model
+for each clock gate cell in use.
+
+Both testbenches run in the four-state simulator with every flop unknown at the start.
+``tests/scan/scan_tile_tb.sv`` clocks the tile with ``scan_en`` at 1 and every functional input
+at 0. ``tests/scan/scan_top_tb.sv`` holds ``clk`` at 0, sets ``scan_mode`` and ``scan_en`` to 1,
+runs ``scan_clk`` at 10 ns through the clock mux and holds ``rst_n`` at 1. It puts the tile's
+netlist in each of the eight tiles, so chains 0 to 15 run through the tiles and, for tiles 4 to 7,
+through the clamps.
+
+A chain of L flops receives L bits of ``0011``, then L bits from a shift register seeded with the
+chain number, then zeros. From shift L on, ``scan_out`` must return the stream delayed by exactly
+L shifts and inverted where the chain inverts, over 2L bits. At shifts L, L+1 and 2L each flop
+must hold its own bit of the stream at its place in the list. Two neighbours that changed places
+hold the right values whenever their two bits differ, because each flop inverts, so the places are
+checked in two neighbouring shifts of the flush. A flop stuck at a value or left unknown, a chain
+that is shorter or longer, and a flop out of its listed place all fail the run, as does a chain
+list that lacks a chain.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make scan-shift``
+     - writes both netlists, chain lists and cell models, then flushes the tile's 2 chains and the
+       top's 20, and fails unless every chain passes
+   * - ``make scan-shift-fault``
+     - the same on three broken copies, failing unless each run fails on its broken chain alone
+   * - ``SCAN_TILE_DB=FILE``, ``SCAN_TOP_DB=FILE``
+     - take another database of the tile or the top
+
+``make scan-shift`` takes about a minute, of which the two simulations take 2 and 5 seconds.
+
+Results
+~~~~~~~
+
+``make scan-shift`` was run at commit ``f50e55e`` and passed with ``FIGURE scan_chains_flushed 20``
+at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - level
+     - database
+     - kit cells
+     - chains
+   * - tile
+     - ``build/sched_tile/final.odb``, routed and filled
+     - 26,417
+     - 2 chains of 1,918 flops, both passed, every flop in its place
+   * - top
+     - ``build/sched_top/placed.odb``, placed without a clock tree
+     - 28,181 and 8 tiles
+     - 16 tile chains of 1,918 flops, chains 16 to 19 of 406, 406, 406 and 405 flops (19 inverts),
+       all passed, all 32,311 flops in their place
+
+The top had no routed database, because its layout was being rebuilt. Its clock tree database
+was older than its chain list and was skipped, so the top was simulated after detailed placement.
+
+The broken copies are written by ``tests/scan/break_chain.py`` into ``build/scan/fault``, because
+netlists are never kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - input
+     - fault
+     - failure
+   * - tile, chain 1
+     - scan input of flop 960 of 1,918 left open
+     - ``scan_out`` unknown from shift 1,918, all 3,836 bits wrong
+   * - top, chain 17
+     - scan inputs of flops 136 and 271 of 406 swapped, which leaves a chain of 271 flops and a
+       loop
+     - 395 of 812 bits wrong from shift 407
+   * - tile, chain 0
+     - flops 960 and 961 change places, with the chain's length kept
+     - ``scan_out`` right, the two flops out of place at shifts 1,919 and 3,836
+
+Not covered by the simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only shift is simulated. Capture, test patterns and the scan enable's tree are not, and the
+  cells have no delays, so hold on the shift paths is left to the timing sign-off.
+- The top was simulated without its clock tree and routing. One tile netlist stands for all
+  eight tiles.
+- The clock gate is the project's own model of the kit's cell.
+- The functional inputs are held at 0 and ``rst_n`` at 1, so the reset synchronizer and the
+  clamps are seen only passing shift data.
+- The chain list and the database are read one after the other. If the flow rewrites a level in
+  between, the name check can pass with the list of another run.
