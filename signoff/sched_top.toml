@@ -1,4 +1,4 @@
-include = "signoff/sched_top.limits.toml"
+include = ["signoff/sched_top.limits.toml", "flow/sched_top/bumps.toml"]
 design = "designs/sched_top.json"
 
 [files]
@@ -10,7 +10,7 @@ gds = "build/sched_top/final.gds"
 name = "sched_tile"
 lef = "build/sched_tile/abstract/sched_tile.lef"
 gds = "build/sched_tile/final.gds"
-lib = { slow = "build/sched_tile/abstract/sched_tile_slow.lib", fast = "build/sched_tile/abstract/sched_tile_fast.lib" }
+lib = { slow = "build/sched_tile/abstract/sched_tile_slow.lib", typical = "build/sched_tile/abstract/sched_tile_typical.lib", fast = "build/sched_tile/abstract/sched_tile_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -35,3 +35,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the top's own chains after the first global placement"
+
+# a neighbouring unit's mid-size buffer drives every input, and each output sees one such buffer and 20 um of wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports in the functional modes, a tenth of a period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_voff"]
+input_ns = [0.0, 0.118]
+output_ns = [0.0, 0.118]
+
+# the tester holds and samples every port at the shift clock
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
