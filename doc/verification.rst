@@ -639,6 +639,9 @@ Running
    * - ``make probe-fault``
      - replays ``collide`` with a bound of 3, and again on a top whose far buses are late, and
        fails unless both runs fail
+   * - ``make probe-seeds``
+     - writes random runs of seeds 3 to 22 with the model into ``build/probe/seeds`` and replays
+       them in the same way (``PROBE_SEEDS`` sets other seeds)
 
 The build takes about two minutes and the six runs about four seconds.
 
@@ -704,6 +707,10 @@ Every run passed, and the testbench passed in every run.
 The worst figure is 4 in five runs, from kills at N+3. Every same-half bit was undone at the end of
 N+1 and every other-half bit at the end of N+2. Of the 5,244 bits, 16 were set again by another
 broadcast or a completion in the cycle of the cancel, and the others were cleared.
+
+``make probe-seeds`` at commit ``4757ecb`` also passed on all twenty seeds, with 8,598 victims of
+12,814 requests, 3,306 bits set in the same half, 3,490 in the other half, 172 in write stages and
+3,350 kills. Its worst figure is 4 as well.
 
 Each failure below is made by ``make probe-fault``.
 

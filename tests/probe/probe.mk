@@ -12,7 +12,9 @@ ifeq ($(origin sim_build),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: probe probe-build probe-fault
+PROBE_SEEDS := $(shell seq 3 22)
+
+.PHONY: probe probe-build probe-fault probe-seeds
 
 # Bind the probe to every tile that the top holds
 $(PROBE_DIR)/probe_bind.sv: rtl/sched_top.sv tests/probe/taps.py
@@ -68,3 +70,20 @@ probe-fault: probe-build $(PROBE_LATE)/$(BENCH_TOP)
 	figure=$$(grep "^FIGURE cancel_bound_cycles" $(PROBE_DIR)/fault_late_far.log | awk '{print $$3}'); \
 	grep -q "^PROBE FAIL" $(PROBE_DIR)/fault_late_far.log && [ -n "$$figure" ] && [ "$$figure" -gt 4 ]
 	@echo "probe-fault: both faults were caught"
+
+# More random seeds, written by the model into the build folder and not kept
+probe-seeds: probe-build
+	@python3 tests/probe/seeds.py --out $(PROBE_DIR)/seeds $(PROBE_SEEDS) | grep "^seeds:"
+	@failed=0; worst=0; \
+	for seed in $(PROBE_SEEDS); do \
+		$(call sim_binary,$(PROBE_BUILD),$(BENCH_TOP)) +test=random_$$seed +vectors=$(PROBE_DIR)/seeds/random_$$seed.vec \
+			+period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/seed_$$seed.log 2>&1; \
+		figure=$$(grep "^FIGURE cancel_bound_cycles" $(PROBE_DIR)/seed_$$seed.log | awk '{print $$3}'); \
+		verdict=$$(grep "^PROBE \(PASS\|FAIL\)" $(PROBE_DIR)/seed_$$seed.log | tail -1); \
+		bench=$$(grep "^BENCH \(PASS\|FAIL\)" $(PROBE_DIR)/seed_$$seed.log | tail -1); \
+		echo "random_$$seed: $${verdict:-PROBE FAIL no verdict}, $${bench:-BENCH FAIL no verdict}, $$(grep '^probe: [0-9]* cancelled' $(PROBE_DIR)/seed_$$seed.log | cut -d, -f1 | cut -c8-)"; \
+		[ "$$verdict" = "PROBE PASS" ] && [ "$$bench" = "BENCH PASS" ] && [ -n "$$figure" ] || failed=1; \
+		[ -n "$$figure" ] && [ "$$figure" -gt "$$worst" ] && worst=$$figure; \
+	done; \
+	echo "FIGURE cancel_bound_cycles $$worst"; \
+	exit $$failed
