@@ -708,7 +708,7 @@ The worst figure is 4 in five runs, from kills at N+3. Every same-half bit was u
 N+1 and every other-half bit at the end of N+2. Of the 5,244 bits, 16 were set again by another
 broadcast or a completion in the cycle of the cancel, and the others were cleared.
 
-``make probe-seeds`` at commit ``4757ecb`` also passed on all twenty seeds, with 8,598 victims of
+``make probe-seeds`` at commit ``b1d0a7b`` also passed on all twenty seeds, with 8,598 victims of
 12,814 requests, 3,306 bits set in the same half, 3,490 in the other half, 172 in write stages and
 3,350 kills. Its worst figure is 4 as well.
 
