@@ -1,0 +1,26 @@
+# Router commands of its own
+
+# Align the tracks with the rows
+proc align_routing_tracks {} {
+    align_tracks
+}
+
+# Repair slew and load, ports under case analysis too, since the router otherwise leaves their loads unbuffered
+proc repair_limits {} {
+    repair_design -case_ports
+}
+
+# Build the clock tree within a skew limit, which the tree builder otherwise spends on timing
+proc build_clock_tree {max_skew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# Extract the routed wires for the timer
+proc extract_wires {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Check the routed wires against the rules, routing nothing
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
