@@ -5,7 +5,7 @@ read_stage
 
 # Build the tree, by the block's own script where it has one
 if {![block_step clock]} {
-    clock_tree_synthesis -max_skew $clock_max_skew
+    build_clock_tree $clock_max_skew
 }
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival

@@ -21,6 +21,9 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
     }
 }
 
+# Read the router's own commands, which live with the tools
+source [file join [file dirname [info script]] .. .. tools layout.tcl]
+
 # Read the block's settings
 set block_dir $::env(FLOW_BLOCK_DIR)
 source [file join $block_dir setup.tcl]
@@ -68,7 +71,7 @@ proc read_parasitics {parasitics} {
             estimate_parasitics -placement
         }
         routing {
-            extract_parasitics -for_timing -ext_model_file [file join $::platform rcx_patterns.rules]
+            extract_wires [file join $::platform rcx_patterns.rules]
         }
         default {
             error "flow: no parasitics of kind $parasitics"

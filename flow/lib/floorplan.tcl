@@ -40,7 +40,7 @@ set sites [expr {int(round($rows * $row_height / $site_width))}]
 puts [format "flow: core %.3f um square, %d rows of %d sites" [expr {$rows * $row_height}] $rows $sites]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
 source [file join $platform openRoad make_tracks.tcl]
-align_tracks
+align_routing_tracks
 
 # Place the pins and taps
 block_step floorplan

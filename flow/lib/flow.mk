@@ -38,7 +38,7 @@ CORNER_STAGES := clock global_route route eco final
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
-	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl \
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl tools/layout.tcl \
 	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
 	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
 	  $$(if $$(filter $(2),$$(CORNER_STAGES)),$$($(1)_MACRO_FAST_LIBS))
@@ -124,7 +124,7 @@ $(1)-gds: build/$(1)/final.gds
 
 # Timing and area after placement
 build/$(1)/report.inputs: build/$(1)/placed.odb FORCE
-	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/placed.odb flow/lib/common.tcl flow/lib/report.tcl \
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/placed.odb flow/lib/common.tcl tools/layout.tcl flow/lib/report.tcl \
 	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/report.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
 
 build/$(1)/reports/placed_timing.txt: build/$(1)/report.inputs
@@ -161,7 +161,7 @@ $(1)-routed-picture: doc/images/$(1)_routed.png
 
 # Abstract and timing models of the final block, each corner in a session of its own
 build/$(1)/abstract.inputs: build/$(1)/final.odb FORCE
-	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/final.odb flow/lib/common.tcl flow/lib/abstract.tcl \
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/final.odb flow/lib/common.tcl tools/layout.tcl flow/lib/abstract.tcl \
 	  $$(wildcard flow/$(1)/setup.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_FAST_LIBS)
 
 $$(eval $$(call flow_views,$(1),slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))

@@ -9,7 +9,7 @@ buffer_ports -inputs -outputs
 # Buffer high-fanout nets such as the scan enable, then fix slew and load
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 
 # Repair setup against ideal clocks, leaving hold to the clock tree stage
 repair_timing -setup

@@ -11,7 +11,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc
 
 # Count what the router left, and stop on a report that holds no marker this reading knows
 set check [file join $reports route_check.rpt]
-detailed_route -check_only -output_drc $check
+check_routes $check
 set markers 0
 set file [open $check]
 foreach line [split [read $file] \n] {
