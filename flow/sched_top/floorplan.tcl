@@ -31,8 +31,8 @@ set tile_height [expr {double([$tile getHeight]) / $dbu}]
 puts [format "floorplan: tile %.3f x %.3f um" $tile_width $tile_height]
 
 # Sum the top's own cell area by the part of the floorplan that holds it
-# The south strip takes the issue output and completion registers and the middle channel the
-# other-half bus registers. Synthesis names only registers by their unit, so the north strip is
+# The south strip takes the issue output registers and the middle channel the other-half bus
+# registers and the completion register. Synthesis names only registers by their unit, so the north strip is
 # sized for all other cells: dispatch, scoreboard, crossbar, configuration and credits are most of
 # them. Flops count at the size of their scan twins.
 set areas {north 0.0 south 0.0 middle 0.0 reset 0.0}
@@ -119,8 +119,8 @@ set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] 
 # 860 nets lie wholly in the north strip and cross its middle: the crossbar's slots and its logic
 # for all eight tiles. M2 (half left by the cells), M4 and M6 give about 50 tracks a micron, 38
 # after the router's reserve of a quarter, so the north strip takes 24.3 um (90 rows) for about
-# 920 tracks. The south strip holds the issue and completion flops at low density and takes the
-# 36 completion wires across, 8.1 um (30 rows).
+# 920 tracks. The south strip holds the issue flops at low density and takes the 36 completion
+# wires from their pins to the middle channel, 8.1 um (30 rows).
 set strip_density 0.45
 set north_height [expr {max(24.3, [dict get $areas north] / $core_width / $strip_density)}]
 set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]

@@ -45,10 +45,14 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set tile_master sched_tile
 
 # Parts of the top's logic, by instance name
+# The completion register sits in the channel between the halves, not in the south strip beside
+# its pins: it drives all eight tiles' completion pins, which face the inner channels, and the
+# scoreboard in the north strip, so from the middle its fan-out wires are shortest. In the south
+# strip it missed setup by 65 ps on the write ports and far buses after the tree.
 set floorplan_groups {
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
-    south {^u_issue_out\.|^u_broadcast\.completion_}
-    middle {^u_broadcast\.copy_}
+    south {^u_issue_out\.}
+    middle {^u_broadcast\.(copy|completion)_}
     reset {^u_reset_sync\.}
 }
 set clamp_master AND2x2_ASAP7_75t_R
