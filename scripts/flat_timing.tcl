@@ -287,8 +287,15 @@ foreach {from to} {east west west east} {
 }
 
 # Time the dispatch stage into every tile's write ports
+set top_clocks {}
+dict for {name pin} $clock_pins {
+    if {![string match u_tile_* $name]} {
+        lappend top_clocks $pin
+    }
+}
+report_group "write ports from any register" [list -through [tile_pins $tiles wr_*]] $functional
 foreach tile $tiles {
-    set arguments [list -through [get_pins u_tile_$tile/wr_*]]
+    set arguments [list -from $top_clocks -through [get_pins u_tile_$tile/wr_*]]
     report_group "dispatch to u_tile_$tile" $arguments $functional
     set worst [worst_path max $arguments]
     if {[llength $worst]} {
