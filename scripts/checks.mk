@@ -80,3 +80,19 @@ flat-timing-bad: flat-inputs
 	status=$$?; \
 	grep -a '^flat: .*parasitics' $(FLAT_DIR)/bad/func_SS.log; \
 	test $$status -eq 1 && grep -aq '^flat: FAIL drivers without parasitics' $(FLAT_DIR)/bad/func_SS.log
+
+# Static drop at 1.25 times the peak power, from both levels' sign-off reports
+IR_TILE_REPORT ?= build/signoff/sched_tile/report.json
+IR_TOP_REPORT ?= build/signoff/sched_top/report.json
+
+ir-report:
+	@python3 scripts/ir_report.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+# The IR report passes the tile's copied report and fails the copy with a raised drop
+ir_case = echo "ir-report-bad: $(1) with ir_top_case.json should $(2)"; \
+	python3 scripts/ir_report.py --tile tests/cases/$(1) --top tests/cases/ir_top_case.json; \
+	test $$? -eq $(if $(filter pass,$(2)),0,1)
+
+ir-report-bad:
+	@$(call ir_case,ir_tile_good.json,pass)
+	@$(call ir_case,ir_tile_bad.json,fail)
