@@ -1,9 +1,13 @@
 include = ["signoff/sched_top.limits.toml", "flow/sched_top/bumps.toml"]
 design = "designs/sched_top.json"
 
+# the layout to judge; "-D layout=global_route" times the global-routed top while it is not routed
+[vars]
+layout = "final"
+
 [files]
 synth = "build/sched_top/synth.v"
-def = "build/sched_top/final.def"
+def = "build/sched_top/$layout.def"
 gds = "build/sched_top/final.gds"
 
 [[macro]]

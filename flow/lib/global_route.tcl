@@ -4,10 +4,23 @@ source [file join [file dirname [info script]] common.tcl]
 read_clocked_stage placement
 
 # Route on grid cells, keeping a share of each layer's tracks for the detailed router
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# A block may give one share for all its signal layers or pairs of layers and shares.
+if {[llength $route_adjustment] == 1} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+} else {
+    foreach {layers share} $route_adjustment {
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 file mkdir $reports
-global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
+# A block that sets route_keep_overflow keeps a route with overflow for diagnosis, which
+# detailed routing must not take
+set overflow_option {}
+if {[info exists route_keep_overflow] && $route_keep_overflow} {
+    set overflow_option -allow_congestion
+}
+global_route -congestion_report_file [file join $reports congestion.rpt] -verbose {*}$overflow_option
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -18,7 +31,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt] {*}$overflow_option
 check_placement
 set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -global_routing

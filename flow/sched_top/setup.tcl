@@ -38,7 +38,11 @@ set setup_margin 0
 set hold_margin 5
 
 # Routing
-set route_adjustment 0.25
+# Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
+# hot spots are long wires in the north strip and the west inner channel. The global route keeps
+# its overflow for diagnosis until the floorplan removes it.
+set route_adjustment {M2-M3 0.25 M4-M7 0.10}
+set route_keep_overflow 1
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Hardened tile
