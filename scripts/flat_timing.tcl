@@ -26,7 +26,14 @@ foreach name {FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FL
 }
 puts "flat: mode $mode, corner $corner"
 puts "flat: tile netlist $::env(FLAT_TILE_NETLIST), parasitics $::env(FLAT_TILE_SPEF)"
-puts "flat: top netlist $::env(FLAT_TOP_NETLIST), parasitics $::env(FLAT_TOP_SPEF) ($::env(FLAT_TOP_PARASITICS))"
+set origins {
+    signoff "extracted at sign-off"
+    extracted "extracted from the routed database"
+    global_routing "estimated from the global routes"
+    placement "estimated from the placement"
+}
+puts "flat: top netlist $::env(FLAT_TOP_NETLIST), parasitics $::env(FLAT_TOP_SPEF)\
+    [dict get $origins $::env(FLAT_TOP_PARASITICS)]"
 
 # Read both levels
 foreach library $::env(FLAT_LIBS) {
