@@ -862,3 +862,305 @@ Not covered by the simulation
   clamps are seen only passing shift data.
 - The chain list and the database are read one after the other. If the flow rewrites a level in
   between, the name check can pass with the list of another run.
+
+Flat timing and skew
+--------------------
+
+Sign-off times the top with the tile's Liberty views, so it leaves out the paths inside the tiles,
+and each tile is timed against its port budgets alone. ``make flat-timing`` times the block as one
+netlist instead. It reads the tile's netlist once and links it under each of the eight
+instances, reads the tile's extracted parasitics once for each instance, reads the top's netlist
+and parasitics, and times every mode (``func``, ``func_voff``, ``scan_shift``) with the top's
+constraints, at SS and at FF in a session of its own for each corner and mode. The scripts are
+``scripts/flat_netlist.tcl`` and ``scripts/flat_timing.tcl``, the make rules are in
+``scripts/checks.mk``, and every run writes to ``build/flat``.
+
+Inputs
+~~~~~~
+
+Each level is taken from its sign-off output where that holds a netlist and both corners'
+parasitics. Otherwise the latest stage of the level's flow from the clock tree on is written as a
+netlist, and its wires are extracted if the stage is routed, or estimated from the global routes
+or the placement with the flow's own wire values. One set of extraction rules serves both
+corners, so a netlist written from the flow has one parasitics file for both. The make rule
+prints which files it took, and every session prints them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - level
+     - netlist
+     - parasitics
+   * - tile
+     - ``build/signoff/sched_tile/layout/final.v``, else the flow's latest database
+     - ``build/signoff/sched_tile/parasitics/SS.spef`` and ``FF.spef``, read with ``-path u_tile_N``
+   * - top
+     - ``build/signoff/sched_top/layout/final.v``, else the flow's latest database
+     - the sign-off's ``SS.spef`` and ``FF.spef``, else extracted or estimated by the run
+
+The top's constraints take the port budgets from the register nearest the mean clock arrival.
+Flat, that mean would also count the tiles' registers, which need not sit where the top's
+registers do. The run therefore takes the reference from the top's own registers, as the top's
+sign-off does, and prints the register and the mean that it chose.
+
+Checks
+~~~~~~
+
+A session fails when any item below fails, and when it cannot read an input, when a driver other
+than a tie cell has no parasitics, or when the functional mode finds no path for a group. In the
+other modes a group without a path is printed as untimed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - item
+     - paths or registers
+     - limit
+   * - worst setup and hold
+     - the whole block
+     - 0 ps
+   * - inside the tiles
+     - from a tile's registers to registers of the same tile, worst of the eight
+     - 0 ps
+   * - wakeup loop of each half
+     - from ``u_request.request`` of one tile, through the ``peer_*`` pins of another tile of the
+       same half, to its ``u_request.request`` and ``ready_reg`` flops
+     - 0 ps
+   * - through peer pins
+     - any path through the ``peer_*`` pins of a half
+     - 0 ps
+   * - other-half path, first cycle
+     - from ``u_request.request`` through the ``bus_*`` pins to ``u_broadcast.copy_*``
+     - 0 ps
+   * - other-half path, second cycle
+     - through the ``far_*`` pins of the other half to ``u_request.request`` and ``ready_reg``
+     - 0 ps
+   * - dispatch stage
+     - from the top's registers through the ``wr_*`` pins of each tile
+     - 0 ps
+   * - skew across the block
+     - spread of the clock arrival over every register, early and late arrival averaged
+     - 100 ps
+   * - skew between tiles of one half
+     - latest late arrival in one tile less the earliest early arrival in another of the same
+       half, less the gap between late and early arrival at their last common clock driver
+     - 50 ps
+   * - port registers
+     - registers fed by ``disp_*`` or ``cpl_*`` or feeding ``crd_return`` or ``iss_*``, each
+       against their mean arrival
+     - 30 ps
+
+For the wakeup loop and the dispatch stage the run also prints where the worst path crosses a
+level, counted from the launching register's clock, so that you can hold each level to its
+share of the loop (0.26 T out of the driving tile and 0.44 T into the receiving one, before the
+5% derate) and the write ports to their arrival by 0.70 T. The skew between tiles takes the clock
+derates, so it is the skew that a setup check between two tiles of one half can see. The clock
+arrival at every register is written to ``build/flat/arrivals_MODE_CORNER.txt``. Skew is held to
+its limits in the modes on ``clk``, not in ``scan_shift``.
+
+``make flat-timing-bad`` runs the functional mode at SS with a copy of the tile's SS parasitics
+from which ``tests/cases/flat_spef_bad.awk`` has dropped the net of ``bus_valid``. It passes only
+if that run fails on the eight drivers left without parasitics.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make flat-inputs``
+     - chooses both levels' netlists and parasitics, and writes a level's netlist from its database
+       where it has no sign-off output
+   * - ``make flat-timing``
+     - every mode at SS and FF, with the summary of each session in ``build/flat/MODE_CORNER.txt``
+       and its log in ``build/flat/logs``
+   * - ``make flat-timing-bad``
+     - the functional mode at SS on the tile's parasitics without one net, failing unless that
+       run fails on it
+
+A session takes under a minute on four threads for the 241,195 cells of the block.
+
+Results
+~~~~~~~
+
+The run below was made at commit ``3911155``. The tile came from its sign-off output
+(``build/signoff/sched_tile``). The top was not yet routed, so its netlist was written from its
+clock tree stage (``build/sched_top/clock.odb``) and its wires were estimated from the placement
+with the flow's wire values. Every figure that involves the top's wires is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 16 16 14
+
+   * - mode
+     - corner
+     - worst setup (ps)
+     - worst hold (ps)
+     - setup inside tiles (ps)
+     - hold inside tiles (ps)
+     - session
+   * - ``func``
+     - SS
+     - 0.1
+     - 11.7
+     - 32.5
+     - 11.7
+     - fail (skew)
+   * - ``func``
+     - FF
+     - 320.4
+     - 5.0
+     - 483.3
+     - 6.4
+     - fail (skew)
+   * - ``func_voff``
+     - SS
+     - 0.1
+     - 11.7
+     - 50.2
+     - 11.7
+     - fail (skew)
+   * - ``func_voff``
+     - FF
+     - 320.4
+     - 5.0
+     - 483.3
+     - 6.4
+     - fail (skew)
+   * - ``scan_shift``
+     - SS
+     - 428.1
+     - 11.7
+     - 8,856.5
+     - 11.7
+     - pass
+   * - ``scan_shift``
+     - FF
+     - 464.4
+     - 5.0
+     - 9,307.3
+     - 6.4
+     - pass
+
+The top's own clock tree stage, which times the same database with the tile's views and both
+corners in one session, reported -0.7 ps of setup at the slow corner and 5.0 ps of hold at the
+fast one. The tile's own sign-off timing reported 42.5 ps of setup at SS and 6.4 ps of hold at FF in
+``func``. Flat, setup inside the tiles is 10 ps less at SS, and hold inside the tiles is the same.
+
+The paths between tiles in ``func`` are below, as slack in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - east wakeup loop
+     - 217.2
+     - 254.8
+     - 614.1
+     - 138.9
+   * - west wakeup loop
+     - 80.1
+     - 211.4
+     - 506.5
+     - 99.4
+   * - east, through peer pins
+     - 164.0
+     - 180.1
+     - 587.5
+     - 101.0
+   * - west, through peer pins
+     - 30.1
+     - 153.4
+     - 469.0
+     - 59.8
+   * - east to west, bus to copy
+     - 566.9
+     - 204.0
+     - 776.1
+     - 143.0
+   * - east to west, copy to tile
+     - 24.9
+     - 386.0
+     - 494.5
+     - 185.8
+   * - west to east, bus to copy
+     - 552.0
+     - 138.3
+     - 784.0
+     - 61.8
+   * - west to east, copy to tile
+     - 34.3
+     - 383.7
+     - 489.4
+     - 173.4
+   * - dispatch stage, worst tile (``u_tile_6``)
+     - 0.1
+     - 337.7
+     - 462.3
+     - 160.0
+
+On the worst wakeup loop at SS, the bus leaves the driving tile 228.3 ps (east) and 210.4 ps
+(west) after the launching clock, within 0.26 T with its derate (321 ps). It enters the
+receiving tile at 386.6 ps and 398.2 ps, within 0.44 T with its derate (543 ps). The dispatch
+stage reaches the write ports of the tiles 829.5 ps (``u_tile_7``) to 954.6 ps (``u_tile_4``)
+after its launching clock, later than 0.70 T with its derate (864 ps) for six tiles, but every
+tile still captures with positive slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - skew
+     - SS (ps)
+     - FF (ps)
+     - limit (ps)
+     - verdict
+   * - across the block
+     - 180.6
+     - 124.8
+     - 100
+     - fail
+   * - between tiles of the east half
+     - 90.4
+     - 74.5
+     - 50
+     - fail
+   * - between tiles of the west half
+     - 221.7
+     - 144.7
+     - 50
+     - fail
+   * - port registers from their mean
+     - 53.6
+     - 46.8
+     - 30
+     - fail
+
+The clock reaches ``u_tile_5`` and ``u_tile_7`` about 135 ps before ``u_tile_4`` and ``u_tile_6``
+at SS (mean register arrival 542 and 537 ps against 680 and 673 ps), which makes most of the
+block's spread and of the west half's skew. The top's own registers spread from 627 to 707 ps.
+These are figures of an unrouted top with estimated clock wires, so the check must be run again
+on the routed top before its skew is judged.
+
+``make flat-timing-bad`` failed as it must, on the drivers of ``bus_valid`` in all eight tiles
+(``u_tile_N/output3762/Y``).
+
+Not covered by the flat run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's wires were estimated. Coupling capacitance counts as capacitance to ground at both
+  levels, so crosstalk is not analysed.
+- The tile's parasitics were extracted with the tile alone, so the top's wires over the tiles on
+  M7 do not load them.
+- Skew is judged in the modes on ``clk`` only, and the bound between tiles takes one common
+  driver for a pair, so it is pessimistic for pairs whose clocks part deeper in the tile.
+- The crossing times are printed for the worst path of each group and are not held to a limit.
