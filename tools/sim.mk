@@ -18,5 +18,8 @@ sim_binary = $(1)/$(2)
 POPPY := poppy
 POPPY_FLAGS := --build-threads $(SIM_THREADS) --threads 1 --timescale $(SIM_TIMESCALE)
 
-# poppy_run FOLDER TOP FILES PLUSARGS
-poppy_run = $(POPPY) sim $(POPPY_FLAGS) --cache $(1) --top $(2) $(3) $(4)
+# four_state_run FOLDER TOP FILES PLUSARGS
+four_state_run = $(POPPY) sim $(POPPY_FLAGS) --cache $(1) --top $(2) $(3) $(4)
+
+# The four-state simulator's message for a failed assertion
+FOUR_STATE_ASSERT_FAILED := ProcAssertFail
