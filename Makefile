@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/lib/flow.mk
 include flow/sched_tile/block.mk
 -include flow/sched_top/block.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tb/bench.mk
 include tests/power/power.mk
 include tests/probe/probe.mk

@@ -291,7 +291,7 @@ live in ``tools/sim.mk``, and ``tb/bench.mk`` holds the targets.
    * - ``make bench-faults``
      - builds the top inside a wrapper that plants one port fault at a time and fails unless each
        fault is caught
-   * - ``make bench-poppy``
+   * - ``make bench-four-state``
      - runs every run in the four-state simulator
 
 All ten runs together take about 2 seconds in Verilator, well inside the 40 seconds of sign-off.

@@ -16,7 +16,7 @@ include tools/sim.mk
 # Plusargs of a run, with the period last as sign-off adds it
 bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
-.PHONY: vectors bench bench-one bench-build bench-planted bench-poppy
+.PHONY: vectors bench bench-one bench-build bench-planted bench-four-state
 
 # Regenerate the vectors from the model
 vectors:
@@ -71,13 +71,13 @@ bench-planted: bench-build
 	exit $$missed
 
 # The same runs in the four-state simulator
-bench-poppy:
-	@mkdir -p $(BENCH_DIR)/poppy $(BENCH_DIR)/logs
+bench-four-state:
+	@mkdir -p $(BENCH_DIR)/four_state $(BENCH_DIR)/logs
 	@for run in $(BENCH_RUNS); do \
 		case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
-		$(call poppy_run,$(BENCH_DIR)/poppy,$(BENCH_TOP),$(BENCH_FILES),$$args +period_ns=$(BENCH_PERIOD)) \
-			> $(BENCH_DIR)/logs/$$run.poppy.log 2>&1; \
-		echo "$$run: exit $$?, $$(grep -c 'ProcAssertFail' $(BENCH_DIR)/logs/$$run.poppy.log) failed assertions, $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.poppy.log | tail -1)"; \
+		$(call four_state_run,$(BENCH_DIR)/four_state,$(BENCH_TOP),$(BENCH_FILES),$$args +period_ns=$(BENCH_PERIOD)) \
+			> $(BENCH_DIR)/logs/$$run.four_state.log 2>&1; \
+		echo "$$run: exit $$?, $$(grep -c '$(FOUR_STATE_ASSERT_FAILED)' $(BENCH_DIR)/logs/$$run.four_state.log) failed assertions, $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.four_state.log | tail -1)"; \
 	done
 
 # Every port check must fail on a top with a planted port fault

@@ -10,7 +10,7 @@ POWER_FILES = $(POWER_RTL) $(POWER_MODELS) $(POWER_DIR)/power_flops.sv tests/pow
 POWER_PERIOD := 1.176
 POWER_THREADS := 4
 
-ifeq ($(origin poppy_run),undefined)
+ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
@@ -62,7 +62,7 @@ $(POWER_DIR)/early/power.vec: tests/power/power_runs.py $(wildcard model/*.py) r
 	python3 tests/power/power_runs.py --out $(POWER_DIR)/early --off-after 2 power | grep -v "^\["
 
 # power_sim MODE VECTORS LOG PLUSARGS
-power_sim = $(call poppy_run,$(POWER_DIR)/poppy,power_tb,$(POWER_FILES),+mode=$(1) \
+power_sim = $(call four_state_run,$(POWER_DIR)/four_state,power_tb,$(POWER_FILES),+mode=$(1) \
 	+vectors=$(POWER_DIR)/$(2).vec +period_ns=$(POWER_PERIOD) $(4)) > $(POWER_DIR)/$(3).log 2>&1; \
 	status=$$?; grep -E "^(cycle [0-9]+:|ERROR cycle|FIGURE|POWER)" $(POWER_DIR)/$(3).log | head -40
 

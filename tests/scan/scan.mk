@@ -4,7 +4,7 @@ SCAN_DIR := build/scan
 SCAN_STAGES := final eco route global_route clock placed resize place_global stitch
 SCAN_TILE_MODULE := sched_tile
 
-ifeq ($(origin poppy_run),undefined)
+ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
@@ -39,7 +39,7 @@ scan-netlists:
 		--skip $(SCAN_TILE_MODULE) --out $(SCAN_DIR)/cells.v
 
 # scan_sim LEVEL NETLISTS LEVEL_MODULE RUN
-scan_sim = $(call poppy_run,$(SCAN_DIR)/poppy_$(1),scan_$(1)_tb,rtl/sched_pkg.sv $(SCAN_DIR)/cells.v $(2) \
+scan_sim = $(call four_state_run,$(SCAN_DIR)/four_state_$(1),scan_$(1)_tb,rtl/sched_pkg.sv $(SCAN_DIR)/cells.v $(2) \
 	$(SCAN_DIR)/$(3)_order.sv tests/scan/scan_shift.sv tests/scan/scan_$(1)_tb.sv,+chains=$(SCAN_DIR)/$(3).list) \
 	> $(SCAN_DIR)/$(4).log 2>&1; \
 	status=$$?; { grep "^ERROR" $(SCAN_DIR)/$(4).log | head -3; \
