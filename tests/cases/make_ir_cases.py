@@ -33,8 +33,12 @@ def main():
     # Raise the tile's drop on VDD above its share and the sum above the limit
     for item in copy["checks"]["ir"]["items"]:
         if item["name"] == "drop/VDD":
+            share, volts = re.match(r"^([-+0-9.eE]+) %.*?, ([-+0-9.eE]+) mV", item["text"]).groups()
+            raised = float(volts) * RAISED / float(share)
             item["text"] = re.sub(r"^[-+0-9.eE]+ %", f"{RAISED} %", item["text"])
+            item["text"] = re.sub(r", [-+0-9.eE]+ mV", f", {raised:.3g} mV", item["text"])
             item["status"] = "fail"
+    copy["checks"]["ir"]["status"] = "fail"
     copy["note"] += f", drop on VDD raised to {RAISED} %"
     (HERE / "ir_tile_bad.json").write_text(json.dumps(copy, indent=2) + "\n")
     print("wrote ir_tile_bad.json")
