@@ -1048,8 +1048,11 @@ with the flow's wire values. Every figure that involves the top's wires is there
 
 The top's own clock tree stage, which times the same database with the tile's views and both
 corners in one session, reported -0.7 ps of setup at the slow corner and 5.0 ps of hold at the
-fast one. The tile's own sign-off timing reported 42.5 ps of setup at SS and 6.4 ps of hold at FF in
-``func``. Flat, setup inside the tiles is 10 ps less at SS, and hold inside the tiles is the same.
+fast one. The tile's own sign-off reported 11.7 ps of hold at SS and 6.4 ps at FF in ``func``,
+both to a scan input inside the tile, which the flat run finds unchanged. Its worst setup
+figures are of port paths (42.5 ps to ``bus_tag[5]``, 46.0 ps from ``peer_tag[11]``), so the
+32.5 ps that the flat run finds between two registers of ``u_tile_4`` has no figure of the
+tile's own to compare with.
 
 The paths between tiles in ``func`` are below, as slack in ps.
 
@@ -1164,3 +1167,85 @@ Not covered by the flat run
 - Skew is judged in the modes on ``clk`` only, and the bound between tiles takes one common
   driver for a pair, so it is pessimistic for pairs whose clocks part deeper in the tile.
 - The crossing times are printed for the worst path of each group and are not held to a limit.
+
+IR drop at 1.25 times the peak power
+------------------------------------
+
+The supplies must drop at most 3% at 1.25 times the power of the peak workload, on ``VDD`` and
+on ``VDD_V``, with the tile's drop and the top's drop added. Sign-off's ir check gives the static
+drop of each level at the workload's power alone, with the level's own supply pins or bumps
+held ideal. ``scripts/ir_report.py`` reads both levels' sign-off reports
+(``build/signoff/sched_tile/report.json`` and ``build/signoff/sched_top/report.json``) and takes
+the drop of each supply net from the items ``drop/NET`` of their ir sections. A static drop is
+the grid's resistance times its current, and at a fixed supply the current grows with the
+power, so every drop is scaled by 1.25. The tile's worst drop on its ``VDD`` is added to the top's
+drop on the net that feeds the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tiles fed
+     - sum held to 3% at 1.25 times the power
+     - shares at the workload's power
+   * - ``VDD``
+     - 0-3
+     - top ``VDD`` plus tile ``VDD``
+     - tile 0.4%, top 2.0%
+   * - ``VDD_V``
+     - 4-7
+     - top ``VDD_V`` plus tile ``VDD``
+     - tile 0.4%, top 2.0%
+
+The shares are printed with the table and marked when exceeded. Sign-off holds each level to
+its share already, so the report's verdict rests on the 3% alone. The sum of the ground rises on
+``VSS`` is printed as well, with no limit. A missing report, ir section or net, or an item
+without a drop stops the report with exit 2, and a sum over 3% fails it with exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``make ir-report``
+     - the table from both levels' sign-off reports
+   * - ``make ir-report-bad``
+     - the report on the cases in ``tests/cases``, failing unless the good case passes and the
+       raised one fails
+
+``tests/cases/make_ir_cases.py`` writes ``ir_tile_good.json`` from the tile's sign-off report,
+keeping its figures and its ir section, and ``ir_tile_bad.json`` as the same copy with the drop
+on ``VDD`` raised to 1.5%. No sign-off report of the top had an ir section yet, so the top's case
+``ir_top_case.json`` is written by hand in the same form, with drops of 1.2% on ``VDD``, 1.0% on
+``VDD_V`` and 1.1% on ``VSS``. Its figures are a test input and no result.
+
+Results
+~~~~~~~
+
+The tile's sign-off report, from the same run whose netlist and parasitics the flat run read,
+gave a workload power of 7.85 mW and drops of 0.295%
+on ``VDD`` and 0.292% on ``VSS``, within its 0.4% share. At 1.25 times the power, the tile's
+``VDD`` alone takes 0.369% of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``make ir-report``
+     - cannot run (exit 2), because the top's sign-off report holds no ir section yet
+   * - ``make ir-report-bad``, ``ir_tile_good.json``
+     - pass, 1.869% on ``VDD`` and 1.619% on ``VDD_V`` at 1.25 times the power
+   * - ``make ir-report-bad``, ``ir_tile_bad.json``
+     - fail, 3.375% on ``VDD`` and 3.125% on ``VDD_V``
+
+Not covered by the IR report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The drop is static. Dynamic drop, the package and the bumps' own resistance are not counted.
+- Scaling by 1.25 assumes that the extra power spreads over the grid as the workload's does.
+- The tile's drop comes from its own sign-off, whose power is that of ``u_tile_0`` on the
+  workload. The tiles of the other half, or a tile with more activity, can draw more.
+- Adding the worst drop of each level assumes that the tile's worst point lies where the top's
+  grid drops most, which overstates the sum.
