@@ -987,74 +987,99 @@ A session takes under a minute on four threads for the 241,195 cells of the bloc
 Results
 ~~~~~~~
 
-The run below was made at commit ``3911155``. The tile came from its sign-off output
-(``build/signoff/sched_tile``). The top was not yet routed, so its netlist was written from its
-clock tree stage (``build/sched_top/clock.odb``) and its wires were estimated from the placement
-with the flow's wire values. Every figure that involves the top's wires is therefore an estimate.
+The tile came from its sign-off output (``build/signoff/sched_tile``) in both runs below. The top
+was not routed, so its netlist was written from its flow and its wires were estimated, and every
+figure that involves the top's wires is therefore an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 14 14 16 16 14
+   :widths: 15 15 70
+
+   * - run
+     - commit
+     - top
+   * - A
+     - ``3911155``
+     - clock tree stage (``clock.odb``), wires estimated from the placement
+   * - B
+     - ``ba5f93f``
+     - global route kept with its overflow (``global_route.odb``), wires estimated from the global
+       routes
+
+Run A counted, as inside a tile, paths that leave the tile and come back to it through the top.
+Run B cuts those, so the figures inside the tiles below are run B's alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 13 13
 
    * - mode
      - corner
-     - worst setup (ps)
-     - worst hold (ps)
-     - setup inside tiles (ps)
-     - hold inside tiles (ps)
-     - session
+     - setup A (ps)
+     - hold A (ps)
+     - setup B (ps)
+     - hold B (ps)
+     - setup inside tiles B (ps)
+     - hold inside tiles B (ps)
    * - ``func``
      - SS
      - 0.1
      - 11.7
-     - 32.5
+     - -476.2
      - 11.7
-     - fail (skew)
+     - 146.7
+     - 11.7
    * - ``func``
      - FF
      - 320.4
      - 5.0
-     - 483.3
+     - 162.3
+     - 0.4
+     - 570.9
      - 6.4
-     - fail (skew)
    * - ``func_voff``
      - SS
      - 0.1
      - 11.7
-     - 50.2
+     - -437.0
      - 11.7
-     - fail (skew)
+     - 146.7
+     - 11.7
    * - ``func_voff``
      - FF
      - 320.4
      - 5.0
-     - 483.3
+     - 210.6
+     - 0.4
+     - 570.9
      - 6.4
-     - fail (skew)
    * - ``scan_shift``
      - SS
      - 428.1
      - 11.7
-     - 8,856.5
+     - 428.0
      - 11.7
-     - pass
+     - 8,970.7
+     - 11.7
    * - ``scan_shift``
      - FF
      - 464.4
      - 5.0
-     - 9,307.3
+     - 464.3
+     - -0.9
+     - 9,394.9
      - 6.4
-     - pass
 
-The top's own clock tree stage, which times the same database with the tile's views and both
-corners in one session, reported -0.7 ps of setup at the slow corner and 5.0 ps of hold at the
-fast one. The tile's own sign-off reported 11.7 ps of hold at SS and 6.4 ps at FF in ``func``,
-both to a scan input inside the tile, which the flat run finds unchanged. Its worst setup
-figures are of port paths (42.5 ps to ``bus_tag[5]``, 46.0 ps from ``peer_tag[11]``), so the
-32.5 ps that the flat run finds between two registers of ``u_tile_4`` has no figure of the
-tile's own to compare with.
+Every session on ``clk`` failed on skew in both runs. The ``scan_shift`` sessions passed in run A,
+and in run B the one at FF failed on 0.9 ps of hold. The top's own flow, which times the same databases
+with the tile's views and both corners in one session, reported -0.7 ps of setup at the slow
+corner and 5.0 ps of hold at the fast one after its clock tree, and -405.3 ps and 5.2 ps after
+its global route, so the flat runs follow it within 71 ps at SS and 5 ps at FF. The tile's own
+sign-off reported 11.7 ps of hold at SS and 6.4 ps at FF in ``func``, both to a scan input inside
+the tile, and the flat runs find the same. Its setup figures are of port paths, so the 146.7 ps
+inside the tiles has no figure of the tile's own to compare with.
 
-The paths between tiles in ``func`` are below, as slack in ps.
+The paths between tiles of run B in ``func`` are below, as slack in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1066,93 +1091,106 @@ The paths between tiles in ``func`` are below, as slack in ps.
      - setup FF
      - hold FF
    * - east wakeup loop
-     - 217.2
-     - 254.8
-     - 614.1
-     - 138.9
+     - 223.1
+     - 246.9
+     - 596.7
+     - 128.6
    * - west wakeup loop
-     - 80.1
-     - 211.4
-     - 506.5
-     - 99.4
+     - -1.2
+     - 253.1
+     - 413.4
+     - 125.3
    * - east, through peer pins
-     - 164.0
-     - 180.1
-     - 587.5
-     - 101.0
+     - 160.3
+     - 168.1
+     - 562.0
+     - 83.5
    * - west, through peer pins
-     - 30.1
-     - 153.4
-     - 469.0
-     - 59.8
+     - -85.4
+     - 193.6
+     - 371.0
+     - 86.3
    * - east to west, bus to copy
-     - 566.9
-     - 204.0
-     - 776.1
-     - 143.0
+     - 535.5
+     - 254.8
+     - 725.8
+     - 159.2
    * - east to west, copy to tile
-     - 24.9
-     - 386.0
-     - 494.5
-     - 185.8
+     - -96.3
+     - 394.2
+     - 444.6
+     - 186.6
    * - west to east, bus to copy
-     - 552.0
-     - 138.3
-     - 784.0
-     - 61.8
+     - 358.4
+     - 221.2
+     - 618.5
+     - 121.6
    * - west to east, copy to tile
-     - 34.3
-     - 383.7
-     - 489.4
-     - 173.4
+     - -108.3
+     - 401.3
+     - 430.5
+     - 182.2
    * - dispatch stage, worst tile (``u_tile_6``)
-     - 0.1
-     - 337.7
-     - 462.3
-     - 160.0
+     - -394.2
+     - 411.2
+     - 194.3
+     - 191.1
 
-On the worst wakeup loop at SS, the bus leaves the driving tile 228.3 ps (east) and 210.4 ps
+On the worst wakeup loop at SS, the bus leaves the driving tile 221.5 ps (east) and 212.8 ps
 (west) after the launching clock, within 0.26 T with its derate (321 ps). It enters the
-receiving tile at 386.6 ps and 398.2 ps, within 0.44 T with its derate (543 ps). The dispatch
-stage reaches the write ports of the tiles 829.5 ps (``u_tile_7``) to 954.6 ps (``u_tile_4``)
-after its launching clock, later than 0.70 T with its derate (864 ps) for six tiles, but every
-tile still captures with positive slack.
+receiving tile at 394.8 ps and 496.2 ps, within 0.44 T with its derate (543 ps). The west loop
+thus spends 283.4 ps in the top, over the top's 0.18 T with its derate (223 ps), which together
+with the skew between the west tiles makes its miss of 1.2 ps. The dispatch stage
+reaches the tiles' write ports 1,038.9 ps (``u_tile_7``) to 1,259.7 ps (``u_tile_4``) after its
+launching clock at SS, far later than 0.70 T with its derate (864 ps). In run A it reached them
+at 829.5 ps to 954.6 ps and every tile still captured with positive slack, so most of run B's
+misses come from the global route's detours.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 12 12 12 12 10 10
 
    * - skew
-     - SS (ps)
-     - FF (ps)
+     - SS A (ps)
+     - FF A (ps)
+     - SS B (ps)
+     - FF B (ps)
      - limit (ps)
      - verdict
    * - across the block
      - 180.6
      - 124.8
+     - 187.0
+     - 125.0
      - 100
      - fail
    * - between tiles of the east half
      - 90.4
      - 74.5
+     - 116.2
+     - 94.6
      - 50
      - fail
    * - between tiles of the west half
      - 221.7
      - 144.7
+     - 200.1
+     - 128.4
      - 50
      - fail
    * - port registers from their mean
      - 53.6
      - 46.8
+     - 65.3
+     - 57.7
      - 30
      - fail
 
-The clock reaches ``u_tile_5`` and ``u_tile_7`` about 135 ps before ``u_tile_4`` and ``u_tile_6``
-at SS (mean register arrival 542 and 537 ps against 680 and 673 ps), which makes most of the
-block's spread and of the west half's skew. The top's own registers spread from 627 to 707 ps.
-These are figures of an unrouted top with estimated clock wires, so the check must be run again
-on the routed top before its skew is judged.
+In run A the clock reached ``u_tile_5`` and ``u_tile_7`` about 135 ps before ``u_tile_4`` and
+``u_tile_6`` at SS (mean register arrival 542 and 537 ps against 680 and 673 ps), which makes most
+of the block's spread and of the west half's skew, and the top's own registers spread from 627
+to 707 ps. These are figures of an unrouted top with estimated clock wires, so the check must be
+run again on the routed top before its skew is judged.
 
 ``make flat-timing-bad`` failed as it must, on the drivers of ``bus_valid`` in all eight tiles
 (``u_tile_N/output3762/Y``).
