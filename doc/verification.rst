@@ -922,7 +922,9 @@ other modes a group without a path is printed as untimed.
      - the whole block
      - 0 ps
    * - inside the tiles
-     - from a tile's registers to registers of the same tile, worst of the eight
+     - from a tile's registers to registers of the same tile without leaving it, worst of the
+       eight. This group is timed last, once the paths that leave a tile and come back to it are
+       cut
      - 0 ps
    * - wakeup loop of each half
      - from ``u_request.request`` of one tile, through the ``peer_*`` pins of another tile of the
