@@ -197,7 +197,8 @@ proc worst_path {side arguments} {
         [get_full_name [get_property $end endpoint]] $end]
 }
 
-# Print setup and hold of a group; a group that this mode must time and that has no path fails
+# Print setup and hold of a group
+# A group that this mode must time fails when it has no path, and is only printed in other modes.
 proc report_group {label arguments required} {
     upvar #0 failures failures
     foreach side {max min} check {setup hold} {
