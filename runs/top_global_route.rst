@@ -96,6 +96,8 @@ e7      scoreboard's ready flops fixed over the middle of the north strip    -51
 e8      e7 with its set and clear logic held in the middle channel           -295.5 ps  30% (tenth)       north strip 66,764
 e10     north strip of 32.4 um                                               -60.4 ps   7% (tenth)        west inner channel 19,374
 e12     soft blockage over the west inner channel beside the north row       -204.3 ps  14% (tenth)       row channel 17,805
+e14     both inner channels 18 um wide                                       -63.3 ps   6% (tenth)        west inner channel 10,316
+e15     e14 with a north strip of 32.4 um                                    -55.1 ps   4% (tenth)        west inner channel 11,639
 ======  ===================================================================  =========  ================  ===========================
 
 Routed again with a tenth held back on M2 and M3 as well, try e10 still left
@@ -103,10 +105,22 @@ Routed again with a tenth held back on M2 and M3 as well, try e10 still left
 capacity. Wherever the scoreboard's logic was moved, its wires took the new
 place's tracks and setup after the tree lost 50 to 490 ps. Part of that loss is the
 clock tree, which varies from run to run (see below), so those slacks compare
-the floorplans only roughly. None removed the overflow. The remaining cure is
-more routing room where the logic wants to be: a wider west inner channel than
-the specification's 12 um, or a north strip of about 32 um together with a
-channel that takes the scoreboard's logic, and either needs the outline to grow.
+the floorplans only roughly. None within the specification's outline removed
+the overflow.
+
+Only more room where the logic wants to be helped. With both inner channels
+18 um wide (the die 12 um wider), the worst gcell came down from 617% to 147%
+of what detailed routing can fill, and only 9 gcell edges were left with more
+wires than free tracks, against 14,588 in the flow's route::
+
+   GRT-9012 6% of the die asks for more than detailed routing can fill, up to 147% near (88.9, 179.0) um.
+   With 13108 tracks over 115% and 9 gcell edges short of free tracks (0.9 tracks a crowded gcell),
+   such dies close or stay open by the technology
+
+With the north strip of 32.4 um as well (try e15) 3.8% of the die stayed above
+capacity and the router gave no such warning. Both cost about 60 ps of setup
+after the tree, and both break the specification's limit of 12 um on channels,
+so neither was taken into the flow. They were not routed in detail.
 
 Clock tree
 ----------

@@ -115,12 +115,15 @@ set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] 
 
 # Height of the strips
 # Each strip holds its share of the top's cells at 45%, but no less than its routes need, since
-# only the strips and the channels carry horizontal wires past the tiles. In the placed top about
-# 860 nets lie wholly in the north strip and cross its middle: the crossbar's slots and its logic
-# for all eight tiles. M2 (half left by the cells), M4 and M6 give about 50 tracks a micron, 38
-# after the router's reserve of a quarter, so the north strip takes 24.3 um (90 rows) for about
-# 920 tracks. The south strip holds the issue flops at low density and takes the 36 completion
-# wires from their pins to the middle channel, 8.1 um (30 rows).
+# only the strips and the channels carry horizontal wires past the tiles. In the placed top 880 to
+# 1,180 net pieces lie wholly in the north strip and cross its middle: the crossbar's slots, its
+# logic for all eight tiles and their repeaters. M2 (half left by the cells), M4 and M6 give the
+# router about 38 tracks a micron with a quarter held back and 43 with a tenth held back on M4
+# and M6, so the north strip of 24.3 um (90 rows) still overflows in its middle, by 2,105
+# tracks summed over its gcells. A strip of 32.4 um left 467 but cost 60 ps of setup after the
+# tree, and the outline would outgrow the specification's. The south strip holds the issue flops
+# at low density and takes the 36 completion wires from their pins to the middle channel, 8.1 um
+# (30 rows).
 set strip_density 0.45
 set north_height [expr {max(24.3, [dict get $areas north] / $core_width / $strip_density)}]
 set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]
