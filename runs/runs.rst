@@ -1,21 +1,36 @@
 Runs
 ====
 
-Each row is one stage of a run of a level's flow, with the figures that its log
-prints. Setup slack is the worst at the slow corner, hold slack the worst at
-the fast corner, both from the flow's own timing unless the row says sign-off.
-Overflow is that of global routing, the DRC count that of the router's own
-check, and the area that of the level's own cells without taps and fillers.
-The record of each run tells what it decided.
+Each row is one stage of a run of a level's flow, or a sign-off run, with the
+figures that its log prints. Setup slack is the worst at the slow corner and
+hold slack the worst at the fast corner. Rows of the flow give its own timing,
+rows of sign-off give sign-off's. Overflow is that of global routing after
+repair, the DRC count that of the router's own check or, on sign-off rows, the
+markers of the kit's deck that sign-off judges. The area is that of the cells
+without taps and fillers. The record of each run tells what it decided.
 
-=========================  =============  ==========  ========  ==========  ==========  =========  =========
-Run                        Stage reached  WNS         TNS       Hold        Overflow    DRC count  Area
-=========================  =============  ==========  ========  ==========  ==========  =========  =========
-``tile_placed_32``         placed         +44.0 ps    0         not repaired                         3,660 um2
-``tile_routed_32``         clock          +17.0 ps    0         +6.5 ps                              3,829 um2
-``tile_routed_32``         global_route   +12.8 ps    0         +6.9 ps     2 edges                  3,859 um2
-``tile_routed_32``         final          +9.1 ps     0         +6.0 ps     2 edges     0          3,859 um2
-=========================  =============  ==========  ========  ==========  ==========  =========  =========
+Tile
+----
+
+===================  ===================  ========  ===  ============  ========  =========  =========
+Run                  Stage reached        WNS       TNS  Hold          Overflow  DRC count  Area
+===================  ===================  ========  ===  ============  ========  =========  =========
+``tile_placed_32``   placed               +44.0 ps  0    not repaired                       3,660 um2
+``tile_routed_32``   clock                +17.0 ps  0    +6.5 ps                            3,829 um2
+``tile_routed_32``   global_route         +12.8 ps  0    +6.9 ps       2 edges              3,859 um2
+``tile_routed_32``   final                +9.1 ps   0    +6.0 ps                 0          3,859 um2
+``tile_signoff_32``  sign-off, run 1      +33.7 ps  0    +5.6 ps                 31         3,859 um2
+``tile_signoff_32``  placed, run 2        +29.4 ps  0    not repaired                       3,686 um2
+``tile_signoff_32``  clock, run 2         +2.0 ps   0    +8.1 ps                            3,847 um2
+``tile_signoff_32``  global_route, run 2  +10.2 ps  0    +8.7 ps       2 edges              3,884 um2
+``tile_signoff_32``  final, run 2         +12.2 ps  0    +7.3 ps                 0          3,884 um2
+``tile_signoff_32``  sign-off, run 2      +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``tile_eco_32``      eco and sign-off     +42.5 ps  0    +6.4 ps                 0          3,884 um2
+===================  ===================  ========  ===  ============  ========  =========  =========
+
+Sign-off run 1 was stopped in its timing audit, and the eco row comes from a
+sign-off run of six checks only (placement, lvs, routing, electrical, slack and
+drc). The records say which checks each run left out.
 
 Top
 ---
