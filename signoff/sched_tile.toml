@@ -1,6 +1,10 @@
 include = "signoff/sched_tile.limits.toml"
 design = "designs/sched_tile.json"
 
+# the timing audit traces every port of the tile in each mode, which took over an hour at the
+# slow corner on a loaded machine
+patience = 3
+
 [files]
 synth = "build/sched_tile/synth.v"
 def = "build/sched_tile/final.def"
