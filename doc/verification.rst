@@ -648,7 +648,7 @@ The build takes about two minutes and the six runs about four seconds.
 Results
 ~~~~~~~
 
-``make probe`` was run at commit ``689cbae``, on the RTL as it stands since commit ``fee3d4d``.
+``make probe`` was run at commit ``07ac652``, on the RTL as it stands since commit ``eeb5cbd``.
 Every run passed, and the testbench passed in every run.
 
 .. list-table::
@@ -708,7 +708,7 @@ The worst figure is 4 in five runs, from kills at N+3. Every same-half bit was u
 N+1 and every other-half bit at the end of N+2. Of the 5,244 bits, 16 were set again by another
 broadcast or a completion in the cycle of the cancel, and the others were cleared.
 
-``make probe-seeds`` at commit ``b1d0a7b`` also passed on all twenty seeds, with 8,598 victims of
+``make probe-seeds`` at commit ``42eb9bc`` also passed on all twenty seeds, with 8,598 victims of
 12,814 requests, 3,306 bits set in the same half, 3,490 in the other half, 172 in write stages and
 3,350 kills. Its worst figure is 4 as well.
 
@@ -805,7 +805,7 @@ Running
 Results
 ~~~~~~~
 
-``make scan-shift`` was run at commit ``f50e55e`` and passed with ``FIGURE scan_chains_flushed 20``
+``make scan-shift`` was run at commit ``b8f526d`` and passed with ``FIGURE scan_chains_flushed 20``
 at the top.
 
 .. list-table::
@@ -1001,10 +1001,10 @@ figure that involves the top's wires is therefore an estimate.
      - commit
      - top
    * - A
-     - ``3911155``
+     - ``f1c166f``
      - clock tree stage (``clock.odb``), wires estimated from the placement
    * - B
-     - ``ba5f93f``
+     - ``44af885``
      - global route kept with its overflow (``global_route.odb``), wires estimated from the global
        routes
 
