@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the
-plan. They worked concrete cases through it in ordinary operation, at limits and mode changes, and
-against the timing budgets, and reported only faults they could show. A second reading of the plan
-found five more cases in the tile's match record and the dispatch stage. Every case below held for
-the plan, and the specification now carries each fix.
+The plan was checked before any design work, against the requirements and the plan alone.
+Concrete cases were worked through it in ordinary operation, at limits and mode changes, and
+against the timing budgets, and only faults that a case could show were kept. A second reading of
+the plan found five more cases in the tile's match record and the dispatch stage. Every case below
+held for the plan, and the specification now carries each fix.
 
 The last column names the bench run (``+test=NAME``) or the layout run that covers the case.
 
@@ -54,7 +54,7 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
      - A killed dependent in the other half wakes a further dependent, so the kills travel as fast
        as the wakeup loop and no bound covers every transitive dependent.
      - The bound of four cycles holds per victim. A killed operation is a victim in turn.
-     - ``collide``; cancel bound probe (open)
+     - ``collide``; cancel-bound probe (``make probe``, worst 4 cycles)
    * - L1
      - serious
      - Isolation or vector-domain reset arrives while tile 4 holds a ready single-cycle entry. Its
@@ -76,7 +76,8 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        5% OCV and 100 ps of skew the loop needs 1246 ps.
      - Data rows cut to 0.86 T, uncertainty listed, skew between tiles of one half limited to 50 ps,
        the loop cone in SLVT.
-     - placed timing of both levels; flat timing and skew report (open)
+     - placed timing of both levels; flat timing and skew report (``make flat-timing``, skew still
+       over its limits on the unrouted top)
    * - L4
      - moderate
      - Firmware enables port 4 and releases its reset before isolation. The operation is written,
@@ -90,7 +91,8 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        and the vector reset uncontrolled in capture.
      - The register is in the top's chain. ``scan_mode`` forces the clamp enable and the vector
        reset term off.
-     - scan shift simulation (open); four-state power-down simulation (open)
+     - scan shift simulation (``make scan-shift``); four-state power-down simulation
+       (``make power-down``)
    * - B1
      - serious
      - As O4, from the budget side: the picker's result, the compares and the crossbar cannot reach
@@ -114,7 +116,7 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
      - With the tiles' insertion delay as the top flops' latency, the credit and issue outputs miss
        their budgets by up to 160 ps.
      - No change. Port budgets count from the mean clock arrival at the port registers.
-     - sign-off timing of the top (open)
+     - sign-off timing of the top (open: the top is not routed)
    * - B5
      - minor
      - The scoreboard alone is about 13,000 cells, so the top may be about 22,500 cells. The outline
@@ -122,7 +124,7 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        the peak power.
      - Counted at the first synthesis. Outline corrected. The project's own IR report scales the
        power by 1.25.
-     - first synthesis counts; IR report (open)
+     - first synthesis counts; IR report (``make ir-report``, open until the top is routed)
    * - R1
      - serious
      - A completion of tag 3 and a collided OR alias equal to 3 arrive in one cycle. The source is
