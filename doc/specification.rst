@@ -26,7 +26,7 @@ levels that are each hardened and signed off on their own.
    * - tile
      - ``sched_tile``
      - 8 (``u_tile_0`` to ``u_tile_7``)
-     - 26,000 (about 24,000 placed at 32 entries)
+     - 26,000 (26,418 routed at 32 entries)
      - M6
    * - top
      - ``sched_top``
@@ -100,8 +100,8 @@ its two sources' compares against twelve buses and a row of the age matrix.
 
 At the planned 24 entries the tile came to 16,000 cells against the estimate of 26,000, so the
 window was set to 32 entries, the largest accepted and the nearest to the estimate. The window of
-eight tiles is then 256 entries, one for each physical register. Placement, scan flops and the
-clock tree add about 13% to a tile's synthesized count.
+eight tiles is then 256 entries, one for each physical register. Port buffers, the clock tree, hold
+buffers and repair take the routed tile to 26,418 cells, about 1,240 of them hold buffers.
 
 The top's own logic synthesized to 16,760 cells, of which 1,599 are flip-flops and 344 are clamp
 gates, against the estimate of 16,000. The scoreboard, read through decoded tag halves and a flat
