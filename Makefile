@@ -36,3 +36,22 @@ check-scripts:
 	@$(call fail,check_floorplan,check_tile_pins_bad.def,$(FLOORPLAN_CASE))
 	@$(call fail,check_floorplan,check_tile_chain_bad.def,$(FLOORPLAN_CASE))
 	@echo "check-scripts: every check passed its good case and failed its bad one"
+
+# Sign-off from a clean checkout: each level to GDS and its sign-off run, tile first, then the
+# project's own checks. Every step runs, and the last line counts those that failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-placed power-down reset-x scan-shift probe flat-timing ir-report
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in "$(MAKE) sched_tile-gds sched_tile-abstract" \
+	            "signoff run signoff/sched_tile.toml -j $(SIGNOFF_CORES)" \
+	            "$(MAKE) sched_top-gds" \
+	            "signoff run signoff/sched_top.toml -j $(SIGNOFF_CORES)" \
+	            $(foreach check,$(SIGNOFF_CHECKS),"$(MAKE) $(check)"); do \
+	  echo "signoff: $$step"; \
+	  $$step || { echo "signoff: failed: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0

@@ -81,6 +81,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make check-scripts` | the project's own target checks, each on a good and a bad case |
 | `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs and every own check (fails today at the top's routing) |
 
 Build output goes to `build/`. Results of the runs that decided something are in
 [runs/](runs/runs.rst), the verification plan in [doc/verification.rst](doc/verification.rst),
