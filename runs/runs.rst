@@ -39,10 +39,11 @@ The top's rows follow the same rules. Its area is that of its own cells, the
 tiles aside, and its overflow the share of the die that global routing leaves
 over capacity.
 
-======================  ============  =========  ===========  ========  =========  =========  =========
-Run                     Stage         WNS        TNS          Hold      Overflow   DRC count  Area
-======================  ============  =========  ===========  ========  =========  =========  =========
-``top_placed``          clock         -0.7 ps    -0.7 ps      +5.0 ps                         3,515 um2
-``top_global_route``    global_route  -244.4 ps  -123,199 ps  -16.7 ps  9% of die             3,515 um2
-``top_global_route``    repaired      -405.3 ps  -164,053 ps  +5.2 ps   9% of die             3,549 um2
-======================  ============  =========  ===========  ========  =========  =========  =========
+======================  ============  =========  ===========  ========  ===========  =========  =========
+Run                     Stage         WNS        TNS          Hold      Overflow     DRC count  Area
+======================  ============  =========  ===========  ========  ===========  =========  =========
+``top_placed``          clock         -0.7 ps    -0.7 ps      +5.0 ps                           3,515 um2
+``top_global_route``    global_route  -244.4 ps  -123,199 ps  -16.7 ps  9% of die               3,515 um2
+``top_global_route``    repaired      -405.3 ps  -164,053 ps  +5.2 ps   9% of die               3,549 um2
+``top_pin_experiment``  repaired      -840.0 ps  -297,752 ps  +9.3 ps   12% of die              3,585 um2
+======================  ============  =========  ===========  ========  ===========  =========  =========
