@@ -389,12 +389,12 @@ holds one bit of tile 5's age matrix (entries 27 and 28) at 0 in the picker. The
 that pair in both age orders while both are pending, so the bit looks redundant there, but
 this has not been proved.
 
-In the four-state simulator the RTL's own concurrent assertions in the tiles, the dispatch stage
-and the credit unit (40 in all) fail once each at the first clock edge, before the reset
-synchronizer holds a known value.
-Their ``disable iff`` term is then unknown. The testbench passes in that simulator, but sign-off
-counts a failed assertion as a failure, so the assertions must be disabled while the reset is
-unknown as well.
+The invariants of the tiles, the dispatch stage and the credit unit are not in the RTL. They sit
+in checkers under ``tests/checkers/`` that the project's own runs bind to those modules, and each
+waits for a first reset, because the state is arbitrary before it. Sign-off's gate-level runs
+start every register at random, and the same assertions inside the RTL had failed there in the
+first cycles. With the checkers bound, ``make bench`` and ``make bench-four-state`` pass every run
+with no failed assertion, and a checker inverted on purpose stopped the latency run.
 
 Not covered here
 ----------------
@@ -467,8 +467,8 @@ after the rail comes on, or if nothing issues on ports 4-7 afterwards.
 Flops without a reset (payload, tags, age matrix) start unknown in the simulator and stay so
 until written. When the core reset is released, the testbench sets every always-on bit that is
 still unknown to 0, as silicon starts from some value, so that an unknown seen later can only
-have come from the vector tiles. The design's own assertions are turned off until that cycle,
-because their ``disable iff`` term is unknown before the reset synchronizer fills.
+have come from the vector tiles. The bound checkers wait for that reset as
+well.
 
 Reset from unknown flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
