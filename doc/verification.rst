@@ -467,8 +467,8 @@ after the rail comes on, or if nothing issues on ports 4-7 afterwards.
 Flops without a reset (payload, tags, age matrix) start unknown in the simulator and stay so
 until written. When the core reset is released, the testbench sets every always-on bit that is
 still unknown to 0, as silicon starts from some value, so that an unknown seen later can only
-have come from the vector tiles. The bound checkers wait for that reset as
-well.
+have come from the vector tiles. The power-down runs load no checker, and
+the testbench's own hold on assertions until that cycle now finds none in the RTL.
 
 Reset from unknown flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
