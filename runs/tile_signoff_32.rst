@@ -90,3 +90,26 @@ in every mode.
 
 Not run: a third full run on the changed layout, and any run with a longer
 time-out for the audit.
+
+Timing run with a longer time-out
+---------------------------------
+
+The checks that the full runs left unjudged were run again on the layout of
+the port-buffer change, alone and with three times the tools' time-outs
+(``patience = 3``), as
+``signoff run signoff/sched_tile.toml --only slack,clocks,sdc,constrained,exceptions,electrical --record``.
+The timing audit of each mode took about 84 minutes and every check passed.
+The only failures printed were the pending rows that no longer had anything
+under them, which were then removed::
+
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   19 of 19 on the design (the row left in the list failed)
+   PASS  exceptions   3 of 3 on the design
+   PASS  constrained  26 of 26 on the design
+   PASS  clocks       15 of 15 on the design
+   PASS  sdc          29 of 29 on the design
+   figures: period_ns=1.176 setup_slack_ns=0.042463 hold_slack_ns=0.006399 timed_endpoints=23367
+
+``runs/signoff.csv`` holds the six figures that this run recorded. Every check
+of the tile has now passed on its current layout, but in two runs, so the tile
+is not signed off until one whole run gives SIGNOFF PASS.
