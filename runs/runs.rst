@@ -26,10 +26,12 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_signoff_32``  final, run 2         +12.2 ps  0    +7.3 ps                 0          3,884 um2
 ``tile_signoff_32``  sign-off, run 2      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_eco_32``      eco and sign-off     +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``tile_signoff_32``  timing, own run      +42.5 ps  0    +6.4 ps                            3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
-Sign-off run 1 was stopped in its timing audit, and the eco row comes from a
-sign-off run of six checks only (placement, lvs, routing, electrical, slack and
+Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
+of the six timing and electrical checks with a longer time-out, and the eco row
+comes from a sign-off run of six checks only (placement, lvs, routing, electrical, slack and
 drc). The records say which checks each run left out.
 
 Top

@@ -45,17 +45,18 @@ Closed:
 - The specification, the interface specification, the review table and the reference model.
 - The RTL of both levels at 32 entries a tile, and the testbench, whose ten runs pass against the
   model cycle by cycle with every figure met, with coverage and mutants over their bars.
-- The tile, routed to GDS with its LEF and its slow, typical and fast timing views. Its sign-off
-  passes every check that finished (bench, gate simulation, coverage, mutants, equivalence,
-  structure, crossings, slack, power, IR drop, DRC, LVS, routing) except the items below.
+- The tile, routed to GDS with its LEF and its slow, typical and fast timing views. Every sign-off
+  check has passed on its current layout: all but the timing audit in the full run 2, and slack,
+  clocks, sdc, constrained, exceptions and electrical in a run of their own with a longer
+  time-out ([tile_signoff_32](runs/tile_signoff_32.rst)).
 - The project's own checks: the clamp check on the synthesized and placed top (344 of 344
   outputs of tiles 4-7 clamped), the four-state power-down and reset runs, the scan shift
   simulation of all twenty chains, the cancel-bound probe, and the target checks.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Neither level is signed off. The tile's timing audit (clocks, sdc, constrained, exceptions)
-  did not finish within sign-off's time-out, and its record has no row yet.
+- Neither level is signed off. The tile's checks passed in two runs, not in one whole run, whose
+  timing audit alone takes about 84 minutes a mode here.
 - The top does not route. Global routing leaves 9% of the die over capacity, mostly in the west
   inner channel beside the north row, where the scoreboard's set and clear logic lands. Inner
   channels of 18 um nearly route but break the 12 um limit. The top's timing, skew, IR drop, DRC
