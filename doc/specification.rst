@@ -338,6 +338,12 @@ physical registers that no operation in flight will write. At the end of each cy
 a confirmation or a completion-register tag of this cycle and cleared by the valid destination of
 any slot of the beat in C1, accepted or not. Where both happen to one tag, the clear wins.
 
+The confirmations reach the bits through a register of their own. A confirmation of cycle N is
+held in cycle N+1 unless a slot of N clears its tag, and it sets its bit at the end of N+1, where a
+clear of N+1 still wins. Reads in N+1 take the held confirmations as a bypass, so every read sees
+the state that the rule above gives. The register keeps the tiles' live cancels, which arrive late
+in the cycle, off the set logic of the 256 bits, which can then be placed beside them.
+
 Broadcast unit
 ~~~~~~~~~~~~~~
 

@@ -24,16 +24,47 @@ module sched_scoreboard
   localparam int READS = 2 * SLOTS;
   localparam int GROUPS = 1 << (TAG_W / 2);
 
-  logic [TAGS-1:0] ready;
-  logic [TAGS-1:0] set;
-  logic [TAGS-1:0] clear;
+  logic [TAGS-1:0]         ready;
+  logic [TAGS-1:0]         set;
+  logic [TAGS-1:0]         clear;
+  logic [PORTS-1:0]        cleared;
+  logic [PORTS-1:0]        held_valid;
+  logic [PORTS*TAG_W-1:0]  held_tag;
+
+  // Drop a confirmation whose tag a slot of the same beat clears
+  for (genvar t = 0; t < PORTS; t++) begin : drop
+
+    logic [SLOTS-1:0] same;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : slot
+      assign same[s] = clear_valid[s] && (clear_tag[s*TAG_W +: TAG_W] == confirm_tag[t*TAG_W +: TAG_W]);
+    end
+
+    assign cleared[t] = |same;
+
+  end
+
+  // Hold the confirmations for a cycle before they set their bits
+  // Each confirmation carries a live cancel, which arrives late from the tiles. Set from a register,
+  // the 256 bits keep that cancel off their logic, and the reads bypass the held confirmations.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= confirm_valid & ~cleared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_tag <= confirm_tag;
+  end
 
   // Decode the setters and the clears
   always_comb begin
     set = '0;
     for (int t = 0; t < PORTS; t++) begin
-      if (confirm_valid[t]) begin
-        set[confirm_tag[t*TAG_W +: TAG_W]] = 1'b1;
+      if (held_valid[t]) begin
+        set[held_tag[t*TAG_W +: TAG_W]] = 1'b1;
       end
     end
     for (int c = 0; c < CPL; c++) begin
@@ -61,7 +92,7 @@ module sched_scoreboard
     end
   end
 
-  // Read every source through a flat mux, then bypass this cycle's setters
+  // Read every source through a flat mux, then bypass the held and this cycle's setters
   for (genvar r = 0; r < READS; r++) begin : read
 
     logic [TAG_W-1:0]   tag;
@@ -69,6 +100,7 @@ module sched_scoreboard
     logic [GROUPS-1:0]  high_select;
     logic [GROUPS-1:0]  group;
     logic [PORTS-1:0]   confirm_hit;
+    logic [PORTS-1:0]   held_hit;
     logic [CPL-1:0]     completion_hit;
 
     assign tag = read_tag[r*TAG_W +: TAG_W];
@@ -85,11 +117,15 @@ module sched_scoreboard
       assign confirm_hit[t] = confirm_valid[t] && (confirm_tag[t*TAG_W +: TAG_W] == tag);
     end
 
+    for (genvar t = 0; t < PORTS; t++) begin : held
+      assign held_hit[t] = held_valid[t] && (held_tag[t*TAG_W +: TAG_W] == tag);
+    end
+
     for (genvar c = 0; c < CPL; c++) begin : completion
       assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
     end
 
-    assign read_ready[r] = |(group & high_select) || (|confirm_hit) || (|completion_hit);
+    assign read_ready[r] = |(group & high_select) || (|confirm_hit) || (|held_hit) || (|completion_hit);
 
   end
 
