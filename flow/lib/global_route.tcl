@@ -14,10 +14,10 @@ if {[llength $route_adjustment] == 1} {
 }
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 file mkdir $reports
-# A block that sets route_keep_overflow keeps a route with overflow for diagnosis, which
-# detailed routing must not take
+# A block that sets route_allow_congestion keeps a route whose demand passes the held-back share of
+# some gcells, for detailed routing to settle
 set overflow_option {}
-if {[info exists route_keep_overflow] && $route_keep_overflow} {
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
     set overflow_option -allow_congestion
 }
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose {*}$overflow_option

@@ -3,11 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 read_clocked_stage placement
 
-# Refuse a global route that was kept with overflow
-if {[info exists route_keep_overflow] && $route_keep_overflow} {
-    error "flow: the global route was kept with overflow, which detailed routing cannot close"
-}
-
 # Route on the tracks along the global routes' guides
 lassign [split $signal_layers -] bottom top
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]

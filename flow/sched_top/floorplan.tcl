@@ -32,17 +32,25 @@ puts [format "floorplan: tile %.3f x %.3f um" $tile_width $tile_height]
 
 # Sum the top's own cell area by the part of the floorplan that holds it
 # The south strip takes the issue output registers and the middle channel the other-half bus
-# registers and the completion register. Synthesis names only registers by their unit, so the north strip is
-# sized for all other cells: dispatch, scoreboard, crossbar, configuration and credits are most of
-# them. Flops count at the size of their scan twins.
+# registers and the completion register. All other logic goes to the north strip: dispatch,
+# scoreboard, crossbar, configuration and credits. Left free, about 1,500 of its cells filled each
+# inner channel beside the north row, and the wires between them and the strip overflowed the
+# channels' mouths. Only the clamps, placed by the power grid's step, and the clock mux, which
+# stays by the clock pin, are left out. Flops count at the size of their scan twins.
+set clock_driver ""
+foreach iterm [[[[dict get $tiles u_tile_0] findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set clock_driver [[$iterm getInst] getName]
+    }
+}
 set areas {north 0.0 south 0.0 middle 0.0 reset 0.0}
 set members {north {} south {} middle {} reset {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    set name [$inst getName]
+    if {[$master isBlock] || [$master getName] eq $clamp_master || $name eq $clock_driver} {
         continue
     }
-    set name [$inst getName]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regsub $scan_flop_pattern [$master getName] $scan_twin_name twin]} {
         set twin_master [[ord::get_db] findMaster $twin]
@@ -52,56 +60,54 @@ foreach inst [$block getInsts] {
     foreach group {north south middle reset} {
         if {[regexp [dict get $floorplan_groups $group] $name]} {
             set part $group
-            dict lappend members $group $inst
             break
         }
     }
+    dict lappend members $part $inst
     dict set areas $part [expr {[dict get $areas $part] + $area}]
 }
-puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south, %.1f um2 middle" \
-    [dict get $areas north] [dict get $areas south] [dict get $areas middle]]
-
-# Add the crossbar to the north strip: the logic that drives the tiles' write ports, back to its registers
-# Placed beside the south row's write pins, its six slots of 80 bits would run along the channel
-# between the rows, which has no room for them; from the north strip each tile's own 168 bits run
-# down over the tiles on M7 instead.
-set cone {}
-set front {}
-foreach inst [dict values $tiles] {
-    foreach iterm [$inst getITerms] {
-        if {[string match wr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend front [$iterm getNet]
-        }
-    }
+# Move the logic behind the south strip's registers to the south strip, such as the inverters that
+# give the ports the true outputs of the scan flops, since its only way leads to the south edge
+set south {}
+foreach inst [dict get $members south] {
+    dict set south [$inst getName] 1
 }
-set seen {}
-while {[llength $front]} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        set master [$driver getMaster]
-        if {[$master isBlock] || [$master isSequential] || [$master getName] eq $clamp_master
-            || [dict exists $cone [$driver getName]]} {
-            continue
-        }
-        dict set cone [$driver getName] $driver
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend front [$input getNet]
+set moved 1
+while {$moved} {
+    set moved 0
+    set remaining {}
+    foreach inst [dict get $members north] {
+        set inputs 0
+        set from_south [expr {![[$inst getMaster] isSequential]}]
+        foreach iterm [$inst getITerms] {
+            if {!$from_south || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr inputs
+            set driven 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [dict exists $south [[$other getInst] getName]]} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
+                set from_south 0
             }
         }
+        if {$inputs > 0 && $from_south} {
+            dict set south [$inst getName] 1
+            dict lappend members south $inst
+            incr moved
+        } else {
+            lappend remaining $inst
+        }
     }
+    dict set members north $remaining
 }
-dict lappend members north {*}[dict values $cone]
-puts "floorplan: crossbar cone of the write ports holds [dict size $cone] cells"
+puts "floorplan: the south strip holds [dict size $south] cells with the logic behind its registers"
+
+puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south, %.1f um2 middle" \
+    [dict get $areas north] [dict get $areas south] [dict get $areas middle]]
 
 # Width of the core
 # Four tiles side by side with three channels of 12 um, the widest that the specification allows:
@@ -115,17 +121,14 @@ set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] 
 
 # Height of the strips
 # Each strip holds its share of the top's cells at 45%, but no less than its routes need, since
-# only the strips and the channels carry horizontal wires past the tiles. In the placed top 880 to
-# 1,180 net pieces lie wholly in the north strip and cross its middle: the crossbar's slots, its
-# logic for all eight tiles and their repeaters. M2 (half left by the cells), M4 and M6 give the
-# router about 38 tracks a micron with a quarter held back and 43 with a tenth held back on M4
-# and M6, so the north strip of 24.3 um (90 rows) still overflows in its middle, by 2,105
-# tracks summed over its gcells. A strip of 32.4 um left 467 but cost 60 ps of setup after the
-# tree, and the outline would outgrow the specification's. The south strip holds the issue flops
-# at low density and takes the 36 completion wires from their pins to the middle channel, 8.1 um
-# (30 rows).
+# only the strips and the channels carry horizontal wires past the tiles: M7 runs north-south over
+# them. With all of the top's logic held in the north strip, the global route of a 24.3 um strip
+# (90 rows) left 33,458 tracks of overflow there, 29.7 um left 9,392 spread thinly with no gcell
+# edge short of free tracks, and 35.1 um left 2,007. The strip is 29.7 um (110 rows), which keeps
+# the outline nearest the specification's 1.8:1. The south strip holds the issue flops at low
+# density and takes the 36 completion wires from their pins to the middle channel, 8.1 um (30 rows).
 set strip_density 0.45
-set north_height [expr {max(24.3, [dict get $areas north] / $core_width / $strip_density)}]
+set north_height [expr {max(29.7, [dict get $areas north] / $core_width / $strip_density)}]
 set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]
 set north_height [snap $north_height $row_height]
 set south_height [snap $south_height $row_height]

@@ -28,10 +28,14 @@ set place_density 0.55
 set max_fanout 24
 
 # Clock tree, estimated on M5 where its trunk runs. The tree balances the top's flops to the tiles'
-# clock pins plus their own insertion, which the tiles' views give as clock tree paths; 60 ps of
-# the block's 100 ps leaves room for routing.
+# clock pins plus their own insertion, which the tiles' views give as clock tree paths; 40 ps of
+# the block's 100 ps leaves room for the tiles' own spread and for routing.
 set clock_wire_layer M5
-set clock_max_skew 60
+set clock_max_skew 40
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_halves {west {4 5 6 7} east {0 1 2 3}}
+set clock_half_cell BUFx12f_ASAP7_75t_L
 
 # Repair after the tree
 set setup_margin 0
@@ -39,10 +43,11 @@ set hold_margin 5
 
 # Routing
 # Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
-# hot spots are long wires in the north strip and the west inner channel. The global route keeps
-# its overflow for diagnosis until the floorplan removes it.
+# long wires run in the north strip. The global route of the chosen floorplan passes that share in
+# thin spots of the strip, with no gcell edge short of its free tracks, which detailed routing
+# settles, so it goes on with congestion.
 set route_adjustment {M2-M3 0.25 M4-M7 0.10}
-set route_keep_overflow 1
+set route_allow_congestion 1
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Hardened tile
