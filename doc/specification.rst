@@ -435,6 +435,12 @@ clock on their one ``clk`` pin, so a tile's scan-shift constraints call that clo
 clock gates have their test enable tied to ``scan_en``. Each tile has its own two chains, so a
 chain never leaves its power domain, and the top has four. Scan test runs with both rails on.
 
+The top's clock tree reaches the four tiles of each half through one buffer placed at the middle
+of their clock pins, so that those tiles share their clock path down to it and differ only by the
+last wires and their own trees. The tree balances that buffer against the top's own registers by
+the tiles' insertion, which their timing views give, so that the tiles' registers and the top's
+are clocked together within the block's 100 ps.
+
 Power domains
 -------------
 
@@ -502,13 +508,17 @@ on its north edge, its issue pins on its south edge, and its bus, far-bus and co
 the edge that faces its half's inner channel.
 
 The top's core is 4 x 83.4 + 3 x 12 + 2 x 1 = 371.7 um wide, with 12 um channels and a 1 um
-halo at the tiles, and 8.1 + 2 x 83.4 + 12.2 + 24.3 = 211.4 um tall, so the outline is 1.76:1.
-The north strip holds the dispatch register, the scoreboard, the crossbar, the configuration and
-the credits, and is sized by the wires that cross it (about 860) rather than by its cells. The
-south strip holds the issue output registers. The channel between the halves holds the
+halo at the tiles, and 8.1 + 2 x 83.4 + 12.2 + 29.7 = 216.8 um tall, so the outline is 1.71:1
+against the 1.8:1 planned. The north strip holds all of the top's own logic but the clamps, the
+clock mux and the inverters behind the issue registers: the dispatch register, the scoreboard,
+the crossbar, the configuration and the credits. It is sized by the wires that run along it,
+since M7 runs north-south over the tiles and only the strips and the channels carry the top's
+east-west wires. At 24.3 um its global route was a third over what the router can fill, and at
+29.7 um no gcell edge was short of its free tracks (the record "Top floorplan for routing").
+The south strip holds the issue output registers. The channel between the halves holds the
 other-half bus registers and the completion register, which is there because it feeds every
 tile and the scoreboard at once. The clamps are fixed beside the pins of tiles 4-7, in always-on
-rows.
+rows. The inner channels hold no logic but the clamps and the repeaters of the wires along them.
 
 Dispatch and credits are on the north edge, issue ports and completions on the south edge, and
 the clock, reset and scan pins on the east edge. The tiles route on M2 to M6 and have their
