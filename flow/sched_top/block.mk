@@ -18,6 +18,9 @@ sched_top_MACRO_GDS = build/sched_tile/final.gds
 sched_top_SCRIPT_scan = flow/sched_top/scan.tcl
 sched_top_SCRIPT_stitch = flow/sched_top/stitch.tcl
 
+# Timing repair on the routed wires, by the router's own command
+sched_top_INPUTS_eco = tools/routed_repair.tcl
+
 $(eval $(call flow_block,sched_top))
 
 # Picture of the placed top, shaded by placement density
