@@ -34,15 +34,14 @@ stage_script = $(if $(filter placed,$(1)),place_detail,$(if $(filter final,$(1))
 # Stages from the clock tree on time the slow and the fast corner together
 CORNER_STAGES := clock global_route route eco final
 
-# $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own,
-# and <block>_INPUTS_<stage> more files that the stage reads.
+# $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own.
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl tools/layout.tcl \
 	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
 	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
-	  $$(if $$(filter $(2),$$(CORNER_STAGES)),$$($(1)_MACRO_FAST_LIBS)) $$($(1)_INPUTS_$(2))
+	  $$(if $$(filter $(2),$$(CORNER_STAGES)),$$($(1)_MACRO_FAST_LIBS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
