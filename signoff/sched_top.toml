@@ -1,6 +1,9 @@
 include = ["signoff/sched_top.limits.toml", "flow/sched_top/bumps.toml"]
 design = "designs/sched_top.json"
 
+# the timing audit traces every port in each mode, as long as the tile's or longer
+patience = 3
+
 # the layout to judge; "-D layout=global_route" times the global-routed top while it is not routed
 [vars]
 layout = "final"

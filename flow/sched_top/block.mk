@@ -18,8 +18,8 @@ sched_top_MACRO_GDS = build/sched_tile/final.gds
 sched_top_SCRIPT_scan = flow/sched_top/scan.tcl
 sched_top_SCRIPT_stitch = flow/sched_top/stitch.tcl
 
-# Timing repair on the routed wires, by the router's own command
-sched_top_INPUTS_eco = tools/routed_repair.tcl
+# Picture of the routed top, coarse enough to stay small
+sched_top_ROUTED_PICTURE_RESOLUTION = 0.6
 
 $(eval $(call flow_block,sched_top))
 

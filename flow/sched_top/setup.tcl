@@ -24,7 +24,9 @@ set scan_output scan_out
 set reset_sync_pattern {u_reset_sync.*}
 
 # Placement
-set place_density 0.55
+# At 0.55 the placer packed the north strip's middle and left its ends empty, and detailed routing
+# stopped with 4,276 violations there; at 0.45 the global route had less overflow and fewer.
+set place_density 0.45
 set max_fanout 24
 
 # Clock tree, estimated on M5 where its trunk runs. The tree balances the top's flops to the tiles'
