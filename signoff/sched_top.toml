@@ -62,3 +62,9 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# bit 79 marks a configuration packet, which only slot 5 carries
+[[allow]]
+what = "unread_input"
+names = ["disp_op[79]", "disp_op[159]", "disp_op[239]", "disp_op[319]", "disp_op[399]"]
+reason = "bit 79 of an operation marks a configuration packet, which only slot 5, the configuration slot, carries, so slots 0 to 4 never read it"
