@@ -19,10 +19,15 @@ ci-tools:
 
 ci-check-scripts: check-scripts
 
-# Function of each level, mutants included
-ci-signoff-sched_tile ci-signoff-sched_top:
-	signoff run signoff/$(@:ci-signoff-%=%).toml --only lock,design,bench,mutants -j $(CI_CORES) \
-	  --out $(CI_DIR)/signoff/$(@:ci-signoff-%=%)
+# Function of each level, mutants included, and coverage since the RTL freeze
+# Both levels run one testbench over the whole RTL, so the top's run measures the coverage of both.
+ci-signoff-sched_tile:
+	signoff run signoff/sched_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	  --out $(CI_DIR)/signoff/sched_tile
+
+ci-signoff-sched_top:
+	signoff run signoff/sched_top.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
+	  --out $(CI_DIR)/signoff/sched_top
 
 # Tile through detailed placement, and its report, which stop on the faults that the flow checks
 ci-flow: sched_tile-placed sched_tile-report
