@@ -506,10 +506,10 @@ Running
 Results
 ~~~~~~~
 
-The runs below used the RTL with ``ENTRIES`` at 32. The synthesized top was the one that the
-flow had written from that RTL, and the placed top was the flow's ``placed.def`` made from that
-netlist (its clamp enable is the same net). The clamp targets were run with ``-o`` on both files,
-so that make did not rebuild them.
+The runs below were made at commit e072cc0, on the RTL with the scoreboard's held confirmations.
+The synthesized top was the flow's ``synth.v`` from that RTL, and the routed top the flow's
+``final.def``, routed and filled. The clamps are fixed at the power grid's step and kept from the
+repairs, which had merged some of them into other cells in an earlier placed top.
 
 .. list-table::
    :header-rows: 1
@@ -522,25 +522,19 @@ so that make did not rebuild them.
      - pass
      - 4 tiles, 344 outputs, 344 clamps, one enable from ``u_config.isolate_eff`` and
        ``scan_mode``
-   * - ``make check-clamps-placed``
-     - fail
-     - 293 of 344 outputs clamped, 66 problems. The repair after placement put buffers
-       (``rebuffer*``) between tile outputs and their clamps and merged clamps into remapped
-       AND2 and AND3 cells (``remap*``), which are no longer under ``u_clamp_<n>``
+   * - ``make check-clamps-placed POWER_PLACED=build/sched_top/final.def``
+     - pass
+     - the same on the routed top
    * - ``make power-down``
      - pass
-     - 3,344 variables of tiles 4-7 (15,472 bits) and 28 tile outputs unknown for 200 cycles,
-       unknown at the tiles' outputs in all 200, 80 control variables of tiles 4-7 known four
-       cycles after the rail came on, 311 issues on ports 4-7 afterwards as the model has them,
-       11,584 always-on bits without a reset set to 0 at the release of the core reset
+     - 3,344 variables of tiles 4-7 and 28 tile outputs unknown for 200 cycles, unknown at the
+       tiles' outputs in all 200, 80 control variables of tiles 4-7 known four cycles after the
+       rail came on, 403 issues on ports 4-7 afterwards as the model has them, 11,584 always-on
+       bits without a reset set to 0 at the release of the core reset
    * - ``make reset-x``
      - pass
-     - all 3,371 always-on variables unknown in cycle 0, 104 of them on a reset, none unknown
+     - all 3,373 always-on variables unknown in cycle 0, 105 of them on a reset, none unknown
        after the release of ``rst_n``
-
-The placed top fails because the repair treats the clamps as ordinary logic. The clamp cells and
-the nets from the tiles' outputs to them must be kept from the repair (for example with
-``set_dont_touch``) before the placed top can pass.
 
 Each check has been seen to fail on a bad input.
 
@@ -576,8 +570,7 @@ Not covered by these checks
 
 - The clamp check reads connections only. It does not check that the clamps sit in always-on
   rows beside the tiles' pins, and it follows buffers but no inverter pair on the enable.
-- No routed netlist of the top exists yet, so only the synthesized and the placed top were
-  checked.
+- The routed top was checked by connections alone, with no parasitics or timing.
 - The simulation is of the RTL. Unknowns stand for an unpowered tile, and the rail's ramp, leakage
   and a floating input's current are not modelled. Outputs and flops are sampled once a cycle, a
   quarter period after the falling clock edge.
@@ -805,7 +798,7 @@ Running
 Results
 ~~~~~~~
 
-``make scan-shift`` was run at commit ``b8f526d`` and passed with ``FIGURE scan_chains_flushed 20``
+``make scan-shift`` was run at commit e072cc0 and passed with ``FIGURE scan_chains_flushed 20``
 at the top.
 
 .. list-table::
@@ -821,13 +814,10 @@ at the top.
      - 26,417
      - 2 chains of 1,918 flops, both passed, every flop in its place
    * - top
-     - ``build/sched_top/placed.odb``, placed without a clock tree
-     - 28,181 and 8 tiles
-     - 16 tile chains of 1,918 flops, chains 16 to 19 of 406, 406, 406 and 405 flops (19 inverts),
-       all passed, all 32,311 flops in their place
-
-The top had no routed database, because its layout was being rebuilt. Its clock tree database
-was older than its chain list and was skipped, so the top was simulated after detailed placement.
+     - ``build/sched_top/final.odb``, routed and filled
+     - 30,158 and 8 tiles
+     - 16 tile chains of 1,918 flops, chains 16 to 19 of 424, 424, 424 and 423 flops (19 inverts), all
+       passed, all 32,383 flops in their place
 
 The broken copies are written by ``tests/scan/break_chain.py`` into ``build/scan/fault``, because
 netlists are never kept in the repository.

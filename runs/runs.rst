@@ -48,4 +48,16 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_global_route``    global_route  -244.4 ps  -123,199 ps  -16.7 ps  9% of die               3,515 um2
 ``top_global_route``    repaired      -405.3 ps  -164,053 ps  +5.2 ps   9% of die               3,549 um2
 ``top_pin_experiment``  repaired      -840.0 ps  -297,752 ps  +9.3 ps   12% of die              3,585 um2
+``top_floorplan``       clock, u4     -63.8 ps   -3,976 ps    +6.2 ps
+``top_floorplan``       global_route  -389.3 ps  -107,978 ps  +6.3 ps   7% of die
+``top_routed``          repaired      -458.9 ps  -162,494 ps  +8.0 ps   7% of die
+``top_routed``          route                                                        4,276
+``top_routed``          eco           -538.8 ps  -123,630 ps  +5.7 ps                3,676
+``top_routed``          clock         -77.6 ps   -3,593 ps    +3.3 ps
+``top_routed``          repaired      -386.1 ps  -136,645 ps  +2.6 ps   5.9% of die
+``top_routed``          route                                                        0
+``top_routed``          final         -260.3 ps  -66,519 ps   +3.1 ps                0          3,639 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
+
+The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
+0.55 and were built on 5 threads; the others have 0.45 and 4 threads, the flow's own setting.
