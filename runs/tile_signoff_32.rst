@@ -113,3 +113,32 @@ under them, which were then removed::
 ``runs/signoff.csv`` holds the six figures that this run recorded. Every check
 of the tile has now passed on its current layout, but in two runs, so the tile
 is not signed off until one whole run gives SIGNOFF PASS.
+
+Whole run 3
+-----------
+
+The whole sign-off was run once more on the same layout, after the scoreboard's
+change at commit a20af83, which the tile's testbench runs, as
+``signoff run signoff/sched_tile.toml -j 6 --out build/signoff/sched_tile``. It
+took 2 hours 51 minutes, the timing audit of the shift mode alone about 70
+minutes after the others, and every check passed but one::
+
+   PASS  slack        45 of 45 items passed, 1520 s
+   PASS  ir           2 of 2 items passed, 2086 s
+   PASS  drc          3 of 3 items passed, 2251 s
+   PASS  mutants      2 of 2 items passed, 2279 s
+   PASS  sdc          29 of 29 items passed, 10276 s
+   FAIL  record       7 of 8 items passed, 0 s
+           fail listed: 11 figures are not in runs/signoff.csv (--record writes them)
+   SIGNOFF FAIL sched_tile (not signed off): 26 passed; failed: record
+
+The record check holds a whole run's main figures to ``runs/signoff.csv``,
+which had only the six figures of the timing run above, because that run was
+made with ``--only``. The missing eleven (the testbench figures, cell count,
+areas, wire length and power) were then recorded by
+``signoff run signoff/sched_tile.toml --only bench,size,placement,routing,power --record``,
+which wrote them with the same values. The tile is still not signed off: it
+needs a whole run that gives SIGNOFF PASS, which was not started in this
+session. Its figures: setup +42.5 ps at SS, hold +6.4 ps at FF, static drop
+0.30% of VDD, 7.85 mW at the workload, no DRC marker beyond the kit's stock
+rules.
