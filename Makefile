@@ -37,6 +37,29 @@ check-scripts:
 	@$(call fail,check_floorplan,check_tile_chain_bad.def,$(FLOORPLAN_CASE))
 	@echo "check-scripts: every check passed its good case and failed its bad one"
 
+# Hand-off views of both levels: GDS, LEF and Liberty of each corner from the flow, the netlist and
+# SPEF that sign-off extracted from the routed layout, the constraints of each mode and the UPF.
+# It copies what the flow and sign-off have built, and builds nothing.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+
+handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
+	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/ && \
+	for corner in $(HANDOFF_CORNERS); do cp build/$(1)/abstract/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; done && \
+	cp build/signoff/$(1)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
+	for corner in SS TT FF; do cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done && \
+	cp constraints/$(1)_*.sdc $(HANDOFF_DIR)/$(1)/ && \
+	echo "handoff: $(1) in $(HANDOFF_DIR)/$(1)"
+
+.PHONY: handoff
+handoff:
+	@test -s build/signoff/sched_tile/layout/final.v && test -s build/signoff/sched_top/layout/final.v \
+	  || { echo "handoff: the netlists and SPEF come from each level's sign-off run, which is missing"; exit 1; }
+	@$(call handoff_level,sched_tile)
+	@$(call handoff_level,sched_top)
+	@cp constraints/sched_top.upf $(HANDOFF_DIR)/sched_top/
+	@ls $(HANDOFF_DIR)/*
+
 # Sign-off from a clean checkout: each level to GDS and its sign-off run, tile first, then the
 # project's own checks. Every step runs, and the last line counts those that failed.
 SIGNOFF_CORES ?= 8
