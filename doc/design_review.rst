@@ -48,7 +48,8 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        consumer is written unready and deadlocks.
      - Confirmation of a broadcast is formed in the next cycle from the top's registered copy and
        the live cancel flop, never from the picker. C1 compares against the confirmations.
-     - ``dispatch``; placed timing of the dispatch stage
+     - ``dispatch``; timing of the dispatch stage, which the routed top misses by 250 ps at SS
+       (open, ``signoff/pending``)
    * - O5
      - moderate
      - A killed dependent in the other half wakes a further dependent, so the kills travel as fast
@@ -76,8 +77,8 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        5% OCV and 100 ps of skew the loop needs 1246 ps.
      - Data rows cut to 0.86 T, uncertainty listed, skew between tiles of one half limited to 50 ps,
        the loop cone in SLVT.
-     - placed timing of both levels; flat timing and skew report (``make flat-timing``, skew still
-       over its limits on the unrouted top)
+     - flat timing and skew report of the routed levels (``make flat-timing``): the loop meets by
+       160 ps in the west half, and the skew between tiles of one half is 70 to 74 ps at SS (open)
    * - L4
      - moderate
      - Firmware enables port 4 and releases its reset before isolation. The operation is written,
@@ -116,7 +117,8 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
      - With the tiles' insertion delay as the top flops' latency, the credit and issue outputs miss
        their budgets by up to 160 ps.
      - No change. Port budgets count from the mean clock arrival at the port registers.
-     - sign-off timing of the top (open: the top is not routed)
+     - sign-off timing of the routed top; flat timing puts the port registers within 22 ps of
+       their mean
    * - B5
      - minor
      - The scoreboard alone is about 13,000 cells, so the top may be about 22,500 cells. The outline
@@ -124,7 +126,7 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        the peak power.
      - Counted at the first synthesis. Outline corrected. The project's own IR report scales the
        power by 1.25.
-     - first synthesis counts; IR report (``make ir-report``, open until the top is routed)
+     - first synthesis counts; IR report (``make ir-report``)
    * - R1
      - serious
      - A completion of tag 3 and a collided OR alias equal to 3 arrive in one cycle. The source is

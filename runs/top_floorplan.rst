@@ -12,12 +12,10 @@ was then routed globally there with the flow's shares held back (a quarter of M2
 and M3, a tenth of M4 to M7) and no repair, so the figures compare the
 floorplans and not the repairs. Setup is the flow's slow corner after the tree
 and its repair. The columns of the global route give the share of the die that
-asks for more than detailed routing can fill, the tracks of overflow, and the
-gcell edges that are short of their free tracks, as the router reports them::
-
-   GRT-9012 7% of the die asks for more than detailed routing can fill, up to 131% near (177.8, 193.8) um.
-   With 8662 tracks over 115% and 0 gcell edges short of free tracks (0.5 tracks a crowded gcell),
-   most such dies close
+asks for more than detailed routing can fill, the tracks of overflow over the
+held-back share, and the gcell edges that are short of their free tracks, as the
+router reports them. For run u4 these were 7%, 9,392 tracks and no edge, with
+the worst gcell at 131% of what detailed routing can fill.
 
 Causes
 ------

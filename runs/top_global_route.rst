@@ -13,22 +13,21 @@ Overflow
 With a quarter of every layer's tracks held back, as the tile routes, a global
 route of the first run's clock tree database (the flow on the same sources,
 before the last synthesis) left 11% of the die over capacity. Held back a quarter on M2 and M3 but only a tenth on M4 to M7, which
-the top's settings now give, the stage's route left 9%::
+the top's settings now give, the stage's route left 9%, with the worst gcell at
+617% of what detailed routing can fill near (98.0, 155.0) um and 37,199 tracks
+of overflow on 26,922 gcell edges, 14,588 of them short of free tracks::
 
-   GRT-9012 9% of the die asks for more than detailed routing can fill, up to 617% near (98.0, 155.0) um
-   GRT-9038 Overflow: 37199 tracks on 26922 gcell edges, 14588 edges short of tracks.
    flow: global route slow setup wns -244.4 ps tns -123198.8 ps, hold wns 4.7 ps tns 0.0 ps
    flow: global route fast setup wns 264.3 ps tns 0.0 ps, hold wns -16.7 ps tns -932.6 ps
 
 The stage's repair on the routes' wires gained nothing. Its design repair was
-taken back because the rows had no room for its cells (RSZ-9988), setup repair
+taken back because the rows had no room for its cells, setup repair
 did not lower the worst slack, and hold repair put buffers on the shift paths,
 which the stage times with the scan enable free. Setup got worse and the
-overflow stayed::
+overflow stayed at 9% of the die, the worst gcell at 366%::
 
    flow: repaired slow setup wns -405.3 ps tns -164053.2 ps, hold wns 21.1 ps tns 0.0 ps
    flow: repaired fast setup wns 220.3 ps tns 0.0 ps, hold wns 5.2 ps tns 0.0 ps
-   GRT-9012 9% of the die asks for more than detailed routing can fill, up to 366% near (98.0, 157.3) um
 
 The congestion reports were summed by area of the floorplan, the first column
 from the first run and the second from the stage. Each gcell is 0.57 um square,
@@ -111,11 +110,9 @@ the overflow.
 Only more room where the logic wants to be helped. With both inner channels
 18 um wide (the die 12 um wider), the worst gcell came down from 617% to 147%
 of what detailed routing can fill, and only 9 gcell edges were left with more
-wires than free tracks, against 14,588 in the flow's route::
-
-   GRT-9012 6% of the die asks for more than detailed routing can fill, up to 147% near (88.9, 179.0) um.
-   With 13108 tracks over 115% and 9 gcell edges short of free tracks (0.9 tracks a crowded gcell),
-   such dies close or stay open by the technology
+wires than free tracks, against 14,588 in the flow's route. 6% of the die
+was over capacity, with 13,108 tracks over 115%, which the router judged a die
+that may close or stay open.
 
 With the north strip of 32.4 um as well (try e15) 3.8% of the die stayed above
 capacity and the router gave no such warning. Both cost about 60 ps of setup
@@ -130,7 +127,7 @@ slow corner the clock reaches the pins of tiles 5 and 7 at 316 ps and 314 ps,
 and those of tiles 4 and 6 at 450 ps and 444 ps, 130 ps apart against the
 50 ps that the wakeup loop's budget allows between tiles of one half. The
 east tiles lie within 8 ps of each other (431 to 439 ps). The tree builder
-reports the registers 260 ps apart (CTS-0928) although ``-max_skew`` is 60 ps.
+reports the registers 260 ps apart although ``-max_skew`` is 60 ps.
 The west loop still met setup by 22.1 ps after the tree, and the skew is left
 open.
 

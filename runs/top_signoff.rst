@@ -1,0 +1,72 @@
+Top sign-off
+============
+
+The first whole sign-off of the routed top of the record "Top routed" was run
+at commit 042dca5, as
+``signoff run signoff/sched_top.toml -j 8 --record --out build/signoff/sched_top``,
+with the tile as a hardened block by its LEF, GDS and the timing views of each
+corner. An earlier start of the same run was stopped after its structure check,
+which reported bit 79 of slots 0 to 4 as five unread inputs; those now stand
+under ``[[allow]]`` with their reason.
+
+Verdicts
+--------
+
+=============  =======  ==========================================================
+Check          Verdict  Items and figures
+=============  =======  ==========================================================
+lock           pass     2 of 2
+size, design   pass     2 of 2, 14 of 14
+structure      pass     7 of 7
+equiv          pass     6 of 6
+grid           pass     9 of 9
+rtl            pass     6 of 6
+bench          pass     14 of 14, every figure met
+placement      pass     4 of 4
+coverage       pass     3 of 3
+macros         pass     7 of 7
+crossings      pass     5 of 5
+gatesim        pass     20 of 20
+parasitics     pass     3 of 3
+electrical     open     9 of 19
+slack          open     52 of 54, setup -249.8 ps at SS
+corners        pass     14 of 14
+routing        pass     6 of 6
+power          pass     3 of 3
+lvs            pass     7 of 7
+ir             pass     3 of 3
+clocks         pass     15 of 15
+sdc            fail     30 of 31, only its stale pending row
+constrained    fail     26 of 27, only its stale pending row
+exceptions     fail     3 of 4, only its stale pending row
+mutants        pass     2 of 2, 28 of 30 and 19 of 20 caught
+=============  =======  ==========================================================
+
+Sdc, constrained and exceptions passed every item of the design. Each failed
+only on its row in ``signoff/pending``, which had been written while the top
+had no routed layout, and which sign-off asks to remove once nothing fails
+under it. Those rows are gone.
+
+Setup and limits
+----------------
+
+The two items of slack that fail are setup in the functional modes at SS, the
+dispatch stage's paths into the tiles' write ports::
+
+   fail setup/func/SS: -0.24977 ns (at least 0), u_broadcast.completion_tag[17]$_DFF_P_/QN to u_tile_7/wr_ready[3];
+        787 of 5670 endpoints miss, by 49.94 ns in all
+
+Electrical fails on slew and on port buffers. At SS 21 pins are over the 320 ps
+limit, the worst the net of ``scan_mode`` that feeds the clock mux and the
+clamp enable (1.618 ns at ``_19029_/A``), then the tiles' scan outputs on their
+way to the east edge. Ten ports meet logic with no buffer between: ``clk``,
+``scan_clk`` and ``scan_out[8]`` to ``scan_out[15]``. Both come from the global
+route stage, whose design repair was taken back (record "Top routed"), so the
+repair of ports under case analysis never reached the routed top.
+
+Mutants
+-------
+
+The three survivors are those of earlier runs: the vector-domain reset term of
+tile 4, both at its gate and at ``scan_mode``'s term, and one bit of tile 5's
+age matrix under the lowest-entry policy. They are listed in the test plan.
