@@ -364,8 +364,8 @@ Against the RTL, all ten runs pass in Verilator and in the four-state simulator,
 above. Ten more random seeds and four more stress seeds, generated in the build folder and not
 kept, also pass. No departure of the RTL from the specification has been found.
 
-Sign-off's function checks were run on the RTL with ``signoff run signoff/sched_top.toml --only
-design,bench,mutants`` and ``--only coverage``.
+Sign-off's function checks were last run in the top's whole sign-off run 1, at commit 042dca5,
+on the RTL frozen at commit a20af83.
 
 .. list-table::
    :header-rows: 1
@@ -379,15 +379,15 @@ design,bench,mutants`` and ``--only coverage``.
    * - mutants in control logic
      - 19 of 20 caught (at least 70% needed)
    * - line coverage
-     - 100% (207 of 207)
+     - 100% (214 of 214)
    * - branch coverage
-     - 98.9% (90 of 91), missing only the scan side of the clock mux
+     - 98.9% (92 of 93), missing only the scan side of the clock mux
 
 Three mutants survive. Two hold the vector-domain reset term of tiles 4-7 off. That reset only
 takes effect on empty tiles, so it changes nothing that a two-state simulation shows. The third
-holds one bit of tile 5's age matrix (entries 27 and 28) at 0 in the picker. The floods put
-that pair in both age orders while both are pending, so the bit looks redundant there, but
-this has not been proved.
+holds one bit of tile 5's age matrix (bit 486, read for candidate entry 28) at 0 in the picker,
+where the oldest-first policy reads it. The floods put that pair in both age orders while both
+are pending, so the bit looks redundant there, but this has not been proved.
 
 The invariants of the tiles, the dispatch stage and the credit unit are not in the RTL. They sit
 in checkers under ``tests/checkers/`` that the project's own runs bind to those modules, and each

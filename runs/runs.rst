@@ -27,6 +27,7 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_signoff_32``  sign-off, run 2      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_eco_32``      eco and sign-off     +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_signoff_32``  timing, own run      +42.5 ps  0    +6.4 ps                            3,884 um2
+``tile_signoff_32``  sign-off, run 3      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
 Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
@@ -57,6 +58,7 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_routed``          repaired      -386.1 ps  -136,645 ps  +2.6 ps   5.9% of die
 ``top_routed``          route                                                        0
 ``top_routed``          final         -260.3 ps  -66,519 ps   +3.1 ps                0          3,639 um2
+``top_signoff``         sign-off 1    -249.8 ps  -49,940 ps   +0.6 ps                0          3,639 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of

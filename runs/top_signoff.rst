@@ -40,7 +40,19 @@ sdc            fail     30 of 31, only its stale pending row
 constrained    fail     26 of 27, only its stale pending row
 exceptions     fail     3 of 4, only its stale pending row
 mutants        pass     2 of 2, 28 of 30 and 19 of 20 caught
+drc            pass     3 of 3, 168 of the die's 836 windows, no marker judged
+levels         fail     0 of 1, the tile's run says FAIL
+goals          pass     5 of 5, every testbench figure within its bound
+record         n/a      18 figures written to ``runs/signoff.csv``
 =============  =======  ==========================================================
+
+The verdict line::
+
+   SIGNOFF FAIL sched_top (not signed off): 23 passed; failed: sdc, constrained, exceptions, levels;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 85 minutes, 70 of them in the DRC deck, whose 168 windows left
+181,147 markers in 15 rules that stock blocks break too, which are not judged.
 
 Sdc, constrained and exceptions passed every item of the design. Each failed
 only on its row in ``signoff/pending``, which had been written while the top
@@ -63,6 +75,16 @@ way to the east edge. Ten ports meet logic with no buffer between: ``clk``,
 ``scan_clk`` and ``scan_out[8]`` to ``scan_out[15]``. Both come from the global
 route stage, whose design repair was taken back (record "Top routed"), so the
 repair of ports under case analysis never reached the routed top.
+
+Levels, drop and figures
+------------------------
+
+Levels fails because the tile's whole run 3 says FAIL, on its record check
+alone (record "Tile sign-off"). The static drop at the workload's power (79.4 mW
+for the block) is 1.62% on VDD, 0.66% on VDD_V and 1.81% on VSS, within the
+top's 2.0%. ``make ir-report`` adds the tile's 0.30% and scales by 1.25, which
+gives 2.39% on VDD and 1.20% on VDD_V against 3%. Setup is -249.8 ps at SS and
+hold +0.6 ps at FF. Coverage is 100% of lines and 98.9% of branches.
 
 Mutants
 -------
