@@ -979,9 +979,63 @@ A session takes under a minute on four threads for the 241,195 cells of the bloc
 Results
 ~~~~~~~
 
-The tile came from its sign-off output (``build/signoff/sched_tile``) in both runs below. The top
-was not routed, so its netlist was written from its flow and its wires were estimated, and every
-figure that involves the top's wires is therefore an estimate.
+The last run, C, took both levels from their sign-off outputs (``build/signoff/sched_tile`` of the
+tile's whole run 3 and ``build/signoff/sched_top`` of the top's whole run 1), so both levels' wires
+are extracted. It was run at commit 042dca5 on the top routed at commit e072cc0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 10 10
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - result
+   * - worst setup, functional modes
+     - -252.5 ps
+     - met
+     - 0
+     - fail
+   * - worst hold, shift mode
+     - met
+     - -0.9 ps
+     - 0
+     - fail
+   * - wakeup loop, west / east half
+     - +160.3 / +254.9 ps
+     - met
+     - 0
+     - pass
+   * - other half's copies into tiles 4 / 0
+     - -55.4 / -83.2 ps
+     - met
+     - 0
+     - fail
+   * - skew across the block
+     - 60.7 ps
+     - 69.1 ps
+     - 100 ps
+     - pass
+   * - skew between tiles of the east / west half, with derates
+     - 73.9 / 70.3 ps
+     - 45.2 / 42.2 ps
+     - 50 ps
+     - fail at SS
+   * - port registers from their mean
+     - 21.9 ps
+     - 24.6 ps
+     - 30 ps
+     - pass
+
+Every setup miss of run C is in the dispatch stage or the other half's copies, paths of the top
+that end in a tile. The worst pair of one half is ``u_tile_3`` to ``u_tile_0`` in the east and
+``u_tile_5`` to ``u_tile_4`` in the west, whose clocks part at the half's buffer.
+
+The runs A and B below came before the top was routed. The tile came from its sign-off output in
+both, but the top's netlist was written from its flow and its wires were estimated, so every
+figure that involves the top's wires is an estimate, and their skew came from the top's first
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -1190,8 +1244,8 @@ run again on the routed top before its skew is judged.
 Not covered by the flat run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top's wires were estimated. Coupling capacitance counts as capacitance to ground at both
-  levels, so crosstalk is not analysed.
+- In runs A and B the top's wires were estimated. Coupling capacitance counts as capacitance to
+  ground at both levels, so crosstalk is not analysed.
 - The tile's parasitics were extracted with the tile alone, so the top's wires over the tiles on
   M7 do not load them.
 - Skew is judged in the modes on ``clk`` only, and the bound between tiles takes one common
