@@ -1,7 +1,8 @@
 # Equivalence of the placed tile with its RTL
 
 EQUIV_BLOCK := sched_tile
-EQUIV_DIR := build/eqcheck/$(EQUIV_BLOCK)
+EQUIV_STAGE ?= placed
+EQUIV_DIR ?= build/eqcheck/$(EQUIV_BLOCK)
 EQUIV_BAD_DIR := build/eqcheck/$(EQUIV_BLOCK)_gate_bad
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1800
@@ -52,9 +53,10 @@ $(EQUIV_DIR)/in/ref.v: $($(EQUIV_BLOCK)_RTL)
 	  || { rm -f $@; tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "equivalence: reference findings by kind:" $$(cut -d' ' -f1 $(EQUIV_DIR)/in/findings.txt | sort | uniq -c | xargs)
 
-# Write the placed netlist, and the copy without scan outputs that the check compares
-$(EQUIV_DIR)/in/placed.v: build/$(EQUIV_BLOCK)/placed.odb ci/placed_netlist.tcl
-	@echo "equivalence: netlists of the placed $(EQUIV_BLOCK)"
+# Write the netlist of a stage, the placed one unless EQUIV_STAGE names another, and the copy without
+# scan outputs that the check compares
+$(EQUIV_DIR)/in/placed.v: build/$(EQUIV_BLOCK)/$(EQUIV_STAGE).odb ci/placed_netlist.tcl
+	@echo "equivalence: netlists of $(EQUIV_BLOCK) at its $(EQUIV_STAGE) stage"
 	@mkdir -p $(EQUIV_DIR)/in
 	@flock build/$(EQUIV_BLOCK)/.lock env FLOW_LIBS="$(SLOW_LIBS)" FLOW_INPUT=$< FLOW_OUTPUT=$(EQUIV_DIR)/in/placed \
 	  FLOW_REMOVE_PORTS="$(EQUIV_SCAN_OUTPUT)*" $(PNR) ci/placed_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
@@ -65,7 +67,7 @@ EQUIV_INPUTS := $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/s
 
 # Prove the placed netlist equal to the RTL; only exit 0 passes
 $(EQUIV_BLOCK)-equivalence: $(EQUIV_INPUTS)
-	@echo "equivalence: proving the placed $(EQUIV_BLOCK) against its RTL"
+	@echo "equivalence: proving $(EQUIV_BLOCK) at its $(EQUIV_STAGE) stage against its RTL"
 	@$(call equiv_job,$(EQUIV_DIR),placed_trimmed.v)
 	@$(call equiv_run,$(EQUIV_DIR)); exit $$status
 
