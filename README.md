@@ -42,6 +42,7 @@ probe, power-down and scan figures are those of commit e072cc0.
 | mutants caught, all / control | at least 85% / 70% | 28 of 30 / 19 of 20 | top sign-off run 1 |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
 | clamps on the outputs of tiles 4-7, routed top | 344 | 344 | `make check-clamps-placed POWER_PLACED=build/sched_top/final.def` |
+| final tile netlist equal to its RTL, scan enable at 0 | proved | proved; the top's not run (sign-off's own check passed) | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/eqcheck/sched_tile_final` |
 
 ## What is closed and what is open
 
@@ -80,6 +81,8 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The outline is 1.71:1 against about 1.8:1, since the north strip needs 29.7 um for its wires.
 - Three mutants survive (the vector-domain reset term of tile 4 at two places, and one bit of
   tile 5's age matrix), as listed in the test plan.
+- The equivalence proof of the project's own was run on the tile's final netlist, not on the
+  top's, whose tiles must be boxed in the reference first.
 
 The RTL is frozen at commit a20af83: from there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
