@@ -74,3 +74,9 @@ max = 1
 [[goal]]
 figure = "bench_wakeup_gap_cross_half"
 max = 2
+
+# outline at about 1.8:1 around four 83.4 um tiles at 52% utilization with 12 um channels:
+# 374 um wide, at most 214 um tall (1.8:1 within 3%)
+[[goal]]
+figure = "die_area_um2"
+max = 80000
