@@ -128,21 +128,30 @@ Pipeline
    * - C1
      - top
      - scoreboard read with bypass, same-beat check, destination clear, steering, configuration
-       decode; the result is registered at the tile's write-port flops
+       decode; the result is registered in the write lane above the target tile
    * - C2
-     - tile
-     - allocation and write; the new entry takes this cycle's wakeups and cancels
+     - top
+     - the write lane matches the sources against this cycle's confirmations, the completion
+       register and the buses of the target's half; the result is registered at the tile's
+       write-port flops
    * - C3
      - tile
-     - earliest request and speculative broadcast
+     - allocation and write; the new entry takes this cycle's wakeups and cancels
    * - C4
+     - tile
+     - earliest request and speculative broadcast
+   * - C5
      - tile, top
      - pick; the issue word goes to the top's issue output register; the entry is freed
-   * - C5
+   * - C6
      - port
      - ``iss_valid``
 
-Dispatch to issue takes five cycles for an operation whose sources are ready (the limit is seven).
+Dispatch to issue takes six cycles for an operation whose sources are ready (the limit is seven).
+The write lane (C2) was added because the steering of C1 and the matches against the live buses
+could not both reach the write ports of the tiles at the die's ends in one cycle (the record
+"Dispatch stage"). The lane sits above its tile, so C1 ends at a top flop after a whole cycle of
+wire, and C2 keeps every late match within one column.
 The wakeup loop is one cycle between tiles of one half and two cycles between halves. Both loops
 are architectural, so no pipeline stage may be added inside them.
 
@@ -304,37 +313,67 @@ Dispatch stage (C1)
 
 The dispatch register holds the beat that arrived in the previous cycle. For each valid slot that
 is not a configuration packet, the stage finds the target port from the operation's port field,
-and for each used source it forms the source state that an existing entry of the target tile would
-have at the end of this cycle.
+and for each used source it reads the scoreboard with its bypass.
 
 .. list-table::
    :header-rows: 1
 
    * - priority
      - the source tag matches
-     - ready, mask
+     - ready, blocked
    * - 1
      - the valid destination of an earlier slot of the same beat
-     - 0, 0
+     - 0, 1
    * - 2
-     - the scoreboard, a confirmation of this cycle, the completion register, or a final
-       broadcast on a bus of the target's half in this cycle
+     - the scoreboard, a confirmation of this cycle or the completion register
      - 1, 0
    * - 3
-     - non-final broadcasts on buses of the target's half in this cycle
+     - nothing
+     - 0, 0
+
+An unused source is ready and not blocked. A confirmation of this cycle is the registered copy of
+a bus (its broadcast of the previous cycle) that was final or whose bus does not cancel now. The
+first row covers an operation that reads the destination of an older operation in the same beat,
+whose scoreboard bit is cleared only at the end of the cycle. A blocked source takes no match in
+C2 either, so it waits in the tile for its producer's broadcast.
+
+An operation is accepted when its port can accept and the top's count of the sender's credits for
+that port covers it, at most two a port in slot order. Accepted operations are steered in slot
+order to write port 0 and then 1 of the target tile. Others are discarded.
+
+Write lane (C2)
+~~~~~~~~~~~~~~~
+
+Each write port of each tile has a write lane in the top, placed above the tile. The lane
+registers the operation that C1 steered to it, with its ready and blocked bits, and in the next
+cycle forms the source state that an existing entry of the tile would have at the end of that
+cycle. Its valid bit is cleared by reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - the source
+     - ready, mask
+   * - 1
+     - is blocked
+     - 0, 0
+   * - 2
+     - was ready in C1, or matches a confirmation of this cycle, the completion register, or a
+       final broadcast on a bus of the target's half in this cycle
+     - 1, 0
+   * - 3
+     - matches non-final broadcasts on buses of the target's half in this cycle
      - 1, the mask of those buses in the target's local order (0 to 3)
    * - 4
      - nothing
      - 0, 0
 
-A confirmation of this cycle is the registered copy of a bus (its broadcast of the previous
-cycle) that was final or whose bus does not cancel now. The first row covers an operation that
-reads the destination of an older operation in the same beat, whose scoreboard bit is cleared
-only at the end of the cycle.
-
-An operation is accepted when its port can accept and the top's count of the sender's credits for
-that port covers it, at most two a port in slot order. Accepted operations are steered in slot
-order to write port 0 and then 1 of the target tile. Others are discarded.
+A broadcast of C1 is seen in C2 as a confirmation only, so a broadcast that its bus cancels in C2
+never reaches the lane. The lane's operation is written at the tile's write-port flops at the end
+of C2, and the tile's write stage takes the buses and cancels of C3 like any entry. The lanes hold
+accepted operations, so they count in the port's occupancy, and isolation or the vector-domain
+reset waits for them to drain.
 
 Scoreboard
 ~~~~~~~~~~

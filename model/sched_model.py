@@ -125,7 +125,7 @@ class Entry:
 
 
 class Write:
-    """One write-port register of a tile, loaded by the top in C1."""
+    """An operation in a write lane of the top (C2) or at a tile's write port (C3)."""
     __slots__ = ("payload", "dst", "src", "bcast", "op_id")
 
     def __init__(self, payload, dst, sources, bcast, op_id):
@@ -342,6 +342,7 @@ class Top:
         self.disp_id = [None] * SLOTS
         self.cpl = [(0, 0)] * CPL
         self.bus_q = [Bus() for _ in range(PORTS)]
+        self.lanes = [[None, None] for _ in range(PORTS)]
         self.scoreboard = [1] * TAGS
         self.reset_config()
         self.owed = [0] * PORTS
@@ -392,10 +393,35 @@ class Top:
         confirm_tags = {self.bus_q[t].tag for t in range(PORTS) if confirm[t]}
         cpl_tags = {tag for valid, tag in self.cpl if valid}
 
-        # Dispatch stage
+        # Write lanes (C2)
+        writes = [[None, None] for _ in range(PORTS)]
+        for port in range(PORTS):
+            near = [port] + [t for t in half_tiles(half_of(port)) if t != port]
+            for lane, held in enumerate(self.lanes[port]):
+                if held is None:
+                    continue
+                sources = []
+                for tag, ready, blocked in held.src:
+                    if blocked:
+                        sources.append(Source(tag, 0, 0))
+                        continue
+                    hit = (ready or tag in confirm_tags or tag in cpl_tags
+                           or any(seen[u].valid and seen[u].final and seen[u].tag == tag
+                                  for u in near))
+                    if hit:
+                        sources.append(Source(tag, 1, 0))
+                        continue
+                    mask = 0
+                    for index, u in enumerate(near):
+                        if seen[u].valid and not seen[u].final and seen[u].tag == tag:
+                            mask |= 1 << index
+                    sources.append(Source(tag, 1 if mask else 0, mask))
+                writes[port][lane] = Write(held.payload, held.dst, sources, held.bcast, held.op_id)
+
+        # Dispatch stage (C1)
         can = [self.can(p) for p in range(PORTS)]
         accepted = [0] * PORTS
-        writes = [[None, None] for _ in range(PORTS)]
+        lanes = [[None, None] for _ in range(PORTS)]
         clears = set()
         earlier_dst = set()
         config_word = None
@@ -410,28 +436,16 @@ class Top:
                 config_word = fields["payload"]
                 continue
             port = fields["port"]
-            half = half_of(port)
-            near = [port] + [t for t in half_tiles(half) if t != port]
             sources = []
             for s in range(2):
                 tag = fields["src"][s]
                 if not fields["src_valid"][s]:
-                    sources.append(Source(tag, 1, 0))
-                    continue
-                if tag in earlier_dst:
-                    sources.append(Source(tag, 0, 0))
-                    continue
-                hit = (self.scoreboard[tag] or tag in confirm_tags or tag in cpl_tags
-                       or any(seen[u].valid and seen[u].final and seen[u].tag == tag
-                              for u in near))
-                if hit:
-                    sources.append(Source(tag, 1, 0))
-                    continue
-                mask = 0
-                for index, u in enumerate(near):
-                    if seen[u].valid and not seen[u].final and seen[u].tag == tag:
-                        mask |= 1 << index
-                sources.append(Source(tag, 1 if mask else 0, mask))
+                    sources.append((tag, 1, 0))
+                elif tag in earlier_dst:
+                    sources.append((tag, 0, 1))
+                else:
+                    hit = self.scoreboard[tag] or tag in confirm_tags or tag in cpl_tags
+                    sources.append((tag, int(bool(hit)), 0))
             # A discarded operation still hides its tag from later slots.
             if fields["dst_valid"]:
                 earlier_dst.add(fields["dst"])
@@ -439,8 +453,8 @@ class Top:
             if can[port] and accepted[port] < min(2, self.balance[port]):
                 bcast = int(fields["single"] and fields["dst_valid"])
                 op_id = self.disp_id[slot]
-                writes[port][accepted[port]] = Write(fields["payload"], fields["dst"], sources,
-                                                     bcast, op_id)
+                lanes[port][accepted[port]] = Write(fields["payload"], fields["dst"], sources,
+                                                    bcast, op_id)
                 accepted[port] += 1
                 accepted_ids.append(op_id)
         self.accepted_ids = accepted_ids
@@ -517,6 +531,7 @@ class Top:
             self.iss_word = [0] * PORTS
             self.iss_id = [None] * PORTS
             self.bus_q = [Bus() for _ in range(PORTS)]
+            self.lanes = [[None, None] for _ in range(PORTS)]
             self.cpl = [(0, 0)] * CPL
             self.disp_valid = [0] * SLOTS
             self.disp_op = [0] * SLOTS
@@ -538,6 +553,7 @@ class Top:
             self.iss_word = words
             self.iss_id = ids
             self.bus_q = seen
+            self.lanes = lanes
             self.cpl = [(int(bool(v)), tag) for v, tag in cpl]
             self.disp_valid = [int(bool(v)) for v, _ in disp]
             self.disp_op = [op if v else 0 for v, op in disp]
