@@ -33,6 +33,7 @@
       "rtl/sched_scoreboard.sv",
       "rtl/sched_dispatch.sv",
       "rtl/sched_steer.sv",
+      "rtl/sched_lane.sv",
       "rtl/sched_broadcast.sv",
       "rtl/sched_credits.sv",
       "rtl/sched_clamp.sv",

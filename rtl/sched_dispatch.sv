@@ -15,11 +15,6 @@ module sched_dispatch
   output logic [SLOTS-1:0]                clear_valid,
   output logic [SLOTS*TAG_W-1:0]          clear_tag,
 
-  // raw buses of this cycle after the clamps
-  input  logic [PORTS-1:0]                bus_valid,
-  input  logic [PORTS*TAG_W-1:0]          bus_tag,
-  input  logic [PORTS-1:0]                bus_final,
-
   // credits
   input  logic [PORTS*2-1:0]              allowance,
   output logic [PORTS*2-1:0]              accepted,
@@ -28,14 +23,14 @@ module sched_dispatch
   output logic                            config_write,
   output logic [CFG_VRESET:0]             config_data,
 
-  // slots towards the crossbar, target one-hot, masks in tile order of the target's half
+  // slots towards the crossbar, target one-hot
   output logic [SLOTS-1:0]                slot_accept,
   output logic [SLOTS-1:0]                slot_second,
   output logic [SLOTS*PORTS-1:0]          slot_target,
   output logic [SLOTS*WORD_W-1:0]         slot_word,
   output logic [SLOTS-1:0]                slot_bcast,
   output logic [2*SLOTS-1:0]              slot_ready,
-  output logic [2*SLOTS*NEAR_BUSES-1:0]   slot_mask
+  output logic [2*SLOTS-1:0]              slot_blocked
 );
 
   localparam int PORT_W = $clog2(PORTS);
@@ -66,13 +61,10 @@ module sched_dispatch
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
 
-    logic [SLOTS-1:0]                 ahead;
-    logic [1:0]                       limit;
-    logic                             first;
-    logic                             second;
-    logic [NEAR_BUSES-1:0]            near_valid;
-    logic [NEAR_BUSES-1:0][TAG_W-1:0] near_tag;
-    logic [NEAR_BUSES-1:0]            near_final;
+    logic [SLOTS-1:0] ahead;
+    logic [1:0]       limit;
+    logic             first;
+    logic             second;
 
     // Decode the operation
     if (s == CONFIG_SLOT) begin : config_slot
@@ -111,23 +103,13 @@ module sched_dispatch
     assign slot_word[s*WORD_W +: WORD_W] = op[s][WORD_W-1:0];
     assign slot_bcast[s] = op[s][OP_SINGLE] && op[s][OP_DST_VALID];
 
-    // Take the four buses of the target's half
-    for (genvar b = 0; b < NEAR_BUSES; b++) begin : near
-      assign near_valid[b] = port[s][PORT_W-1] ? bus_valid[HALF+b] : bus_valid[b];
-      assign near_tag[b] = port[s][PORT_W-1] ? bus_tag[(HALF+b)*TAG_W +: TAG_W] : bus_tag[b*TAG_W +: TAG_W];
-      assign near_final[b] = port[s][PORT_W-1] ? bus_final[HALF+b] : bus_final[b];
-    end
-
     // Form the state of each source
     for (genvar j = 0; j < 2; j++) begin : source
 
-      logic [TAG_W-1:0]      tag;
-      logic                  used;
-      logic [SLOTS-1:0]      earlier;
-      logic [NEAR_BUSES-1:0] hit;
-      logic                  waits;
-      logic                  settled;
-      logic [NEAR_BUSES-1:0] speculative;
+      logic [TAG_W-1:0] tag;
+      logic             used;
+      logic [SLOTS-1:0] earlier;
+      logic             waits;
 
       localparam int TAG_LSB = (j == 0) ? OP_SRC0_LSB : OP_SRC1_LSB;
       localparam int USED_BIT = (j == 0) ? OP_SRC0_VALID : OP_SRC1_VALID;
@@ -147,16 +129,9 @@ module sched_dispatch
 
       assign waits = |earlier;
 
-      // Compare against the buses of the target's half
-      for (genvar b = 0; b < NEAR_BUSES; b++) begin : compare
-        assign hit[b] = near_valid[b] && (near_tag[b] == tag);
-      end
-
-      assign settled = read_ready[2*s+j] || |(hit & near_final);
-      assign speculative = hit & ~near_final;
-
-      assign slot_ready[2*s+j] = !used || (!waits && (settled || (speculative != '0)));
-      assign slot_mask[(2*s+j)*NEAR_BUSES +: NEAR_BUSES] = (used && !waits && !settled) ? speculative : '0;
+      // The write lane matches this cycle's buses in the next cycle
+      assign slot_ready[2*s+j] = !used || (!waits && read_ready[2*s+j]);
+      assign slot_blocked[2*s+j] = used && waits;
 
     end
 

@@ -84,7 +84,14 @@ module sched_top
   logic [SLOTS*WORD_W-1:0]        slot_word;
   logic [SLOTS-1:0]               slot_bcast;
   logic [2*SLOTS-1:0]             slot_ready;
-  logic [2*SLOTS*NEAR_BUSES-1:0]  slot_mask;
+  logic [2*SLOTS-1:0]             slot_blocked;
+
+  // write lanes
+  logic [PORTS*WRITE_PORTS-1:0]          steer_valid;
+  logic [PORTS*WRITE_PORTS*WORD_W-1:0]   steer_word;
+  logic [PORTS*WRITE_PORTS-1:0]          steer_bcast;
+  logic [PORTS*WRITE_PORTS*2-1:0]        steer_ready;
+  logic [PORTS*WRITE_PORTS*2-1:0]        steer_blocked;
 
   // configuration
   logic                           config_write;
@@ -120,9 +127,6 @@ module sched_top
     .read_ready   (read_ready),
     .clear_valid  (clear_valid),
     .clear_tag    (clear_tag),
-    .bus_valid    (bus_valid),
-    .bus_tag      (bus_tag),
-    .bus_final    (bus_final),
     .allowance    (allowance),
     .accepted     (accepted),
     .config_write (config_write),
@@ -133,7 +137,7 @@ module sched_top
     .slot_word    (slot_word),
     .slot_bcast   (slot_bcast),
     .slot_ready   (slot_ready),
-    .slot_mask    (slot_mask)
+    .slot_blocked (slot_blocked)
   );
 
   sched_scoreboard u_scoreboard (
@@ -150,22 +154,53 @@ module sched_top
   );
 
   sched_steer u_steer (
-    .slot_accept (slot_accept),
-    .slot_second (slot_second),
-    .slot_target (slot_target),
-    .slot_word   (slot_word),
-    .slot_bcast  (slot_bcast),
-    .slot_ready  (slot_ready),
-    .slot_mask   (slot_mask),
-    .wr_valid    (wr_valid),
-    .wr_payload  (wr_payload),
-    .wr_dst      (wr_dst),
-    .wr_src0     (wr_src0),
-    .wr_src1     (wr_src1),
-    .wr_bcast    (wr_bcast),
-    .wr_ready    (wr_ready),
-    .wr_mask     (wr_mask)
+    .slot_accept   (slot_accept),
+    .slot_second   (slot_second),
+    .slot_target   (slot_target),
+    .slot_word     (slot_word),
+    .slot_bcast    (slot_bcast),
+    .slot_ready    (slot_ready),
+    .slot_blocked  (slot_blocked),
+    .steer_valid   (steer_valid),
+    .steer_word    (steer_word),
+    .steer_bcast   (steer_bcast),
+    .steer_ready   (steer_ready),
+    .steer_blocked (steer_blocked)
   );
+
+  // Write lanes, one instance above each tile
+  for (genvar p = 0; p < PORTS; p++) begin : lane
+
+    localparam int FIRST = p * WRITE_PORTS;
+
+    sched_lane #(
+      .TILE (p)
+    ) u_lane (
+      .clk              (clk_core),
+      .rst              (rst),
+      .steer_valid      (steer_valid[FIRST +: WRITE_PORTS]),
+      .steer_word       (steer_word[FIRST*WORD_W +: WRITE_PORTS*WORD_W]),
+      .steer_bcast      (steer_bcast[FIRST +: WRITE_PORTS]),
+      .steer_ready      (steer_ready[2*FIRST +: 2*WRITE_PORTS]),
+      .steer_blocked    (steer_blocked[2*FIRST +: 2*WRITE_PORTS]),
+      .bus_valid        (bus_valid),
+      .bus_tag          (bus_tag),
+      .bus_final        (bus_final),
+      .confirm_valid    (confirm_valid),
+      .confirm_tag      (confirm_tag),
+      .completion_valid (completion_valid),
+      .completion_tag   (completion_tag),
+      .wr_valid         (wr_valid[p]),
+      .wr_payload       (wr_payload[p]),
+      .wr_dst           (wr_dst[p]),
+      .wr_src0          (wr_src0[p]),
+      .wr_src1          (wr_src1[p]),
+      .wr_bcast         (wr_bcast[p]),
+      .wr_ready         (wr_ready[p]),
+      .wr_mask          (wr_mask[p])
+    );
+
+  end
 
   // Buses, completions and confirmations
   sched_broadcast u_broadcast (

@@ -1,0 +1,119 @@
+// Write lanes of one tile
+
+module sched_lane
+  import sched_pkg::*;
+#(
+  parameter int TILE = 0
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+
+  // operations steered in C1
+  input  logic [WRITE_PORTS-1:0]              steer_valid,
+  input  logic [WRITE_PORTS*WORD_W-1:0]       steer_word,
+  input  logic [WRITE_PORTS-1:0]              steer_bcast,
+  input  logic [WRITE_PORTS*2-1:0]            steer_ready,
+  input  logic [WRITE_PORTS*2-1:0]            steer_blocked,
+
+  // raw buses of this cycle after the clamps
+  input  logic [PORTS-1:0]                    bus_valid,
+  input  logic [PORTS*TAG_W-1:0]              bus_tag,
+  input  logic [PORTS-1:0]                    bus_final,
+
+  // confirmations and completions of this cycle
+  input  logic [PORTS-1:0]                    confirm_valid,
+  input  logic [PORTS*TAG_W-1:0]              confirm_tag,
+  input  logic [CPL-1:0]                      completion_valid,
+  input  logic [CPL*TAG_W-1:0]                completion_tag,
+
+  // the tile's write ports
+  output logic [WRITE_PORTS-1:0]              wr_valid,
+  output logic [WRITE_PORTS*PAYLOAD_W-1:0]    wr_payload,
+  output logic [WRITE_PORTS*TAG_W-1:0]        wr_dst,
+  output logic [WRITE_PORTS*TAG_W-1:0]        wr_src0,
+  output logic [WRITE_PORTS*TAG_W-1:0]        wr_src1,
+  output logic [WRITE_PORTS-1:0]              wr_bcast,
+  output logic [WRITE_PORTS*2-1:0]            wr_ready,
+  output logic [WRITE_PORTS*2*NEAR_BUSES-1:0] wr_mask
+);
+
+  localparam int BASE = (TILE / HALF) * HALF;
+  localparam int POSITION = TILE % HALF;
+
+  logic [WRITE_PORTS-1:0]              valid;
+  logic [WRITE_PORTS-1:0][WORD_W-1:0]  word;
+  logic [WRITE_PORTS-1:0]              bcast;
+  logic [WRITE_PORTS-1:0][1:0]         ready;
+  logic [WRITE_PORTS-1:0][1:0]         blocked;
+  logic [NEAR_BUSES-1:0]               near_valid;
+  logic [NEAR_BUSES-1:0][TAG_W-1:0]    near_tag;
+  logic [NEAR_BUSES-1:0]               near_final;
+
+  // Register the steered operations
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= steer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= steer_word;
+    bcast <= steer_bcast;
+    ready <= steer_ready;
+    blocked <= steer_blocked;
+  end
+
+  // Take the half's buses in the tile's local order: the tile, then its peers
+  for (genvar b = 0; b < NEAR_BUSES; b++) begin : near
+    localparam int SOURCE = (b == 0) ? TILE : BASE + ((b - 1 < POSITION) ? b - 1 : b);
+    assign near_valid[b] = bus_valid[SOURCE];
+    assign near_tag[b] = bus_tag[SOURCE*TAG_W +: TAG_W];
+    assign near_final[b] = bus_final[SOURCE];
+  end
+
+  for (genvar w = 0; w < WRITE_PORTS; w++) begin : write
+
+    assign wr_valid[w] = valid[w];
+    assign wr_payload[w*PAYLOAD_W +: PAYLOAD_W] = word[w][0 +: PAYLOAD_W];
+    assign wr_dst[w*TAG_W +: TAG_W] = word[w][PAYLOAD_W +: TAG_W];
+    assign wr_src0[w*TAG_W +: TAG_W] = word[w][PAYLOAD_W+TAG_W +: TAG_W];
+    assign wr_src1[w*TAG_W +: TAG_W] = word[w][PAYLOAD_W+2*TAG_W +: TAG_W];
+    assign wr_bcast[w] = bcast[w];
+
+    // Match each source against this cycle's wakeups
+    for (genvar j = 0; j < 2; j++) begin : source
+
+      logic [TAG_W-1:0]      tag;
+      logic [PORTS-1:0]      confirm_hit;
+      logic [CPL-1:0]        completion_hit;
+      logic [NEAR_BUSES-1:0] hit;
+      logic                  settled;
+      logic [NEAR_BUSES-1:0] speculative;
+
+      assign tag = word[w][PAYLOAD_W+(j+1)*TAG_W +: TAG_W];
+
+      for (genvar t = 0; t < PORTS; t++) begin : confirm
+        assign confirm_hit[t] = confirm_valid[t] && (confirm_tag[t*TAG_W +: TAG_W] == tag);
+      end
+
+      for (genvar c = 0; c < CPL; c++) begin : completion
+        assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
+      end
+
+      for (genvar b = 0; b < NEAR_BUSES; b++) begin : compare
+        assign hit[b] = near_valid[b] && (near_tag[b] == tag);
+      end
+
+      assign settled = ready[w][j] || |confirm_hit || |completion_hit || |(hit & near_final);
+      assign speculative = blocked[w][j] ? '0 : (hit & ~near_final);
+
+      assign wr_ready[2*w+j] = !blocked[w][j] && (settled || (speculative != '0));
+      assign wr_mask[(2*w+j)*NEAR_BUSES +: NEAR_BUSES] = (blocked[w][j] || settled) ? '0 : speculative;
+
+    end
+
+  end
+
+endmodule
