@@ -43,8 +43,8 @@ foreach iterm [[[[dict get $tiles u_tile_0] findITerm clk] getNet] getITerms] {
         set clock_driver [[$iterm getInst] getName]
     }
 }
-set areas {north 0.0 south 0.0 middle 0.0 reset 0.0}
-set members {north {} south {} middle {} reset {}}
+set areas {lane 0.0 north 0.0 south 0.0 middle 0.0 reset 0.0}
+set members {lane {} north {} south {} middle {} reset {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
         set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
     }
     set part north
-    foreach group {north south middle reset} {
+    foreach group {lane north south middle reset} {
         if {[regexp [dict get $floorplan_groups $group] $name]} {
             set part $group
             break
@@ -107,7 +107,7 @@ while {$moved} {
 puts "floorplan: the south strip holds [dict size $south] cells with the logic behind its registers"
 
 puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south, %.1f um2 middle" \
-    [dict get $areas north] [dict get $areas south] [dict get $areas middle]]
+    [expr {[dict get $areas north] + [dict get $areas lane]}] [dict get $areas south] [dict get $areas middle]]
 
 # Width of the core
 # Four tiles side by side with three channels of 12 um, the widest that the specification allows:
@@ -128,7 +128,7 @@ set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] 
 # the outline nearest the specification's 1.8:1. The south strip holds the issue flops at low
 # density and takes the 36 completion wires from their pins to the middle channel, 8.1 um (30 rows).
 set strip_density 0.45
-set north_height [expr {max(29.7, [dict get $areas north] / $core_width / $strip_density)}]
+set north_height [expr {max(29.7, ([dict get $areas north] + [dict get $areas lane]) / $core_width / $strip_density)}]
 set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]
 set north_height [snap $north_height $row_height]
 set south_height [snap $south_height $row_height]
@@ -206,6 +206,17 @@ proc keep_in_region {name box insts} {
 set band 3.0
 keep_in_region north_strip [list $core_x [expr {$tiles_top + $band}] $core_right $core_top] \
     [dict get $members north]
+# Hold each tile's write lanes in the north strip over the tile's column
+set lane_columns {}
+foreach inst [dict get $members lane] {
+    regexp {^lane\[([0-7])\]} [$inst getName] -> port
+    dict lappend lane_columns [lindex [dict get $tile_places u_tile_$port] 0] $inst
+}
+dict for {column insts} $lane_columns {
+    set left [lindex $column_x $column]
+    keep_in_region lane_column_$column [list $left [expr {$tiles_top + $band}] \
+        [expr {$left + $tile_width}] $core_top] $insts
+}
 keep_in_region south_strip [list $core_x $core_y $core_right [expr {$tiles_bottom - $band}]] \
     [dict get $members south]
 keep_in_region middle_channel [list $middle_left $tiles_bottom $middle_right $tiles_top] \

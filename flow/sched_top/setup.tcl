@@ -60,7 +60,12 @@ set tile_master sched_tile
 # its pins: it drives all eight tiles' completion pins, which face the inner channels, and the
 # scoreboard in the north strip, so from the middle its fan-out wires are shortest. In the south
 # strip it missed setup by 65 ps on the write ports and far buses after the tree.
+#
+# The write lanes of each tile are held in the north strip above the tile's column, so that the
+# dispatch stage's wires to the die's ends end at the lanes' flops and each lane's late matches
+# stay within its column.
 set floorplan_groups {
+    lane {^lane\[[0-7]\]\.u_lane\.}
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
     south {^u_issue_out\.}
     middle {^u_broadcast\.(copy|completion)_}
