@@ -209,7 +209,7 @@ keep_in_region north_strip [list $core_x [expr {$tiles_top + $band}] $core_right
 # Hold each tile's write lanes in the north strip over the tile's column
 set lane_columns {}
 foreach inst [dict get $members lane] {
-    regexp {^lane\[([0-7])\]} [$inst getName] -> port
+    regexp {^lane\\?\[([0-7])} [$inst getName] -> port
     dict lappend lane_columns [lindex [dict get $tile_places u_tile_$port] 0] $inst
 }
 dict for {column insts} $lane_columns {

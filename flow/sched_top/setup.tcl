@@ -65,7 +65,7 @@ set tile_master sched_tile
 # dispatch stage's wires to the die's ends end at the lanes' flops and each lane's late matches
 # stay within its column.
 set floorplan_groups {
-    lane {^lane\[[0-7]\]\.u_lane\.}
+    lane {^lane\\?\[[0-7]\\?\]\.u_lane\.}
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
     south {^u_issue_out\.}
     middle {^u_broadcast\.(copy|completion)_}
