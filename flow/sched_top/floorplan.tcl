@@ -192,40 +192,53 @@ set row_channel_top [lindex [tile_box [dict get $tiles u_tile_1]] 1]
 # Hold each part of the top's logic where its data flow runs
 # Regions are inclusive, so repeaters and other logic may still use them. A band of 3 um next to
 # the tiles stays outside the strips for the pin repeaters.
-proc keep_in_region {name box insts} {
+proc keep_in_region {name boxes insts} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box { microns $value }]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { microns $value }]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "floorplan: region %s {%s} holds %d cells" $name [lmap value $box { format %.3f $value }] [llength $insts]]
+    puts [format "floorplan: region %s {%s} holds %d cells" $name \
+        [join [lmap box $boxes { lmap value $box { format %.3f $value } }] ", "] [llength $insts]]
 }
 set band 3.0
-keep_in_region north_strip [list $core_x [expr {$tiles_top + $band}] $core_right $core_top] \
-    [dict get $members north]
-# Hold each tile's write lanes in the north strip over the tile's column
+set strip_bottom [expr {$tiles_top + $band}]
+
+# Hold each tile's write lanes in a band at the foot of the north strip over the tile's column
+# The band keeps the lanes' flops at 45%, and the rest of the strip's logic uses the strip above it
+# and the band's gaps over the channels.
 set lane_columns {}
 foreach inst [dict get $members lane] {
     regexp {^lane\\?\[([0-7])} [$inst getName] -> port
     dict lappend lane_columns [lindex [dict get $tile_places u_tile_$port] 0] $inst
 }
-dict for {column insts} $lane_columns {
+set lane_height [snap [expr {[dict get $areas lane] / 4 / $tile_width / $strip_density}] $row_height]
+set lane_top [expr {$strip_bottom + $lane_height}]
+set north_boxes [list [list $core_x $lane_top $core_right $core_top]]
+set gap_left $core_x
+for {set column 0} {$column < 4} {incr column} {
     set left [lindex $column_x $column]
-    keep_in_region lane_column_$column [list $left [expr {$tiles_top + $band}] \
-        [expr {$left + $tile_width}] $core_top] $insts
+    lappend north_boxes [list $gap_left $strip_bottom $left $lane_top]
+    keep_in_region lane_column_$column [list [list $left $strip_bottom [expr {$left + $tile_width}] $lane_top]] \
+        [dict get $lane_columns $column]
+    set gap_left [expr {$left + $tile_width}]
 }
-keep_in_region south_strip [list $core_x $core_y $core_right [expr {$tiles_bottom - $band}]] \
+lappend north_boxes [list $gap_left $strip_bottom $core_right $lane_top]
+keep_in_region north_strip $north_boxes [dict get $members north]
+keep_in_region south_strip [list [list $core_x $core_y $core_right [expr {$tiles_bottom - $band}]]] \
     [dict get $members south]
-keep_in_region middle_channel [list $middle_left $tiles_bottom $middle_right $tiles_top] \
+keep_in_region middle_channel [list [list $middle_left $tiles_bottom $middle_right $tiles_top]] \
     [dict get $members middle]
 
 # Keep the reset synchronizer beside the clock and reset pins, at the east end of the channel
 # between the rows, since its input is bounded only by the wire from rst_n
-keep_in_region reset_sync [list [expr {$core_right - $channel}] [expr {$row_channel_bottom + $halo}] \
-    $core_right [expr {$row_channel_top - $halo}]] [dict get $members reset]
+keep_in_region reset_sync [list [list [expr {$core_right - $channel}] [expr {$row_channel_bottom + $halo}] \
+    $core_right [expr {$row_channel_top - $halo}]]] [dict get $members reset]
 
 # Pins of each interface on its edge
 proc port_names {patterns} {
