@@ -34,6 +34,7 @@
       "rtl/sched_dispatch.sv",
       "rtl/sched_steer.sv",
       "rtl/sched_lane.sv",
+      "rtl/sched_lane_match.sv",
       "rtl/sched_broadcast.sv",
       "rtl/sched_credits.sv",
       "rtl/sched_clamp.sv",

@@ -42,20 +42,39 @@ module sched_broadcast
   logic [PORTS-1:0]             copy_valid;
   logic [PORTS-1:0][TAG_W-1:0]  copy_tag;
   logic [PORTS-1:0]             copy_final;
-  logic [PORTS-1:0]             copy_cancel;
+  logic [PORTS-1:0]             far_copy_valid;
+  logic [PORTS-1:0][TAG_W-1:0]  far_copy_tag;
+  logic [PORTS-1:0]             far_copy_final;
+  logic [PORTS-1:0]             far_copy_cancel;
 
-  // Register every bus
+  // Register every bus for the confirmations
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_valid <= '0;
       copy_tag <= '0;
       copy_final <= '0;
-      copy_cancel <= '0;
     end else begin
       copy_valid <= bus_valid;
       copy_tag <= bus_tag;
       copy_final <= bus_final;
-      copy_cancel <= bus_cancel;
+    end
+  end
+
+  // Register every bus again for the other half's tiles
+  // These copies are placed in the inner channel of the half that reads them, and the first set
+  // stays in the middle for the confirmations. One set in the middle reached the far tiles of each
+  // half 55 to 83 ps late in flat timing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_copy_valid <= '0;
+      far_copy_tag <= '0;
+      far_copy_final <= '0;
+      far_copy_cancel <= '0;
+    end else begin
+      far_copy_valid <= bus_valid;
+      far_copy_tag <= bus_tag;
+      far_copy_final <= bus_final;
+      far_copy_cancel <= bus_cancel;
     end
   end
 
@@ -93,10 +112,10 @@ module sched_broadcast
 
     // Wire the registered copies of the other half in increasing order
     for (genvar k = 0; k < HALF; k++) begin : far
-      assign far_valid[t*HALF+k] = copy_valid[OTHER+k];
-      assign far_tag[(t*HALF+k)*TAG_W +: TAG_W] = copy_tag[OTHER+k];
-      assign far_final[t*HALF+k] = copy_final[OTHER+k];
-      assign far_cancel[t*HALF+k] = copy_cancel[OTHER+k];
+      assign far_valid[t*HALF+k] = far_copy_valid[OTHER+k];
+      assign far_tag[(t*HALF+k)*TAG_W +: TAG_W] = far_copy_tag[OTHER+k];
+      assign far_final[t*HALF+k] = far_copy_final[OTHER+k];
+      assign far_cancel[t*HALF+k] = far_copy_cancel[OTHER+k];
     end
 
   end

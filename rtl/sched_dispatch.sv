@@ -10,6 +10,7 @@ module sched_dispatch
   input  logic [SLOTS*OP_W-1:0]           disp_op,
 
   // scoreboard reads and clears
+  output logic [2*SLOTS*TAG_W-1:0]        next_read_tag,
   output logic [2*SLOTS*TAG_W-1:0]        read_tag,
   input  logic [2*SLOTS-1:0]              read_ready,
   output logic [SLOTS-1:0]                clear_valid,
@@ -117,6 +118,7 @@ module sched_dispatch
       assign tag = op[s][TAG_LSB +: TAG_W];
       assign used = op[s][USED_BIT];
       assign read_tag[(2*s+j)*TAG_W +: TAG_W] = tag;
+      assign next_read_tag[(2*s+j)*TAG_W +: TAG_W] = disp_op[s*OP_W+TAG_LSB +: TAG_W];
 
       // Wait for a destination of a lower slot in the same beat
       for (genvar k = 0; k < SLOTS; k++) begin : beat

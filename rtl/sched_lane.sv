@@ -20,11 +20,8 @@ module sched_lane
   input  logic [PORTS*TAG_W-1:0]              bus_tag,
   input  logic [PORTS-1:0]                    bus_final,
 
-  // confirmations and completions of this cycle
-  input  logic [PORTS-1:0]                    confirm_valid,
-  input  logic [PORTS*TAG_W-1:0]              confirm_tag,
-  input  logic [CPL-1:0]                      completion_valid,
-  input  logic [CPL*TAG_W-1:0]                completion_tag,
+  // confirmations and completions of this cycle that match each source
+  input  logic [WRITE_PORTS*2-1:0]            wakeup_hit,
 
   // the tile's write ports
   output logic [WRITE_PORTS-1:0]              wr_valid,
@@ -82,31 +79,21 @@ module sched_lane
     assign wr_src1[w*TAG_W +: TAG_W] = word[w][PAYLOAD_W+2*TAG_W +: TAG_W];
     assign wr_bcast[w] = bcast[w];
 
-    // Match each source against this cycle's wakeups
+    // Match each source against this cycle's buses of the half
     for (genvar j = 0; j < 2; j++) begin : source
 
       logic [TAG_W-1:0]      tag;
-      logic [PORTS-1:0]      confirm_hit;
-      logic [CPL-1:0]        completion_hit;
       logic [NEAR_BUSES-1:0] hit;
       logic                  settled;
       logic [NEAR_BUSES-1:0] speculative;
 
       assign tag = word[w][PAYLOAD_W+(j+1)*TAG_W +: TAG_W];
 
-      for (genvar t = 0; t < PORTS; t++) begin : confirm
-        assign confirm_hit[t] = confirm_valid[t] && (confirm_tag[t*TAG_W +: TAG_W] == tag);
-      end
-
-      for (genvar c = 0; c < CPL; c++) begin : completion
-        assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
-      end
-
       for (genvar b = 0; b < NEAR_BUSES; b++) begin : compare
         assign hit[b] = near_valid[b] && (near_tag[b] == tag);
       end
 
-      assign settled = ready[w][j] || |confirm_hit || |completion_hit || |(hit & near_final);
+      assign settled = ready[w][j] || wakeup_hit[2*w+j] || |(hit & near_final);
       assign speculative = blocked[w][j] ? '0 : (hit & ~near_final);
 
       assign wr_ready[2*w+j] = !blocked[w][j] && (settled || (speculative != '0));

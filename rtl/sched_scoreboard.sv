@@ -6,7 +6,8 @@ module sched_scoreboard
   input  logic                         clk,
   input  logic                         rst,
 
-  // source reads of the beat in C1
+  // source tags of the beat arriving in C0, and of the beat in C1
+  input  logic [2*SLOTS*TAG_W-1:0]     next_read_tag,
   input  logic [2*SLOTS*TAG_W-1:0]     read_tag,
   output logic [2*SLOTS-1:0]           read_ready,
 
@@ -30,6 +31,8 @@ module sched_scoreboard
   logic [PORTS-1:0]        cleared;
   logic [PORTS-1:0]        held_valid;
   logic [PORTS*TAG_W-1:0]  held_tag;
+  logic [READS-1:0][GROUPS-1:0] low_select;
+  logic [READS-1:0][GROUPS-1:0] high_select;
 
   // Drop a confirmation whose tag a slot of the same beat clears
   for (genvar t = 0; t < PORTS; t++) begin : drop
@@ -92,12 +95,20 @@ module sched_scoreboard
     end
   end
 
+  // Decode both halves of each tag as the beat arrives
+  // The decode in C0 takes the select fan-out off the read path of C1. Each select bit drives one
+  // gate a group.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < READS; r++) begin
+      low_select[r] <= GROUPS'(1) << next_read_tag[r*TAG_W +: TAG_W/2];
+      high_select[r] <= GROUPS'(1) << next_read_tag[r*TAG_W+TAG_W/2 +: TAG_W/2];
+    end
+  end
+
   // Read every source through a flat mux, then bypass the held and this cycle's setters
   for (genvar r = 0; r < READS; r++) begin : read
 
     logic [TAG_W-1:0]   tag;
-    logic [GROUPS-1:0]  low_select;
-    logic [GROUPS-1:0]  high_select;
     logic [GROUPS-1:0]  group;
     logic [PORTS-1:0]   confirm_hit;
     logic [PORTS-1:0]   held_hit;
@@ -105,12 +116,8 @@ module sched_scoreboard
 
     assign tag = read_tag[r*TAG_W +: TAG_W];
 
-    // Decode both halves of the tag, so that each select bit drives one gate a group
-    assign low_select = GROUPS'(1) << tag[TAG_W/2-1:0];
-    assign high_select = GROUPS'(1) << tag[TAG_W-1:TAG_W/2];
-
     for (genvar g = 0; g < GROUPS; g++) begin : row
-      assign group[g] = |(ready[g*GROUPS +: GROUPS] & low_select);
+      assign group[g] = |(ready[g*GROUPS +: GROUPS] & low_select[r]);
     end
 
     for (genvar t = 0; t < PORTS; t++) begin : confirm
@@ -125,7 +132,7 @@ module sched_scoreboard
       assign completion_hit[c] = completion_valid[c] && (completion_tag[c*TAG_W +: TAG_W] == tag);
     end
 
-    assign read_ready[r] = |(group & high_select) || (|confirm_hit) || (|held_hit) || (|completion_hit);
+    assign read_ready[r] = |(group & high_select[r]) || (|confirm_hit) || (|held_hit) || (|completion_hit);
 
   end
 

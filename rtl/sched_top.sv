@@ -70,6 +70,7 @@ module sched_top
   logic [CPL*TAG_W-1:0]                             completion_tag;
 
   // dispatch, scoreboard and credits
+  logic [2*SLOTS*TAG_W-1:0]       next_read_tag;
   logic [2*SLOTS*TAG_W-1:0]       read_tag;
   logic [2*SLOTS-1:0]             read_ready;
   logic [SLOTS-1:0]               clear_valid;
@@ -92,6 +93,7 @@ module sched_top
   logic [PORTS*WRITE_PORTS-1:0]          steer_bcast;
   logic [PORTS*WRITE_PORTS*2-1:0]        steer_ready;
   logic [PORTS*WRITE_PORTS*2-1:0]        steer_blocked;
+  logic [PORTS*WRITE_PORTS*2-1:0]        wakeup_hit;
 
   // configuration
   logic                           config_write;
@@ -123,6 +125,7 @@ module sched_top
     .rst          (rst),
     .disp_valid   (disp_valid),
     .disp_op      (disp_op),
+    .next_read_tag (next_read_tag),
     .read_tag     (read_tag),
     .read_ready   (read_ready),
     .clear_valid  (clear_valid),
@@ -143,6 +146,7 @@ module sched_top
   sched_scoreboard u_scoreboard (
     .clk              (clk_core),
     .rst              (rst),
+    .next_read_tag    (next_read_tag),
     .read_tag         (read_tag),
     .read_ready       (read_ready),
     .confirm_valid    (confirm_valid),
@@ -168,6 +172,17 @@ module sched_top
     .steer_blocked (steer_blocked)
   );
 
+  // Wakeup matches of the write lanes
+  sched_lane_match u_lane_match (
+    .clk              (clk_core),
+    .steer_word       (steer_word),
+    .confirm_valid    (confirm_valid),
+    .confirm_tag      (confirm_tag),
+    .completion_valid (completion_valid),
+    .completion_tag   (completion_tag),
+    .wakeup_hit       (wakeup_hit)
+  );
+
   // Write lanes, one instance above each tile
   for (genvar p = 0; p < PORTS; p++) begin : lane
 
@@ -186,10 +201,7 @@ module sched_top
       .bus_valid        (bus_valid),
       .bus_tag          (bus_tag),
       .bus_final        (bus_final),
-      .confirm_valid    (confirm_valid),
-      .confirm_tag      (confirm_tag),
-      .completion_valid (completion_valid),
-      .completion_tag   (completion_tag),
+      .wakeup_hit       (wakeup_hit[2*FIRST +: 2*WRITE_PORTS]),
       .wr_valid         (wr_valid[p]),
       .wr_payload       (wr_payload[p]),
       .wr_dst           (wr_dst[p]),

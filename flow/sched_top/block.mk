@@ -1,7 +1,7 @@
 # Top level
 
 sched_top_RTL = rtl/sched_pkg.sv rtl/sched_clock_gate.sv rtl/sched_clock_mux.sv rtl/sched_reset_sync.sv \
-  rtl/sched_dispatch.sv rtl/sched_scoreboard.sv rtl/sched_steer.sv rtl/sched_lane.sv rtl/sched_broadcast.sv \
+  rtl/sched_dispatch.sv rtl/sched_scoreboard.sv rtl/sched_steer.sv rtl/sched_lane.sv rtl/sched_lane_match.sv rtl/sched_broadcast.sv \
   rtl/sched_credits.sv rtl/sched_config.sv rtl/sched_issue_out.sv rtl/sched_clamp.sv rtl/sched_top.sv
 sched_top_SDC = constraints/sched_top_func.sdc
 

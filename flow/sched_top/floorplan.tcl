@@ -43,8 +43,8 @@ foreach iterm [[[[dict get $tiles u_tile_0] findITerm clk] getNet] getITerms] {
         set clock_driver [[$iterm getInst] getName]
     }
 }
-set areas {lane 0.0 north 0.0 south 0.0 middle 0.0 reset 0.0}
-set members {lane {} north {} south {} middle {} reset {}}
+set areas {lane 0.0 far 0.0 north 0.0 south 0.0 middle 0.0 reset 0.0}
+set members {lane {} far {} north {} south {} middle {} reset {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
         set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
     }
     set part north
-    foreach group {lane north south middle reset} {
+    foreach group {lane far north south middle reset} {
         if {[regexp [dict get $floorplan_groups $group] $name]} {
             set part $group
             break
@@ -234,6 +234,19 @@ keep_in_region south_strip [list [list $core_x $core_y $core_right [expr {$tiles
     [dict get $members south]
 keep_in_region middle_channel [list [list $middle_left $tiles_bottom $middle_right $tiles_top]] \
     [dict get $members middle]
+
+# Hold the far copies of each half's buses in the other half's inner channel
+set far_copies {west {} east {}}
+foreach inst [dict get $members far] {
+    regexp {_(tag|valid|final|cancel)\\?\[([0-9]+)} [$inst getName] -> field index
+    set bus [expr {$field eq "tag" ? $index / 8 : $index}]
+    dict lappend far_copies [expr {$bus < 4 ? "west" : "east"}] $inst
+}
+foreach {half left_tile right_tile} {west u_tile_6 u_tile_4 east u_tile_2 u_tile_0} {
+    set left [lindex [tile_box [dict get $tiles $left_tile]] 2]
+    set right [lindex [tile_box [dict get $tiles $right_tile]] 0]
+    keep_in_region far_copies_$half [list [list $left $tiles_bottom $right $tiles_top]] [dict get $far_copies $half]
+}
 
 # Keep the reset synchronizer beside the clock and reset pins, at the east end of the channel
 # between the rows, since its input is bounded only by the wire from rst_n

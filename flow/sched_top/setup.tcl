@@ -41,7 +41,8 @@ set clock_half_cell BUFx12f_ASAP7_75t_L
 
 # Repair after the tree
 set setup_margin 0
-set hold_margin 5
+# Hold inside a level reads a few picoseconds worse in flat timing than alone
+set hold_margin 10
 
 # Routing
 # Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
@@ -59,7 +60,8 @@ set tile_master sched_tile
 # The completion register sits in the channel between the halves, not in the south strip beside
 # its pins: it drives all eight tiles' completion pins, which face the inner channels, and the
 # scoreboard in the north strip, so from the middle its fan-out wires are shortest. In the south
-# strip it missed setup by 65 ps on the write ports and far buses after the tree.
+# strip it missed setup by 65 ps on the write ports and far buses after the tree. The copies of each
+# half's buses that the other half's tiles read sit in that half's inner channel, beside their far pins.
 #
 # The write lanes of each tile are held in the north strip above the tile's column, so that the
 # dispatch stage's wires to the die's ends end at the lanes' flops and each lane's late matches
@@ -69,6 +71,7 @@ set floorplan_groups {
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
     south {^u_issue_out\.}
     middle {^u_broadcast\.(copy|completion)_}
+    far {^u_broadcast\.far_copy_}
     reset {^u_reset_sync\.}
 }
 set clamp_master AND2x2_ASAP7_75t_R

@@ -1,0 +1,97 @@
+# Top repairs on the routed layout
+
+# Time the routed wires in the functional mode
+read_clocked_constraints routing
+
+# Note the cells of the routed layout, which stay where they are
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] 1
+}
+
+# Repair slew and load on the routed wires
+# The global route stage repairs with scan_mode held at 0 by case analysis, which leaves the
+# scan_mode net itself (clock mux select and clamp enable) and the tiles' scan outputs unrepaired.
+global_route -start_incremental
+repair_limits
+
+# Find the ports that meet logic directly
+# The clock mux takes clk and scan_clk, and the clamps of tiles 4-7 drive scan_out[8] to
+# scan_out[15], so the port buffering of the resize stage left those ports bare.
+proc is_buffer {insts} {
+    foreach inst $insts {
+        set cell [get_name [get_lib_cells -of_objects $inst]]
+        if {![string match "BUF*" $cell]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set bare {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pins [get_pins -of_objects [get_nets -of_objects $port]]
+    if {![is_buffer [get_cells -of_objects $pins]]} {
+        lappend bare $name
+    }
+}
+puts "flow: [llength $bare] ports without a buffer of their own: $bare"
+
+# Put a buffer on each
+# The clamps that drive scan_out[8] to scan_out[15] are held fixed beside the tiles' pins, so they are
+# released for the insertion alone.
+foreach name $bare {
+    set net [get_nets -of_objects [get_ports $name]]
+    set held {}
+    foreach cell [get_cells -quiet -of_objects [get_pins -of_objects $net]] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] -buffer_name port_buffer \
+        -net_name port_net
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Legalize the new cells alone
+set fixed {}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $routed [$inst getName]]} {
+        lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+puts "flow: [llength $added] cells added"
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Route the nets of the new cells again, their old wires removed
+set changed {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+puts "flow: [dict size $changed] nets routed again"
+global_route -end_incremental
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
