@@ -143,10 +143,12 @@ Dispatch and issue
 ~~~~~~~~~~~~~~~~~~
 
 An operation presented in cycle T, to an idle port, with its sources ready, issues with
-``iss_valid`` in cycle T+5. A source is ready once its producer has broadcast or completed. A
-single-cycle producer wakes a consumer in the same half of the block (ports 0-3 or ports 4-7)
-so that the consumer's ``iss_valid`` follows the producer's by one cycle, and a consumer in the other
-half by two cycles. A multi-cycle producer wakes its consumers through ``cpl_tag``: a tag presented
+``iss_valid`` in cycle T+6. A source is ready once its producer has broadcast or completed. A
+single-cycle producer wakes a waiting consumer in the same half of the block (ports 0-3 or ports
+4-7) so that the consumer's ``iss_valid`` follows the producer's by one cycle, and a consumer in the
+other half by two cycles. A consumer waits in its tile from its cycle T+3 on, so these gaps hold when
+the producer's ``iss_valid`` comes in the consumer's cycle T+5 or later. A consumer sent closer
+behind its producer issues later, never earlier. A multi-cycle producer wakes its consumers through ``cpl_tag``: a tag presented
 in cycle X lets a waiting consumer issue with ``iss_valid`` in cycle X+4 at the earliest.
 
 An operation waits for every valid source. A source that is not valid is ready. Among ready

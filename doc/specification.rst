@@ -151,7 +151,7 @@ Dispatch to issue takes six cycles for an operation whose sources are ready (the
 The write lane (C2) was added because the steering of C1 and the matches against the live buses
 could not both reach the write ports of the tiles at the die's ends in one cycle (the record
 "Dispatch stage"). The lane sits above its tile, so C1 ends at a top flop after a whole cycle of
-wire, and C2 keeps every late match within one column.
+wire, and in C2 each lane matches its half's live buses beside its tile.
 The wakeup loop is one cycle between tiles of one half and two cycles between halves. Both loops
 are architectural, so no pipeline stage may be added inside them.
 
@@ -346,8 +346,15 @@ Write lane (C2)
 
 Each write port of each tile has a write lane in the top, placed above the tile. The lane
 registers the operation that C1 steered to it, with its ready and blocked bits, and in the next
-cycle forms the source state that an existing entry of the tile would have at the end of that
-cycle. Its valid bit is cleared by reset.
+cycle forms the source state that the tile's write stage takes. From the end of C3 on, that state
+equals the one an existing entry of the tile holds for the same tag. In C2 itself it can differ,
+because a broadcast of the other half in C1 reaches the lane only as a confirmation, where an
+existing entry holds it as a far-bus bit until the far cancel of C3. The lane's valid bit is
+cleared by reset.
+
+The lanes' source tags are registered a second time beside the confirmations, in the middle of the
+north strip, where they are matched against the confirmations and the completion register. Each
+lane then receives one bit a source, and matches only its half's buses itself.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +396,16 @@ clear of N+1 still wins. Reads in N+1 take the held confirmations as a bypass, s
 the state that the rule above gives. The register keeps the tiles' live cancels, which arrive late
 in the cycle, off the set logic of the 256 bits, which can then be placed beside them.
 
+Each read decodes the two halves of its tag into one-hot selects of 16 groups of 16 bits. The
+selects are registered in C0 from the beat as it arrives, beside the dispatch register, which takes
+their fan-out off the read path of C1.
+
 Broadcast unit
 ~~~~~~~~~~~~~~
 
-The top registers every tile's bus (after the clamps) in every cycle. The registered copies feed
-the other half's tiles and the confirmations. The completion register takes ``cpl_valid`` and
+The top registers every tile's bus (after the clamps) in every cycle, twice. One copy, in the
+channel between the halves, forms the confirmations. The other feeds the other half's tiles and is
+placed in the inner channel of that half, beside the tiles' far-bus pins. The completion register takes ``cpl_valid`` and
 ``cpl_tag`` every cycle and drives all tiles and the scoreboard.
 
 Credits
@@ -427,14 +439,18 @@ accepted and ``freed`` the tile's ``issue_valid`` after the clamp:
     can          = enable_eff[p] && !tile_reset[p]
     rise         = can && !can_q
     returned     = can && (owed != 0)
-    occupancy'   = occupancy + accepted - freed
+    occupancy'   = (tile_reset[p] || tile_reset_q[p]) ? 0 : occupancy + accepted - freed
     owed'        = !can ? 0 : rise ? ENTRIES - occupancy' : owed - returned + freed
     balance'     = !can ? 0 : balance + returned - accepted
     crd_return'  = returned
     can_q'       = can
+    tile_reset_q' = tile_reset
 
 ``tile_reset[p]`` is ``rst`` for ports 0-3 and ``rst`` or the effective vector-domain reset for ports
-4-7. An operation to port p is accepted when ``can`` is set and fewer than ``min(2, balance)``
+4-7. A tile registers its reset pin, so in the cycle after ``tile_reset`` it still works on its old
+state and may free an entry. The occupancy stays 0 in that cycle, and the issue output registers
+stay clear for one cycle after ``rst``, so that an operation lost to a reset of a single cycle
+neither issues nor returns a credit. An operation to port p is accepted when ``can`` is set and fewer than ``min(2, balance)``
 operations of the same beat to that port were accepted in lower slots.
 
 A port can accept while it is enabled, its tile is out of reset and, for ports 4-7, the vector
@@ -560,10 +576,12 @@ the crossbar, the configuration and the credits. It is sized by the wires that r
 since M7 runs north-south over the tiles and only the strips and the channels carry the top's
 east-west wires. At 24.3 um its global route was a third over what the router can fill, and at
 29.7 um no gcell edge was short of its free tracks (the record "Top floorplan for routing").
+The write lanes of each column lie in a band at the foot of the north strip, over the column.
 The south strip holds the issue output registers. The channel between the halves holds the
-other-half bus registers and the completion register, which is there because it feeds every
-tile and the scoreboard at once. The clamps are fixed beside the pins of tiles 4-7, in always-on
-rows. The inner channels hold no logic but the clamps and the repeaters of the wires along them.
+confirmation copies of the buses and the completion register, which is there because it feeds every
+tile and the scoreboard at once. Each inner channel holds the far copies of the other half's buses,
+the clamps beside the pins of tiles 4-7 (fixed, in always-on rows) and the repeaters of the wires
+along it.
 
 Dispatch and credits are on the north edge, issue ports and completions on the south edge, and
 the clock, reset and scan pins on the east edge. The tiles route on M2 to M6 and have their

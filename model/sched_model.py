@@ -337,6 +337,8 @@ class Top:
         self.tiles = [Tile(t, events) for t in range(PORTS)]
         self.rst_sync = 1
         self.rst = 1
+        self.rst_late = 1
+        self.vreset_late = 1
         self.disp_valid = [0] * SLOTS
         self.disp_op = [0] * SLOTS
         self.disp_id = [None] * SLOTS
@@ -460,6 +462,7 @@ class Top:
         self.accepted_ids = accepted_ids
 
         # Tiles
+        vreset_now = self.vreset_eff
         tile_rst = [self.rst or (t >= HALF and self.vreset_eff) for t in range(PORTS)]
         issue = []
         for t, tile in enumerate(self.tiles):
@@ -487,7 +490,13 @@ class Top:
         for p in range(PORTS):
             rise = can[p] and not self.can_q[p]
             returned = int(can[p] and self.owed[p] != 0)
-            next_occupancy[p] = self.occupancy[p] + accepted[p] - freed[p]
+            # A tile registers its reset pin, so it may still free an entry in the cycle after the
+            # top's reset, which the occupancy does not count.
+            late = self.rst_late if p < HALF else self.vreset_late
+            if tile_rst[p] or late:
+                next_occupancy[p] = 0
+            else:
+                next_occupancy[p] = self.occupancy[p] + accepted[p] - freed[p]
             if not can[p]:
                 next_owed[p] = 0
             elif rise:
@@ -549,9 +558,15 @@ class Top:
             self.occupancy = next_occupancy
             self.can_q = list(can)
             self.crd = next_crd
-            self.iss_valid = freed
-            self.iss_word = words
-            self.iss_id = ids
+            # The issue registers stay clear for a cycle after reset, for the same reason.
+            if self.rst_late:
+                self.iss_valid = [0] * PORTS
+                self.iss_word = [0] * PORTS
+                self.iss_id = [None] * PORTS
+            else:
+                self.iss_valid = freed
+                self.iss_word = words
+                self.iss_id = ids
             self.bus_q = seen
             self.lanes = lanes
             self.cpl = [(int(bool(v)), tag) for v, tag in cpl]
@@ -559,6 +574,8 @@ class Top:
             self.disp_op = [op if v else 0 for v, op in disp]
             self.disp_id = list(disp_ids) if disp_ids else [None] * SLOTS
 
+        self.rst_late = self.rst
+        self.vreset_late = int(bool(self.rst or vreset_now))
         self.rst = self.rst_sync
         self.rst_sync = 0 if rst_n else 1
         self.cycle += 1
