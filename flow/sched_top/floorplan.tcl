@@ -257,7 +257,14 @@ keep_in_region reset_sync [list [list [expr {$core_right - $channel}] [expr {$ro
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
-set_io_pin_constraint -region top:* -pin_names [port_names {disp_*}]
+
+# Put the dispatch pins at the middle of the north edge
+# The dispatch register, the scoreboard and the crossbar then gather at the middle of the strip, from
+# where the crossbar reaches the lanes of both ends. Spread along the whole edge, the pins drew the
+# dispatch register to the east end and left the scoreboard at the west end, and the north strip's
+# global route overflowed by 25,745 tracks.
+set middle_x [expr {($middle_left + $middle_right) / 2}]
+set_io_pin_constraint -region top:[expr {$middle_x - 60}]-[expr {$middle_x + 60}] -pin_names [port_names {disp_*}]
 
 # Put clock, reset and scan on the east edge level with the channel between the rows
 # The clock mux and the reset synchronizer then sit at the tree's centre line, and the scan wires
@@ -278,7 +285,6 @@ dict for {name place} $tile_places {
 }
 
 # Put the completion pins at the middle of the south edge, since every tile takes all four tags
-set middle_x [expr {($middle_left + $middle_right) / 2}]
 set_io_pin_constraint -region bottom:[expr {$middle_x - 20}]-[expr {$middle_x + 20}] -pin_names [port_names {cpl_*}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
