@@ -10,11 +10,44 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] 1
 }
 
-# Repair slew and load on the routed wires
+# Find the nets that break a slew or load limit on the routed wires, in the functional mode and
+# with the scan controls free
 # The global route stage repairs with scan_mode held at 0 by case analysis, which leaves the
 # scan_mode net itself (clock mux select and clamp enable) and the tiles' scan outputs unrepaired.
+set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
+file mkdir $reports
+set broken {}
+foreach {mode free} {functional {} scan_free {scan_mode scan_en scan_clk}} {
+    if {[llength $free] > 0} {
+        unset_case_analysis [get_ports $free]
+    }
+    set listing [file join $reports eco_limits_$mode.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $listing
+    set file [open $listing]
+    foreach line [split [read $file] \n] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            set pin [get_pins -quiet [lindex $line 0]]
+            if {$pin ne ""} {
+                dict set broken [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+    close $file
+    puts "flow: [dict size $broken] nets over a slew or load limit after the $mode listing"
+}
+
+# Repair those nets alone
+# A repair of every net on the routed wires added 5,930 buffers and overflowed the global route.
+set held {}
+foreach net [get_nets *] {
+    if {![dict exists $broken [get_full_name $net]]} {
+        lappend held $net
+    }
+}
+set_dont_touch $held
 global_route -start_incremental
 repair_limits
+unset_dont_touch $held
 
 # Find the ports that meet logic directly
 # The clock mux takes clk and scan_clk, and the clamps of tiles 4-7 drive scan_out[8] to
