@@ -85,7 +85,6 @@ module sched_lane
       logic [TAG_W-1:0]      tag;
       logic [NEAR_BUSES-1:0] hit;
       logic                  settled;
-      logic [NEAR_BUSES-1:0] speculative;
 
       assign tag = word[w][PAYLOAD_W+(j+1)*TAG_W +: TAG_W];
 
@@ -93,11 +92,11 @@ module sched_lane
         assign hit[b] = near_valid[b] && (near_tag[b] == tag);
       end
 
+      // Put the late matches last: any hit readies an open source, and a final one settles it
       assign settled = ready[w][j] || wakeup_hit[2*w+j] || |(hit & near_final);
-      assign speculative = blocked[w][j] ? '0 : (hit & ~near_final);
 
-      assign wr_ready[2*w+j] = !blocked[w][j] && (settled || (speculative != '0));
-      assign wr_mask[(2*w+j)*NEAR_BUSES +: NEAR_BUSES] = (blocked[w][j] || settled) ? '0 : speculative;
+      assign wr_ready[2*w+j] = !blocked[w][j] && (ready[w][j] || wakeup_hit[2*w+j] || |hit);
+      assign wr_mask[(2*w+j)*NEAR_BUSES +: NEAR_BUSES] = (blocked[w][j] || settled) ? '0 : (hit & ~near_final);
 
     end
 
