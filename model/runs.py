@@ -7,6 +7,12 @@ from traffic import (FLAG_CREDIT, FLAG_CROSS_CONSUMER, FLAG_CROSS_PRODUCER, FLAG
 BACKGROUND_TAGS = range(0x00, 0xC0)
 ALL_PORTS = 0xFF
 
+# The specification's pipeline: an operation sent in cycle T (C0) with ready sources passes the
+# dispatch stage (C1) and the write lane (C2), is written in T+3 (C3), requests in T+4 (C4) and
+# shows iss_valid in T+6 (C6).
+TO_REQUEST = 4
+TO_ISSUE = 6
+
 
 class Traffic:
     """Random operations for the renamer's tags, sent only against credits."""
@@ -186,11 +192,11 @@ def run_latency():
     probe = h.build(0, dst=0xC0, flags=FLAG_CREDIT | FLAG_LATENCY)
     h.tick([probe])
     h.idle(10)
-    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue")
+    issued_cycle(h, probe, probe.sent + TO_ISSUE, "dispatch to issue")
     probe = h.build(6, dst=0xC1, flags=FLAG_CREDIT | FLAG_LATENCY)
     h.tick([probe])
     h.idle(10)
-    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue, vector port")
+    issued_cycle(h, probe, probe.sent + TO_ISSUE, "dispatch to issue, vector port")
 
     # Wakeup within a half, consumer waiting first
     h.log("wakeup gaps")
@@ -227,8 +233,8 @@ def run_collide():
     h.tick([first])
     h.tick([second])
     h.idle(10)
-    issued_cycle(h, first, first.sent + 5, "O1 first")
-    issued_cycle(h, second, second.sent + 5, "O1 second")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "O1 first")
+    issued_cycle(h, second, second.sent + TO_ISSUE, "O1 second")
     finish(h)
 
     # B3 winner after a collision, oldest first
@@ -237,8 +243,9 @@ def run_collide():
     b = h.build(3, dst=0xC3)
     h.tick([a, b])
     h.idle(10)
-    issued_cycle(h, a, a.sent + 6, "B3 winner")
-    issued_cycle(h, b, a.sent + 7, "B3 second")
+    # Both request in C4, the pick takes a cycle, and the grants issue one a cycle from C5 on
+    issued_cycle(h, a, a.sent + TO_ISSUE + 1, "B3 winner")
+    issued_cycle(h, b, a.sent + TO_ISSUE + 2, "B3 second")
     finish(h)
 
     # O2 alias of a live tag, live producer alone in the cancel cycle
@@ -252,11 +259,15 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The gate's completion comes two cycles before the aliases' cancel, so the producer
+    # requests alone in the cancel cycle (collision in C4 of x and y, cancel one cycle later).
+    h.tick()
     h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(gate.completed + 2 == collide_cycle + 1, "O2 producer not timed for the cancel cycle")
     check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
           "O2 collision not at the planned cycle")
     check(kills(h, 2, collide_cycle), "O2 consumer not killed")
@@ -274,12 +285,17 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The completion register holds the tag in the cancel cycle, one cycle after the collision
+    h.tick()
     h.tick()
     h.tick()
     h.tick(extra_cpl=[0xC5])
     producer.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(producer.completed + 1 == collide_cycle + 1, "O2 completion not in the cancel cycle")
+    check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "O2 completion: collision not at the planned cycle")
     check(kills(h, 2, collide_cycle), "O2 completion: consumer not killed")
     issued_cycle(h, consumer, collide_cycle + 5, "O2 completion consumer")
     finish(h)
@@ -298,13 +314,17 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The producer requests in the aliases' collision cycle
+    h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(10)
     h.tick(extra_cpl=[0xD1])
     late.completed = h.cycle - 1
     h.idle(10)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "O3 collision not at the planned cycle")
     issued_cycle(h, producer, collide_cycle + 2, "O3 producer")
     check(near.issued is not None and far.issued is not None and waiting.issued is not None,
           "O3 consumer deadlocked")
@@ -321,10 +341,15 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The completion register holds the tag in the aliases' collision cycle
+    h.tick()
     h.tick()
     h.tick(extra_cpl=[0xC5])
     producer.completed = h.cycle - 1
+    check(producer.completed + 1 == send + TO_REQUEST, "R1 completion not in the collision cycle")
     h.idle(6)
+    check(any(e[0] == send + TO_REQUEST and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "R1 collision not at the planned cycle")
     h.tick(extra_cpl=[0xD1])
     late.completed = h.cycle - 1
     h.idle(10)
@@ -345,7 +370,8 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     h.tick([x, y])
     h.idle(4)
-    grant_cycle = send + 5
+    # Producer and other collide in C4, are picked in C5, and the producer is granted in C6
+    grant_cycle = send + TO_REQUEST + 2
     check(any(e[0] == grant_cycle and e[1] == 3 and e[2] == "issue" and e[3]["grant"]
               and e[3]["op"] == producer.index for e in h.events), "R1 grant not at its cycle")
     check(any(e[0] == grant_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
@@ -367,7 +393,9 @@ def run_collide():
     h.idle(10)
     x = h.build(1, dst=0xC1)
     y = h.build(1, dst=0xC4)
-    h.tick([x, y], extra_cpl=[0xD0])
+    # The producer requests in C3 of the aliases, which collide one cycle later in C4
+    h.tick([x, y])
+    h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(8)
     request = gate.completed + 2
@@ -390,10 +418,14 @@ def run_collide():
     b = h.build(0, dst=0xC8)
     send = h.cycle
     h.tick([a, b])
+    # The producer requests in the collision cycle, so its consumer would request in the pick
+    h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 0 and e[2] == "collide" for e in h.events),
+          "R4 collision not at the planned cycle")
     check(producer.issued == collide_cycle + 2, "R4 producer not alone in the collision cycle")
     issued_cycle(h, a, collide_cycle + 3, "R4 first grant")
     issued_cycle(h, woken, collide_cycle + 4, "R4 woken entry, older than both")
@@ -411,7 +443,9 @@ def run_collide():
     send = h.cycle
     h.tick([first, second, d1, d2, d3, d4])
     h.idle(20)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 0 and e[2] == "collide" for e in h.events),
+          "O5 collision not at the planned cycle")
     check(kills(h, 4, collide_cycle) and kills(h, 1, collide_cycle) and kills(h, 5, collide_cycle),
           "O5 kills did not travel across both halves")
     finish(h)
@@ -525,7 +559,7 @@ def run_dispatch():
     first = h.build(0, dst=0xC0, src0=0xEE, src1=0x77)
     h.tick([first])
     h.idle(8)
-    issued_cycle(h, first, first.sent + 5, "R5")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "R5")
     h.wake_vector()
 
     # O4 consumers around their producer's request cycle
@@ -538,11 +572,12 @@ def run_dispatch():
         h.idle(offset - 1)
         h.tick([near, far])
         h.idle(12)
-        request = producer.sent + 3
+        request = producer.sent + TO_REQUEST
         check(producer.issued == request + 2, "O4 producer")
-        if offset == 3:
-            issued_cycle(h, near, near.sent + 5, "O4 same half")
-            issued_cycle(h, far, far.sent + 5, "O4 other half")
+        # The consumers sent in the producer's request cycle are not delayed
+        if offset == TO_REQUEST:
+            issued_cycle(h, near, near.sent + TO_ISSUE, "O4 same half")
+            issued_cycle(h, far, far.sent + TO_ISSUE, "O4 other half")
         check(near.issued >= producer.issued + 1 and far.issued >= producer.issued + 2,
               "O4 consumer early")
         finish(h)
@@ -589,15 +624,19 @@ def run_dispatch():
     gate = h.build(2, dst=0xD3, single=0, latency="manual")
     old = h.build(0, dst=0xC9)
     h.tick([gate, old])
+    # The new writer's dispatch stage (C1) falls in the cycle of the old one's confirmation,
+    # the cycle after its request in C4
+    h.tick()
     h.tick()
     h.tick()
     new = h.build(1, dst=0xC9, src0=0xD3)
     h.tick([new])
+    check(new.sent + 1 == old.sent + TO_REQUEST + 1, "set and clear: not in one cycle")
     h.tick()
     reader = h.build(3, dst=0xCA, src0=0xC9)
     h.tick([reader])
     h.idle(10)
-    check(old.issued == old.sent + 5, "set and clear: old producer")
+    check(old.issued == old.sent + TO_ISSUE, "set and clear: old producer")
     check(reader.issued is None, "set and clear: the set won over the clear")
     h.tick(extra_cpl=[0xD3])
     gate.completed = h.cycle - 1
@@ -641,7 +680,7 @@ def run_dispatch():
     ops = [h.build(p, dst=0xD8 + p, config_bit=1) for p in range(5)]
     h.tick(ops)
     h.idle(10)
-    check(all(op.issued == op.sent + 5 for op in ops), "configuration bit not ignored")
+    check(all(op.issued == op.sent + TO_ISSUE for op in ops), "configuration bit not ignored")
     finish(h)
 
     # An operation without a credit, and a reader of its destination in the same beat
@@ -725,17 +764,19 @@ def cancelled_masks(h, half, rounds):
         h.tick(colliders[6:])
         h.idle(6)
 
-        # Consumers of the aliases reach the dispatch stage in the collision cycle
+        # Consumers of the aliases reach the write lane (C2) in the collision cycle, where the
+        # lane takes the aliases' broadcasts as masks that their cancels clear in the tile
         beat = []
         for port, slot, bus, source in chosen:
             near = [port] + [t for t in tiles if t != port]
             sources = [None, None]
             sources[source] = live[tiles.index(near[bus])]
             beat.append(h.build(port, src0=sources[0], src1=sources[1]))
-        h.tick(extra_cpl=[0x51])
+        h.tick(beat, extra_cpl=[0x51])
         hold.completed = h.cycle - 1
-        h.tick(beat)
+        h.tick()
         collide_cycle = h.cycle
+        check(all(op.sent + 2 == collide_cycle for op in beat), "mask sweep: lane not timed")
         consumers += beat
         h.idle(6)
         check(all(any(e[0] == collide_cycle and e[1] == t and e[2] == "collide"
@@ -779,7 +820,7 @@ def run_core_reset():
     check(crd[:4] == [0, 0, 0, 0] and crd[4] == 0x0F, f"first credits {crd}")
     check(first.sent == release + 5, "first operation cycle")
     h.idle(8)
-    issued_cycle(h, first, first.sent + 5, "first operation after reset")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "first operation after reset")
     h.wait_credits(range(HALF))
     check(all(h.credits[p] == 0 for p in range(HALF, PORTS)), "vector credits after reset")
     h.log("traffic after the reset")
@@ -953,7 +994,7 @@ def run_config():
     beside = h.build(3, dst=0xC5)
     h.tick([beside, h.config(ALL_PORTS & ~(1 << 3))])
     h.idle(10)
-    issued_cycle(h, beside, beside.sent + 5, "operation beside the packet")
+    issued_cycle(h, beside, beside.sent + TO_ISSUE, "operation beside the packet")
     h.tick([h.config(ALL_PORTS)])
     h.wait_credits([3])
 
