@@ -241,7 +241,7 @@ module sched_tb;
                      op_issued[index]));
       return;
     end
-    if (cycle < op_sent[index] + 5) begin
+    if (cycle < op_sent[index] + 6) begin
       fail($sformatf("cycle %0d operation %0d issued %0d cycles after dispatch", cycle, index,
                      cycle - op_sent[index]));
     end
