@@ -1,6 +1,6 @@
 # Runs of the testbench, played on the model
 
-from sched_model import ENTRIES, HALF, PORTS, SLOTS, half_tiles
+from sched_model import CPL, ENTRIES, HALF, PORTS, SLOTS, half_tiles
 from traffic import (FLAG_CREDIT, FLAG_CROSS_CONSUMER, FLAG_CROSS_PRODUCER, FLAG_LATENCY,
                      FLAG_SAME_CONSUMER, FLAG_SAME_PRODUCER, Harness)
 
@@ -110,6 +110,18 @@ def issued_cycle(h, op, expected, text):
 
 def kills(h, tile, since):
     return [e for e in h.events if e[1] == tile and e[2] == "kill" and e[0] >= since]
+
+
+def collided(h, tile, cycle):
+    return any(e[0] == cycle and e[1] == tile and e[2] == "collide" for e in h.events)
+
+
+def play(h, plan):
+    """Tick through the cycles of a plan {cycle: (operations, completion tags)}."""
+    check(min(plan) >= h.cycle, "plan starts in the past")
+    while h.cycle <= max(plan):
+        ops, tags = plan.get(h.cycle, ([], []))
+        h.tick(ops, extra_cpl=tags)
 
 
 # Random traffic
@@ -578,8 +590,11 @@ def run_dispatch():
         if offset == TO_REQUEST:
             issued_cycle(h, near, near.sent + TO_ISSUE, "O4 same half")
             issued_cycle(h, far, far.sent + TO_ISSUE, "O4 other half")
-        check(near.issued >= producer.issued + 1 and far.issued >= producer.issued + 2,
-              "O4 consumer early")
+        # The producer broadcasts in C4 of its own, which is C3 to C0 of the consumers sent one
+        # to four cycles after it, and before C0 of those sent five cycles after it. Each consumer
+        # issues as soon as both the pipeline and the wakeup loop of an existing entry allow.
+        issued_cycle(h, near, max(near.sent + TO_ISSUE, producer.issued + 1), "O4 same half")
+        issued_cycle(h, far, max(far.sent + TO_ISSUE, producer.issued + 2), "O4 other half")
         finish(h)
 
     # R3 a source names an earlier slot's destination
@@ -709,7 +724,20 @@ def run_dispatch():
     check(reader.issued == writer.issued + 1, "reader woken by the later writer")
     finish(h)
 
-    # Masks from the dispatch stage for every slot, write port, source and near bus
+    # Write lane (C2): completions and broadcasts around the consumer's C0 to C3
+    h.log("write lane: completions from C0 to C3")
+    lane_completions(h)
+    for kind in ("lone", "cancelled", "final"):
+        for stage in range(4):
+            for east in (True, False):
+                h.log(f"write lane: {kind} broadcast in C{stage}, producer "
+                      f"{'east' if east else 'west'}")
+                lane_broadcast(h, kind, stage, east)
+    for variant in ("completion", "confirmation", "broadcast"):
+        h.log(f"write lane: blocked source with a {variant} of its tag in C2")
+        lane_same_beat(h, variant)
+
+    # Masks from the write lane for every slot, write port, source and near bus
     for half in (0, 1):
         h.log(f"masks of cancelled broadcasts, half {half}")
         tiles = half_tiles(half)
@@ -735,6 +763,156 @@ def run_dispatch():
                 rounds.append(chosen)
             cancelled_masks(h, half, rounds)
     return h, finish(h)
+
+
+def lane_completions(h):
+    """A completion tag presented from C0 - 1 to C3 of a consumer, which the completion register
+    holds one cycle later: in C0 to C4. Rounds rotate the consumers' tiles, write port, source
+    and completion lane."""
+    for number, offset in enumerate([d for d in range(-1, 4) for _ in range(2)]):
+        tag = 0x60
+        late = 0x61
+        near = number % HALF
+        far = HALF + (number + 1) % HALF
+        other = (near + 2) % HALF
+        producer = h.build(other, dst=tag, single=0, latency="manual")
+        reference = h.build(HALF + (far + 2) % HALF, src0=tag)
+        holder = h.build((other + 1) % HALF, dst=late, single=0, latency="manual")
+        h.tick([producer, reference, holder])
+        h.idle(7)
+        check(producer.issued is not None and holder.issued is not None,
+              "lane completion: producers did not issue")
+        source = number % 2
+        consumers = [h.build(p, src0=tag if source == 0 else None,
+                             src1=tag if source == 1 else None) for p in (near, far)]
+        # On odd rounds a waiting filler takes write port 0, so the consumers use write port 1
+        fillers = [h.build(p, src0=late) for p in (near, far)] if number % 2 else []
+        beat = [op for pair in zip(fillers, consumers) for op in pair] if fillers else consumers
+        sent = h.cycle + 1
+        completion = sent + offset
+        plan = {sent: (beat, [])}
+        lanes = {(number + 1) % CPL: tag}
+        plan.setdefault(completion, ([], []))
+        plan[completion] = (plan[completion][0], lanes)
+        play(h, plan)
+        producer.completed = completion
+        h.idle(12)
+        check(all(op.sent == sent for op in consumers), "lane completion: consumers not sent")
+        # An existing entry issues four cycles after the completion tag; a consumer in the
+        # pipeline takes the tag in its dispatch stage (C1), its write lane (C2) or its write
+        # stage (C3) and is held only by the six cycles of the pipeline.
+        issued_cycle(h, reference, completion + 4, "lane completion: existing entry")
+        for op in consumers:
+            issued_cycle(h, op, max(sent + TO_ISSUE, completion + 4),
+                         f"lane completion {offset - 1:+d} cycles from C0 of the register")
+            check(op.issued >= reference.issued, "lane completion: earlier than an existing entry")
+        h.tick(extra_cpl=[late])
+        holder.completed = h.cycle - 1
+        h.idle(8)
+        finish(h)
+
+
+def lane_broadcast(h, kind, stage, east):
+    """A producer's single-cycle broadcast in C0 to C3 of its consumers in both halves: alone and
+    not cancelled (lone), collided and cancelled in the next cycle and then granted two cycles
+    after two older colliders (cancelled), or that final grant (final). Each consumer issues as
+    the pipeline and an existing entry of its tile allow, which a reference entry of the same
+    half shows."""
+    gate_tag = 0x62
+    tag = 0x63
+    producer_port = 1 if east else 5
+    near, near_reference = (3, 2) if east else (7, 6)
+    far, far_reference = (6, 7) if east else (2, 3)
+    gate = h.build(0 if east else 4, dst=gate_tag, single=0, latency="manual")
+    # Colliders without a destination broadcast nothing, so the bus carries the producer's tag
+    others = [h.build(producer_port, src0=gate_tag) for _ in range(2)] if kind != "lone" else []
+    producer = h.build(producer_port, dst=tag, src0=gate_tag)
+    references = [h.build(near_reference, src0=tag), h.build(far_reference, src0=tag)]
+    h.tick([gate] + others)
+    h.tick([producer] + references)
+    h.idle(7)
+    check(gate.issued is not None, "lane broadcast: gate did not issue")
+    start_cycle = h.cycle
+    # The gate's completion in X makes the producer request in R = X + 2; with colliders the
+    # final grant follows in G = R + 4, after the pick and the two older grants.
+    if kind == "final":
+        completion = start_cycle
+        anchor = completion + 2 + 4
+    else:
+        completion = start_cycle + 1
+        anchor = completion + 2
+    sent = anchor - stage
+    consumers = [h.build(near, src0=tag), h.build(far, src1=tag)]
+    plan = {completion: ([], [gate_tag])}
+    plan.setdefault(sent, ([], []))
+    plan[sent] = (consumers, plan[sent][1])
+    play(h, plan)
+    gate.completed = completion
+    h.idle(16)
+    request = completion + 2
+    if kind == "lone":
+        wake = request
+        issued_cycle(h, producer, request + 2, "lane broadcast: lone producer")
+    else:
+        wake = request + 4
+        check(collided(h, producer_port, request), "lane broadcast: no collision")
+        issued_cycle(h, others[0], request + 3, "lane broadcast: first collider")
+        issued_cycle(h, others[1], request + 4, "lane broadcast: second collider")
+        issued_cycle(h, producer, wake + 1, "lane broadcast: producer's grant")
+    # An existing entry requests one cycle after the wakeup in its half and two cycles after it
+    # in the other half, and issues two cycles after its request.
+    issued_cycle(h, references[0], wake + 3, "lane broadcast: existing entry, same half")
+    issued_cycle(h, references[1], wake + 4, "lane broadcast: existing entry, other half")
+    text = f"lane broadcast {kind} in C{stage}"
+    issued_cycle(h, consumers[0], max(sent + TO_ISSUE, wake + 3), f"{text}, same half")
+    issued_cycle(h, consumers[1], max(sent + TO_ISSUE, wake + 4), f"{text}, other half")
+    check(consumers[0].issued >= references[0].issued and
+          consumers[1].issued >= references[1].issued, f"{text}: earlier than an existing entry")
+    finish(h)
+
+
+def lane_same_beat(h, variant):
+    """A consumer in a higher slot of its producer's beat has a blocked source. Another
+    producer of the same tag completes, is confirmed or broadcasts in the consumer's C2, which
+    must not make the source ready: the consumers wait for their own producer's broadcast."""
+    tag = 0x64
+    gate_tag = 0x65
+    if variant == "completion":
+        old = h.build(2, dst=tag, single=0, latency="manual")
+        h.tick([old])
+    else:
+        gate = h.build(3, dst=gate_tag, single=0, latency="manual")
+        old = h.build(2, dst=tag, src0=gate_tag)
+        h.tick([gate, old])
+    h.idle(8)
+    sent = h.cycle + 1
+    producer = h.build(0, dst=tag)
+    consumers = [h.build(1, src0=tag)]
+    if variant != "broadcast":
+        # A consumer in the other half would see a broadcast of C2 on its far bus in C3, where
+        # the blocked source is free to take it; the broadcast variant keeps to the same half.
+        consumers.append(h.build(5, src1=tag))
+    plan = {sent: ([producer] + consumers, [])}
+    if variant == "completion":
+        plan[sent + 1] = ([], [tag])
+        old.completed = sent + 1
+    else:
+        # The old producer requests two cycles after its gate's completion: in the consumer's
+        # C1 (confirmed in C2) or in its C2 (a live broadcast there)
+        when = sent - 1 if variant == "confirmation" else sent
+        plan.setdefault(when, ([], []))
+        plan[when] = (plan[when][0], [gate_tag])
+        gate.completed = when
+    play(h, plan)
+    h.idle(14)
+    if variant != "completion":
+        issued_cycle(h, old, gate.completed + 4, f"same beat {variant}: old producer")
+    issued_cycle(h, producer, sent + TO_ISSUE, f"same beat {variant}: producer")
+    issued_cycle(h, consumers[0], producer.issued + 1, f"same beat {variant}: same-half consumer")
+    if len(consumers) > 1:
+        issued_cycle(h, consumers[1], producer.issued + 2,
+                     f"same beat {variant}: other-half consumer")
+    finish(h)
 
 
 def cancelled_masks(h, half, rounds):
