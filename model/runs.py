@@ -1176,6 +1176,10 @@ def run_config():
     h.tick([h.config(ALL_PORTS)])
     h.wait_credits([3])
 
+    # Ports disabled while their operations are in the write lane
+    h.log("ports 2 and 3 disabled with operations in the write lane")
+    lane_disable(h)
+
     # Policy switch in the middle of a grant sequence
     h.log("policy switch among pending grants")
     finish(h)
@@ -1215,6 +1219,48 @@ def run_config():
     for _ in range(60):
         h.tick(traffic.beat(5, range(PORTS)))
     return h, finish(h)
+
+
+def lane_disable(h):
+    """Operations in the write lane (C2) in the cycle a packet that disables their ports is in
+    its dispatch stage (C1), and in the next cycle, with one of them held in its tile until
+    after the ports are enabled again. They all issue, no credit returns while the ports are
+    disabled, and all 32 come back once they are enabled."""
+    finish(h)
+    ports = (2, 3)
+    gate = h.build(0, dst=0xE8, single=0, latency="manual")
+    h.tick([gate])
+    h.idle(7)
+    ahead = [h.build(p) for p in ports]
+    h.tick(ahead)
+    held = h.build(2, src0=0xE8)
+    beat = [h.build(2), held, h.build(3)]
+    packet = h.config(ALL_PORTS & ~0x0C)
+    h.tick(beat + [packet])
+    disabled = packet.sent
+    h.idle(8)
+    enable = h.config(ALL_PORTS)
+    h.tick([enable])
+    h.idle(3)
+    h.tick(extra_cpl=[0xE8])
+    gate.completed = h.cycle - 1
+    h.idle(8)
+    h.wait_credits(ports)
+    # The packet's beat is judged by the old enables, so the operations beside it are accepted
+    # and pass the lane while their ports are disabled
+    for op in ahead + [beat[0], beat[2]]:
+        issued_cycle(h, op, op.sent + TO_ISSUE, "lane disable: operation in the lane")
+    issued_cycle(h, held, gate.completed + 4, "lane disable: operation held in its tile")
+    # Enabled in C1 of the packet, a port accepts again in the next cycle and returns its first
+    # credit two cycles later: ENTRIES less the held operation at once, and its own once freed
+    returned = {p: [r["crd"] >> p & 1 for r in h.records] for p in ports}
+    for p in ports:
+        check(not any(returned[p][disabled:enable.sent + 4]),
+              f"lane disable: port {p} returned a credit while disabled")
+        check(returned[p][enable.sent + 4] == 1, f"lane disable: port {p} first credit")
+        check(sum(returned[p][enable.sent + 4:]) == ENTRIES,
+              f"lane disable: port {p} returned {sum(returned[p][enable.sent + 4:])} credits")
+        check(h.credits[p] == ENTRIES, f"lane disable: port {p} credits do not balance")
 
 
 # Stress: resets, parking, policy flips and strays among random traffic
