@@ -1104,8 +1104,85 @@ def run_vector_reset():
     h.tick(firsts + traffic.beat(2, east))
     for _ in range(60):
         h.tick(traffic.beat(5, range(PORTS)))
+    finish(h)
+
+    # Isolation and reset, and the reset alone, requested while operations are in the lane
+    for held in (False, True):
+        for isolate in (1, 0):
+            h.log(f"{'isolation and reset' if isolate else 'reset alone'} requested with vector "
+                  f"operations in the write lane{' and one held in tile 4' if held else ' only'}")
+            lane_vector(h, isolate, held)
     return h, finish(h)
 
+
+def lane_vector(h, isolate, held):
+    """Vector operations in the write lane (C2) while the packet that requests the
+    vector-domain reset is in its dispatch stage (C1) or just after it. Alone, they are the
+    only operations of tiles 4-7 in the first cycle that the request is in force, so only
+    their count in the occupancy holds it. Otherwise operations one beat earlier are in the
+    lane in the packet's C1, and one of the packet's beat is held in tile 4 on a gate. The
+    request takes effect only once the last one has issued; after the release the first
+    operation of each vector port issues like any other."""
+    vector = range(HALF, PORTS)
+    gate = h.build(0, dst=0xE9, single=0, latency="manual")
+    h.tick([gate])
+    h.idle(7)
+    ahead = []
+    beat = [h.build(p) for p in vector]
+    waiting = None
+    if held:
+        ahead = [h.build(p) for p in vector]
+        h.tick(ahead)
+        waiting = h.build(4, src0=0xE9)
+        beat.insert(1, waiting)
+    packet = h.config(0x0F, isolate=isolate, vreset=1)
+    h.tick(beat + [packet])
+    if held:
+        for _ in range(12):
+            check(not h.top.vreset_eff and not h.top.isolate_eff,
+                  "lane vector: the request took effect with an operation in tile 4")
+            h.tick()
+        h.tick(extra_cpl=[0xE9])
+        gate.completed = h.cycle - 1
+        # The held operation issues (iss_valid) four cycles after its gate's completion
+        last = gate.completed + 4
+    else:
+        last = packet.sent + TO_ISSUE
+    # The last operation's tile frees it one cycle before its iss_valid, the tiles are empty
+    # from its iss_valid on, and the effective bits follow one cycle later.
+    effective = last + 1
+    while h.cycle < effective:
+        check(not h.top.vreset_eff and not h.top.isolate_eff, "lane vector: took effect early")
+        h.tick()
+    check(h.top.vreset_eff and h.top.isolate_eff == isolate, "lane vector: not in effect")
+    for op in ahead + [op for op in beat if op is not waiting]:
+        issued_cycle(h, op, op.sent + TO_ISSUE, "lane vector: operation in the lane")
+    if held:
+        issued_cycle(h, waiting, gate.completed + 4, "lane vector: operation held in tile 4")
+    else:
+        h.tick(extra_cpl=[0xE9])
+        gate.completed = h.cycle - 1
+    h.idle(6)
+    check(all(h.credits[p] == 0 for p in vector), "lane vector: sender's count not cleared")
+
+    # Release: first credits five cycles after the packet, and an operation on each of them
+    packet = h.config(ALL_PORTS)
+    h.tick([packet])
+    release = packet.sent
+    while h.cycle < release + 6:
+        h.tick()
+    crd = [r["crd"] & 0xF0 for r in h.records[release:release + 6]]
+    check(crd == [0, 0, 0, 0, 0, 0xF0], f"lane vector: credits after the release {crd}")
+    firsts = [h.build(p) for p in vector]
+    h.tick(firsts)
+    h.idle(8)
+    for op in firsts:
+        issued_cycle(h, op, release + 6 + TO_ISSUE, "lane vector: first operation after release")
+    h.wait_credits(vector)
+    check(all(h.credits[p] == ENTRIES for p in vector), "lane vector: credits do not balance")
+
+
+# Configuration changes
 
 # Configuration changes
 
