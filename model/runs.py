@@ -1005,7 +1005,57 @@ def run_core_reset():
     h.wake_vector()
     for _ in range(150):
         h.tick(traffic.beat(h.rng.randint(1, 6), range(PORTS)))
+    finish(h)
+    h.log("two-cycle core reset with operations in every stage, the write lane included")
+    lane_core_reset(h)
+    h.wake_vector()
     return h, finish(h)
+
+
+def lane_core_reset(h):
+    """rst_n low for two cycles while operations sit in every stage from C0 to C5, then
+    operations in the cycles around the end of the reset and with the first credit. The model
+    reads the tile's first cycle of registered reset as hidden by the top's own reset, which a
+    reset of one cycle would not give, so the reset is the shortest of the other runs."""
+    low = h.cycle + 8
+    sent = {}
+    while h.cycle <= low:
+        cycle = h.cycle
+        ops = []
+        if cycle >= low - 6:
+            ops = [h.build(cycle % HALF), h.build(HALF + cycle % HALF)]
+            sent[cycle] = ops
+        h.tick(ops, rst_n=0 if cycle == low else 1)
+    # The top is in reset in low + 2 and low + 3; rst_n is first sampled high in low + 2 (X).
+    # Operations from low + 1 on reach C1 in reset or find no credit, so they carry none.
+    release = low + 2
+    enter = low + 2
+    late = []
+    while h.cycle <= release + 2:
+        ops = [h.build(h.cycle % HALF, flags=0), h.build(HALF + h.cycle % HALF, flags=0)]
+        late += ops
+        h.tick(ops, rst_n=0 if h.cycle < release else 1)
+    h.tick()
+    h.tick()
+    first = h.build(1, src0=0xC0, src1=0x20)
+    h.tick([first])
+    h.idle(10)
+    check(first.sent == release + 5, "lane reset: first operation cycle")
+    # An operation whose iss_valid falls in the cycle the block enters reset or earlier issues;
+    # every later one is lost, whether it was in C0, C1, the write lane (C2) or the tile
+    for cycle, ops in sent.items():
+        for op in ops:
+            if cycle + TO_ISSUE <= enter:
+                issued_cycle(h, op, cycle + TO_ISSUE, "lane reset: operation issued before it")
+            else:
+                check(op.issued is None, f"lane reset: operation sent in {cycle} survived "
+                      f"the reset in {enter}")
+    check(all(op.issued is None for op in late), "lane reset: operation without a credit issued")
+    check(all(r["crd"] == 0 and not r["iss"] for r in h.records[enter + 1:release + 4]),
+          "lane reset: outputs not 0 after the reset")
+    check(h.records[release + 4]["crd"] == 0x0F, "lane reset: first credits")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "lane reset: first operation after the reset")
+    h.wait_credits(range(HALF))
 
 
 # Vector-domain reset and isolation
