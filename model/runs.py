@@ -496,7 +496,99 @@ def run_collide():
             order.reverse()
         h.log(f"flood {number}, policy {policy}")
         flood(h, number, policy, list(order))
+
+    # Entries 27 and 28 of every tile collide alone, with either one older, under both policies
+    h.log("age pairs of entries 27 and 28")
+    age_pairs(h)
     return h, finish(h)
+
+
+def age_pairs(h):
+    """Fill entries 0 to 26 of every tile with operations that wait, then make entries 27 and 28
+    collide alone: with 27 older (written in one beat, port 0 first) and with 28 older (28
+    written first while 27 holds a short operation). The floods meet every pair in both ages
+    but rarely make two entries the two oldest of the base set, which is where a grant that
+    ignores the other's age bit shows as a double grant."""
+    blocker_tag = 0x70
+    pair_tag = 0x71
+    low, high = ENTRIES - 5, ENTRIES - 4
+    gates = [h.build(0, dst=blocker_tag, single=0, latency="manual"),
+             h.build(1, dst=pair_tag, single=0, latency="manual")]
+    h.tick(gates)
+    h.idle(7)
+    check(all(op.issued is not None for op in gates), "age pairs: gates did not issue")
+    queue = [p for _ in range(low) for p in range(PORTS)]
+    blockers = []
+    while queue:
+        beat = []
+        used = {p: 0 for p in range(PORTS)}
+        for p in list(queue):
+            if len(beat) < SLOTS - 1 and used[p] < 2:
+                used[p] += 1
+                beat.append(h.build(p, src0=blocker_tag))
+                queue.remove(p)
+        blockers += beat
+        h.tick(beat)
+    h.idle(4)
+
+    def entry_of(op):
+        return next(e[3]["entry"] for e in h.events if e[2] == "write" and e[3]["op"] == op.index)
+
+    for policy in (0, 1):
+        h.tick([h.config(ALL_PORTS, policy=policy)])
+        h.idle(2)
+        # Both ready at dispatch: port 0 writes entry 27 and port 1 entry 28, which is younger
+        pairs = {}
+        for first in range(0, PORTS, 3):
+            beat = []
+            for t in range(first, min(first + 3, PORTS)):
+                pairs[t] = [h.build(t), h.build(t)]
+                beat += pairs[t]
+            h.tick(beat)
+        h.idle(10)
+        for t, (older, younger) in pairs.items():
+            check(entry_of(older) == low and entry_of(younger) == high, "age pairs: entries")
+            check(collided(h, t, older.sent + TO_REQUEST), "age pairs: no collision")
+            # Oldest first and lowest first agree here
+            issued_cycle(h, older, older.sent + TO_ISSUE + 1, f"age pairs, tile {t}, 27 older")
+            issued_cycle(h, younger, older.sent + TO_ISSUE + 2, f"age pairs, tile {t}, 28 younger")
+
+        # Entry 28 older: a short operation holds entry 27 while the older one is written
+        pairs = {}
+        for first in range(0, PORTS, 3):
+            beat = []
+            for t in range(first, min(first + 3, PORTS)):
+                pairs[t] = [h.build(t), h.build(t, src0=pair_tag)]
+                beat += pairs[t]
+            h.tick(beat)
+        h.idle(8)
+        for first in range(0, PORTS, 6):
+            beat = []
+            for t in range(first, min(first + 6, PORTS)):
+                pairs[t].append(h.build(t, src0=pair_tag))
+                beat.append(pairs[t][2])
+            h.tick(beat)
+        h.idle(4)
+        h.tick(extra_cpl=[pair_tag])
+        completion = h.cycle - 1
+        h.idle(8)
+        for t, (short, older, younger) in pairs.items():
+            check(entry_of(older) == high and entry_of(younger) == low, "age pairs: entries")
+            check(collided(h, t, completion + 2), "age pairs: no collision")
+            first, second = (older, younger) if policy == 0 else (younger, older)
+            issued_cycle(h, first, completion + 5, f"age pairs, tile {t}, policy {policy} first")
+            issued_cycle(h, second, completion + 6, f"age pairs, tile {t}, policy {policy} second")
+
+        # Make the pair's tag waiting again for the second policy
+        h.tick([h.build(2, dst=pair_tag, single=0, latency="manual")])
+        h.idle(8)
+        gates.append(h.ops[-1])
+    h.tick([h.config(ALL_PORTS, policy=0)])
+    h.idle(2)
+    h.tick(extra_cpl=[blocker_tag])
+    h.idle(ENTRIES + 8)
+    check(all(op.issued is not None for op in blockers), "age pairs: blockers hung")
+    h.tick(extra_cpl=[pair_tag])
 
 
 def flood(h, number, policy, order):
