@@ -70,6 +70,19 @@ bench-planted: bench-build
 	done; \
 	exit $$missed
 
+# Mutants of the RTL, each in a scratch copy under build/mutants, built and run without the
+# checkers as sign-off runs them: make bench-mutants [MUTANTS="age_tile5_bit486 ..."]. The
+# vector-domain reset terms, which no two-state run shows, go to the four-state power-down run.
+MUTANTS ?=
+POWER_MUTANTS ?= none vreset_tile4_gate vreset_scan_term
+
+.PHONY: bench-mutants power-down-mutants
+bench-mutants:
+	python3 tb/mutants.py $(MUTANTS)
+
+power-down-mutants:
+	python3 tb/mutants.py --power-down $(POWER_MUTANTS)
+
 # The same runs in the four-state simulator
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)/four_state $(BENCH_DIR)/logs
