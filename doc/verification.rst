@@ -41,7 +41,7 @@ model's code or in the run that depends on it.
      - the packet carries no operation, so it clears no tag and takes no credit
    * - the earlier-slot check of the dispatch stage
      - every valid operation of an earlier slot counts, accepted or discarded
-   * - a confirmation of this cycle in the dispatch stage
+   * - a confirmation of this cycle in the dispatch stage and the write lane
      - the registered copy of any of the eight buses, final or not cancelled now
    * - an entry killed at its pick while other requesters become pending
      - it is a valid entry that is not pending, so it joins the pending set in that cycle when
@@ -72,8 +72,9 @@ Vectors
 ``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
 each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
 every cycle and the outputs the model expects, in a sparse text form. All runs together take
-about 1.2 MB, and 1.9 MB with the copies that carry planted errors. Regenerate and commit the
-vectors with any change to the model or a run.
+about 1.3 MB, and 2.0 MB with the copies that carry planted errors. Regenerate and commit the
+vectors with any change to the model or a run, and then the planted copies with
+``python3 model/plant.py``, which takes them from the runs' vectors.
 
 Testbench
 ---------
@@ -89,7 +90,7 @@ The testbench also checks the ports on its own, without the model's outputs:
 
 * ``iss_op`` is 0 on every port whose ``iss_valid`` is 0.
 * Every operation sent with a credit issues exactly once, on its own port, with its own word, and
-  no earlier than five cycles after it was sent. An operation without a credit never issues.
+  no earlier than six cycles after it was sent. An operation without a credit never issues.
 * No operation issues before its sources allow it. A consumer in the producer's half issues at
   least one cycle after the producer's ``iss_valid``, a consumer in the other half at least two
   cycles after it, and a consumer of a multi-cycle result at least four cycles after the
@@ -131,26 +132,28 @@ The findings named below are those of the table in the Design review.
        consumer already waiting
      -
    * - ``+test=collide``
-     - the directed collision cases below, then four floods
+     - the directed collision cases below, then six floods and the age pairs
      - O1, O2, O3, O5, B3, R1, R2, R4
    * - ``+test=dispatch``
-     - the directed dispatch-stage cases below, then the sweep of dispatch-stage masks
+     - the directed dispatch-stage and write-lane cases below, then the sweep of write-lane masks
      - O4, R3, R5
    * - ``+test=core_reset``
      - traffic on all ports, a core reset in mid-traffic, accesses in the two cycles before the
        top leaves reset and in the first after it, the first credits in X+4 and the first
-       operation in X+5, then traffic again
+       operation in X+5, then traffic again, then a two-cycle core reset with operations in every
+       stage from C0 to C5
      - L2
    * - ``+test=vector_reset``
      - isolation and vector-domain reset requested with vector operations in flight, parking
        after the vector credits are home, disabling with operations still in the vector tiles,
        the vector-domain reset alone while ports 0-3 carry traffic, and the first operation with
-       the first credit after it
+       the first credit after it; then both requests and the reset alone with operations in the
+       write lane
      - L1, L2
    * - ``+test=config``
      - enables sent while isolation holds, a port disabled and enabled in mid-traffic, a packet
-       beside an operation of the port it disables, a policy switch among pending grants, and
-       parking and waking in mid-traffic
+       beside an operation of the port it disables, a policy switch among pending grants,
+       parking and waking in mid-traffic, and two ports disabled with operations in the write lane
      - L4
    * - ``+test=stress``
      - random traffic with core resets of 2 to 6 cycles, parking with and without the
@@ -183,13 +186,14 @@ Directed cases
    * - O4
      - consumers sent one to five cycles after their producer, so that one arrives in the
        producer's request cycle, in the same half and in the other half
-     - issue five cycles after dispatch for the consumer of the request cycle
+     - each issues as soon as both the six cycles of the pipeline and the wakeup loop allow, so
+       the consumer of the request cycle six cycles after dispatch
    * - O5
      - two collided tags in tile 0 wake a chain of single-cycle consumers in tiles 4, 1, 5 and 2
      - kills in tiles 4, 1 and 5, and every consumer issues after its producer
    * - B3
      - two ready operations collide on one port
-     - the winner issues six cycles after dispatch and the other one cycle later
+     - the winner issues seven cycles after dispatch and the other one cycle later
    * - R1
      - a completion, and then a final broadcast, in the same cycle as a colliding alias
      - the source stays ready and the consumer issues four cycles after its second source completes
@@ -204,7 +208,7 @@ Directed cases
      - it joins the pending set, and all three issue one a cycle by age
    * - R5
      - the first operation after reset reads two tags that were never written
-     - it issues five cycles after dispatch
+     - it issues six cycles after dispatch
    * - interface
      - two slots name one destination, a scoreboard set and clear of one tag in one cycle (by a
        confirmation and by a completion), three operations to one port in a beat, bit 79 in
@@ -227,9 +231,53 @@ Directed cases
        on every completion lane
    * - mask sweep
      - both colliders of every tile of a half are released in one cycle, each pair with an OR
-       equal to a live tag, while six consumers of those tags sit in the dispatch stage. Over
+       equal to a live tag, while six consumers of those tags sit in the write lane (C2). Over
        about 45 rounds a half the consumers cover every slot, port, source and near bus.
      - the consumers wait for the real producers in the other half
+   * - age pairs
+     - entries 0 to 26 of every tile hold waiting operations, and entries 27 and 28 collide
+       alone, with 27 older and with 28 older, under policy 0 and policy 1 (``collide``)
+     - the grant order and cycles; with 27 older the two are the two oldest of the base set,
+       where a grant that ignores one age bit grants both
+   * - lane: completions
+     - a completion tag presented from one cycle before the consumer's C0 to its C3, so that the
+       completion register holds it in C0 to C4, on both write ports, both sources, both halves
+       and every completion lane (``dispatch``)
+     - the consumer issues in max(T+6, X+4), and an entry already waiting in X+4
+   * - lane: broadcasts
+     - a single-cycle producer in either half broadcasts in C0, C1, C2 or C3 of consumers in
+       both halves: alone and not cancelled, collided so that its bus cancels in the next cycle
+       (then granted four cycles later, after two older colliders), or that final grant
+       (``dispatch``)
+     - consumers issue in max(T+6, W+3) in the producer's half and max(T+6, W+4) in the other,
+       where W is the wakeup (the lone request, or the final grant), and never before a
+       reference entry already waiting in a tile of each half
+   * - lane: same beat
+     - a consumer in a higher slot of its producer's beat (blocked source), with a completion, a
+       confirmation or a live broadcast of the same tag from an older producer in its C2
+       (``dispatch``)
+     - the consumers issue one (same half) and two (other half) cycles after their own
+       producer, not on the older one's wakeup
+   * - lane: disable
+     - ports 2 and 3 disabled by a packet in whose C1 operations sit in the write lane, others
+       beside the packet passing the lane while the ports are disabled, one held in its tile until
+       after the ports are enabled again (``config``)
+     - every operation issues six cycles after dispatch (the held one four cycles after its gate),
+       no credit while disabled, the first four cycles after the enabling packet, and 32 in all
+   * - lane: vector reset
+     - isolation with the reset, and the reset alone, requested with vector operations in the
+       write lane only, and with operations one beat earlier in the lane plus one held in tile 4
+       (``vector_reset``)
+     - every operation issues, the effective bits rise one cycle after the last iss_valid and
+       not before, the first credits five cycles after the release and its operations six
+       cycles later
+   * - lane: core reset
+     - rst_n low for two cycles while operations sit in every stage from C0 to C5, operations
+       without a credit up to the first cycle after the reset, and one with the first credit
+       (``core_reset``)
+     - those whose iss_valid falls in or before the cycle the block enters reset issue six
+       cycles after dispatch and all others never; outputs 0 until the first credits in X+4;
+       the first operation issues six cycles after dispatch
 
 Figures
 -------
@@ -254,7 +302,7 @@ The figures are printed by the testbench as it measures them at the ports.
    * - ``dispatch_to_issue_cycles``
      - ``latency``
      - at most 7
-     - 5
+     - 6
    * - ``wakeup_gap_same_half``
      - ``latency``
      - at most 1
@@ -288,13 +336,17 @@ live in ``tools/sim.mk``, and ``tb/bench.mk`` holds the targets.
      - runs one run (``random_1`` for the first random seed)
    * - ``make bench-planted``
      - runs every ``tests/cases/bad_*.vec`` and fails unless each one fails
+   * - ``make bench-mutants``
+     - builds the testbench on scratch copies of the RTL under ``build/mutants``, each with one
+       mutant of ``tb/mutants.py`` (``MUTANTS="..."`` picks them, ``none`` the unmutated copy),
+       without the checkers as sign-off runs it, and says which runs kill each one
    * - ``make bench-faults``
      - builds the top inside a wrapper that plants one port fault at a time and fails unless each
        fault is caught
    * - ``make bench-four-state``
      - runs every run in the four-state simulator
 
-All ten runs together take about 2 seconds in Verilator, well inside the 40 seconds of sign-off.
+All ten runs together take about 5 seconds in Verilator, well inside the 40 seconds of sign-off.
 
 Checks seen to fail
 -------------------
@@ -334,7 +386,7 @@ copy under ``build/bench/faults`` and wraps it in ``tb/sched_faults.sv``.
      - no issue before the producer allows
    * - ``bad_alias.vec``
      - two operations given one payload
-     - five cycles from dispatch, exactly one issue
+     - six cycles from dispatch, exactly one issue
    * - ``bad_completion.vec``
      - the completions withheld and the run made longer
      - watchdog
@@ -361,7 +413,8 @@ Results
 -------
 
 Against the RTL, all ten runs pass in Verilator and in the four-state simulator, with the figures
-above. Ten more random seeds and four more stress seeds, generated in the build folder and not
+above, last on the RTL with the write lane (commit 9fac98a) and the runs with the write-lane
+cases. Ten more random seeds and four more stress seeds, generated in the build folder and not
 kept, also pass. No departure of the RTL from the specification has been found.
 
 Sign-off's function checks were last run in the top's whole sign-off run 1, at commit 042dca5,
@@ -383,11 +436,89 @@ on the RTL frozen at commit a20af83.
    * - branch coverage
      - 98.9% (92 of 93), missing only the scan side of the clock mux
 
-Three mutants survive. Two hold the vector-domain reset term of tiles 4-7 off. That reset only
-takes effect on empty tiles, so it changes nothing that a two-state simulation shows. The third
-holds one bit of tile 5's age matrix (bit 486, read for candidate entry 28) at 0 in the picker,
-where the oldest-first policy reads it. The floods put that pair in both age orders while both
-are pending, so the bit looks redundant there, but this has not been proved.
+Three mutants survived that run. Two hold the vector-domain reset term of tiles 4-7 off. That
+reset only takes effect on empty tiles, so it changes nothing that a two-state simulation shows.
+The third holds one bit of tile 5's age matrix (bit 486, read for candidate entry 28) at 0 in the
+picker, where the oldest-first policy reads it. The floods put that pair in both age orders while
+both are pending, so the bit looked redundant there.
+
+Survivors since
+~~~~~~~~~~~~~~~
+
+``make bench-mutants`` and ``make power-down-mutants`` (``tb/mutants.py``) apply each survivor,
+as sign-off's ``mutants.csv`` words it, to a scratch copy of the RTL under ``build/mutants``,
+never to ``rtl/``, and run the bench without the checkers, as sign-off does, or the four-state
+power-down run. The unmutated copy passes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mutant
+     - killed by
+     - evidence
+   * - ``u_tile_5.u_age.first_older[486]`` stuck at 0 in ``policy | first_older[...]`` of
+       ``u_tile_5.u_picker.g_candidate[28].ahead``
+     - the age pairs of ``collide``
+     - tile 5's entries 27 (older) and 28 collide alone in cycle 2421 under policy 0; the
+       mutant grants both at once, and ``collide`` fails in cycle 2424 (``iss_op`` of port 5 is
+       the OR of both words, and port 5 issues nothing in 2425). ``collide`` without the age
+       pairs passes the mutant. With the write lane's vectors ``config`` (cycle 361) and
+       ``stress`` (cycle 1099) happen to catch it too.
+   * - ``u_config.vector_reset`` stuck at 0 in ``rst || vector_reset`` of ``u_tile_4.rst``
+     - ``make power-down`` only
+     - ``u_tile_4.u_picker.grant`` still unknown four cycles after the rail comes on, then
+       ``iss_valid`` and ``iss_op`` of port 4 unknown from cycle 602, where the model has 0
+   * - ``!scan_mode`` stuck at 0 in ``vreset_eff && !scan_mode`` of ``u_config.vector_reset``
+     - ``make power-down`` only
+     - the same, with ports 4 to 7 unknown from cycle 602
+
+The age bit sits behind ``policy |``, so under the lowest-entry policy it is never read; it shows
+under policy 0 alone, and only where entries 27 and 28 are the two oldest of the base set with
+27 older, which the age pairs make in every tile.
+
+No two-state run can show the two reset terms, from a reset or from a start of zeros. A tile of
+4-7 holds nothing but what its write ports bring, and an operation reaches them only once the
+dispatch stage accepts it, which needs ``can``, and ``can`` is 0 while ``vreset_eff`` is 1 (the
+credit unit reads ``vreset_eff``, not the term that ``scan_mode`` masks). ``vreset_eff`` rises
+only one cycle after its tiles' occupancy, which counts the operations in the write lanes, is 0
+with ports 4-7 disabled, so every entry has been freed and no request, pick, pending bit, grant
+or cancel is left (each needs a valid entry). After the release the first operation is accepted
+two cycles later and reaches a tile's write stage two cycles after that, when the tile's
+registered reset has been low for three cycles. With ``scan_mode`` at 1 the RTL drops the term
+as the mutants do. The term matters only after the rail of tiles 4-7 comes back, when their flops
+hold whatever the power-down left, and the power-down run is the test that shows it. The new
+cases of ``vector_reset`` hold an operation in tile 4 while the reset is requested and send one
+with the first credit after the release: the reset waits for it and the tile takes the next one
+as if new, with or without the term. Sign-off counts benches alone, which may not reach inside
+the block to model a lost rail, so its mutant check will keep listing both until its proof of
+equivalence takes the argument above, for example as the invariant that tiles 4-7 are idle
+whenever ``vreset_eff`` is set.
+
+Faults of the write lane and its occupancy, on the same scratch copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - killed by
+   * - ``lane_no_completion``: the lane ignores the completion register
+     - ``dispatch`` in the lane completions (cycle 602; ``dispatch`` passed it before), and
+       ``random_1``, ``random_2``, ``workload``, ``vector_reset``, ``config``, ``stress``
+   * - ``lane_no_confirmation``: the lane ignores the confirmations
+     - every run but ``latency`` and ``collide``
+   * - ``lane_final_any``: the lane settles on a non-final broadcast
+     - every run but ``latency`` and ``collide``; in ``dispatch`` first in the cancelled broadcast
+       in C2 (cycle 1209)
+   * - ``lane_blocked_matches``: a blocked source takes a confirmation or completion in the lane
+     - ``dispatch`` alone, in the same-beat completion (cycle 1609)
+   * - ``occupancy_after_lane``: an accepted operation counts in the occupancy only once it has
+       left the lane
+     - ``vector_reset`` alone, with operations only in the lane (cycle 1166)
+
+A lane whose valid bits ignore the core reset cannot be told apart: the dispatch stage accepts
+nothing while ``rst`` is set, so the lanes are empty after its first cycle in any case.
 
 The invariants of the tiles, the dispatch stage and the credit unit are not in the RTL. They sit
 in checkers under ``tests/checkers/`` that the project's own runs bind to those modules, and each
@@ -402,6 +533,14 @@ Not covered here
 The testbench does not exercise scan shift or ``scan_mode``, the power-down of the vector domain,
 or the bound of four cycles on a victim's effects, which no port shows. Gate-level runs belong to
 sign-off.
+
+A core reset with ``rst_n`` low for a single cycle is not run. The top is then in reset for one
+cycle, and each tile, which registers its reset pin, still works on its old state in the next
+one and may free an entry there. The model counts that free in the port's occupancy and stops on
+an occupancy of -1, and would expect its issue on the port, while the RTL clears the occupancy
+and holds the issue outputs at 0 one cycle longer (``tile_reset_late`` in ``sched_credits``,
+``reset_late`` in ``sched_issue_out``). The specification does not say which is meant, so the
+runs keep to resets of two cycles or more.
 
 Power intent checks
 -------------------
@@ -701,6 +840,11 @@ The worst figure is 4 in five runs, from kills at N+3. Every same-half bit was u
 N+1 and every other-half bit at the end of N+2. Of the 5,244 bits, 16 were set again by another
 broadcast or a completion in the cycle of the cancel, and the others were cleared.
 
+On the RTL with the write lane and the runs with the write-lane cases, ``make probe`` passed
+every run again with ``FIGURE cancel_bound_cycles 4``. ``dispatch`` now has 417 victims of 818
+requests, 3,222 bits set in the same half, 20 in the other half, 602 in write stages and 38 kills,
+from the lane's cancelled broadcasts.
+
 ``make probe-seeds`` at commit ``42eb9bc`` also passed on all twenty seeds, with 8,598 victims of
 12,814 requests, 3,306 bits set in the same half, 3,490 in the other half, 172 in write stages and
 3,350 kills. Its worst figure is 4 as well.
@@ -726,8 +870,7 @@ Not covered by the probe
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The probe reads the RTL in the two-state simulator of the testbench. No netlist is probed.
-- Only the six runs with collisions are replayed. In ``dispatch`` no bit is set in the other half
-  and no request is killed.
+- Only the six runs with collisions are replayed.
 - The scoreboard and the confirmations of the dispatch stage are not watched. That a victim never
   sets a scoreboard bit is covered only by the comparison with the model at the ports.
 - A victim whose cancel does not reach the other half because a core reset clears the top's far
