@@ -70,11 +70,10 @@ Vectors
 -------
 
 ``make vectors`` runs ``python3 model/generate.py --out tests/cases`` and writes one file for
-each run. The format is described in the folder's ``README.rst``. A file lists the inputs of
+each run, then ``python3 model/plant.py``, which writes the copies with a planted error from them. The format is described in the folder's ``README.rst``. A file lists the inputs of
 every cycle and the outputs the model expects, in a sparse text form. All runs together take
 about 1.3 MB, and 2.0 MB with the copies that carry planted errors. Regenerate and commit the
-vectors with any change to the model or a run, and then the planted copies with
-``python3 model/plant.py``, which takes them from the runs' vectors.
+vectors, planted copies included, with any change to the model or a run.
 
 Testbench
 ---------

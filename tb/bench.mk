@@ -18,9 +18,10 @@ bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%
 
 .PHONY: vectors bench bench-one bench-build bench-planted bench-four-state
 
-# Regenerate the vectors from the model
+# Regenerate the vectors from the model, and the planted copies, which are taken from them
 vectors:
 	python3 model/generate.py --out tests/cases
+	python3 model/plant.py
 
 bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
 
