@@ -896,7 +896,7 @@ def lane_completions(h):
         issued_cycle(h, reference, completion + 4, "lane completion: existing entry")
         for op in consumers:
             issued_cycle(h, op, max(sent + TO_ISSUE, completion + 4),
-                         f"lane completion {offset - 1:+d} cycles from C0 of the register")
+                         f"lane completion, register in C{offset + 1}")
             check(op.issued >= reference.issued, "lane completion: earlier than an existing entry")
         h.tick(extra_cpl=[late])
         holder.completed = h.cycle - 1
