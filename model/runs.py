@@ -1,11 +1,17 @@
 # Runs of the testbench, played on the model
 
-from sched_model import ENTRIES, HALF, PORTS, SLOTS, half_tiles
+from sched_model import CPL, ENTRIES, HALF, PORTS, SLOTS, half_tiles
 from traffic import (FLAG_CREDIT, FLAG_CROSS_CONSUMER, FLAG_CROSS_PRODUCER, FLAG_LATENCY,
                      FLAG_SAME_CONSUMER, FLAG_SAME_PRODUCER, Harness)
 
 BACKGROUND_TAGS = range(0x00, 0xC0)
 ALL_PORTS = 0xFF
+
+# The specification's pipeline: an operation sent in cycle T (C0) with ready sources passes the
+# dispatch stage (C1) and the write lane (C2), is written in T+3 (C3), requests in T+4 (C4) and
+# shows iss_valid in T+6 (C6).
+TO_REQUEST = 4
+TO_ISSUE = 6
 
 
 class Traffic:
@@ -106,6 +112,18 @@ def kills(h, tile, since):
     return [e for e in h.events if e[1] == tile and e[2] == "kill" and e[0] >= since]
 
 
+def collided(h, tile, cycle):
+    return any(e[0] == cycle and e[1] == tile and e[2] == "collide" for e in h.events)
+
+
+def play(h, plan):
+    """Tick through the cycles of a plan {cycle: (operations, completion tags)}."""
+    check(min(plan) >= h.cycle, "plan starts in the past")
+    while h.cycle <= max(plan):
+        ops, tags = plan.get(h.cycle, ([], []))
+        h.tick(ops, extra_cpl=tags)
+
+
 # Random traffic
 
 def run_random(seed):
@@ -186,11 +204,11 @@ def run_latency():
     probe = h.build(0, dst=0xC0, flags=FLAG_CREDIT | FLAG_LATENCY)
     h.tick([probe])
     h.idle(10)
-    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue")
+    issued_cycle(h, probe, probe.sent + TO_ISSUE, "dispatch to issue")
     probe = h.build(6, dst=0xC1, flags=FLAG_CREDIT | FLAG_LATENCY)
     h.tick([probe])
     h.idle(10)
-    issued_cycle(h, probe, probe.sent + 5, "dispatch to issue, vector port")
+    issued_cycle(h, probe, probe.sent + TO_ISSUE, "dispatch to issue, vector port")
 
     # Wakeup within a half, consumer waiting first
     h.log("wakeup gaps")
@@ -227,8 +245,8 @@ def run_collide():
     h.tick([first])
     h.tick([second])
     h.idle(10)
-    issued_cycle(h, first, first.sent + 5, "O1 first")
-    issued_cycle(h, second, second.sent + 5, "O1 second")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "O1 first")
+    issued_cycle(h, second, second.sent + TO_ISSUE, "O1 second")
     finish(h)
 
     # B3 winner after a collision, oldest first
@@ -237,8 +255,9 @@ def run_collide():
     b = h.build(3, dst=0xC3)
     h.tick([a, b])
     h.idle(10)
-    issued_cycle(h, a, a.sent + 6, "B3 winner")
-    issued_cycle(h, b, a.sent + 7, "B3 second")
+    # Both request in C4, the pick takes a cycle, and the grants issue one a cycle from C5 on
+    issued_cycle(h, a, a.sent + TO_ISSUE + 1, "B3 winner")
+    issued_cycle(h, b, a.sent + TO_ISSUE + 2, "B3 second")
     finish(h)
 
     # O2 alias of a live tag, live producer alone in the cancel cycle
@@ -252,11 +271,15 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The gate's completion comes two cycles before the aliases' cancel, so the producer
+    # requests alone in the cancel cycle (collision in C4 of x and y, cancel one cycle later).
+    h.tick()
     h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(gate.completed + 2 == collide_cycle + 1, "O2 producer not timed for the cancel cycle")
     check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
           "O2 collision not at the planned cycle")
     check(kills(h, 2, collide_cycle), "O2 consumer not killed")
@@ -274,12 +297,17 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The completion register holds the tag in the cancel cycle, one cycle after the collision
+    h.tick()
     h.tick()
     h.tick()
     h.tick(extra_cpl=[0xC5])
     producer.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(producer.completed + 1 == collide_cycle + 1, "O2 completion not in the cancel cycle")
+    check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "O2 completion: collision not at the planned cycle")
     check(kills(h, 2, collide_cycle), "O2 completion: consumer not killed")
     issued_cycle(h, consumer, collide_cycle + 5, "O2 completion consumer")
     finish(h)
@@ -298,13 +326,17 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The producer requests in the aliases' collision cycle
+    h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(10)
     h.tick(extra_cpl=[0xD1])
     late.completed = h.cycle - 1
     h.idle(10)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "O3 collision not at the planned cycle")
     issued_cycle(h, producer, collide_cycle + 2, "O3 producer")
     check(near.issued is not None and far.issued is not None and waiting.issued is not None,
           "O3 consumer deadlocked")
@@ -321,10 +353,15 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     send = h.cycle
     h.tick([x, y])
+    # The completion register holds the tag in the aliases' collision cycle
+    h.tick()
     h.tick()
     h.tick(extra_cpl=[0xC5])
     producer.completed = h.cycle - 1
+    check(producer.completed + 1 == send + TO_REQUEST, "R1 completion not in the collision cycle")
     h.idle(6)
+    check(any(e[0] == send + TO_REQUEST and e[1] == 1 and e[2] == "collide" for e in h.events),
+          "R1 collision not at the planned cycle")
     h.tick(extra_cpl=[0xD1])
     late.completed = h.cycle - 1
     h.idle(10)
@@ -345,7 +382,8 @@ def run_collide():
     y = h.build(1, dst=0xC4)
     h.tick([x, y])
     h.idle(4)
-    grant_cycle = send + 5
+    # Producer and other collide in C4, are picked in C5, and the producer is granted in C6
+    grant_cycle = send + TO_REQUEST + 2
     check(any(e[0] == grant_cycle and e[1] == 3 and e[2] == "issue" and e[3]["grant"]
               and e[3]["op"] == producer.index for e in h.events), "R1 grant not at its cycle")
     check(any(e[0] == grant_cycle and e[1] == 1 and e[2] == "collide" for e in h.events),
@@ -367,7 +405,9 @@ def run_collide():
     h.idle(10)
     x = h.build(1, dst=0xC1)
     y = h.build(1, dst=0xC4)
-    h.tick([x, y], extra_cpl=[0xD0])
+    # The producer requests in C3 of the aliases, which collide one cycle later in C4
+    h.tick([x, y])
+    h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(8)
     request = gate.completed + 2
@@ -390,10 +430,14 @@ def run_collide():
     b = h.build(0, dst=0xC8)
     send = h.cycle
     h.tick([a, b])
+    # The producer requests in the collision cycle, so its consumer would request in the pick
+    h.tick()
     h.tick(extra_cpl=[0xD0])
     gate.completed = h.cycle - 1
     h.idle(12)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 0 and e[2] == "collide" for e in h.events),
+          "R4 collision not at the planned cycle")
     check(producer.issued == collide_cycle + 2, "R4 producer not alone in the collision cycle")
     issued_cycle(h, a, collide_cycle + 3, "R4 first grant")
     issued_cycle(h, woken, collide_cycle + 4, "R4 woken entry, older than both")
@@ -411,7 +455,9 @@ def run_collide():
     send = h.cycle
     h.tick([first, second, d1, d2, d3, d4])
     h.idle(20)
-    collide_cycle = send + 3
+    collide_cycle = send + TO_REQUEST
+    check(any(e[0] == collide_cycle and e[1] == 0 and e[2] == "collide" for e in h.events),
+          "O5 collision not at the planned cycle")
     check(kills(h, 4, collide_cycle) and kills(h, 1, collide_cycle) and kills(h, 5, collide_cycle),
           "O5 kills did not travel across both halves")
     finish(h)
@@ -450,7 +496,99 @@ def run_collide():
             order.reverse()
         h.log(f"flood {number}, policy {policy}")
         flood(h, number, policy, list(order))
+
+    # Entries 27 and 28 of every tile collide alone, with either one older, under both policies
+    h.log("age pairs of entries 27 and 28")
+    age_pairs(h)
     return h, finish(h)
+
+
+def age_pairs(h):
+    """Fill entries 0 to 26 of every tile with operations that wait, then make entries 27 and 28
+    collide alone: with 27 older (written in one beat, port 0 first) and with 28 older (28
+    written first while 27 holds a short operation). The floods meet every pair in both ages
+    but rarely make two entries the two oldest of the base set, which is where a grant that
+    ignores the other's age bit shows as a double grant."""
+    blocker_tag = 0x70
+    pair_tag = 0x71
+    low, high = ENTRIES - 5, ENTRIES - 4
+    gates = [h.build(0, dst=blocker_tag, single=0, latency="manual"),
+             h.build(1, dst=pair_tag, single=0, latency="manual")]
+    h.tick(gates)
+    h.idle(7)
+    check(all(op.issued is not None for op in gates), "age pairs: gates did not issue")
+    queue = [p for _ in range(low) for p in range(PORTS)]
+    blockers = []
+    while queue:
+        beat = []
+        used = {p: 0 for p in range(PORTS)}
+        for p in list(queue):
+            if len(beat) < SLOTS - 1 and used[p] < 2:
+                used[p] += 1
+                beat.append(h.build(p, src0=blocker_tag))
+                queue.remove(p)
+        blockers += beat
+        h.tick(beat)
+    h.idle(4)
+
+    def entry_of(op):
+        return next(e[3]["entry"] for e in h.events if e[2] == "write" and e[3]["op"] == op.index)
+
+    for policy in (0, 1):
+        h.tick([h.config(ALL_PORTS, policy=policy)])
+        h.idle(2)
+        # Both ready at dispatch: port 0 writes entry 27 and port 1 entry 28, which is younger
+        pairs = {}
+        for first in range(0, PORTS, 3):
+            beat = []
+            for t in range(first, min(first + 3, PORTS)):
+                pairs[t] = [h.build(t), h.build(t)]
+                beat += pairs[t]
+            h.tick(beat)
+        h.idle(10)
+        for t, (older, younger) in pairs.items():
+            check(entry_of(older) == low and entry_of(younger) == high, "age pairs: entries")
+            check(collided(h, t, older.sent + TO_REQUEST), "age pairs: no collision")
+            # Oldest first and lowest first agree here
+            issued_cycle(h, older, older.sent + TO_ISSUE + 1, f"age pairs, tile {t}, 27 older")
+            issued_cycle(h, younger, older.sent + TO_ISSUE + 2, f"age pairs, tile {t}, 28 younger")
+
+        # Entry 28 older: a short operation holds entry 27 while the older one is written
+        pairs = {}
+        for first in range(0, PORTS, 3):
+            beat = []
+            for t in range(first, min(first + 3, PORTS)):
+                pairs[t] = [h.build(t), h.build(t, src0=pair_tag)]
+                beat += pairs[t]
+            h.tick(beat)
+        h.idle(8)
+        for first in range(0, PORTS, 6):
+            beat = []
+            for t in range(first, min(first + 6, PORTS)):
+                pairs[t].append(h.build(t, src0=pair_tag))
+                beat.append(pairs[t][2])
+            h.tick(beat)
+        h.idle(4)
+        h.tick(extra_cpl=[pair_tag])
+        completion = h.cycle - 1
+        h.idle(8)
+        for t, (short, older, younger) in pairs.items():
+            check(entry_of(older) == high and entry_of(younger) == low, "age pairs: entries")
+            check(collided(h, t, completion + 2), "age pairs: no collision")
+            first, second = (older, younger) if policy == 0 else (younger, older)
+            issued_cycle(h, first, completion + 5, f"age pairs, tile {t}, policy {policy} first")
+            issued_cycle(h, second, completion + 6, f"age pairs, tile {t}, policy {policy} second")
+
+        # Make the pair's tag waiting again for the second policy
+        h.tick([h.build(2, dst=pair_tag, single=0, latency="manual")])
+        h.idle(8)
+        gates.append(h.ops[-1])
+    h.tick([h.config(ALL_PORTS, policy=0)])
+    h.idle(2)
+    h.tick(extra_cpl=[blocker_tag])
+    h.idle(ENTRIES + 8)
+    check(all(op.issued is not None for op in blockers), "age pairs: blockers hung")
+    h.tick(extra_cpl=[pair_tag])
 
 
 def flood(h, number, policy, order):
@@ -525,7 +663,7 @@ def run_dispatch():
     first = h.build(0, dst=0xC0, src0=0xEE, src1=0x77)
     h.tick([first])
     h.idle(8)
-    issued_cycle(h, first, first.sent + 5, "R5")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "R5")
     h.wake_vector()
 
     # O4 consumers around their producer's request cycle
@@ -538,13 +676,17 @@ def run_dispatch():
         h.idle(offset - 1)
         h.tick([near, far])
         h.idle(12)
-        request = producer.sent + 3
+        request = producer.sent + TO_REQUEST
         check(producer.issued == request + 2, "O4 producer")
-        if offset == 3:
-            issued_cycle(h, near, near.sent + 5, "O4 same half")
-            issued_cycle(h, far, far.sent + 5, "O4 other half")
-        check(near.issued >= producer.issued + 1 and far.issued >= producer.issued + 2,
-              "O4 consumer early")
+        # The consumers sent in the producer's request cycle are not delayed
+        if offset == TO_REQUEST:
+            issued_cycle(h, near, near.sent + TO_ISSUE, "O4 same half")
+            issued_cycle(h, far, far.sent + TO_ISSUE, "O4 other half")
+        # The producer broadcasts in C4 of its own, which is C3 to C0 of the consumers sent one
+        # to four cycles after it, and before C0 of those sent five cycles after it. Each consumer
+        # issues as soon as both the pipeline and the wakeup loop of an existing entry allow.
+        issued_cycle(h, near, max(near.sent + TO_ISSUE, producer.issued + 1), "O4 same half")
+        issued_cycle(h, far, max(far.sent + TO_ISSUE, producer.issued + 2), "O4 other half")
         finish(h)
 
     # R3 a source names an earlier slot's destination
@@ -589,15 +731,19 @@ def run_dispatch():
     gate = h.build(2, dst=0xD3, single=0, latency="manual")
     old = h.build(0, dst=0xC9)
     h.tick([gate, old])
+    # The new writer's dispatch stage (C1) falls in the cycle of the old one's confirmation,
+    # the cycle after its request in C4
+    h.tick()
     h.tick()
     h.tick()
     new = h.build(1, dst=0xC9, src0=0xD3)
     h.tick([new])
+    check(new.sent + 1 == old.sent + TO_REQUEST + 1, "set and clear: not in one cycle")
     h.tick()
     reader = h.build(3, dst=0xCA, src0=0xC9)
     h.tick([reader])
     h.idle(10)
-    check(old.issued == old.sent + 5, "set and clear: old producer")
+    check(old.issued == old.sent + TO_ISSUE, "set and clear: old producer")
     check(reader.issued is None, "set and clear: the set won over the clear")
     h.tick(extra_cpl=[0xD3])
     gate.completed = h.cycle - 1
@@ -641,7 +787,7 @@ def run_dispatch():
     ops = [h.build(p, dst=0xD8 + p, config_bit=1) for p in range(5)]
     h.tick(ops)
     h.idle(10)
-    check(all(op.issued == op.sent + 5 for op in ops), "configuration bit not ignored")
+    check(all(op.issued == op.sent + TO_ISSUE for op in ops), "configuration bit not ignored")
     finish(h)
 
     # An operation without a credit, and a reader of its destination in the same beat
@@ -670,7 +816,20 @@ def run_dispatch():
     check(reader.issued == writer.issued + 1, "reader woken by the later writer")
     finish(h)
 
-    # Masks from the dispatch stage for every slot, write port, source and near bus
+    # Write lane (C2): completions and broadcasts around the consumer's C0 to C3
+    h.log("write lane: completions from C0 to C3")
+    lane_completions(h)
+    for kind in ("lone", "cancelled", "final"):
+        for stage in range(4):
+            for east in (True, False):
+                h.log(f"write lane: {kind} broadcast in C{stage}, producer "
+                      f"{'east' if east else 'west'}")
+                lane_broadcast(h, kind, stage, east)
+    for variant in ("completion", "confirmation", "broadcast"):
+        h.log(f"write lane: blocked source with a {variant} of its tag in C2")
+        lane_same_beat(h, variant)
+
+    # Masks from the write lane for every slot, write port, source and near bus
     for half in (0, 1):
         h.log(f"masks of cancelled broadcasts, half {half}")
         tiles = half_tiles(half)
@@ -696,6 +855,156 @@ def run_dispatch():
                 rounds.append(chosen)
             cancelled_masks(h, half, rounds)
     return h, finish(h)
+
+
+def lane_completions(h):
+    """A completion tag presented from C0 - 1 to C3 of a consumer, which the completion register
+    holds one cycle later: in C0 to C4. Rounds rotate the consumers' tiles, write port, source
+    and completion lane."""
+    for number, offset in enumerate([d for d in range(-1, 4) for _ in range(2)]):
+        tag = 0x60
+        late = 0x61
+        near = number % HALF
+        far = HALF + (number + 1) % HALF
+        other = (near + 2) % HALF
+        producer = h.build(other, dst=tag, single=0, latency="manual")
+        reference = h.build(HALF + (far + 2) % HALF, src0=tag)
+        holder = h.build((other + 1) % HALF, dst=late, single=0, latency="manual")
+        h.tick([producer, reference, holder])
+        h.idle(7)
+        check(producer.issued is not None and holder.issued is not None,
+              "lane completion: producers did not issue")
+        source = number % 2
+        consumers = [h.build(p, src0=tag if source == 0 else None,
+                             src1=tag if source == 1 else None) for p in (near, far)]
+        # On odd rounds a waiting filler takes write port 0, so the consumers use write port 1
+        fillers = [h.build(p, src0=late) for p in (near, far)] if number % 2 else []
+        beat = [op for pair in zip(fillers, consumers) for op in pair] if fillers else consumers
+        sent = h.cycle + 1
+        completion = sent + offset
+        plan = {sent: (beat, [])}
+        lanes = {(number + 1) % CPL: tag}
+        plan.setdefault(completion, ([], []))
+        plan[completion] = (plan[completion][0], lanes)
+        play(h, plan)
+        producer.completed = completion
+        h.idle(12)
+        check(all(op.sent == sent for op in consumers), "lane completion: consumers not sent")
+        # An existing entry issues four cycles after the completion tag; a consumer in the
+        # pipeline takes the tag in its dispatch stage (C1), its write lane (C2) or its write
+        # stage (C3) and is held only by the six cycles of the pipeline.
+        issued_cycle(h, reference, completion + 4, "lane completion: existing entry")
+        for op in consumers:
+            issued_cycle(h, op, max(sent + TO_ISSUE, completion + 4),
+                         f"lane completion, register in C{offset + 1}")
+            check(op.issued >= reference.issued, "lane completion: earlier than an existing entry")
+        h.tick(extra_cpl=[late])
+        holder.completed = h.cycle - 1
+        h.idle(8)
+        finish(h)
+
+
+def lane_broadcast(h, kind, stage, east):
+    """A producer's single-cycle broadcast in C0 to C3 of its consumers in both halves: alone and
+    not cancelled (lone), collided and cancelled in the next cycle and then granted two cycles
+    after two older colliders (cancelled), or that final grant (final). Each consumer issues as
+    the pipeline and an existing entry of its tile allow, which a reference entry of the same
+    half shows."""
+    gate_tag = 0x62
+    tag = 0x63
+    producer_port = 1 if east else 5
+    near, near_reference = (3, 2) if east else (7, 6)
+    far, far_reference = (6, 7) if east else (2, 3)
+    gate = h.build(0 if east else 4, dst=gate_tag, single=0, latency="manual")
+    # Colliders without a destination broadcast nothing, so the bus carries the producer's tag
+    others = [h.build(producer_port, src0=gate_tag) for _ in range(2)] if kind != "lone" else []
+    producer = h.build(producer_port, dst=tag, src0=gate_tag)
+    references = [h.build(near_reference, src0=tag), h.build(far_reference, src0=tag)]
+    h.tick([gate] + others)
+    h.tick([producer] + references)
+    h.idle(7)
+    check(gate.issued is not None, "lane broadcast: gate did not issue")
+    start_cycle = h.cycle
+    # The gate's completion in X makes the producer request in R = X + 2; with colliders the
+    # final grant follows in G = R + 4, after the pick and the two older grants.
+    if kind == "final":
+        completion = start_cycle
+        anchor = completion + 2 + 4
+    else:
+        completion = start_cycle + 1
+        anchor = completion + 2
+    sent = anchor - stage
+    consumers = [h.build(near, src0=tag), h.build(far, src1=tag)]
+    plan = {completion: ([], [gate_tag])}
+    plan.setdefault(sent, ([], []))
+    plan[sent] = (consumers, plan[sent][1])
+    play(h, plan)
+    gate.completed = completion
+    h.idle(16)
+    request = completion + 2
+    if kind == "lone":
+        wake = request
+        issued_cycle(h, producer, request + 2, "lane broadcast: lone producer")
+    else:
+        wake = request + 4
+        check(collided(h, producer_port, request), "lane broadcast: no collision")
+        issued_cycle(h, others[0], request + 3, "lane broadcast: first collider")
+        issued_cycle(h, others[1], request + 4, "lane broadcast: second collider")
+        issued_cycle(h, producer, wake + 1, "lane broadcast: producer's grant")
+    # An existing entry requests one cycle after the wakeup in its half and two cycles after it
+    # in the other half, and issues two cycles after its request.
+    issued_cycle(h, references[0], wake + 3, "lane broadcast: existing entry, same half")
+    issued_cycle(h, references[1], wake + 4, "lane broadcast: existing entry, other half")
+    text = f"lane broadcast {kind} in C{stage}"
+    issued_cycle(h, consumers[0], max(sent + TO_ISSUE, wake + 3), f"{text}, same half")
+    issued_cycle(h, consumers[1], max(sent + TO_ISSUE, wake + 4), f"{text}, other half")
+    check(consumers[0].issued >= references[0].issued and
+          consumers[1].issued >= references[1].issued, f"{text}: earlier than an existing entry")
+    finish(h)
+
+
+def lane_same_beat(h, variant):
+    """A consumer in a higher slot of its producer's beat has a blocked source. Another
+    producer of the same tag completes, is confirmed or broadcasts in the consumer's C2, which
+    must not make the source ready: the consumers wait for their own producer's broadcast."""
+    tag = 0x64
+    gate_tag = 0x65
+    if variant == "completion":
+        old = h.build(2, dst=tag, single=0, latency="manual")
+        h.tick([old])
+    else:
+        gate = h.build(3, dst=gate_tag, single=0, latency="manual")
+        old = h.build(2, dst=tag, src0=gate_tag)
+        h.tick([gate, old])
+    h.idle(8)
+    sent = h.cycle + 1
+    producer = h.build(0, dst=tag)
+    consumers = [h.build(1, src0=tag)]
+    if variant != "broadcast":
+        # A consumer in the other half would see a broadcast of C2 on its far bus in C3, where
+        # the blocked source is free to take it; the broadcast variant keeps to the same half.
+        consumers.append(h.build(5, src1=tag))
+    plan = {sent: ([producer] + consumers, [])}
+    if variant == "completion":
+        plan[sent + 1] = ([], [tag])
+        old.completed = sent + 1
+    else:
+        # The old producer requests two cycles after its gate's completion: in the consumer's
+        # C1 (confirmed in C2) or in its C2 (a live broadcast there)
+        when = sent - 1 if variant == "confirmation" else sent
+        plan.setdefault(when, ([], []))
+        plan[when] = (plan[when][0], [gate_tag])
+        gate.completed = when
+    play(h, plan)
+    h.idle(14)
+    if variant != "completion":
+        issued_cycle(h, old, gate.completed + 4, f"same beat {variant}: old producer")
+    issued_cycle(h, producer, sent + TO_ISSUE, f"same beat {variant}: producer")
+    issued_cycle(h, consumers[0], producer.issued + 1, f"same beat {variant}: same-half consumer")
+    if len(consumers) > 1:
+        issued_cycle(h, consumers[1], producer.issued + 2,
+                     f"same beat {variant}: other-half consumer")
+    finish(h)
 
 
 def cancelled_masks(h, half, rounds):
@@ -725,17 +1034,19 @@ def cancelled_masks(h, half, rounds):
         h.tick(colliders[6:])
         h.idle(6)
 
-        # Consumers of the aliases reach the dispatch stage in the collision cycle
+        # Consumers of the aliases reach the write lane (C2) in the collision cycle, where the
+        # lane takes the aliases' broadcasts as masks that their cancels clear in the tile
         beat = []
         for port, slot, bus, source in chosen:
             near = [port] + [t for t in tiles if t != port]
             sources = [None, None]
             sources[source] = live[tiles.index(near[bus])]
             beat.append(h.build(port, src0=sources[0], src1=sources[1]))
-        h.tick(extra_cpl=[0x51])
+        h.tick(beat, extra_cpl=[0x51])
         hold.completed = h.cycle - 1
-        h.tick(beat)
+        h.tick()
         collide_cycle = h.cycle
+        check(all(op.sent + 2 == collide_cycle for op in beat), "mask sweep: lane not timed")
         consumers += beat
         h.idle(6)
         check(all(any(e[0] == collide_cycle and e[1] == t and e[2] == "collide"
@@ -779,14 +1090,64 @@ def run_core_reset():
     check(crd[:4] == [0, 0, 0, 0] and crd[4] == 0x0F, f"first credits {crd}")
     check(first.sent == release + 5, "first operation cycle")
     h.idle(8)
-    issued_cycle(h, first, first.sent + 5, "first operation after reset")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "first operation after reset")
     h.wait_credits(range(HALF))
     check(all(h.credits[p] == 0 for p in range(HALF, PORTS)), "vector credits after reset")
     h.log("traffic after the reset")
     h.wake_vector()
     for _ in range(150):
         h.tick(traffic.beat(h.rng.randint(1, 6), range(PORTS)))
+    finish(h)
+    h.log("two-cycle core reset with operations in every stage, the write lane included")
+    lane_core_reset(h)
+    h.wake_vector()
     return h, finish(h)
+
+
+def lane_core_reset(h):
+    """rst_n low for two cycles while operations sit in every stage from C0 to C5, then
+    operations in the cycles around the end of the reset and with the first credit. The model
+    reads the tile's first cycle of registered reset as hidden by the top's own reset, which a
+    reset of one cycle would not give, so the reset is the shortest of the other runs."""
+    low = h.cycle + 8
+    sent = {}
+    while h.cycle <= low:
+        cycle = h.cycle
+        ops = []
+        if cycle >= low - 6:
+            ops = [h.build(cycle % HALF), h.build(HALF + cycle % HALF)]
+            sent[cycle] = ops
+        h.tick(ops, rst_n=0 if cycle == low else 1)
+    # The top is in reset in low + 2 and low + 3; rst_n is first sampled high in low + 2 (X).
+    # Operations from low + 1 on reach C1 in reset or find no credit, so they carry none.
+    release = low + 2
+    enter = low + 2
+    late = []
+    while h.cycle <= release + 2:
+        ops = [h.build(h.cycle % HALF, flags=0), h.build(HALF + h.cycle % HALF, flags=0)]
+        late += ops
+        h.tick(ops, rst_n=0 if h.cycle < release else 1)
+    h.tick()
+    h.tick()
+    first = h.build(1, src0=0xC0, src1=0x20)
+    h.tick([first])
+    h.idle(10)
+    check(first.sent == release + 5, "lane reset: first operation cycle")
+    # An operation whose iss_valid falls in the cycle the block enters reset or earlier issues;
+    # every later one is lost, whether it was in C0, C1, the write lane (C2) or the tile
+    for cycle, ops in sent.items():
+        for op in ops:
+            if cycle + TO_ISSUE <= enter:
+                issued_cycle(h, op, cycle + TO_ISSUE, "lane reset: operation issued before it")
+            else:
+                check(op.issued is None, f"lane reset: operation sent in {cycle} survived "
+                      f"the reset in {enter}")
+    check(all(op.issued is None for op in late), "lane reset: operation without a credit issued")
+    check(all(r["crd"] == 0 and not r["iss"] for r in h.records[enter + 1:release + 4]),
+          "lane reset: outputs not 0 after the reset")
+    check(h.records[release + 4]["crd"] == 0x0F, "lane reset: first credits")
+    issued_cycle(h, first, first.sent + TO_ISSUE, "lane reset: first operation after the reset")
+    h.wait_credits(range(HALF))
 
 
 # Vector-domain reset and isolation
@@ -885,8 +1246,85 @@ def run_vector_reset():
     h.tick(firsts + traffic.beat(2, east))
     for _ in range(60):
         h.tick(traffic.beat(5, range(PORTS)))
+    finish(h)
+
+    # Isolation and reset, and the reset alone, requested while operations are in the lane
+    for held in (False, True):
+        for isolate in (1, 0):
+            h.log(f"{'isolation and reset' if isolate else 'reset alone'} requested with vector "
+                  f"operations in the write lane{' and one held in tile 4' if held else ' only'}")
+            lane_vector(h, isolate, held)
     return h, finish(h)
 
+
+def lane_vector(h, isolate, held):
+    """Vector operations in the write lane (C2) while the packet that requests the
+    vector-domain reset is in its dispatch stage (C1) or just after it. Alone, they are the
+    only operations of tiles 4-7 in the first cycle that the request is in force, so only
+    their count in the occupancy holds it. Otherwise operations one beat earlier are in the
+    lane in the packet's C1, and one of the packet's beat is held in tile 4 on a gate. The
+    request takes effect only once the last one has issued; after the release the first
+    operation of each vector port issues like any other."""
+    vector = range(HALF, PORTS)
+    gate = h.build(0, dst=0xE9, single=0, latency="manual")
+    h.tick([gate])
+    h.idle(7)
+    ahead = []
+    beat = [h.build(p) for p in vector]
+    waiting = None
+    if held:
+        ahead = [h.build(p) for p in vector]
+        h.tick(ahead)
+        waiting = h.build(4, src0=0xE9)
+        beat.insert(1, waiting)
+    packet = h.config(0x0F, isolate=isolate, vreset=1)
+    h.tick(beat + [packet])
+    if held:
+        for _ in range(12):
+            check(not h.top.vreset_eff and not h.top.isolate_eff,
+                  "lane vector: the request took effect with an operation in tile 4")
+            h.tick()
+        h.tick(extra_cpl=[0xE9])
+        gate.completed = h.cycle - 1
+        # The held operation issues (iss_valid) four cycles after its gate's completion
+        last = gate.completed + 4
+    else:
+        last = packet.sent + TO_ISSUE
+    # The last operation's tile frees it one cycle before its iss_valid, the tiles are empty
+    # from its iss_valid on, and the effective bits follow one cycle later.
+    effective = last + 1
+    while h.cycle < effective:
+        check(not h.top.vreset_eff and not h.top.isolate_eff, "lane vector: took effect early")
+        h.tick()
+    check(h.top.vreset_eff and h.top.isolate_eff == isolate, "lane vector: not in effect")
+    for op in ahead + [op for op in beat if op is not waiting]:
+        issued_cycle(h, op, op.sent + TO_ISSUE, "lane vector: operation in the lane")
+    if held:
+        issued_cycle(h, waiting, gate.completed + 4, "lane vector: operation held in tile 4")
+    else:
+        h.tick(extra_cpl=[0xE9])
+        gate.completed = h.cycle - 1
+    h.idle(6)
+    check(all(h.credits[p] == 0 for p in vector), "lane vector: sender's count not cleared")
+
+    # Release: first credits five cycles after the packet, and an operation on each of them
+    packet = h.config(ALL_PORTS)
+    h.tick([packet])
+    release = packet.sent
+    while h.cycle < release + 6:
+        h.tick()
+    crd = [r["crd"] & 0xF0 for r in h.records[release:release + 6]]
+    check(crd == [0, 0, 0, 0, 0, 0xF0], f"lane vector: credits after the release {crd}")
+    firsts = [h.build(p) for p in vector]
+    h.tick(firsts)
+    h.idle(8)
+    for op in firsts:
+        issued_cycle(h, op, release + 6 + TO_ISSUE, "lane vector: first operation after release")
+    h.wait_credits(vector)
+    check(all(h.credits[p] == ENTRIES for p in vector), "lane vector: credits do not balance")
+
+
+# Configuration changes
 
 # Configuration changes
 
@@ -953,9 +1391,13 @@ def run_config():
     beside = h.build(3, dst=0xC5)
     h.tick([beside, h.config(ALL_PORTS & ~(1 << 3))])
     h.idle(10)
-    issued_cycle(h, beside, beside.sent + 5, "operation beside the packet")
+    issued_cycle(h, beside, beside.sent + TO_ISSUE, "operation beside the packet")
     h.tick([h.config(ALL_PORTS)])
     h.wait_credits([3])
+
+    # Ports disabled while their operations are in the write lane
+    h.log("ports 2 and 3 disabled with operations in the write lane")
+    lane_disable(h)
 
     # Policy switch in the middle of a grant sequence
     h.log("policy switch among pending grants")
@@ -996,6 +1438,48 @@ def run_config():
     for _ in range(60):
         h.tick(traffic.beat(5, range(PORTS)))
     return h, finish(h)
+
+
+def lane_disable(h):
+    """Operations in the write lane (C2) in the cycle a packet that disables their ports is in
+    its dispatch stage (C1), and in the next cycle, with one of them held in its tile until
+    after the ports are enabled again. They all issue, no credit returns while the ports are
+    disabled, and all 32 come back once they are enabled."""
+    finish(h)
+    ports = (2, 3)
+    gate = h.build(0, dst=0xE8, single=0, latency="manual")
+    h.tick([gate])
+    h.idle(7)
+    ahead = [h.build(p) for p in ports]
+    h.tick(ahead)
+    held = h.build(2, src0=0xE8)
+    beat = [h.build(2), held, h.build(3)]
+    packet = h.config(ALL_PORTS & ~0x0C)
+    h.tick(beat + [packet])
+    disabled = packet.sent
+    h.idle(8)
+    enable = h.config(ALL_PORTS)
+    h.tick([enable])
+    h.idle(3)
+    h.tick(extra_cpl=[0xE8])
+    gate.completed = h.cycle - 1
+    h.idle(8)
+    h.wait_credits(ports)
+    # The packet's beat is judged by the old enables, so the operations beside it are accepted
+    # and pass the lane while their ports are disabled
+    for op in ahead + [beat[0], beat[2]]:
+        issued_cycle(h, op, op.sent + TO_ISSUE, "lane disable: operation in the lane")
+    issued_cycle(h, held, gate.completed + 4, "lane disable: operation held in its tile")
+    # Enabled in C1 of the packet, a port accepts again in the next cycle and returns its first
+    # credit two cycles later: ENTRIES less the held operation at once, and its own once freed
+    returned = {p: [r["crd"] >> p & 1 for r in h.records] for p in ports}
+    for p in ports:
+        check(not any(returned[p][disabled:enable.sent + 4]),
+              f"lane disable: port {p} returned a credit while disabled")
+        check(returned[p][enable.sent + 4] == 1, f"lane disable: port {p} first credit")
+        check(sum(returned[p][enable.sent + 4:]) == ENTRIES,
+              f"lane disable: port {p} returned {sum(returned[p][enable.sent + 4:])} credits")
+        check(h.credits[p] == ENTRIES, f"lane disable: port {p} credits do not balance")
 
 
 # Stress: resets, parking, policy flips and strays among random traffic

@@ -18,9 +18,10 @@ bench_args = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%
 
 .PHONY: vectors bench bench-one bench-build bench-planted bench-four-state
 
-# Regenerate the vectors from the model
+# Regenerate the vectors from the model, and the planted copies, which are taken from them
 vectors:
 	python3 model/generate.py --out tests/cases
+	python3 model/plant.py
 
 bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
 
@@ -69,6 +70,19 @@ bench-planted: bench-build
 			*) echo "$$bad missed: $$verdict"; missed=1;; esac; \
 	done; \
 	exit $$missed
+
+# Mutants of the RTL, each in a scratch copy under build/mutants, built and run without the
+# checkers as sign-off runs them: make bench-mutants [MUTANTS="age_tile5_bit486 ..."]. The
+# vector-domain reset terms, which no two-state run shows, go to the four-state power-down run.
+MUTANTS ?=
+POWER_MUTANTS ?= none vreset_tile4_gate vreset_scan_term
+
+.PHONY: bench-mutants power-down-mutants
+bench-mutants:
+	python3 tb/mutants.py $(MUTANTS)
+
+power-down-mutants:
+	python3 tb/mutants.py --power-down $(POWER_MUTANTS)
 
 # The same runs in the four-state simulator
 bench-four-state:
