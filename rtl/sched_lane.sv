@@ -14,14 +14,15 @@ module sched_lane
   input  logic [WRITE_PORTS-1:0]              steer_bcast,
   input  logic [WRITE_PORTS*2-1:0]            steer_ready,
   input  logic [WRITE_PORTS*2-1:0]            steer_blocked,
+  input  logic [WRITE_PORTS*SLOTS-1:0]        steer_slot,
 
   // raw buses of this cycle after the clamps
   input  logic [PORTS-1:0]                    bus_valid,
   input  logic [PORTS*TAG_W-1:0]              bus_tag,
   input  logic [PORTS-1:0]                    bus_final,
 
-  // confirmations and completions of this cycle that match each source
-  input  logic [WRITE_PORTS*2-1:0]            wakeup_hit,
+  // confirmations and completions of this cycle that match each source of each slot
+  input  logic [2*SLOTS-1:0]                  slot_hit,
 
   // the tile's write ports
   output logic [WRITE_PORTS-1:0]              wr_valid,
@@ -42,6 +43,7 @@ module sched_lane
   logic [WRITE_PORTS-1:0]              bcast;
   logic [WRITE_PORTS-1:0][1:0]         ready;
   logic [WRITE_PORTS-1:0][1:0]         blocked;
+  logic [WRITE_PORTS-1:0][SLOTS-1:0]   slot;
   logic [NEAR_BUSES-1:0]               near_valid;
   logic [NEAR_BUSES-1:0][TAG_W-1:0]    near_tag;
   logic [NEAR_BUSES-1:0]               near_final;
@@ -60,6 +62,7 @@ module sched_lane
     bcast <= steer_bcast;
     ready <= steer_ready;
     blocked <= steer_blocked;
+    slot <= steer_slot;
   end
 
   // Take the half's buses in the tile's local order: the tile, then its peers
@@ -83,19 +86,28 @@ module sched_lane
     for (genvar j = 0; j < 2; j++) begin : source
 
       logic [TAG_W-1:0]      tag;
+      logic [SLOTS-1:0]      slot_term;
+      logic                  wakeup_hit;
       logic [NEAR_BUSES-1:0] hit;
       logic                  settled;
 
       assign tag = word[w][PAYLOAD_W+(j+1)*TAG_W +: TAG_W];
+
+      // Take the confirmation and completion match of the slot that the operation came from
+      for (genvar s = 0; s < SLOTS; s++) begin : from_slot
+        assign slot_term[s] = slot[w][s] && slot_hit[2*s+j];
+      end
+
+      assign wakeup_hit = |slot_term;
 
       for (genvar b = 0; b < NEAR_BUSES; b++) begin : compare
         assign hit[b] = near_valid[b] && (near_tag[b] == tag);
       end
 
       // Put the late matches last: any hit readies an open source, and a final one settles it
-      assign settled = ready[w][j] || wakeup_hit[2*w+j] || |(hit & near_final);
+      assign settled = ready[w][j] || wakeup_hit || |(hit & near_final);
 
-      assign wr_ready[2*w+j] = !blocked[w][j] && (ready[w][j] || wakeup_hit[2*w+j] || |hit);
+      assign wr_ready[2*w+j] = !blocked[w][j] && (ready[w][j] || wakeup_hit || |hit);
       assign wr_mask[(2*w+j)*NEAR_BUSES +: NEAR_BUSES] = (blocked[w][j] || settled) ? '0 : (hit & ~near_final);
 
     end

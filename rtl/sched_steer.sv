@@ -16,7 +16,8 @@ module sched_steer
   output logic [PORTS*WRITE_PORTS*WORD_W-1:0]         steer_word,
   output logic [PORTS*WRITE_PORTS-1:0]                steer_bcast,
   output logic [PORTS*WRITE_PORTS*2-1:0]              steer_ready,
-  output logic [PORTS*WRITE_PORTS*2-1:0]              steer_blocked
+  output logic [PORTS*WRITE_PORTS*2-1:0]              steer_blocked,
+  output logic [PORTS*WRITE_PORTS*SLOTS-1:0]          steer_slot
 );
 
   for (genvar p = 0; p < PORTS; p++) begin : tile
@@ -55,6 +56,7 @@ module sched_steer
       end
 
       assign steer_valid[LANE] = |pick;
+      assign steer_slot[LANE*SLOTS +: SLOTS] = pick;
       assign steer_word[LANE*WORD_W +: WORD_W] = word;
       assign steer_bcast[LANE] = |bcast_term;
       assign steer_ready[2*LANE +: 2] = ready;

@@ -93,7 +93,8 @@ module sched_top
   logic [PORTS*WRITE_PORTS-1:0]          steer_bcast;
   logic [PORTS*WRITE_PORTS*2-1:0]        steer_ready;
   logic [PORTS*WRITE_PORTS*2-1:0]        steer_blocked;
-  logic [PORTS*WRITE_PORTS*2-1:0]        wakeup_hit;
+  logic [PORTS*WRITE_PORTS*SLOTS-1:0]    steer_slot;
+  logic [2*SLOTS-1:0]                    slot_hit;
 
   // configuration
   logic                           config_write;
@@ -169,18 +170,19 @@ module sched_top
     .steer_word    (steer_word),
     .steer_bcast   (steer_bcast),
     .steer_ready   (steer_ready),
-    .steer_blocked (steer_blocked)
+    .steer_blocked (steer_blocked),
+    .steer_slot    (steer_slot)
   );
 
   // Wakeup matches of the write lanes
   sched_lane_match u_lane_match (
     .clk              (clk_core),
-    .steer_word       (steer_word),
+    .read_tag         (read_tag),
     .confirm_valid    (confirm_valid),
     .confirm_tag      (confirm_tag),
     .completion_valid (completion_valid),
     .completion_tag   (completion_tag),
-    .wakeup_hit       (wakeup_hit)
+    .slot_hit         (slot_hit)
   );
 
   // Write lanes, one instance above each tile
@@ -198,10 +200,11 @@ module sched_top
       .steer_bcast      (steer_bcast[FIRST +: WRITE_PORTS]),
       .steer_ready      (steer_ready[2*FIRST +: 2*WRITE_PORTS]),
       .steer_blocked    (steer_blocked[2*FIRST +: 2*WRITE_PORTS]),
+      .steer_slot       (steer_slot[FIRST*SLOTS +: WRITE_PORTS*SLOTS]),
       .bus_valid        (bus_valid),
       .bus_tag          (bus_tag),
       .bus_final        (bus_final),
-      .wakeup_hit       (wakeup_hit[2*FIRST +: 2*WRITE_PORTS]),
+      .slot_hit         (slot_hit),
       .wr_valid         (wr_valid[p]),
       .wr_payload       (wr_payload[p]),
       .wr_dst           (wr_dst[p]),
