@@ -209,23 +209,77 @@ proc keep_in_region {name boxes insts} {
 set band 3.0
 set strip_bottom [expr {$tiles_top + $band}]
 
-# Hold each tile's write lanes in a band at the foot of the north strip over the tile's column
-# The band keeps the lanes' flops at 45%, and the rest of the strip's logic uses the strip above it
-# and the band's gaps over the channels.
-set lane_columns {}
+# Give each tile's write lanes the logic that only their flops drive
+# That logic matches the lanes' sources against the half's buses and drives the tile's write pins,
+# so it belongs beside the lanes, not with the rest of the strip's logic.
+set lanes {}
 foreach inst [dict get $members lane] {
     regexp {^lane\\?\[([0-7])} [$inst getName] -> port
-    dict lappend lane_columns [lindex [dict get $tile_places u_tile_$port] 0] $inst
+    dict lappend lanes $port $inst
 }
-set lane_height [snap [expr {[dict get $areas lane] / 4 / $tile_width / $strip_density}] $row_height]
+set north_left {}
+foreach inst [dict get $members north] {
+    dict set north_left [$inst getName] $inst
+}
+dict for {port insts} $lanes {
+    set front $insts
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    set name [[$load getInst] getName]
+                    if {[$load isInputSignal] && [dict exists $north_left $name]
+                        && ![[[$load getInst] getMaster] isSequential]} {
+                        lappend next [dict get $north_left $name]
+                        dict unset north_left $name
+                    }
+                }
+            }
+        }
+        dict lappend lanes $port {*}$next
+        set front $next
+    }
+}
+dict set members north [dict values $north_left]
+
+# Hold the lanes of the north row in a band at the foot of the north strip over their tile, and
+# those of the south row in the channel between the rows, beside their tiles' write pins
+proc group_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    }
+    return $area
+}
+set lane_height 0.0
+dict for {port insts} $lanes {
+    set lane_height [expr {max($lane_height, [group_area $insts] / $tile_width / $strip_density)}]
+}
+set lane_height [snap $lane_height $row_height]
 set lane_top [expr {$strip_bottom + $lane_height}]
 set north_boxes [list [list $core_x $lane_top $core_right $core_top]]
 set gap_left $core_x
+dict for {name place} $tile_places {
+    lassign $place column row
+    set port [string range $name 7 end]
+    set left [lindex $column_x $column]
+    set right [expr {$left + $tile_width}]
+    if {$row == 1} {
+        keep_in_region lane_$port [list [list $left $strip_bottom $right $lane_top]] [dict get $lanes $port]
+    } else {
+        set right [expr {min($right, $core_right - $channel)}]
+        keep_in_region lane_$port [list [list $left [expr {$row_channel_bottom + $halo}] \
+            $right [expr {$row_channel_top - $halo}]]] [dict get $lanes $port]
+    }
+}
 for {set column 0} {$column < 4} {incr column} {
     set left [lindex $column_x $column]
     lappend north_boxes [list $gap_left $strip_bottom $left $lane_top]
-    keep_in_region lane_column_$column [list [list $left $strip_bottom [expr {$left + $tile_width}] $lane_top]] \
-        [dict get $lane_columns $column]
     set gap_left [expr {$left + $tile_width}]
 }
 lappend north_boxes [list $gap_left $strip_bottom $core_right $lane_top]
@@ -258,13 +312,7 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
 
-# Put the dispatch pins at the middle of the north edge
-# The dispatch register, the scoreboard and the crossbar then gather at the middle of the strip, from
-# where the crossbar reaches the lanes of both ends. Spread along the whole edge, the pins drew the
-# dispatch register to the east end and left the scoreboard at the west end, and the north strip's
-# global route overflowed by 25,745 tracks.
-set middle_x [expr {($middle_left + $middle_right) / 2}]
-set_io_pin_constraint -region top:[expr {$middle_x - 60}]-[expr {$middle_x + 60}] -pin_names [port_names {disp_*}]
+set_io_pin_constraint -region top:* -pin_names [port_names {disp_*}]
 
 # Put clock, reset and scan on the east edge level with the channel between the rows
 # The clock mux and the reset synchronizer then sit at the tree's centre line, and the scan wires
@@ -285,6 +333,7 @@ dict for {name place} $tile_places {
 }
 
 # Put the completion pins at the middle of the south edge, since every tile takes all four tags
+set middle_x [expr {($middle_left + $middle_right) / 2}]
 set_io_pin_constraint -region bottom:[expr {$middle_x - 20}]-[expr {$middle_x + 20}] -pin_names [port_names {cpl_*}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
