@@ -165,3 +165,56 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
        reads an initial architectural mapping waits forever.
      - Every scoreboard bit resets to ready, and the interface specification says so.
      - ``dispatch``
+
+Review of the write lane
+------------------------
+
+The write lane (C2) changed the architecture after the first full layout, so the changed
+specification was reviewed again against the requirements alone. Concrete cases were worked cycle
+by cycle through the specification and the reference model: completions, confirmations and
+broadcasts (final, confirmed, cancelled and OR aliases) in each cycle from the consumer's C0 to C3
+in both halves, the scoreboard's held confirmations, the same-beat case, ports disabled and the
+vector domain parked or reset while operations are in the lane, core reset, and the figures. No
+fault of the lane's logic was found. The cases below were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - W1
+     - moderate
+     - The interface specification still gave dispatch to issue as five cycles, and the directed
+       runs checked five. An operation sent in cycle T now issues in T+6, and a consumer sent fewer
+       than three cycles before its producer's request sees a gap of two within a half.
+     - The interface gives six cycles and the condition for the wakeup gaps. The directed runs
+       check six and were re-timed so that each case still meets the cycle it tests.
+     - ``latency``, ``dispatch``
+   * - W2
+     - moderate
+     - A confirmation needs the live cancel of all eight buses, so matching it in each lane ran
+       the cancel from a tile at one end of the die to the lanes at the other, and took every
+       confirmation and completion tag to all four columns.
+     - The beat's twelve source tags are kept beside the confirmations for C2 and matched there.
+       Each lane takes the bit of its slot, and matches only its half's buses itself.
+     - the record "Dispatch stage"
+   * - W3
+     - minor
+     - The lane was said to form the state that an existing entry holds at the end of C2. For a
+       broadcast of the other half in C1 an existing entry holds a far-bus mask bit until C3,
+       where the lane has the confirmation. Both agree from the end of C3.
+     - The specification says that the states agree from the end of C3 on.
+     - ``dispatch``
+   * - W4
+     - moderate
+     - With ``rst_n`` low for one cycle, a tile still frees an entry in the cycle after the top's
+       reset. The RTL keeps the occupancy and the issue registers clear for that cycle, but the
+       specification and the model counted the entry, and the model stopped on an occupancy of -1.
+       The case was there before the lane.
+     - The specification and the model keep the occupancy 0 in that cycle and the issue registers
+       clear for one cycle after ``rst``.
+     - ``core_reset``
