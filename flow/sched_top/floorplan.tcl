@@ -256,9 +256,10 @@ proc group_area {insts} {
     }
     return $area
 }
+# The lanes' logic grows by a half in the repairs, so their band is sized at 30%.
 set lane_height 0.0
 dict for {port insts} $lanes {
-    set lane_height [expr {max($lane_height, [group_area $insts] / $tile_width / $strip_density)}]
+    set lane_height [expr {max($lane_height, [group_area $insts] / $tile_width / 0.30)}]
 }
 set lane_height [snap $lane_height $row_height]
 set lane_top [expr {$strip_bottom + $lane_height}]
