@@ -18,6 +18,9 @@ sched_top_MACRO_GDS = build/sched_tile/final.gds
 sched_top_SCRIPT_scan = flow/sched_top/scan.tcl
 sched_top_SCRIPT_stitch = flow/sched_top/stitch.tcl
 
+# Legalization without the floorplan's regions, once global placement has followed them
+sched_top_SCRIPT_placed = flow/sched_top/place_detail.tcl
+
 # Picture of the routed top, coarse enough to stay small
 sched_top_ROUTED_PICTURE_RESOLUTION = 0.6
 
