@@ -1101,14 +1101,15 @@ def run_core_reset():
     h.log("two-cycle core reset with operations in every stage, the write lane included")
     lane_core_reset(h)
     h.wake_vector()
+    h.log("one-cycle core reset with operations in every stage")
+    single_core_reset(h)
+    h.wake_vector()
     return h, finish(h)
 
 
 def lane_core_reset(h):
     """rst_n low for two cycles while operations sit in every stage from C0 to C5, then
-    operations in the cycles around the end of the reset and with the first credit. The model
-    reads the tile's first cycle of registered reset as hidden by the top's own reset, which a
-    reset of one cycle would not give, so the reset is the shortest of the other runs."""
+    operations in the cycles around the end of the reset and with the first credit."""
     low = h.cycle + 8
     sent = {}
     while h.cycle <= low:
@@ -1148,6 +1149,89 @@ def lane_core_reset(h):
     check(h.records[release + 4]["crd"] == 0x0F, "lane reset: first credits")
     issued_cycle(h, first, first.sent + TO_ISSUE, "lane reset: first operation after the reset")
     h.wait_credits(range(HALF))
+
+
+def single_core_reset(h):
+    """rst_n low for the single cycle L while operations sit at the ports, in the dispatch
+    register (C1), the write lanes (C2) and the tiles, then the first operation that a port
+    accepts with a credit after it."""
+    low = h.cycle + 8
+    # Derive X and E from the synchronizer
+    release = low + 1
+    enter = low + 2
+    # Derive the first credit from the credit rules
+    # Ports 0-3 can accept from E+1, where owed is loaded, so the first credit shows on
+    # crd_return in E+3 (X+4) and may be spent from E+4 (X+5).
+    first_credit = enter + 3
+    first_send = first_credit + 1
+
+    def beat(cycle, flags, tags):
+        # Address ports 0-3 and two vector ports
+        ports = list(range(HALF)) + [HALF + (2 * cycle + k) % HALF for k in range(2)]
+        return [h.build(p, dst=tags.get(p), flags=flags) for p in ports]
+
+    # Send credited beats from E-8 to L
+    # Tiles 0-3 still issue the beat of E-4 in E+1, and its operation to port 0 writes a tag
+    # that the first operation reads.
+    sent = {}
+    while h.cycle <= low:
+        cycle = h.cycle
+        ops = []
+        if cycle >= enter - 8:
+            ops = beat(cycle, FLAG_CREDIT, {0: 0xF0} if cycle == enter - 4 else {})
+            sent[cycle] = ops
+        h.tick(ops, rst_n=0 if cycle == low else 1)
+    # Send beats without credits up to X+2
+    late = []
+    while h.cycle <= release + 2:
+        ops = beat(h.cycle, 0, {3: 0xF1} if h.cycle == enter - 1 else {})
+        late += ops
+        h.tick(ops, rst_n=1)
+    # Wait for the first credit
+    while h.cycle < first_send:
+        h.tick()
+    # Read two lost destinations
+    # The reset makes both tags ready, so the operation issues six cycles after it is sent.
+    first = h.build(2, src0=0xF0, src1=0xF1)
+    h.tick([first])
+    h.log("one-cycle reset: waiting for the first operation and the credits")
+    h.idle(ENTRIES + 8)
+    h.wait_credits(range(HALF))
+
+    # Check the tiles' issues in E+1
+    late_issues = {e[1]: e[3]["op"] for e in h.events if e[0] == enter + 1 and e[2] == "issue"}
+    for p in range(HALF):
+        check(late_issues.get(p) == sent[enter - 4][p].index,
+              f"one-cycle reset: tile {p} issues {late_issues.get(p)} in E+1, not the "
+              f"operation sent in E-4")
+    # Check the lost operations
+    # An operation whose iss_valid falls in E or earlier issues, and every later one is lost.
+    for cycle, ops in sent.items():
+        for op in ops:
+            if cycle + TO_ISSUE <= enter:
+                issued_cycle(h, op, cycle + TO_ISSUE, "one-cycle reset: operation issued before it")
+            else:
+                check(op.issued is None, f"one-cycle reset: operation {op.index} sent in {cycle} "
+                      f"issued in {op.issued}, after the reset in {enter}")
+    check(all(op.issued is None for op in late),
+          "one-cycle reset: operation without a credit issued")
+    # Check no issue before the first
+    check(not any(r["iss"] for r in h.records[enter + 1:first.issued or len(h.records)]),
+          "one-cycle reset: an issue before the first operation after the reset")
+    # Check the credits per port
+    # Each of ports 0-3 returns ENTRIES from X+4, one a cycle, and port 2 one more for the first
+    # operation; a lost operation returns none, and ports 4-7 stay in reset.
+    check(all(r["crd"] == 0 for r in h.records[enter + 1:first_credit]),
+          "one-cycle reset: credits before X+4")
+    check(all(r["crd"] == 0x0F for r in h.records[first_credit:first_credit + ENTRIES]),
+          "one-cycle reset: the first credits are not 0x0F for ENTRIES cycles")
+    counts = [sum((r["crd"] >> p) & 1 for r in h.records[enter + 1:]) for p in range(PORTS)]
+    expected = [ENTRIES + (p == first.port) for p in range(HALF)] + [0] * HALF
+    check(counts == expected, f"one-cycle reset: credits per port {counts}, "
+          f"the specification gives {expected}")
+    # Check the first operation
+    check(first.sent == release + 5, "one-cycle reset: first operation cycle")
+    issued_cycle(h, first, release + 5 + TO_ISSUE, "one-cycle reset: first operation after it")
 
 
 # Vector-domain reset and isolation
