@@ -46,6 +46,21 @@ MUTANTS = {
              "assign vector_reset = vreset_eff && 1'b0;"),
         ],
     },
+    # The late reset terms, which only a core reset of one cycle shows
+    "issue_out_no_late": {
+        "what": "the issue output registers clear only while rst is set, not one cycle after it",
+        "edits": [
+            ("sched_issue_out.sv", "if (rst || reset_late) begin", "if (rst) begin"),
+        ],
+    },
+    "credits_no_core_late": {
+        "what": "the occupancy of ports 0-3 is cleared only while rst is set, not one cycle "
+                "after it",
+        "edits": [
+            ("sched_credits.sv", "assign tile_reset_late[p] = core_reset_late;",
+             "assign tile_reset_late[p] = 1'b0;"),
+        ],
+    },
     # Faults of the write lane that the directed lane cases must show
     "lane_no_completion": {
         "what": "the write lane ignores the completion register",
