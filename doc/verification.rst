@@ -51,9 +51,6 @@ model's code or in the run that depends on it.
    * - the top's registers while ``rst`` is set
      - every control register of the top takes its reset value, so an operation presented in the
        last cycle of reset is lost and clears no tag
-   * - the tile in the first cycle of its registered reset
-     - it still works on its old state and is cleared at the end of that cycle, which the top
-       hides because its own registers are already in reset
    * - the credit count and ``crd_return``
      - ``balance`` rises at the same edge as ``crd_return``, so the top would accept an operation
        sent one cycle before the credit is visible. The sender never does that.
@@ -139,8 +136,8 @@ The findings named below are those of the table in the Design review.
    * - ``+test=core_reset``
      - traffic on all ports, a core reset in mid-traffic, accesses in the two cycles before the
        top leaves reset and in the first after it, the first credits in X+4 and the first
-       operation in X+5, then traffic again, then a two-cycle core reset with operations in every
-       stage from C0 to C5
+       operation in X+5, then traffic again, then a two-cycle and a one-cycle core reset, each
+       with operations in every stage from C0 to C5
      - L2
    * - ``+test=vector_reset``
      - isolation and vector-domain reset requested with vector operations in flight, parking
@@ -277,6 +274,16 @@ Directed cases
      - those whose iss_valid falls in or before the cycle the block enters reset issue six
        cycles after dispatch and all others never; outputs 0 until the first credits in X+4;
        the first operation issues six cycles after dispatch
+   * - one-cycle core reset
+     - rst_n low for the single cycle L, so that it is first sampled high in X = L+1 and the top
+       is in reset in E = L+2 alone, while six operations a beat sit at the ports, in the
+       dispatch register, in the write lanes and in the tiles; operations without a credit up
+       to X+2, and one with the first credit in X+5 that reads the destinations of two lost
+       operations (``core_reset``)
+     - tiles 0-3 still issue the beat of E-4 in E+1; those whose iss_valid falls in E or earlier
+       issue six cycles after dispatch and all others never; no issue until the first
+       operation, which issues in X+11; ``crd_return`` 0 until X+4 and then 0x0F for 32 cycles,
+       so 32 credits on each of ports 0-3, one more for the first operation, none on ports 4-7
 
 Figures
 -------
@@ -412,9 +419,10 @@ Results
 -------
 
 Against the RTL, all ten runs pass in Verilator and in the four-state simulator, with the figures
-above, last on the RTL with the write lane (commit 9fac98a) and the runs with the write-lane
-cases. Ten more random seeds and four more stress seeds, generated in the build folder and not
-kept, also pass. No departure of the RTL from the specification has been found.
+above, last on the RTL of commit 5b76952 and the runs with the one-cycle core reset. Ten more
+random seeds and four more stress seeds, generated in the build folder and not kept, passed on
+the RTL with the write lane (commit 9fac98a) and were not run again since. No departure of the
+RTL from the specification has been found.
 
 Sign-off's function checks were last run in the top's whole sign-off run 1, at commit 042dca5,
 on the RTL frozen at commit a20af83.
@@ -519,6 +527,25 @@ Faults of the write lane and its occupancy, on the same scratch copies:
 A lane whose valid bits ignore the core reset cannot be told apart: the dispatch stage accepts
 nothing while ``rst`` is set, so the lanes are empty after its first cycle in any case.
 
+The late reset terms, on the same scratch copies, show only in a core reset of one cycle. Both
+mutants pass the ``core_reset`` vectors from before the one-cycle case. The case's own checks in
+``model/runs.py`` were also seen to fail on scratch copies of the model without either term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - killed by
+   * - ``issue_out_no_late``: ``reset_late`` removed from ``sched_issue_out``, so the issue
+       outputs clear only while ``rst`` is set
+     - ``core_reset`` alone, in the one-cycle reset: ``iss_valid`` is 0x0F in cycle 693 (E+2)
+       with the beat of E-4, where the model has 0, and the testbench reports those four
+       operations as issued after a core reset
+   * - ``credits_no_core_late``: the late term of ports 0-3 in ``sched_credits`` tied to 0, so
+       their occupancy clears only while ``rst`` is set
+     - ``core_reset`` alone: ports 0, 1 and 3 return a 33rd credit in cycle 726
+
 The invariants of the tiles, the dispatch stage and the credit unit are not in the RTL. They sit
 in checkers under ``tests/checkers/`` that the project's own runs bind to those modules, and each
 waits for a first reset, because the state is arbitrary before it. Sign-off's gate-level runs
@@ -532,14 +559,6 @@ Not covered here
 The testbench does not exercise scan shift or ``scan_mode``, the power-down of the vector domain,
 or the bound of four cycles on a victim's effects, which no port shows. Gate-level runs belong to
 sign-off.
-
-A core reset with ``rst_n`` low for a single cycle is not run. The top is then in reset for one
-cycle, and each tile, which registers its reset pin, still works on its old state in the next
-one and may free an entry there. The model counts that free in the port's occupancy and stops on
-an occupancy of -1, and would expect its issue on the port, while the RTL clears the occupancy
-and holds the issue outputs at 0 one cycle longer (``tile_reset_late`` in ``sched_credits``,
-``reset_late`` in ``sched_issue_out``). The specification does not say which is meant, so the
-runs keep to resets of two cycles or more.
 
 Power intent checks
 -------------------
