@@ -21,6 +21,9 @@ sched_top_SCRIPT_stitch = flow/sched_top/stitch.tcl
 # Legalization without the floorplan's regions, once global placement has followed them
 sched_top_SCRIPT_placed = flow/sched_top/place_detail.tcl
 
+# Global routing without the design repair, whose buffers for the router's own edge rule cost setup
+sched_top_SCRIPT_global_route = flow/sched_top/global_route.tcl
+
 # Picture of the routed top, coarse enough to stay small
 sched_top_ROUTED_PICTURE_RESOLUTION = 0.6
 
