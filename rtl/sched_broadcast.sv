@@ -32,9 +32,11 @@ module sched_broadcast
   output logic [PORTS-1:0]                  confirm_valid,
   output logic [PORTS*TAG_W-1:0]            confirm_tag,
 
-  // completion register
+  // completion register, and its copies for each half's tiles
   output logic [CPL-1:0]                    completion_valid,
-  output logic [CPL*TAG_W-1:0]              completion_tag
+  output logic [CPL*TAG_W-1:0]              completion_tag,
+  output logic [2*CPL-1:0]                  half_completion_valid,
+  output logic [2*CPL*TAG_W-1:0]            half_completion_tag
 );
 
   localparam int PEERS = HALF - 1;
@@ -89,6 +91,20 @@ module sched_broadcast
 
   always_ff @(posedge clk) begin
     completion_tag <= cpl_tag;
+  end
+
+  // Register the completions again for each half's tiles, in the half's inner channel
+  // The register in the middle reached the completion pins of tile 0 at the east end 49 ps late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_completion_valid <= '0;
+    end else begin
+      half_completion_valid <= {2{cpl_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_completion_tag <= {2{cpl_tag}};
   end
 
   // Confirm a broadcast that was final or is not cancelled now

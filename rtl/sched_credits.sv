@@ -42,6 +42,8 @@ module sched_credits
     logic [COUNT_W-1:0] taken;
     logic [COUNT_W-1:0] back;
     logic [COUNT_W-1:0] given;
+    logic [COUNT_W-1:0] sum;
+    logic [COUNT_W-1:0] rise_owed;
 
     assign taken = COUNT_W'(accepted[2*p +: 2]);
     assign back = COUNT_W'(freed[p]);
@@ -62,13 +64,18 @@ module sched_credits
 
     // Clear the occupancy until the tile has taken its reset, because the tile registers its
     // reset pin and may still free an entry in the cycle after the top's reset.
-    assign occupancy_next[p] = (tile_reset[p] || tile_reset_late[p]) ? '0 : occupancy[p] + taken - back;
+    assign sum = occupancy[p] + taken - back;
+    assign occupancy_next[p] = (tile_reset[p] || tile_reset_late[p]) ? '0 : sum;
+
+    // Load the owed credits from the sum, since a port that can accept is out of reset
+    // The reset then reaches the counter only through can, and not through the subtraction.
+    assign rise_owed = tile_reset_late[p] ? COUNT_W'(ENTRIES) : COUNT_W'(ENTRIES) - sum;
 
     always_comb begin
       if (!can[p]) begin
         owed_next[p] = '0;
       end else if (rise[p]) begin
-        owed_next[p] = COUNT_W'(ENTRIES) - occupancy_next[p];
+        owed_next[p] = rise_owed;
       end else begin
         owed_next[p] = owed[p] - given + back;
       end

@@ -68,6 +68,8 @@ module sched_top
   logic [PORTS-1:0][HALF-1:0]                       far_cancel;
   logic [CPL-1:0]                                   completion_valid;
   logic [CPL*TAG_W-1:0]                             completion_tag;
+  logic [2*CPL-1:0]                                 half_completion_valid;
+  logic [2*CPL*TAG_W-1:0]                           half_completion_tag;
 
   // dispatch, scoreboard and credits
   logic [2*SLOTS*TAG_W-1:0]       next_read_tag;
@@ -238,7 +240,9 @@ module sched_top
     .confirm_valid    (confirm_valid),
     .confirm_tag      (confirm_tag),
     .completion_valid (completion_valid),
-    .completion_tag   (completion_tag)
+    .completion_tag   (completion_tag),
+    .half_completion_valid (half_completion_valid),
+    .half_completion_tag   (half_completion_tag)
   );
 
   // Credits and configuration
@@ -319,8 +323,8 @@ module sched_top
     .far_tag     (far_tag[0]),
     .far_final   (far_final[0]),
     .far_cancel  (far_cancel[0]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[0*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[0*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[0]),
     .bus_tag     (tile_bus_tag[0]),
     .bus_final   (tile_bus_final[0]),
@@ -352,8 +356,8 @@ module sched_top
     .far_tag     (far_tag[1]),
     .far_final   (far_final[1]),
     .far_cancel  (far_cancel[1]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[0*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[0*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[1]),
     .bus_tag     (tile_bus_tag[1]),
     .bus_final   (tile_bus_final[1]),
@@ -385,8 +389,8 @@ module sched_top
     .far_tag     (far_tag[2]),
     .far_final   (far_final[2]),
     .far_cancel  (far_cancel[2]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[0*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[0*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[2]),
     .bus_tag     (tile_bus_tag[2]),
     .bus_final   (tile_bus_final[2]),
@@ -418,8 +422,8 @@ module sched_top
     .far_tag     (far_tag[3]),
     .far_final   (far_final[3]),
     .far_cancel  (far_cancel[3]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[0*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[0*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[3]),
     .bus_tag     (tile_bus_tag[3]),
     .bus_final   (tile_bus_final[3]),
@@ -453,8 +457,8 @@ module sched_top
     .far_tag     (far_tag[4]),
     .far_final   (far_final[4]),
     .far_cancel  (far_cancel[4]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[1*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[1*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[4]),
     .bus_tag     (tile_bus_tag[4]),
     .bus_final   (tile_bus_final[4]),
@@ -504,8 +508,8 @@ module sched_top
     .far_tag     (far_tag[5]),
     .far_final   (far_final[5]),
     .far_cancel  (far_cancel[5]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[1*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[1*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[5]),
     .bus_tag     (tile_bus_tag[5]),
     .bus_final   (tile_bus_final[5]),
@@ -555,8 +559,8 @@ module sched_top
     .far_tag     (far_tag[6]),
     .far_final   (far_final[6]),
     .far_cancel  (far_cancel[6]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[1*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[1*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[6]),
     .bus_tag     (tile_bus_tag[6]),
     .bus_final   (tile_bus_final[6]),
@@ -606,8 +610,8 @@ module sched_top
     .far_tag     (far_tag[7]),
     .far_final   (far_final[7]),
     .far_cancel  (far_cancel[7]),
-    .cpl_valid   (completion_valid),
-    .cpl_tag     (completion_tag),
+    .cpl_valid   (half_completion_valid[1*CPL +: CPL]),
+    .cpl_tag     (half_completion_tag[1*CPL*TAG_W +: CPL*TAG_W]),
     .bus_valid   (tile_bus_valid[7]),
     .bus_tag     (tile_bus_tag[7]),
     .bus_final   (tile_bus_final[7]),

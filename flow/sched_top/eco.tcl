@@ -128,3 +128,16 @@ puts "flow: [dict size $changed] nets routed again"
 global_route -end_incremental
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Count what the router left
+set check [file join $reports eco_route_check.rpt]
+check_routes $check
+set markers 0
+set file [open $check]
+foreach line [split [read $file] \n] {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    }
+}
+close $file
+puts "flow: router violations $markers after the changes"

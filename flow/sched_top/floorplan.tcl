@@ -209,19 +209,17 @@ proc keep_in_region {name boxes insts} {
 set band 3.0
 set strip_bottom [expr {$tiles_top + $band}]
 
-# Give each tile's write lanes the logic that only their flops drive
+# Give each tile's write lanes, and the lanes' matches in the middle, the logic that only their flops drive
 # That logic matches the lanes' sources against the half's buses and drives the tile's write pins,
-# so it belongs beside the lanes, not with the rest of the strip's logic.
-set lanes {}
-foreach inst [dict get $members lane] {
-    regexp {^lane\\?\[([0-7])} [$inst getName] -> port
-    dict lappend lanes $port $inst
-}
+# or matches the beat's tags against the confirmations, so it belongs beside those flops and not
+# with the rest of the strip's logic.
 set north_left {}
 foreach inst [dict get $members north] {
     dict set north_left [$inst getName] $inst
 }
-dict for {port insts} $lanes {
+proc take_cone {insts} {
+    upvar north_left north_left
+    set cone {}
     set front $insts
     while {[llength $front] > 0} {
         set next {}
@@ -240,10 +238,26 @@ dict for {port insts} $lanes {
                 }
             }
         }
-        dict lappend lanes $port {*}$next
+        lappend cone {*}$next
         set front $next
     }
+    return $cone
 }
+set lanes {}
+foreach inst [dict get $members lane] {
+    regexp {^lane\\?\[([0-7])} [$inst getName] -> port
+    dict lappend lanes $port $inst
+}
+dict for {port insts} $lanes {
+    dict lappend lanes $port {*}[take_cone $insts]
+}
+set lane_matches {}
+foreach inst [dict get $members middle] {
+    if {[string match "u_lane_match.*" [$inst getName]]} {
+        lappend lane_matches $inst
+    }
+}
+dict lappend members middle {*}[take_cone $lane_matches]
 dict set members north [dict values $north_left]
 
 # Hold the lanes of the north row in a band at the foot of the north strip over their tile, and
@@ -290,12 +304,21 @@ keep_in_region south_strip [list [list $core_x $core_y $core_right [expr {$tiles
 keep_in_region middle_channel [list [list $middle_left $tiles_bottom $middle_right $tiles_top]] \
     [dict get $members middle]
 
-# Hold the far copies of each half's buses in the other half's inner channel
+# Hold the far copies of each half's buses in the other half's inner channel, and each half's
+# completion copy in its own
+# The completion copies of the east half (0) and the west half (1) go to that half's channel.
 set far_copies {west {} east {}}
 foreach inst [dict get $members far] {
-    regexp {_(tag|valid|final|cancel)\\?\[([0-9]+)} [$inst getName] -> field index
-    set bus [expr {$field eq "tag" ? $index / 8 : $index}]
-    dict lappend far_copies [expr {$bus < 4 ? "west" : "east"}] $inst
+    regexp {^u_broadcast\.(far_copy|half_completion)_(tag|valid|final|cancel)\\?\[([0-9]+)} [$inst getName] \
+        -> kind field index
+    if {$kind eq "far_copy"} {
+        set bus [expr {$field eq "tag" ? $index / 8 : $index}]
+        set half [expr {$bus < 4 ? "west" : "east"}]
+    } else {
+        set copy [expr {$field eq "tag" ? $index / 32 : $index / 4}]
+        set half [expr {$copy == 0 ? "east" : "west"}]
+    }
+    dict lappend far_copies $half $inst
 }
 foreach {half left_tile right_tile} {west u_tile_6 u_tile_4 east u_tile_2 u_tile_0} {
     set left [lindex [tile_box [dict get $tiles $left_tile]] 2]
