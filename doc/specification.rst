@@ -563,8 +563,11 @@ channel, where the same-half buses and the clamps run.
      - ``u_tile_0``
      - MY
 
-A tile's cells at 32 entries take 3,660 um2 after placement with scan flops. At the 52% target
-the core is 81.3 um square, and the die with its halo is 83.4 um. The tile's write-port pins lie
+The 52% utilization target is taken on the synthesized cells at the floorplan, with the scan flops
+that replace the plain ones counted at their own size. A tile's synthesized cells at 32 entries take
+3,149.7 um2, and 3,429.3 um2 with the scan flops, so the core is 81.3 um square (6,604.8 um2), and
+the die with its halo is 83.4 um. Placement, with its repairs, brings the cells to 3,660 um2
+(55.4% of the core), and the clock tree, hold buffers and routing repairs to 3,884 um2 (58.8%). The tile's write-port pins lie
 on its north edge, its issue pins on its south edge, and its bus, far-bus and completion pins on
 the edge that faces its half's inner channel.
 
