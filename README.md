@@ -42,7 +42,7 @@ probe, power-down and scan figures are those of commit e072cc0.
 | mutants caught, all / control | at least 85% / 70% | 28 of 30 / 19 of 20 | top sign-off run 1 |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
 | clamps on the outputs of tiles 4-7, routed top | 344 | 344 | `make check-clamps-placed POWER_PLACED=build/sched_top/final.def` |
-| final tile netlist equal to its RTL, scan enable at 0 | proved | proved; the top's not run (sign-off's own check passed) | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/eqcheck/sched_tile_final` |
+| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | tile proved; top proved on the flow's final layout of the RTL at 35dcbd5, scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/eqcheck/sched_tile_final`, `make sched_top-equivalence` |
 
 ## What is closed and what is open
 
@@ -60,6 +60,9 @@ Closed:
 - The project's own checks on the routed layouts: the clamp check, the scan shift simulation of
   all twenty chains and the flat timing with its skew report, beside the four-state power-down
   and reset runs, the cancel-bound probe and the target checks.
+- The equivalence proof of the project's own on both final netlists. The top's compares the eight
+  tiles at their pins, with the scan enable and the scan mode held at 0; with two clocks it leaves
+  pulses and crossings of clocks unchecked.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
@@ -81,8 +84,6 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The outline is 1.71:1 against about 1.8:1, since the north strip needs 29.7 um for its wires.
 - Three mutants survive (the vector-domain reset term of tile 4 at two places, and one bit of
   tile 5's age matrix), as listed in the test plan.
-- The equivalence proof of the project's own was run on the tile's final netlist, not on the
-  top's, whose tiles must be boxed in the reference first.
 
 The RTL is frozen at commit a20af83: from there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
