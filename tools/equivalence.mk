@@ -59,8 +59,8 @@ endef
 
 # Define one block's rules: $(1) block
 define equiv_rules
-$(1)_EQUIV_DIR := $$(or $$(if $$(filter $(1),$$(EQUIV_ASKED)),$$(strip $$(EQUIV_DIR))),build/eqcheck/$(1))
-$(1)_EQUIV_BAD_DIR := build/eqcheck/$(1)_gate_bad
+$(1)_EQUIV_DIR := $$(or $$(if $$(filter $(1),$$(EQUIV_ASKED)),$$(strip $$(EQUIV_DIR))),build/equivalence/$(1))
+$(1)_EQUIV_BAD_DIR := build/equivalence/$(1)_gate_bad
 $(1)_EQUIV_AT := $$(or $$(EQUIV_STAGE),$$($(1)_EQUIV_STAGE))
 $(1)_EQUIV_INPUTS := $$($(1)_EQUIV_DIR)/in/ref.v $$($(1)_EQUIV_DIR)/in/placed.v $$($(1)_EQUIV_DIR)/in/stages.done
 
