@@ -42,7 +42,7 @@ probe, power-down and scan figures are those of commit e072cc0.
 | mutants caught, all / control | at least 85% / 70% | 28 of 30 / 19 of 20 | top sign-off run 1 |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
 | clamps on the outputs of tiles 4-7, routed top | 344 | 344 | `make check-clamps-placed POWER_PLACED=build/sched_top/final.def` |
-| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | tile proved; top proved on the flow's final layout of the RTL at 35dcbd5, scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/eqcheck/sched_tile_final`, `make sched_top-equivalence` |
+| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | tile proved; top proved on the flow's final layout of the RTL at 35dcbd5, scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final`, `make sched_top-equivalence` |
 
 ## What is closed and what is open
 
