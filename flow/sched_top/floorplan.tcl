@@ -209,10 +209,9 @@ proc keep_in_region {name boxes insts} {
 set band 3.0
 set strip_bottom [expr {$tiles_top + $band}]
 
-# Give each tile's write lanes, and the lanes' matches in the middle, the logic that only their flops drive
+# Give each tile's write lanes the logic that only their flops drive
 # That logic matches the lanes' sources against the half's buses and drives the tile's write pins,
-# or matches the beat's tags against the confirmations, so it belongs beside those flops and not
-# with the rest of the strip's logic.
+# so it belongs beside the lanes, not with the rest of the strip's logic.
 set north_left {}
 foreach inst [dict get $members north] {
     dict set north_left [$inst getName] $inst
@@ -251,13 +250,6 @@ foreach inst [dict get $members lane] {
 dict for {port insts} $lanes {
     dict lappend lanes $port {*}[take_cone $insts]
 }
-set lane_matches {}
-foreach inst [dict get $members middle] {
-    if {[string match "u_lane_match.*" [$inst getName]]} {
-        lappend lane_matches $inst
-    }
-}
-dict lappend members middle {*}[take_cone $lane_matches]
 dict set members north [dict values $north_left]
 
 # Hold the lanes of the north row in a band at the foot of the north strip over their tile, and

@@ -62,8 +62,7 @@ set tile_master sched_tile
 # scoreboard in the north strip, so from the middle its fan-out wires are shortest. In the south
 # strip it missed setup by 65 ps on the write ports and far buses after the tree. The copies of each
 # half's buses that the other half's tiles read sit in that half's inner channel, beside their far pins,
-# with a copy of the completion register for the half's own tiles. The lanes' matches of the beat's
-# tags sit in the middle channel too, between the confirmations and the lanes of both rows.
+# with a copy of the completion register for the half's own tiles.
 #
 # The write lanes of each tile are held in the north strip above the tile's column, so that the
 # dispatch stage's wires to the die's ends end at the lanes' flops and each lane's late matches
@@ -72,7 +71,7 @@ set floorplan_groups {
     lane {^lane\\?\[[0-7]\\?\]\.u_lane\.}
     north {^u_(dispatch|scoreboard|steer|config|credits)\.}
     south {^u_issue_out\.}
-    middle {^(u_broadcast\.(copy|completion)_|u_lane_match\.)}
+    middle {^u_broadcast\.(copy|completion)_}
     far {^u_broadcast\.(far_copy|half_completion)_}
     reset {^u_reset_sync\.}
 }
