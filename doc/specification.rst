@@ -352,9 +352,10 @@ because a broadcast of the other half in C1 reaches the lane only as a confirmat
 existing entry holds it as a far-bus bit until the far cancel of C3. The lane's valid bit is
 cleared by reset.
 
-The lanes' source tags are registered a second time beside the confirmations, in the middle of the
-north strip, where they are matched against the confirmations and the completion register. Each
-lane then receives one bit a source, and matches only its half's buses itself.
+The twelve source tags of the beat in C1 are registered a second time beside the confirmations, in
+the north strip, and matched in C2 against the confirmations and the completion register. Each lane
+registers which slot it took, selects that slot's two match bits, and matches only its half's buses
+itself.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +406,10 @@ Broadcast unit
 
 The top registers every tile's bus (after the clamps) in every cycle, twice. One copy, in the
 channel between the halves, forms the confirmations. The other feeds the other half's tiles and is
-placed in the inner channel of that half, beside the tiles' far-bus pins. The completion register takes ``cpl_valid`` and
-``cpl_tag`` every cycle and drives all tiles and the scoreboard.
+placed in the inner channel of that half, beside the tiles' far-bus pins. The completion register
+takes ``cpl_valid`` and ``cpl_tag`` every cycle and drives the scoreboard and the lanes' matches
+from the channel between the halves. Each half's tiles take a second copy of it, registered from
+the same pins and placed in the half's inner channel.
 
 Credits
 ~~~~~~~
@@ -579,12 +582,15 @@ the crossbar, the configuration and the credits. It is sized by the wires that r
 since M7 runs north-south over the tiles and only the strips and the channels carry the top's
 east-west wires. At 24.3 um its global route was a third over what the router can fill, and at
 29.7 um no gcell edge was short of its free tracks (the record "Top floorplan for routing").
-The write lanes of each column lie in a band at the foot of the north strip, over the column.
-The south strip holds the issue output registers. The channel between the halves holds the
-confirmation copies of the buses and the completion register, which is there because it feeds every
-tile and the scoreboard at once. Each inner channel holds the far copies of the other half's buses,
-the clamps beside the pins of tiles 4-7 (fixed, in always-on rows) and the repeaters of the wires
-along it.
+The write lanes of the north row's tiles lie in a band at the foot of the north strip, over their
+tile, and those of the south row's tiles in the channel between the rows, beside their write pins,
+each with the logic that only its flops drive. The south strip holds the issue output registers.
+The channel between the halves holds the confirmation copies of the buses and the completion
+register, which is there because it feeds the scoreboard and the lanes' matches at once. Each inner
+channel holds the far copies of the other half's buses, the half's completion copy, the clamps
+beside the pins of tiles 4-7 (fixed, in always-on rows) and the repeaters of the wires along it.
+These regions guide global placement. Legalization then drops them, so that the repairs' buffers,
+which belong to no region, stay where they were put.
 
 Dispatch and credits are on the north edge, issue ports and completions on the south edge, and
 the clock, reset and scan pins on the east edge. The tiles route on M2 to M6 and have their
