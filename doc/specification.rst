@@ -576,9 +576,9 @@ the edge that faces its half's inner channel.
 
 The top's core is 4 x 83.4 + 3 x 12 + 2 x 1 = 371.7 um wide, with 12 um channels and a 1 um
 halo at the tiles, and 8.1 + 2 x 83.4 + 12.2 + 29.7 = 216.8 um tall, so the outline is 1.71:1
-against the 1.8:1 planned. The north strip holds all of the top's own logic but the clamps, the
-clock mux and the inverters behind the issue registers: the dispatch register, the scoreboard,
-the crossbar, the configuration and the credits. It is sized by the wires that run along it,
+against the 1.8:1 planned. The north strip holds most of the top's own logic: the dispatch
+register, the scoreboard, the crossbar, the lanes' matches, the configuration, the credits and the
+lanes of the north row. It is sized by the wires that run along it,
 since M7 runs north-south over the tiles and only the strips and the channels carry the top's
 east-west wires. At 24.3 um its global route was a third over what the router can fill, and at
 29.7 um no gcell edge was short of its free tracks (the record "Top floorplan for routing").
