@@ -142,3 +142,35 @@ needs a whole run that gives SIGNOFF PASS, which was not started in this
 session. Its figures: setup +42.5 ps at SS, hold +6.4 ps at FF, static drop
 0.30% of VDD, 7.85 mW at the workload, no DRC marker beyond the kit's stock
 rules.
+
+Whole run 4
+-----------
+
+At commit fde4340, on the same tile layout and the RTL of commit a20af83, the
+whole sign-off ran as
+``signoff run signoff/sched_tile.toml -j 6 --record`` from 03:22 to 06:13,
+2 hours 51 minutes, the timing audit of the three modes the last 2 hours::
+
+   PASS  slack        45 of 45 items passed, 865 s
+   PASS  bench        13 of 13 items passed, 1196 s
+   PASS  drc          3 of 3 items passed, 2497 s
+   PASS  mutants      2 of 2 items passed, 2583 s
+   PASS  sdc          29 of 29 items passed, 10049 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sched_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The tile is signed off at that commit: setup +42.5 ps at SS and hold +6.4 ps at
+FF in all three modes, static drop 0.30% of VDD, 7.85 mW at the workload, and no
+DRC marker beyond the kit's stock rules. The recorded figures equal those
+already in ``runs/signoff.csv``.
+
+The tile is tested where it stands, by the top's testbench, so its run takes
+the top's RTL among its inputs. The write lane (record "Dispatch stage")
+changed the top's RTL after this run, and the top's levels check now reads it
+as stale, although the tile's own RTL and layout did not change::
+
+   fail sched_tile: build/signoff/sched_tile/report.json says PASS, but changed since:
+        rtl/sched_scoreboard.sv, rtl/sched_dispatch.sv, rtl/sched_steer.sv, ...
+
+A whole run of the tile on the frozen RTL of the write lane is owed before the
+top's levels check can pass.
