@@ -26,7 +26,7 @@ set reset_sync_pattern {u_reset_sync.*}
 # Placement
 # At 0.55 the placer packed the north strip's middle and left its ends empty, and detailed routing
 # stopped with 4,276 violations there; at 0.45 the global route had less overflow and fewer.
-set place_density 0.45
+set place_density 0.40
 set max_fanout 24
 
 # Clock tree, estimated on M5 where its trunk runs. The tree balances the top's flops to the tiles'
