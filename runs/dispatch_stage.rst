@@ -64,6 +64,7 @@ F     E with a completion copy in each inner channel, the credits'  7,125, 664  
       reset taken off their subtraction, the lanes' matches in the
       middle channel
 G     F with the lanes' matches back in the north strip             8,770, 697         -297.5 ps   +47.4 ps
+H     G at a placement density of 0.40                              7,044, 658         -241.2 ps   +8.2 ps
 ====  ==========================================================  =================  ==========  ==========
 
 Run A took every confirmation and completion tag to the comparators of all four
@@ -115,3 +116,10 @@ Run F also moved the lanes' matches and their 1,200 cells into the channel
 between the halves, and its detailed route stopped with 3,087 violations, 2,612
 of them in that channel where it meets the channel between the rows and the
 north strip. Run G keeps the matches in the north strip.
+
+Run G's detailed route stopped after its rounds with 2,007 violations, most of
+them end-of-line rules and shorts on M2 and M4 in the north strip over columns
+1 and 2 (x = 100 to 150 um and 225 to 275 um), and the ECO stage's reroute
+brought them only to 1,667. Run H spreads the strip's cells at a density of
+0.40: its global route has a little less overflow, and its detailed route
+stopped with 729 violations.
