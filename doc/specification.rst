@@ -38,9 +38,10 @@ The ports, the operation format, credits, configuration and resets as they are s
 are in the interface specification. This document describes how the block produces that
 behaviour, cycle by cycle, and it is what the reference model in ``model/`` follows.
 
-The RTL is frozen at commit a20af83, which held the scoreboard's confirmations for a cycle. From
-there on an RTL change needs a reason from a report, a review or a failing test, and names it in
-its commit.
+The RTL was frozen at commit a20af83. The top's sign-off run 1 then found the dispatch stage
+249.8 ps short at SS (records "Top sign-off" and "Dispatch stage"), so the write lane was added,
+and the RTL is frozen again at commit 8a79814. From there on an RTL change needs a reason from a
+report, a review or a failing test, and names it in its commit.
 
 Parameters
 ----------

@@ -419,7 +419,7 @@ Results
 -------
 
 Against the RTL, all ten runs pass in Verilator and in the four-state simulator, with the figures
-above, last on the RTL of commit 5b76952 and the runs with the one-cycle core reset. Ten more
+above, last on the RTL of commit 8a79814 and the runs with the one-cycle core reset. Ten more
 random seeds and four more stress seeds, generated in the build folder and not kept, passed on
 the RTL with the write lane (commit 9fac98a) and were not run again since. No departure of the
 RTL from the specification has been found.
