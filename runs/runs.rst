@@ -28,6 +28,7 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_eco_32``      eco and sign-off     +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_signoff_32``  timing, own run      +42.5 ps  0    +6.4 ps                            3,884 um2
 ``tile_signoff_32``  sign-off, run 3      +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``tile_signoff_32``  sign-off, run 4      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
 Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
@@ -59,7 +60,26 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_routed``          route                                                        0
 ``top_routed``          final         -260.3 ps  -66,519 ps   +3.1 ps                0          3,639 um2
 ``top_signoff``         sign-off 1    -249.8 ps  -49,940 ps   +0.6 ps                0          3,639 um2
+``dispatch_stage``      GR, run A     -617.6 ps  -196,776 ps  -92.5 ps  95,265 trk
+``dispatch_stage``      GR, run B     -381.2 ps  -65,112 ps   -30.7 ps  25,745 trk
+``dispatch_stage``      GR, run C     -572.6 ps  -227,331 ps  -38.9 ps  62,291 trk
+``dispatch_stage``      repaired, D   -452.4 ps  -129,732 ps  +11.8 ps  5,855 trk
+``dispatch_stage``      repaired, E   -12.9 ps   -17.5 ps     +16.7 ps  5,855 trk
+``dispatch_stage``      route, E                                                     41
+``dispatch_stage``      final, E      -61.4 ps   -357 ps      +16.6 ps               0
+``dispatch_stage``      repaired, F   +23.9 ps   0            +12.4 ps  7,125 trk
+``dispatch_stage``      route, F                                                     3,087
+``dispatch_stage``      repaired, G   +47.4 ps   0                      8,770 trk
+``dispatch_stage``      route, G                                                     2,007
+``dispatch_stage``      repaired, H   +8.2 ps    0                      7,044 trk
+``dispatch_stage``      route, H                                                     729
+``top_outline``         repaired, O1  -332.9 ps  -69,290 ps             22,223 trk
+``top_outline``         repaired, O2  -186.3 ps  -248 ps                8,379 trk
+``top_outline``         route, O2                                                    2,544
+``top_outline``         repaired, O3  -254.0 ps  -23,924 ps             9,035 trk
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
-0.55 and were built on 5 threads; the others have 0.45 and 4 threads, the flow's own setting.
+0.55 and were built on 5 threads; the others have 0.45 and 4 threads, the flow's own setting, but
+run H and run O3 have 0.40. From ``dispatch_stage`` on, the overflow is given in tracks over the
+routable share (trk), and the rows of that record carry the RTL of the write lane.
