@@ -31,7 +31,7 @@ levels that are each hardened and signed off on their own.
    * - top
      - ``sched_top``
      - 1
-     - 16,000 of its own (30,158 routed)
+     - 16,000 of its own (43,221 routed)
      - M7 (M8 and M9 carry power only)
 
 The ports, the operation format, credits, configuration and resets as they are seen from outside
@@ -108,11 +108,14 @@ window was set to 32 entries, the largest accepted and the nearest to the estima
 eight tiles is then 256 entries, one for each physical register. Port buffers, the clock tree, hold
 buffers and repair take the routed tile to 26,418 cells, about 1,240 of them hold buffers.
 
-The top's own logic synthesized to 18,237 cells, of which 1,695 are flip-flops and 344 are clamp
+The top's own logic synthesizes to 24,066 cells, of which 3,671 are flip-flops and 344 are clamp
 gates, against the estimate of 16,000. The scoreboard, read through decoded tag halves and a flat
 AND-OR, came out smaller than the 13,000 cells that a 256-to-1 multiplexer per read port would need.
-Its held confirmations (section Scoreboard) added 72 flip-flops and 1,164 cells. The tree, the
-repairs and the buffers of long wires take the routed top to 30,158 cells.
+Its held confirmations (section Scoreboard) added 72 flip-flops and 1,164 cells. The write lanes
+(section Write lane) take 1,344 flip-flops and the beat's matches for them 96, the scoreboard's
+selects decoded in C0 take 384, and the second copies of the buses and the completion
+register 160. The tree, the repairs and the buffers of long wires take the routed top to 43,221
+cells, 18,935 of them buffers.
 
 Pipeline
 --------
