@@ -685,13 +685,13 @@ repairs, which had merged some of them into other cells in an earlier placed top
    * - ``make power-down``
      - pass
      - 3,344 variables of tiles 4-7 and 28 tile outputs unknown for 200 cycles, unknown at the
-       tiles' outputs in all 200, 80 control variables of tiles 4-7 known four cycles after the
-       rail came on, 403 issues on ports 4-7 afterwards as the model has them, 11,584 always-on
-       bits without a reset set to 0 at the release of the core reset
+       tiles' outputs in all 200, 52 control variables of tiles 4-7 known four cycles after the
+       rail came on, 237 issues on ports 4-7 afterwards as the model has them, 11,584 always-on
+       bits without a reset set to 0 at the release of the core reset (RTL of commit 8a79814)
    * - ``make reset-x``
      - pass
-     - all 3,373 always-on variables unknown in cycle 0, 105 of them on a reset, none unknown
-       after the release of ``rst_n``
+     - all 3,429 always-on variables unknown in cycle 0, none unknown after the release of
+       ``rst_n`` (RTL of commit 8a79814)
 
 Each check has been seen to fail on a bad input.
 
@@ -959,8 +959,8 @@ Running
 Results
 ~~~~~~~
 
-``make scan-shift`` was run at commit e072cc0 and passed with ``FIGURE scan_chains_flushed 20``
-at the top.
+``make scan-shift`` was run at commit a744840, on the top of run H of the record "Dispatch stage",
+and passed with ``FIGURE scan_chains_flushed 20`` at the top.
 
 .. list-table::
    :header-rows: 1
@@ -976,9 +976,9 @@ at the top.
      - 2 chains of 1,918 flops, both passed, every flop in its place
    * - top
      - ``build/sched_top/final.odb``, routed and filled
-     - 30,158 and 8 tiles
-     - 16 tile chains of 1,918 flops, chains 16 to 19 of 424, 424, 424 and 423 flops (19 inverts), all
-       passed, all 32,383 flops in their place
+     - 43,221 and 8 tiles
+     - 16 tile chains of 1,918 flops, chains 16 to 19 of 918, 918, 918 and 917 flops, all passed,
+       all 34,359 flops in their place
 
 The broken copies are written by ``tests/scan/break_chain.py`` into ``build/scan/fault``, because
 netlists are never kept in the repository.
