@@ -123,3 +123,28 @@ them end-of-line rules and shorts on M2 and M4 in the north strip over columns
 brought them only to 1,667. Run H spreads the strip's cells at a density of
 0.40: its global route has a little less overflow, and its detailed route
 stopped with 729 violations.
+
+Run H was taken to GDS. Its ECO stage found 5 nets over a slew or load limit and
+11 bare ports, added 23 cells, and its reroute took the router's violations
+from 729 to 143 by its own count (222 markers in the check that follows).
+Its final timing on extracted wires, in the flow::
+
+   final slow setup wns 15.9 ps tns 0.0 ps, hold wns 33.9 ps tns 0.0 ps
+   final fast setup wns 279.7 ps tns 0.0 ps, hold wns 15.1 ps tns 0.0 ps
+
+The whole sign-off run 2 of that layout (record "Top sign-off") met setup and
+hold in every mode at every corner. The router's remaining violations lie in
+the north strip between x = 120 and 135 um, under the dispatch pins, which the
+pin placer had packed into the edge there (203 of the 486 pins in 20 um). Two
+tries to clear them did not:
+
+- Destroying the wires of the 259 nets named in the violations and routing them
+  again on the ECO database ended with 978 violations.
+- Spreading the dispatch pins evenly along the north edge, slot by slot (run I),
+  drew the dispatch stage along the whole strip: its global route overflowed by
+  24,768 tracks on 1,270 short edges, and setup stayed at -410.4 ps after repair.
+  It was stopped at global route.
+
+What is left for the top's routing is the pin cluster itself: spreading the
+dispatch pins over the middle third of the edge, between the placer's cluster
+and an even spread, or a soft blockage over the strip under the pins.
