@@ -77,6 +77,10 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_outline``         repaired, O2  -186.3 ps  -248 ps                8,379 trk
 ``top_outline``         route, O2                                                    2,544
 ``top_outline``         repaired, O3  -254.0 ps  -23,924 ps             9,035 trk
+``dispatch_stage``      route, H                                                     729
+``dispatch_stage``      eco, H                                                       222
+``dispatch_stage``      final, H      +15.9 ps   0            +15.1 ps               222        5,901 um2
+``top_signoff``         sign-off 2    +13.3 ps   0            +14.6 ps               4          5,901 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of

@@ -92,3 +92,70 @@ Mutants
 The three survivors are those of earlier runs: the vector-domain reset term of
 tile 4, both at its gate and at ``scan_mode``'s term, and one bit of tile 5's
 age matrix under the lowest-entry policy. They are listed in the test plan.
+
+Whole run 2
+-----------
+
+The top of run H of the record "Dispatch stage", with the write lane, was signed
+off whole at commit a744840, as
+``signoff run signoff/sched_top.toml -j 8 --record``, from 07:06 for 72 minutes,
+beside the project's own checks and the flat timing.
+
+=============  =======  ==========================================================
+Check          Verdict  Items and figures
+=============  =======  ==========================================================
+lock           pass     2 of 2
+size, design   pass     2 of 2, 14 of 14
+structure      pass     7 of 7
+bench          pass     14 of 14, every figure met, dispatch to issue 6 cycles
+crossings      pass     5 of 5
+equiv          pass     6 of 6
+rtl            pass     6 of 6
+grid           pass     9 of 9
+placement      pass     4 of 4
+coverage       pass     3 of 3, 100% of lines, 98.9% of branches
+macros         pass     7 of 7
+gatesim        pass     20 of 20
+parasitics     pass     3 of 3
+electrical     open     10 of 19, 9 pins over the slew limit at SS
+slack          fail     54 of 55, every timing item passed; only the stale pending row failed
+corners        pass     14 of 14
+power          pass     3 of 3
+lvs            fail     6 of 7, 102 shorts
+routing        fail     4 of 17, the router's violations in the north strip
+ir             fail     2 of 3, VDD 3.75% against 2.0%
+clocks         pass     15 of 15
+sdc            pass     30 of 30
+constrained    pass     26 of 26
+exceptions     pass     3 of 3
+mutants        pass     2 of 2, 29 of 30 and 19 of 20 caught
+drc            fail     3 of 4, 4 markers of M4.S.2 under the dispatch pins; 192,649 stock markers not judged
+levels         open     0 of 1, the tile's run 4 is stale since the write lane
+goals          fail     5 of 6, die_area_um2 81,872 against 80,000
+=============  =======  ==========================================================
+
+The verdict line::
+
+   SIGNOFF FAIL sched_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, goals;
+      open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Timing closed: the worst setup is +13.3 ps at SS in the functional modes and the
+worst hold +14.6 ps at FF, against -249.8 ps and +0.6 ps in run 1. The slack
+check failed only because its pending row, written for run 1, no longer had a
+failing item under it; the row is gone.
+
+The router's 222 remaining violations lie in the north strip between x = 120
+and 135 um, under the dispatch pins, and they give the routing check's items and
+LVS's 102 shorts::
+
+   fail shorts: 102 shorts: disp_op[106] to disp_op[204], disp_op[115] to disp_op[417], ...
+   fail rules/Short/M2: 60 ... _02224_ and _08683_ at 129.636 191.583 um, ...
+
+The electrical check finds the scan outputs of tiles 4-7 over the slew limit at
+their pins on the east edge, worst ``scan_out[15]`` at 0.744 ns at SS: the ECO
+stage put each port buffer beside its clamp at the west, so the buffer drives
+the wire across the die. The IR check finds 3.75% of VDD at ``rebuffer1085``
+(72.8, 215.7 um), at the north edge over the west half; VDD_V and VSS pass.
+
+Of the mutants, the two of the vector-domain reset term of tile 4 survive, as
+in run 1; the age-matrix bit of tile 5 is now killed by the collide run.

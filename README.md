@@ -12,81 +12,89 @@ the ports in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in [runs/](runs/runs.rst)
-give the commit of each. The tile's whole sign-off run 3 judged the RTL of commit a20af83 and the
-tile's layout as built at commit ed88325. The top was routed at commit e072cc0, and its whole sign-off run 1
-and the flat timing judged that layout with the configuration of commit 042dca5. The testbench,
-probe, power-down and scan figures are those of commit e072cc0.
+give the commit of each. The RTL is that of commit 8a79814, with the write lane. The tile's layout
+is that of commit ed88325, and its whole sign-off run 4 judged it at commit fde4340, before the
+write lane changed the top's RTL, which the tile's testbench also runs. The top was routed at commit
+a744840 (run H of the record "Dispatch stage"), and its whole sign-off run 2, the flat timing, the
+IR report and the project's own checks judged that layout at the same commit. The testbench, probe,
+power-down and scan figures are those of commit a744840.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | operations accepted per cycle, peak workload | at least 6.0 | 6.00 | sign-off bench, `+test=workload` |
 | operations issued in one cycle | 8 | 8 | sign-off bench, `+test=workload` |
-| dispatch to issue, ready sources | at most 7 cycles | 5 | sign-off bench, `+test=latency` |
+| dispatch to issue, ready sources | at most 7 cycles | 6 | sign-off bench, `+test=latency` |
 | wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | sign-off bench, `+test=latency` |
 | a victim's dependents undone after its request | at most 4 cycles | 4 | `make probe` |
-| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off run 3 ([tile_signoff_32](runs/tile_signoff_32.rst)) |
-| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | -249.8 / +0.6 ps | top sign-off run 1 ([top_signoff](runs/top_signoff.rst)) |
-| flat setup / hold, both levels' netlists and parasitics | 0 ps | -252.5 ps (dispatch stage into tile 7) / -0.9 ps (shift mode, FF) | `make flat-timing` |
-| one-cycle wakeup loop, flat, SS | 0 ps | +160.3 ps west, +254.9 ps east | `make flat-timing` |
-| clock skew across the block | at most 100 ps | 60.7 ps | `make flat-timing` |
-| skew between tiles of one half, with derates | at most 50 ps | 73.9 ps east, 70.3 ps west at SS; 45.2 and 42.2 ps at FF | `make flat-timing` |
-| port registers from their mean arrival | at most 30 ps | 21.9 ps | `make flat-timing` |
-| SLVT share, tile / top | at most 32% | 10.4% / 9.6% | `scripts/check_vt_share.py` on both final layouts |
-| tile utilization | 52% | 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
+| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off run 4 ([tile_signoff_32](runs/tile_signoff_32.rst)) |
+| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +13.3 / +14.6 ps | top sign-off run 2 ([top_signoff](runs/top_signoff.rst)) |
+| flat setup / hold, both levels' netlists and parasitics | 0 ps | +11.6 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing` |
+| one-cycle wakeup loop, flat, SS | 0 ps | +222.0 ps east, +193.2 ps west | `make flat-timing` |
+| clock skew across the block | at most 100 ps | 53.0 ps | `make flat-timing` |
+| skew between tiles of one half, with derates | at most 50 ps | 69.2 ps east, 70.6 ps west at SS; 41.4 and 42.5 ps at FF | `make flat-timing` |
+| port registers from their mean arrival | at most 30 ps | 14.6 ps | `make flat-timing` |
+| SLVT share, tile / top | at most 32% | 10.4% / 12.7% | `scripts/check_vt_share.py` on both final layouts |
+| tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
 | channels between tiles | at most 12 um | 12 um | `flow/sched_top/floorplan.tcl` |
-| outline | about 1.8:1 | 373.9 x 219.0 um, 1.71:1 | [top_floorplan](runs/top_floorplan.rst) |
-| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.62% VDD, 0.66% VDD_V | tile sign-off run 3, top sign-off run 1 |
-| static IR drop of both levels at 1.25 times the peak power | at most 3% | 2.39% VDD, 1.20% VDD_V | `make ir-report` |
-| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 30,158 / 241,502 | final layouts |
-| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off run 1 |
-| mutants caught, all / control | at least 85% / 70% | 28 of 30 / 19 of 20 | top sign-off run 1 |
+| die area of the top (goal) | at most 80,000 um2 | 81,872 um2 (373.9 x 219.0 um, 1.71:1) | top sign-off run 2, [top_outline](runs/top_outline.rst) |
+| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 3.75% VDD, 0.66% VDD_V | tile sign-off run 4, top sign-off run 2 |
+| static IR drop of both levels at 1.25 times the peak power | at most 3% | 5.06% VDD, 1.20% VDD_V | `make ir-report` |
+| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 43,221 / 254,565 | final layouts |
+| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off run 2 |
+| mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off run 2 |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
 | clamps on the outputs of tiles 4-7, routed top | 344 | 344 | `make check-clamps-placed POWER_PLACED=build/sched_top/final.def` |
-| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | tile proved; top proved on the flow's final layout of the RTL at 35dcbd5, scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final`, `make sched_top-equivalence` |
+| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final`, `make sched_top-equivalence` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface specification, the review table and the reference model.
-- The RTL of both levels at 32 entries a tile, and the testbench, whose ten runs pass against the
-  model cycle by cycle with every figure met, with coverage and mutants over their bars.
-- Both levels routed and streamed to GDS, the top's with the tile's layout merged in, with the
-  tile's LEF and timing views and the top's views of each corner.
-- A whole sign-off run of each level in all three modes at SS, TT and FF: the tile's passed every
-  check that judges the design, and the top's passed placement, routing, DRC, LVS, IR, power,
-  clocks, equivalence, gate-level runs, coverage and mutants.
-- Static drop of both levels at 1.25 times the peak power within 3% (`make ir-report`).
-- The project's own checks on the routed layouts: the clamp check, the scan shift simulation of
-  all twenty chains and the flat timing with its skew report, beside the four-state power-down
-  and reset runs, the cancel-bound probe and the target checks.
-- The equivalence proof of the project's own on both final netlists. The top's compares the eight
-  tiles at their pins, with the scan enable and the scan mode held at 0; with two clocks it leaves
-  pulses and crossings of clocks unchecked.
+- The specification, the interface specification, the design review with its second table for
+  the write lane, and the reference model.
+- The RTL of both levels at 32 entries a tile, frozen again at commit 8a79814 after the write lane
+  (record [dispatch_stage](runs/dispatch_stage.rst)). Dispatch to issue is six cycles, the
+  wakeup loops one and two cycles, the cancel bound four. The testbench's ten runs pass against the
+  model cycle by cycle with every figure met.
+- The tile is signed off: its whole run 4 gave SIGNOFF PASS at commit fde4340, in all three modes
+  at SS, TT and FF. Its own RTL and layout have not changed since.
+- The top's dispatch stage: the write lane took setup from -249.8 ps to +13.3 ps at sign-off,
+  with hold at +14.6 ps, in every mode and corner. The top's whole run 2 passed its checks of
+  function, coverage, mutants, equivalence, gate-level runs, crossings, structure, placement,
+  macros, grid, parasitics, corners, power, clocks, sdc, constrained and exceptions.
+- Flat timing of both levels' sign-off netlists and parasitics: setup +11.6 ps at SS and hold
+  +6.4 ps at FF in all three modes, the other-half copies +137.8 and +146.1 ps (they were 55 and
+  83 ps late), skew across the block 53.0 ps and the port registers 14.6 ps from their mean.
+- The project's own checks on the routed top: the clamp check (344 of 344), the scan shift
+  simulation of all twenty chains, the four-state power-down and reset runs, the cancel-bound
+  probe, and the equivalence proof of both final netlists, the top's with its tiles boxed.
+- CI from a fresh clone of commit 8e21b05: 12 steps passed, none failed, in 1,185 s.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Neither level is signed off. The tile's whole run 3 passed every check but `record`, because the
-  figures file held only its timing figures; they are recorded now, and the next whole run (about
-  three hours here) can pass.
-- The top's whole run 1 gives SIGNOFF FAIL. Its checks of sdc, constrained and exceptions passed
-  every item of the design and failed only on stale rows of the pending list, now removed, and
-  levels fails on the tile's run.
-- The top misses setup by 249.8 ps at SS in its dispatch stage, whose paths run from the
-  completion, held and dispatch registers through the sources' match logic to the write ports of
-  the tiles at the die's ends. Repairs after global routing and on the routed wires made no
-  headway. Flat timing also finds the other half's copies 55 and 83 ps late into tiles 4 and 0,
-  and shift-mode hold 0.9 ps short at FF.
-- 21 pins break the slew limit at SS and 10 ports meet logic without a buffer, mostly the tiles'
-  scan outputs and the net of `scan_mode` that feeds the clock mux and the clamp enable, because
-  the global route stage's design repair was taken back.
-- The skew between tiles of one half, counted with derates, is 70 to 74 ps at SS against 50 ps.
-- The outline is 1.71:1 against about 1.8:1, since the north strip needs 29.7 um for its wires.
-- Three mutants survive (the vector-domain reset term of tile 4 at two places, and one bit of
-  tile 5's age matrix), as listed in the test plan.
-
-The RTL is frozen at commit a20af83: from there on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+- Neither the top nor the block as a whole is signed off. The top's whole run 2 gives SIGNOFF FAIL: 21 checks passed; routing, IR, DRC, LVS, slack (on its stale pending row alone) and goals failed; electrical and levels are open.
+- Routing: the router leaves 222 violations in the north strip, most under the dispatch pins,
+  which the pin placer packs into 20 um of the edge. They fail routing, DRC (4 spacing markers on M4) and LVS (102 shorts).
+  Two tries to clear them failed (record [dispatch_stage](runs/dispatch_stage.rst)).
+- Electrical: 9 pins over the slew limit, the scan outputs of tiles 4-7, whose port buffers the
+  ECO stage puts beside the clamps at the west instead of at the pins on the east edge.
+- IR: the static drop on VDD is 3.75% at the workload's power against the top's 2.0%, at the
+  north edge over the west half, where the lanes added power to the strip.
+- Levels: the tile's run 4 is stale at the top, because the tile's testbench runs the top's RTL,
+  which the write lane changed. A whole tile run on the frozen RTL (about three hours) is owed.
+- The die is 81,872 um2 against the goal of 80,000 um2: three floorplans within the goal did not
+  route (record [top_outline](runs/top_outline.rst)).
+- The skew between tiles of one half, counted with derates, is 69.2 ps east and 70.6 ps west at SS
+  against the specification's 50 ps (41.4 and 42.5 ps at FF). The one-cycle loop that the budget
+  serves has +222.0 ps east and +193.2 ps west in flat timing.
+- Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
+  term. No two-state run can tell them from the design, since the tiles are empty whenever that
+  reset takes effect; the four-state power-down run kills both (`make power-down-mutants`). The
+  age-matrix survivor of run 1 is killed by a new case of the collide run.
+- `make signoff` was not run end to end from a clean checkout in this pass. Its parts took: the
+  tile's sign-off 2 hours 51 minutes, the top's layout about 50 minutes beside it, the top's
+  sign-off 72 minutes, and the project's checks about 15 minutes, about 4 hours 45 minutes in all
+  with the tile's run beside the top's layout, as the Makefile now runs them.
 
 ## Building
 
