@@ -424,8 +424,9 @@ random seeds and four more stress seeds, generated in the build folder and not k
 the RTL with the write lane (commit 9fac98a) and were not run again since. No departure of the
 RTL from the specification has been found.
 
-Sign-off's function checks were last run in the top's whole sign-off run 1, at commit 042dca5,
-on the RTL frozen at commit a20af83.
+Sign-off's function checks were last run in the top's whole sign-off run 2, at commit a744840,
+on the RTL frozen at commit 8a79814: the bench's 14 items, coverage of 100% of lines and 98.9% of
+branches, 29 of 30 mutants and 19 of 20 control mutants caught, and the gate-level runs.
 
 .. list-table::
    :header-rows: 1
