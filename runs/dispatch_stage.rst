@@ -148,3 +148,11 @@ tries to clear them did not:
 What is left for the top's routing is the pin cluster itself: spreading the
 dispatch pins over the middle third of the edge, between the placer's cluster
 and an even spread, or a soft blockage over the strip under the pins.
+
+The electrical misses of run 2 (the scan outputs of tiles 4-7 over the slew
+limit at their pins) were tried once more on run H's routed database, outside
+the flow: the ECO stage put each output's buffer at its pin, estimated every
+wire again and repaired the 8 nets then over a limit (32 buffers). The reroute
+left 235 violations, and on extracted wires, with the scan controls free, 13
+pins were still over the limit (worst 1.357 ns at ``_28122_/A1``), so the
+change did not land.
