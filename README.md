@@ -68,7 +68,7 @@ Closed:
 - The project's own checks on the routed top: the clamp check (344 of 344), the scan shift
   simulation of all twenty chains, the four-state power-down and reset runs, the cancel-bound
   probe, and the equivalence proof of both final netlists, the top's with its tiles boxed.
-- CI from a fresh clone of commit 8e21b05: 12 steps passed, none failed, in 1,185 s.
+- CI from a fresh clone of commit 6f7b41f: 12 steps passed, none failed, in 1,054 s.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
