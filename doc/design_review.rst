@@ -75,10 +75,12 @@ The last column names the bench run (``+test=NAME``) or the layout run that cove
      - serious
      - The loop budget's rows add to exactly one period with no line for the 35 ps uncertainty. With
        5% OCV and 100 ps of skew the loop needs 1246 ps.
-     - Data rows cut to 0.86 T, uncertainty listed, skew between tiles of one half limited to 50 ps,
-       the loop cone in SLVT.
-     - flat timing and skew report of the routed levels (``make flat-timing``): the loop meets by
-       160 ps in the west half, and the skew between tiles of one half is 70 to 74 ps at SS (open)
+     - Data rows cut to 0.86 T, uncertainty listed, the loop cone in SLVT. Skew between tiles of
+       one half first limited to 50 ps, then set to the 79 ps that the derated data rows and the
+       uncertainty leave, counted with the clock derates beyond the tiles' common driver, once the
+       routed trees showed that the derates inside the tiles take most of it.
+     - flat timing and skew report of the routed levels (``make flat-timing``), which times the
+       loop across both levels and fails on negative slack
    * - L4
      - moderate
      - Firmware enables port 4 and releases its reset before isolation. The operation is written,

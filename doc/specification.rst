@@ -630,9 +630,19 @@ flops of another tile of the same half. Its budget is split between the levels.
      - 0.86 T
      - 1,011
 
-With the 5% derate the data rows take 1,062 ps. Adding the 35 ps of uncertainty and at most 50 ps
-of clock skew between tiles of one half leaves 29 ps. Skew across the whole block is held within
-100 ps, and the top's clock tree matches its flops to the tiles' internal insertion delay. The
+With the 5% derate the data rows take 1,062 ps, and the 35 ps of setup uncertainty leaves 79 ps
+for the clock skew between tiles of one half. That skew is counted with the clock derates beyond
+the tiles' last common clock driver, because a setup check from one tile to another sees the
+launch clock late and the capture clock early on exactly that part of the tree, while the 5% row
+above covers only the data. It is the latest late arrival at any register of the launching tile
+less the earliest early arrival at any register of the capturing tile, less the gap between late
+and early arrival at their common driver. The first plan held it to 50 ps and kept 29 ps in
+reserve, but nearly all of that measure is the derate beyond the half's common driver and the
+spread inside the tiles' own trees, since the tiles of one half receive the clock within a few
+picoseconds of each other, so the top's tree cannot reduce it. The reserve therefore stays in the data rows, which are each
+level's budgets, and flat timing across both levels times the loop itself with every derate and
+fails on negative slack. Skew across the whole block is held within 100 ps, and the top's clock
+tree matches its flops to the tiles' internal insertion delay. The
 loop's cone (bus driver, compares, ready and request logic) is planned in SLVT, about 3,000 cells
 a tile, inside the 32% share.
 

@@ -1100,7 +1100,7 @@ other modes a group without a path is printed as untimed.
    * - skew between tiles of one half
      - latest late arrival in one tile less the earliest early arrival in another of the same
        half, less the gap between late and early arrival at their last common clock driver
-     - 50 ps
+     - 79 ps
    * - port registers
      - registers fed by ``disp_*`` or ``cpl_*`` or feeding ``crd_return`` or ``iss_*``, each
        against their mean arrival

@@ -383,7 +383,8 @@ proc clock_drivers {pin} {
 
 # Check the spread between tiles of one half
 # A pair of tiles shares the clock path down to their last common driver, whose own derate gap is no
-# skew between them, so it is taken off the late launch against the early capture.
+# skew between them, so it is taken off the late launch against the early capture. The limit of
+# 79 ps is what the loop's derated data rows (1,062 ps) and the setup uncertainty leave of the period.
 foreach tile $tiles {
     set late($tile) -1e9
     set early($tile) 1e9
@@ -421,7 +422,7 @@ dict for {half members} $halves {
         }
     }
     puts "flat: $half half worst pair $pair"
-    check_limit "skew between tiles of the $half half, with derates" $worst 50
+    check_limit "skew between tiles of the $half half, with derates" $worst 79
 }
 
 # Check the top's port registers against their mean
