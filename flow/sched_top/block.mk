@@ -14,6 +14,9 @@ sched_top_MACRO_LIBS = $(sched_top_TILE_LIB)
 sched_top_MACRO_FAST_LIBS = $(sched_top_TILE_FAST_LIB)
 sched_top_MACRO_GDS = build/sched_tile/final.gds
 
+# First placement that places the dispatch pins again over their cells
+sched_top_SCRIPT_place_first = flow/sched_top/place_first.tcl
+
 # Scan swap that keeps each flop in its floorplan region, and a stitch of the top's own chains 16 to 19
 sched_top_SCRIPT_scan = flow/sched_top/scan.tcl
 sched_top_SCRIPT_stitch = flow/sched_top/stitch.tcl
