@@ -67,31 +67,79 @@ proc sites {phase_x phase_y} {
     return $found
 }
 
-# Choose the array's phase that gives each west tile the most VDD_V bumps, then the most in all
+# Points of each rail's area on a 10 um grid, VDD_V over the west tiles and VDD elsewhere
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend tile_boxes [list [$inst getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+set area_points {VDD {} VDD_V {} VSS {}}
+for {set x 5.0} {$x < $die_width} {set x [expr {$x + 10.0}]} {
+    for {set y 5.0} {$y < $die_height} {set y [expr {$y + 10.0}]} {
+        set rail VDD
+        foreach tile $tile_boxes {
+            lassign $tile name left bottom right top
+            if {$name in {u_tile_4 u_tile_5 u_tile_6 u_tile_7} && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                set rail VDD_V
+            }
+        }
+        dict lappend area_points $rail [list $x $y]
+        dict lappend area_points VSS [list $x $y]
+    }
+}
+
+# Largest distance from a point of a rail's area to the nearest bump of that rail
+proc farthest_point {bumps} {
+    set farthest 0.0
+    foreach net {VDD VDD_V VSS} {
+        set own [lmap bump $bumps { if {[lindex $bump 0] ne $net} continue; lrange $bump 1 2 }]
+        foreach point [dict get $::area_points $net] {
+            lassign $point x y
+            set nearest Inf
+            foreach bump $own {
+                lassign $bump bump_x bump_y
+                set nearest [expr {min($nearest, hypot($x - $bump_x, $y - $bump_y))}]
+            }
+            set farthest [expr {max($farthest, $nearest)}]
+        }
+    }
+    return $farthest
+}
+
+# Choose the array's phase that gives each west tile at least two VDD_V bumps and every point of
+# each rail the nearest bump of its net
+# A phase that gave each west tile four VDD_V bumps left the west half without a VDD bump, since
+# every power site there lay over a west tile, and the north strip's VDD dropped 3.75% at the
+# workload's power, fed from the east half.
 set best {}
-set best_score {-1 -1}
-for {set phase_x [expr {$pad / 2}]} {$phase_x < $pad / 2 + $pitch} {set phase_x [expr {$phase_x + 1.0}]} {
-    for {set phase_y [expr {$pad / 2}]} {$phase_y < $pad / 2 + $pitch} {set phase_y [expr {$phase_y + 1.0}]} {
+for {set phase_x [expr {$pad / 2}]} {$phase_x < $pad / 2 + $pitch} {set phase_x [expr {$phase_x + 2.0}]} {
+    for {set phase_y [expr {$pad / 2}]} {$phase_y < $pad / 2 + $pitch} {set phase_y [expr {$phase_y + 2.0}]} {
         set counts [dict create u_tile_4 0 u_tile_5 0 u_tile_6 0 u_tile_7 0]
-        foreach site [sites $phase_x $phase_y] {
+        set bumps [sites $phase_x $phase_y]
+        foreach site $bumps {
             lassign $site net x y
             if {$net eq "VDD_V"} {
                 dict incr counts [over_west $x $y]
             }
         }
-        set score [list [tcl::mathfunc::min {*}[dict values $counts]] [tcl::mathop::+ {*}[dict values $counts]]]
-        if {[lindex $score 0] > [lindex $best_score 0] ||
-            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
-            set best_score $score
-            set best [list $phase_x $phase_y $counts]
+        if {[tcl::mathfunc::min {*}[dict values $counts]] < 2} {
+            continue
+        }
+        set farthest [farthest_point $bumps]
+        if {$best eq "" || $farthest < [lindex $best 0]} {
+            set best [list $farthest $phase_x $phase_y $counts]
         }
     }
 }
-lassign $best phase_x phase_y counts
-puts [format "flow: bump array phase %.1f %.1f um, VDD_V bumps by tile %s" $phase_x $phase_y $counts]
-if {[lindex $best_score 0] < 1} {
-    error "bumps: a west tile gets no VDD_V bump"
+if {$best eq ""} {
+    error "bumps: no phase gives each west tile two VDD_V bumps"
 }
+lassign $best farthest phase_x phase_y counts
+puts [format "flow: bump array phase %.1f %.1f um, VDD_V bumps by tile %s, every point within %.1f um of its rail's bump" \
+    $phase_x $phase_y $counts $farthest]
 
 # Feed each bump at its net's M9 straps under the pad, at three heights
 set points {VDD {} VSS {} VDD_V {}}
