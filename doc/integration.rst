@@ -1,0 +1,693 @@
+Scheduler integration
+=====================
+
+``sched_top`` is the issue scheduler of one core, hardened in ASAP7 for 850 MHz. It holds eight
+hardened tiles of 32 entries (``u_tile_0`` to ``u_tile_7``) under an always-on top. Tiles 0-3 and
+the top run on ``VDD``. Tiles 4-7, which serve the vector and FP ports, run on the switched rail
+``VDD_V``, and the top clamps their outputs while that rail is off. You place the block as one
+hard macro over its own bumps and drive it through the ports below. Their cycle behaviour is given
+in the interface specification, and the design in the specification.
+
+The block is not signed off yet. Every open item, with its figure and the run that measured it,
+is listed in section Open items and estimates.
+
+Outline and floorplan
+---------------------
+
+The die is 373.9 um wide and 219.0 um tall (81,872 um2), and the core lies 1.08 um inside each
+edge. The tiles sit in two rows of four, with 12 um channels between the columns and a 12.2 um
+channel between the rows. A north strip of 29.7 um holds most of the top's own logic and a south
+strip of 8.1 um holds the issue output registers. Tiles 4-7 form the west half and tiles 0-3 the
+east half. Columns 1 and 3 are mirrored about the vertical axis, so that the bus pins of every
+tile face its half's inner channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x from the west edge
+     - north row (y 104.8 to 188.2 um)
+     - south row (y 9.2 to 92.6 um)
+     - orientation
+   * - 0
+     - 2.1 to 85.5 um
+     - ``u_tile_7``
+     - ``u_tile_6``
+     - R0
+   * - 1
+     - 97.6 to 181.0 um
+     - ``u_tile_5``
+     - ``u_tile_4``
+     - MY
+   * - 2
+     - 193.0 to 276.4 um
+     - ``u_tile_3``
+     - ``u_tile_2``
+     - R0
+   * - 3
+     - 288.5 to 371.9 um
+     - ``u_tile_1``
+     - ``u_tile_0``
+     - MY
+
+The top routes signals on M2 to M7, with M7 running north-south over the tiles, and uses M8 and
+M9 for power alone. The tiles route on M2 to M6. The top's abstract obstructs every layer from M1
+to M9 over the whole outline, so you route no chip wire across the block.
+
+Pins
+----
+
+The signal pins lie on M5 on the north and south edges and on M4 on the east edge. The west edge
+has no pin. The supply pins are the top's M9 straps (section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - width
+     - dir
+     - edge, layer
+     - place along the edge
+   * - ``disp_valid``, ``disp_op``
+     - 6, 6 x 80
+     - in
+     - north, M5
+     - over the cells that they feed, at least eight tracks apart
+   * - ``crd_return``
+     - 8
+     - out
+     - north, M5
+     - bit p over the column of tile p
+   * - ``iss_valid``, ``iss_op``
+     - 8, 8 x 72
+     - out
+     - south, M5
+     - ``iss_valid[p]`` and ``iss_op[72p+71:72p]`` under the column of tile p
+   * - ``cpl_valid``, ``cpl_tag``
+     - 4, 4 x 8
+     - in
+     - south, M5
+     - within 20 um of the middle of the channel between the halves (x about 167 to 207 um)
+   * - ``clk``, ``scan_clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - 1 each
+     - in
+     - east, M4
+     - level with the channel between the rows (y about 93.6 to 103.8 um)
+   * - ``scan_in``, ``scan_out``
+     - 20, 20
+     - in, out
+     - east, M4
+     - as above
+
+The dispatch pins are placed twice. The floorplan places them with the other pins, and after the
+first global placement the flow places them again over the cells that they feed, at least eight
+tracks apart, with every other pin fixed. Their spread along the north edge therefore follows the
+placement of each build, so take their positions from the hand-off abstract.
+
+Tile abstract
+~~~~~~~~~~~~~
+
+The tile is a square of 83.43 um. Its abstract is drawn as the tile stands in columns 0 and 2,
+and in columns 1 and 3 the top mirrors it, which moves its east pins to the west edge. Every
+signal pin of a tile is driven or loaded inside the top, so you connect none of them. The tile's
+abstract obstructs M1 to M6 over its outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+   * - write ports
+     - ``wr_valid``, ``wr_payload``, ``wr_dst``, ``wr_src0``, ``wr_src1``, ``wr_bcast``,
+       ``wr_ready``, ``wr_mask``
+     - north
+     - M5
+   * - clock, reset, policy, scan
+     - ``clk``, ``rst``, ``policy``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - north, middle third
+     - M5
+   * - issue
+     - ``issue_valid``, ``issue_word[71:0]``
+     - south
+     - M5
+   * - buses and completions
+     - ``bus_*``, ``peer_*``, ``far_*``, ``cpl_*``
+     - east
+     - M4
+   * - supplies
+     - ``VDD``, ``VSS``
+     - straps across the tile
+     - M6
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - domain
+     - contents
+     - states in the power intent
+   * - ``VDD``
+     - ``PD_AON``
+     - the top with its clamps, and tiles 0-3
+     - on at 0.70 V
+   * - ``VDD_V``
+     - ``PD_VEC``
+     - tiles 4-7
+     - on at 0.70 V, or off
+   * - ``VSS``
+     - both
+     - shared ground
+     - 0 V
+
+The power intent has two power states, ``vector_on`` and ``vector_off``. It asks for no isolation
+cells, because the top's own AND gates clamp every output of ``PD_VEC`` from an always-on
+register, and for no level shifters, because both rails run at the same voltage. The block holds
+no power switch, since the package regulator switches ``VDD_V`` off when firmware parks the
+vector cluster (section Vector cluster power-down and power-up). The tile's ``VDD`` pin is joined
+to ``VDD`` in tiles 0-3 and to ``VDD_V`` in tiles 4-7.
+
+The block draws 88.7 mW on the peak workload (top sign-off run 2). A tile alone draws 7.85 mW
+on the same workload (tile sign-off run 4, measured on ``u_tile_0``).
+
+Straps
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - nets
+     - width
+     - pitch
+   * - top
+     - M1, M2
+     - rails under every row
+     - 0.018 um
+     - row
+   * - top
+     - M7
+     - ``VDD``, ``VSS``, ``VDD_V`` in turn, 2.5 um apart
+     - 0.288 um
+     - 7.5 um
+   * - top
+     - M8, M9
+     - ``VDD``, ``VSS``, ``VDD_V`` in turn, 2.8 um apart
+     - 1.6 um
+     - 8.4 um
+   * - tile
+     - M1, M2
+     - rails under every row
+     - 0.018 um
+     - row
+   * - tile
+     - M5
+     - ``VDD`` and ``VSS`` pair
+     - 0.12 um
+     - 5.4 um
+   * - tile
+     - M6
+     - ``VDD`` and ``VSS`` pair, the tile's supply pins
+     - 0.288 um
+     - 5.4 um
+
+The top's M7 straps cross the tiles' M6 supply pins and join them. Two M9 straps of each net lie
+under every bump pad of 16 um.
+
+Bumps
+~~~~~
+
+The bumps stand in an array of 50 um pitch. The power sites lie on a 50 um grid, and the ``VSS``
+sites on the same grid shifted by 25 um in both directions. A power site whose whole pad lies over
+a west tile takes ``VDD_V``, and every other power site takes ``VDD``, so ``VDD_V`` bumps stand
+over the west tiles only. Among the phases of the array that give each west tile at least two
+``VDD_V`` bumps, the flow takes the one whose farthest point of any rail lies nearest to a bump of
+its own net. That phase puts the first power site 14 um from the west edge and 10 um from the
+south edge, which gives the array below. Sign-off feeds each bump into its net's M9 straps under
+the pad, at three points 6 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - x of the centres
+     - y of the centres
+   * - ``VDD``
+     - 12
+     - 14, 64, 114, 164 um
+     - 10, 110, 210 um
+   * - ``VDD``
+     - 20
+     - 214, 264, 314, 364 um
+     - 10, 60, 110, 160, 210 um
+   * - ``VDD_V``
+     - 8
+     - 14, 64, 114, 164 um
+     - 60, 160 um
+   * - ``VSS``
+     - 28
+     - 39, 89, 139, 189, 239, 289, 339 um
+     - 35, 85, 135, 185 um
+
+Each west tile has two ``VDD_V`` bumps, and the west half also has ``VDD`` bumps over its strips
+and the channel between the rows. The block's IR figures hold for bumps at these places.
+
+IR drop
+~~~~~~~
+
+The block's static drop must stay within 3% of the supply at 1.25 times the power of the peak
+workload, on ``VDD`` and on ``VDD_V``, with the tile's drop and the top's drop added. At the
+workload's own power this is 2.4%, shared as 0.4% in a tile and 2.0% in the top. The two shares
+take the whole 3% (2.4% times 1.25), so none of it is left to the chip. The analysis holds the
+bumps ideal, so the drop in the bumps, the package and any chip supply network above the block
+comes on top of the block's 3%, and you must budget it at chip level. The drop is static, and
+dynamic drop is not analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tile, at the workload's power
+     - top, at the workload's power
+     - both, at 1.25 times that power
+     - limit of the sum
+   * - ``VDD``
+     - 0.30%
+     - 3.75%
+     - 5.06%
+     - 3%
+   * - ``VDD_V``
+     - 0.30%
+     - 0.66%
+     - 1.20%
+     - 3%
+
+The tile's figures come from tile sign-off run 4, the top's from top sign-off run 2 and the sums
+from ``make ir-report`` on both at commit a744840. ``VSS`` passes at both levels, and its sum has
+no limit. Top sign-off run 2 used the former phase of the bump array, which left the west half
+without a ``VDD`` bump, and found its worst ``VDD`` drop at the north edge over the west half. The
+phase above was chosen after that, and no recorded run has judged it yet.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - used in
+     - while it runs
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - ``func``, ``func_voff``
+     - ``scan_clk`` is held low
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - ``scan_shift``
+     - ``clk`` is held low
+
+The two clocks are never active together. A clock mux at the east edge passes ``scan_clk`` while
+``scan_mode`` is 1, and the tiles receive the muxed clock on their one ``clk`` pin. The top's tree
+reaches the four tiles of each half through one buffer at the middle of their clock pins and
+balances its own registers against the tiles' insertion delay. Flat timing of both levels found
+53.0 ps of skew across the block against a limit of 100 ps (``make flat-timing`` at commit
+a744840). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
+derate on every cell and net, and it is met at SS (0.63 V, 100 C), TT and FF.
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer beside its pin, and
+every flop has a synchronous reset or none, so ``clk`` must run while ``rst_n`` is low. The wire
+from the pin to the synchronizer is held to 500 ps. A core reset resets the top and all eight
+tiles, loses every operation in flight and makes every tag ready. Your sender must then clear its
+own credit counts, because the block's counts start at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - L
+     - ``rst_n`` is first sampled low
+   * - L+2
+     - the block enters reset
+   * - L+3 on
+     - ``iss_valid``, ``iss_op`` and ``crd_return`` are 0
+   * - X
+     - ``rst_n`` is first sampled high
+   * - X+2
+     - the block leaves reset, and an operation presented in this cycle or earlier is discarded
+   * - X+4
+     - the first credits of ports 0-3 appear on ``crd_return``, one a cycle, 32 for each port
+   * - X+5
+     - an operation sent with such a credit is accepted
+
+After a core reset the configuration holds its reset values (port enables 0x0F, policy 0,
+isolation and vector-domain reset set), so ports 4-7 stay disabled, isolated and in reset until
+you wake the vector cluster.
+
+In the verified order both rails are on at the core reset, and the vector cluster is woken after
+it (the verification plan, section Power-down simulation). A core reset or ``scan_mode`` while
+``VDD_V`` is off was not simulated. From power-up with every flop unknown, six cycles of ``rst_n``
+low with ``clk`` running cleared every always-on control flop (the verification plan, section
+Reset from unknown flops).
+
+Vector cluster power-down and power-up
+--------------------------------------
+
+Firmware sends every configuration change as a packet in dispatch slot 5, the configuration slot.
+A packet is a beat with ``disp_valid[5]`` at 1 and bit 79 of slot 5 (``disp_op[479]``) at 1. It
+carries no operation and needs no credit. Bits [10:0] of its payload (``disp_op[410:400]``) write
+the whole configuration register, so every packet repeats the port enables and the policy in use.
+The packet takes effect from the next beat, and operations in slots 0-4 of its own beat are
+judged by the old setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload bits
+     - ``disp_op`` bits
+     - field
+     - after ``rst_n``
+   * - [7:0]
+     - [407:400]
+     - port enables
+     - 0x0F
+   * - [8]
+     - [408]
+     - picker policy, 0 oldest first, 1 lowest entry first
+     - 0
+   * - [9]
+     - [409]
+     - isolation of tiles 4-7, which clamps their outputs
+     - 1
+   * - [10]
+     - [410]
+     - vector-domain reset of tiles 4-7
+     - 1
+
+Isolation and the vector-domain reset take effect only once ports 4-7 are disabled and tiles 4-7
+hold none of their operations. With every credit of ports 4-7 back with you, a packet presented in
+cycle T that disables those ports and sets both takes effect in cycle T+3. While they are in effect,
+344 AND gates in the top's always-on rows hold every output of tiles 4-7 at 0: the wakeup buses
+(valid, tag, final and cancel), the issue valid and word, and the scan outputs. The steps below
+give the payload for ports 0-3 enabled and policy 0, with the packet presented in cycle T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 18 12 26
+
+   * - step
+     - you do
+     - clamps
+     - ports 0-3
+     - ports 4-7
+   * - park 1
+     - Stop sending to ports 4-7, and wait until you hold all 32 credits of each.
+     - open
+     - accept and issue
+     - issue what they hold and return its credits
+   * - park 2
+     - Send the packet with enables [7:4] at 0 and isolation and reset at 1 (payload 0x60F), and
+       set your counts of ports 4-7 to 0.
+     - open until T+3
+     - accept and issue
+     - disabled from the next beat, and an operation sent to them is discarded
+   * - park 3
+     - Switch ``VDD_V`` off, no earlier than cycle T+3.
+     - hold every output at 0
+     - accept and issue
+     - ``iss_valid``, ``iss_op``, ``crd_return`` and ``scan_out[15:8]`` at 0
+   * - wake 1
+     - Switch ``VDD_V`` on with isolation and reset still set, and keep them for at least four
+       more cycles with ``clk`` running, so that every flop of tiles 4-7 is reset.
+     - hold every output at 0
+     - accept and issue
+     - as in park 3
+   * - wake 2
+     - Send the packet with enables [7:4] at 1 and isolation and reset at 0 (payload 0x0FF).
+     - released together with the reset
+     - accept and issue
+     - first credits on ``crd_return`` in T+5, one a cycle, 32 for each port
+   * - wake 3
+     - Send to ports 4-7 with those credits.
+     - open
+     - accept and issue
+     - accept from T+6
+
+Never send an operation to a parked port. It is discarded, but its destination still clears the
+tag's ready bit, and later readers of that tag wait until another operation writes it. An enable of
+ports 4-7 sent while isolation holds has no effect, because the top forces those enables off
+while isolated. In the power-down simulation the rail went off three cycles after the parking
+packet, and a run with the rail off after two cycles showed unknowns on ``scan_out`` in that cycle
+(the verification plan, section Power-down simulation).
+
+The vector-domain reset can also be set alone (bit 10 at 1, bit 9 at 0), with both rails on. It
+then resets tiles 4-7 once they are empty, without clamping them, while ports 0-3 keep working.
+
+Scan and test modes
+-------------------
+
+The block has 20 scan chains. ``scan_mode`` at 1 selects ``scan_clk``, forces the clamps open and
+forces the vector-domain reset off, so shifting through the configuration register is harmless.
+``scan_en`` selects shift and enables every clock gate. Scan test runs with both rails on. Each
+tile has two chains of its own that stay inside it, so no chain leaves its power domain. The scan
+flops have an inverted output alone, so a chain of odd length inverts the shifted data. The flow
+lists each chain in shift order in ``build/sched_tile/stitch.chains`` and
+``build/sched_top/stitch.chains``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - domain
+     - flops
+   * - [0] to [7]
+     - chain k of tile t on bit 2t+k, tiles 0-3
+     - ``PD_AON``
+     - 1,918 each
+   * - [8] to [15]
+     - chain k of tile t on bit 2t+k, tiles 4-7, out through the clamps
+     - ``PD_VEC``
+     - 1,918 each
+   * - [16] to [19]
+     - the top's own four chains
+     - ``PD_AON``
+     - 918, 918, 918 and 917
+
+The flop counts come from ``make scan-shift`` at commit a744840 on the top of run H (record
+"Dispatch stage"), which flushed all 20 chains through the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ``scan_mode``, ``scan_en``
+     - other inputs
+     - rails
+   * - ``func``
+     - ``clk``
+     - 0, 0
+     - ``scan_clk`` low
+     - both on
+   * - ``func_voff``
+     - ``clk``
+     - 0, 0
+     - ``scan_clk`` low, tiles 4-7 isolated, and no path out of them timed
+     - ``VDD_V`` off
+   * - ``scan_shift``
+     - ``scan_clk``
+     - 1, 1
+     - ``clk`` low, ``rst_n`` high
+     - both on
+
+No mode times scan capture (``scan_mode`` at 1 with ``scan_en`` at 0), and the scan simulation
+covers shift alone.
+
+Timing
+------
+
+Every port budget counts from the mean clock arrival at the block's port registers, which stay
+within 30 ps of that mean (14.6 ps in ``make flat-timing`` at commit a744840). An
+input's figure is the time after that clock edge that your logic may take to reach the pin, and
+an output's figure is the time that your logic needs after the pin. The minimum is 0 ps on every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - budget
+     - modes
+   * - ``disp_valid``, ``disp_op``
+     - in
+     - 530 ps
+     - ``func``, ``func_voff``
+   * - ``cpl_valid``, ``cpl_tag``
+     - in
+     - 590 ps
+     - ``func``, ``func_voff``
+   * - ``crd_return``
+     - out
+     - 530 ps
+     - ``func``, ``func_voff``
+   * - ``iss_valid``, ``iss_op``
+     - out
+     - 470 ps
+     - ``func``, ``func_voff``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 118 ps
+     - ``func``, ``func_voff``
+   * - every port but ``rst_n``
+     - in, out
+     - 2,000 ps of ``scan_clk``
+     - ``scan_shift``
+   * - ``rst_n``
+     - in
+     - 500 ps of wire, no hold check
+     - all
+
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R``, load every output with 4 fF and
+hold the outputs to a slew of 320 ps.
+
+The timing views of each level are Liberty models at the slow, typical and fast corner. The flow
+writes them from the final layout with its wires extracted, one corner in a session of its own,
+and reads the level's functional constraints without their ``set_driving_cell`` lines, because
+the model would otherwise count the clock port's driver into every arc. Your timing therefore
+applies its own drivers at the block's inputs. The views hold the functional mode alone, with
+``scan_clk``, ``scan_mode`` and ``scan_en`` at 0, so you time scan shift against the budgets of
+``scan_shift`` above. The views carry the block's clock insertion delay as clock tree paths of
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - setup at SS and hold at FF, every mode, the top with the tiles' views
+     - 0 ps
+     - +13.3 ps, +14.6 ps
+     - top sign-off run 2
+   * - setup at SS and hold at FF, every mode, both levels flat
+     - 0 ps
+     - +11.6 ps, +6.4 ps
+     - ``make flat-timing`` at commit a744840
+   * - port registers from their mean arrival
+     - 30 ps
+     - 14.6 ps
+     - ``make flat-timing`` at commit a744840
+   * - clock skew across the block
+     - 100 ps
+     - 53.0 ps
+     - ``make flat-timing`` at commit a744840
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from a clean build, that is after ``make
+signoff`` has built both levels and run their sign-off, into ``build/handoff/sched_tile`` and
+``build/handoff/sched_top``. It copies what the flow and sign-off have built and builds nothing
+itself, so it stops when a level's sign-off netlist is missing. The table of views, with the
+file, corner and source of each, follows.
+
+Open items and estimates
+------------------------
+
+Neither the top nor the block as a whole is signed off. The top's whole sign-off run 2, at commit
+a744840 on the layout of run H (record "Dispatch stage"), passed 21 checks. It failed routing,
+IR, DRC, LVS, slack and goals, and left electrical and levels open. Slack failed only on a stale
+row of the pending list, since setup and hold passed in every mode and corner. The tile is signed
+off by its whole run 4 at commit fde4340. The items below are those of the sign-off pending list
+(``signoff/pending``) and of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - routing
+     - 222 router violations (143 by the router's own count), end-of-line rules and shorts on M2
+       and M4 in the north strip between x = 120 and 135 um, under the dispatch pins, of which the
+       pin placer had put 203 of 486 in 20 um
+     - 0
+     - run H, record "Dispatch stage"
+   * - LVS
+     - 102 shorts, among those violations
+     - 0
+     - top sign-off run 2
+   * - DRC
+     - 4 spacing markers on M4, under the dispatch pins
+     - 0
+     - top sign-off run 2
+   * - electrical
+     - 9 pins over the slew limit at SS, worst ``scan_out[15]`` at 0.744 ns, then
+       ``scan_out[12]``, because the port buffers of the scan outputs of tiles 4-7 stand beside
+       their clamps at the west and not at the pins on the east edge
+     - 320 ps
+     - top sign-off run 2
+   * - IR, top
+     - 3.75% on ``VDD`` at the workload's power, at the north edge over the west half, with
+       ``VDD_V`` and ``VSS`` passing
+     - 2.0%
+     - top sign-off run 2
+   * - IR, both levels
+     - 5.06% on ``VDD`` and 1.20% on ``VDD_V`` at 1.25 times the workload's power
+     - 3%
+     - ``make ir-report`` on tile run 4 and top run 2
+   * - levels
+     - the tile's run 4 is stale at the top, because the write lane changed the top's RTL that the
+       tile's testbench runs, and a whole tile run on the frozen RTL of commit 8a79814 is owed,
+       estimated at about three hours
+     - a current tile run
+     - tile sign-off run 4
+   * - die area
+     - 81,872 um2 (373.9 x 219.0 um). Three floorplans within the goal did not route, the best
+       at 79,663 um2 (run O2, 2,544 router violations).
+     - 80,000 um2 (goal)
+     - top sign-off run 2, record "Top outline"
+   * - skew between tiles of one half, with derates
+     - 69.2 ps east and 70.6 ps west at SS, 41.4 and 42.5 ps at FF, with the one-cycle wakeup
+       loops at +222.0 ps east and +193.2 ps west
+     - 50 ps in the pending list, 79 ps in the specification
+     - ``make flat-timing`` on tile run 4 and top run 2
+   * - mutants
+     - 29 of 30 caught, and 19 of 20 of the control mutants. Two mutants survive, the
+       vector-domain reset term of tile 4 at its gate and at ``scan_mode``'s term, and the
+       four-state power-down run kills both.
+     - at least 85% and 70%
+     - top sign-off run 2
+   * - whole sign-off
+     - ``make signoff`` was not run end to end from a clean checkout. Its parts took about 4 hours
+       45 minutes in all, with the tile's sign-off (2 hours 51 minutes) beside the top's layout
+       (about 50 minutes), then the top's sign-off (72 minutes) and the project's checks (about
+       15 minutes).
+     - a clean run
+     - tile sign-off run 4, the top's layout of run H, top sign-off run 2
+
+The pending list and the README still hold the skew between tiles of one half to 50 ps, the first
+plan's limit. The specification, section Timing budgets, now derives 79 ps for it from the
+wakeup loop, and the measured figures lie within that.
+
+Two tries at the routing item failed (record "Dispatch stage"). Routing the 259 nets named in the
+violations again ended with 978 violations, and spreading the dispatch pins evenly, slot by slot
+(run I), overflowed the global route. A try at the electrical item outside the flow, with each
+scan output's buffer at its pin, left 13 pins over the limit (worst 1.357 ns).
+
+Two changes to the flow came after these runs, and no recorded run has judged either yet. The
+dispatch pins are now placed again after the first global placement (section Pins), which bears
+on the routing, LVS and DRC items. The bump array's phase was chosen again (section Bumps), which
+bears on both IR items.
