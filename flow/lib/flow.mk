@@ -59,12 +59,14 @@ build/$(1)/$(2).def: build/$(1)/$(2).odb
 $(1)-$(2): build/$(1)/$(2).odb
 endef
 
-# $(1) block, $(2) corner, $(3) its libraries
+# $(1) block, $(2) corner, $(3) the kit's libraries, $(4) the variable that names its blocks' views at that corner.
+# A level with hardened blocks stops without their views, because the model would time the blocks as empty.
 define flow_views
 build/$(1)/abstract/$(1)_$(2).lib: build/$(1)/abstract.inputs
 	@echo "flow: $(1) abstract at the $(2) corner"
+	$(if $(strip $($(1)_MACRO_LEFS)),$(if $(strip $($(4))),,@echo "flow: $(1) has hardened blocks but no $(2) views of them in $(4)"; exit 1))
 	@mkdir -p build/$(1)/abstract
-	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_LIBS="$(3)" FLOW_CORNER=$(2) FLOW_INPUT=build/$(1)/final.odb \
+	@flock build/$(1)/.lock env $$($(1)_ENV) FLOW_LIBS="$(3) $($(4))" FLOW_CORNER=$(2) FLOW_INPUT=build/$(1)/final.odb \
 	  FLOW_OUTPUT=build/$(1)/abstract/$(1) $$(PNR) flow/lib/abstract.tcl > build/$(1)/logs/abstract_$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/abstract_$(2).log; exit 1; }
 	@grep -ah '^flow:' build/$(1)/logs/abstract_$(2).log
@@ -162,11 +164,12 @@ $(1)-routed-picture: doc/images/$(1)_routed.png
 # Abstract and timing models of the final block, each corner in a session of its own
 build/$(1)/abstract.inputs: build/$(1)/final.odb FORCE
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' build/$(1)/final.odb flow/lib/common.tcl tools/layout.tcl flow/lib/abstract.tcl \
-	  $$(wildcard flow/$(1)/setup.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_FAST_LIBS)
+	  $$(wildcard flow/$(1)/setup.tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_FAST_LIBS) \
+	  $$($(1)_MACRO_TYPICAL_LIBS)
 
-$$(eval $$(call flow_views,$(1),slow,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))
-$$(eval $$(call flow_views,$(1),fast,$$(FAST_LIBS) $$($(1)_MACRO_FAST_LIBS)))
-$$(eval $$(call flow_views,$(1),typical,$$(TYPICAL_LIBS) $$($(1)_MACRO_TYPICAL_LIBS)))
+$$(eval $$(call flow_views,$(1),slow,$$(SLOW_LIBS),$(1)_MACRO_LIBS))
+$$(eval $$(call flow_views,$(1),fast,$$(FAST_LIBS),$(1)_MACRO_FAST_LIBS))
+$$(eval $$(call flow_views,$(1),typical,$$(TYPICAL_LIBS),$(1)_MACRO_TYPICAL_LIBS))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1)_slow.lib
 
