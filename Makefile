@@ -39,26 +39,77 @@ check-scripts:
 
 # Hand-off views of both levels: GDS, LEF and Liberty of each corner from the flow, the netlist and
 # SPEF that sign-off extracted from the routed layout, the constraints of each mode and the UPF.
-# It copies what the flow and sign-off have built, and builds nothing.
+# It copies what the flow and sign-off have built, and builds no layout or view, so a missing input
+# stops it with the command that builds the input.
 HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typical fast
+# Sign-off's output; another export of the same layouts can stand in while a level's run is missing
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_LEVELS := sched_tile sched_top
+HANDOFF_MODES := func func_voff scan_shift
+HANDOFF_CORNERS := SS TT FF
+handoff_view_SS := slow
+handoff_view_TT := typical
+handoff_view_FF := fast
 
-handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
-	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/ && \
-	for corner in $(HANDOFF_CORNERS); do cp build/$(1)/abstract/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; done && \
-	cp build/signoff/$(1)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
-	for corner in SS TT FF; do cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done && \
-	cp constraints/$(1)_*.sdc $(HANDOFF_DIR)/$(1)/ && \
-	echo "handoff: $(1) in $(HANDOFF_DIR)/$(1)"
+# Inputs of a level from the flow and from sign-off
+handoff_flow_inputs = build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/abstract/$(1)_$(handoff_view_$(corner)).lib)
+handoff_signoff_inputs = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
 
-.PHONY: handoff
+.PHONY: handoff handoff-inputs handoff-views
+
 handoff:
-	@test -s build/signoff/sched_tile/layout/final.v && test -s build/signoff/sched_top/layout/final.v \
-	  || { echo "handoff: the netlists and SPEF come from each level's sign-off run, which is missing"; exit 1; }
-	@$(call handoff_level,sched_tile)
-	@$(call handoff_level,sched_top)
-	@cp constraints/sched_top.upf $(HANDOFF_DIR)/sched_top/
-	@ls $(HANDOFF_DIR)/*
+	@$(MAKE) --no-print-directory handoff-inputs
+	@$(MAKE) --no-print-directory handoff-views
+
+# Name every missing input and what builds it, and every view older than the layout it should come from
+handoff-inputs:
+	@missing=0; \
+	$(foreach level,$(HANDOFF_LEVELS), \
+	for file in build/$(level)/final.def $(call handoff_flow_inputs,$(level)); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file, which make $(level)-gds $(level)-abstract builds"; missing=$$((missing + 1)); }; \
+	done; \
+	for file in $(call handoff_signoff_inputs,$(level)); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file, which signoff run signoff/$(level).toml writes"; missing=$$((missing + 1)); }; \
+	done; \
+	for file in $(call handoff_flow_inputs,$(level)) $(call handoff_signoff_inputs,$(level)); do \
+	  [ ! -e $$file ] || [ ! $$file -ot build/$(level)/final.def ] \
+	    || { echo "handoff: $$file is older than build/$(level)/final.def, so it is of an earlier layout"; missing=$$((missing + 1)); }; \
+	done;) \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+	  constraints/sched_top.upf $(sched_top_MACRO_LEFS) $(sched_top_MACRO_LIBS); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file"; missing=$$((missing + 1)); }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "handoff: $$missing inputs missing or stale, nothing handed off"; exit 1; }; \
+	echo "handoff: every input of both levels is there"
+
+# Copy a view under its hand-off name: $(1) copy, $(2) original.
+# The flow's outputs are named by their absolute path, so that make goes by their dates without
+# their rules, whose content stamps would run again any stage that changed since.
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@.new && mv $$@.new $$@
+	@echo "handoff: $$@ from $$<"
+
+HANDOFF_FILES += $(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(abspath build/$(level)/final.gds))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).lef,$(abspath build/$(level)/abstract/$(level).lef))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v)) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib,$(abspath build/$(level)/abstract/$(level)_$(handoff_view_$(corner)).lib))) \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sched_top.upf))
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc))))
+
+handoff-views: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
 
 # Sign-off from a clean checkout: the tile to GDS, then the tile's sign-off run beside the top's
 # layout, which needs only the tile's views, then the top's sign-off run and the project's own
