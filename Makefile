@@ -38,10 +38,11 @@ check-scripts:
 	@echo "check-scripts: every check passed its good case and failed its bad one"
 
 # Hand-off views of both levels: GDS, LEF and Liberty of each corner from the flow, the netlist and
-# SPEF that sign-off extracted from the routed layout, the constraints of each mode and the UPF.
-# It copies what the flow and sign-off have built, and builds no layout or view, so a missing input
-# stops it with the command that builds the input.
+# SPEF that sign-off extracted from the routed layout, standalone constraints of each mode and the UPF.
+# It copies what the flow and sign-off have built and resolves the constraints, and builds no layout
+# or view, so a missing input stops it with the command that builds the input.
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
 # Sign-off's output; another export of the same layouts can stand in while a level's run is missing
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_LEVELS := sched_tile sched_top
@@ -105,8 +106,35 @@ $(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sched_top.upf))
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc))))
+# Standalone constraints of a mode: $(1) level, $(2) mode, $(3) LEF and $(4) slow Liberty of its blocks.
+# The helper that the constraints source resolves the port budgets' reference on the level's sign-off
+# netlist and SS parasitics in openroad, as sign-off reads them, and is written into a copy. A second
+# session reads the copy alone and must give the same constraints.
+HANDOFF_OPENROAD = $(OPENROAD) -threads 4
+handoff_sdc_env = HANDOFF_DESIGN=$(1) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=SS \
+  HANDOFF_LEFS="$(LEFS) $(3)" HANDOFF_LIBS="$(SLOW_LIBS) $(4)" HANDOFF_BLOCK_LIBS="$(4)" \
+  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/$(1)/layout/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef \
+  HANDOFF_SOURCE_READ=$(HANDOFF_WORK)/$(1)_$(2)_source_read.sdc
+
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.tcl \
+  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(abspath $(3) $(4))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@for step in write check; do \
+	  HANDOFF_STEP=$$$$step $(call handoff_sdc_env,$(1),$(2),$(3),$(4)) \
+	  HANDOFF_OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).sdc HANDOFF_OUTPUT_READ=$(HANDOFF_WORK)/$(1)_$(2)_read.sdc \
+	  $$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log; exit 1; }; \
+	  grep -a '^handoff:' $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log; \
+	done
+	@cp $(HANDOFF_WORK)/$(1)_$(2).sdc $$@
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
+endef
+
+$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sdc,sched_tile,$(mode),,)) \
+  $(eval $(call handoff_sdc,sched_top,$(mode),$(sched_top_MACRO_LEFS),$(sched_top_MACRO_LIBS))))
 
 handoff-views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)

@@ -7,7 +7,7 @@ FLAT_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_
 FLAT_LIBS_SS = $(SLOW_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS)
 
-.PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad
+.PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad handoff-sdc-bad
 
 # $(1) level, $(2) its flow stages from the first that has a clock tree, $(3) views of its blocks.
 # A level's sign-off netlist and parasitics are taken where they exist, else the latest stage of its
@@ -96,3 +96,21 @@ ir_case = echo "ir-report-bad: $(1) with ir_top_case.json should $(2)"; \
 ir-report-bad:
 	@$(call ir_case,ir_tile_good.json,pass)
 	@$(call ir_case,ir_tile_bad.json,fail)
+
+# The comparison of a standalone copy with its source, on a copy of the tile's whose reference is moved
+# to another register, which must fail
+HANDOFF_SDC_BAD = $(HANDOFF_WORK)/bad/sched_tile_func.sdc
+
+handoff-sdc-bad:
+	@test -s $(HANDOFF_DIR)/sched_tile/sched_tile_func.sdc || { echo "handoff-sdc-bad: make handoff first"; exit 2; }
+	@mkdir -p $(dir $(HANDOFF_SDC_BAD))
+	@echo "handoff-sdc-bad: sched_tile_func.sdc with its reference moved to reset\$$_DFF_P_/CLK, should fail"
+	@sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {reset$$_DFF_P_/CLK}]|' \
+	  $(HANDOFF_DIR)/sched_tile/sched_tile_func.sdc > $(HANDOFF_SDC_BAD)
+	@grep -q 'reset\$$_DFF_P_/CLK' $(HANDOFF_SDC_BAD)
+	@HANDOFF_STEP=check $(call handoff_sdc_env,sched_tile,func,,) HANDOFF_OUTPUT=$(HANDOFF_SDC_BAD) \
+	  HANDOFF_OUTPUT_READ=$(basename $(HANDOFF_SDC_BAD))_read.sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(basename $(HANDOFF_SDC_BAD)).log 2>&1; \
+	status=$$?; \
+	grep -a '^handoff:' $(basename $(HANDOFF_SDC_BAD)).log; \
+	test $$status -eq 1 && grep -aq '^handoff: FAIL .* lines other than' $(basename $(HANDOFF_SDC_BAD)).log
