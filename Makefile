@@ -63,6 +63,7 @@ handoff_signoff_inputs = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
 handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-check
 
 # Name every missing input and what builds it, and every view older than the layout it should come from
 handoff-inputs:

@@ -7,7 +7,7 @@ FLAT_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_
 FLAT_LIBS_SS = $(SLOW_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS)
 
-.PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad handoff-sdc-bad
+.PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad handoff-sdc-bad handoff-check handoff-check-bad
 
 # $(1) level, $(2) its flow stages from the first that has a clock tree, $(3) views of its blocks.
 # A level's sign-off netlist and parasitics are taken where they exist, else the latest stage of its
@@ -114,3 +114,37 @@ handoff-sdc-bad:
 	status=$$?; \
 	grep -a '^handoff:' $(basename $(HANDOFF_SDC_BAD)).log; \
 	test $$status -eq 1 && grep -aq '^handoff: FAIL .* lines other than' $(basename $(HANDOFF_SDC_BAD)).log
+
+# Timing of the handed-off top at SS from a hand-off folder alone: $(1) folder, $(2) log.
+# The run's status goes through a file, so that its progress can show while it runs.
+handoff_check = ( HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_BLOCK_LIBS=$(1)/sched_tile/sched_tile_SS.lib \
+	  HANDOFF_NETLIST=$(1)/sched_top/sched_top.v HANDOFF_SPEF=$(1)/sched_top/sched_top_SS.spef \
+	  HANDOFF_SDC=$(1)/sched_top/sched_top_func.sdc sta -no_init -no_splash -threads 4 -exit scripts/handoff_timing.tcl; \
+	  echo $$? > $(2).status ) 2>&1 | tee $(2) | grep -a --line-buffered '^handoff-check:'; \
+	status=$$(cat $(2).status)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK)/logs/check.log); exit $$status
+
+# The same run on copies of the hand-off folder with one view missing or wrong, each of which must fail
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff_bad = rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1) && cp -rs $(abspath $(HANDOFF_DIR))/. $(HANDOFF_BAD)/$(1)/ && \
+	echo "handoff-check-bad: $(2), should fail with $(3)"
+
+handoff-check-bad:
+	@test -s $(HANDOFF_DIR)/sched_top/sched_top_func.sdc || { echo "handoff-check-bad: make handoff first"; exit 2; }
+	@$(call handoff_bad,no_tile_lib,the tile's Liberty removed,cannot read); \
+	rm $(HANDOFF_BAD)/no_tile_lib/sched_tile/sched_tile_SS.lib; \
+	$(call handoff_check,$(HANDOFF_BAD)/no_tile_lib,$(HANDOFF_BAD)/no_tile_lib.log); \
+	test $$status -eq 2 && grep -aq '^handoff-check: FAIL cannot read .*sched_tile_SS.lib' $(HANDOFF_BAD)/no_tile_lib.log
+	@$(call handoff_bad,top_lib,the top's Liberty in place of the tile's,unlinked cells); \
+	ln -sf $(abspath $(HANDOFF_DIR))/sched_top/sched_top_SS.lib $(HANDOFF_BAD)/top_lib/sched_tile/sched_tile_SS.lib; \
+	$(call handoff_check,$(HANDOFF_BAD)/top_lib,$(HANDOFF_BAD)/top_lib.log); \
+	test $$status -eq 1 && grep -aq '^handoff-check: FAIL unlinked cells: u_tile_' $(HANDOFF_BAD)/top_lib.log
+	@$(call handoff_bad,no_cpl_delay,the constraints without the completion inputs' delays,unconstrained endpoints); \
+	grep -v 'cpl_valid\* cpl_tag\*' $(HANDOFF_DIR)/sched_top/sched_top_func.sdc > $(HANDOFF_BAD)/no_cpl_delay/sched_top/sched_top_func.sdc.new; \
+	mv $(HANDOFF_BAD)/no_cpl_delay/sched_top/sched_top_func.sdc.new $(HANDOFF_BAD)/no_cpl_delay/sched_top/sched_top_func.sdc; \
+	$(call handoff_check,$(HANDOFF_BAD)/no_cpl_delay,$(HANDOFF_BAD)/no_cpl_delay.log); \
+	test $$status -eq 1 && grep -aq '^handoff-check: FAIL unconstrained endpoints' $(HANDOFF_BAD)/no_cpl_delay.log
+	@echo "handoff-check-bad: every bad hand-off folder failed as it should"
