@@ -108,9 +108,9 @@ $(foreach level,$(HANDOFF_LEVELS), \
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sched_top.upf))
 
 # Standalone constraints of a mode: $(1) level, $(2) mode, $(3) LEF and $(4) slow Liberty of its blocks.
-# The helper that the constraints source resolves the port budgets' reference on the level's sign-off
-# netlist and SS parasitics in openroad, as sign-off reads them, and is written into a copy. A second
-# session reads the copy alone and must give the same constraints.
+# The at_mean_arrival that the constraints take from sign-off resolves the port budgets' reference on
+# the level's sign-off netlist and SS parasitics in openroad, as sign-off reads them, and its result is
+# written into a copy. A second session reads the copy alone and must give the same constraints.
 HANDOFF_OPENROAD = $(OPENROAD) -threads 4
 handoff_sdc_env = HANDOFF_DESIGN=$(1) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=SS \
   HANDOFF_LEFS="$(LEFS) $(3)" HANDOFF_LIBS="$(SLOW_LIBS) $(4)" HANDOFF_BLOCK_LIBS="$(4)" \
