@@ -38,27 +38,107 @@ check-scripts:
 	@echo "check-scripts: every check passed its good case and failed its bad one"
 
 # Hand-off views of both levels: GDS, LEF and Liberty of each corner from the flow, the netlist and
-# SPEF that sign-off extracted from the routed layout, the constraints of each mode and the UPF.
-# It copies what the flow and sign-off have built, and builds nothing.
+# SPEF that sign-off extracted from the routed layout, standalone constraints of each mode and the UPF.
+# It copies what the flow and sign-off have built and resolves the constraints, and builds no layout
+# or view, so a missing input stops it with the command that builds the input.
 HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typical fast
+HANDOFF_WORK := build/handoff_work
+# Sign-off's output; another export of the same layouts can stand in while a level's run is missing
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_LEVELS := sched_tile sched_top
+HANDOFF_MODES := func func_voff scan_shift
+HANDOFF_CORNERS := SS TT FF
+handoff_view_SS := slow
+handoff_view_TT := typical
+handoff_view_FF := fast
 
-handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
-	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/ && \
-	for corner in $(HANDOFF_CORNERS); do cp build/$(1)/abstract/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/ || exit 1; done && \
-	cp build/signoff/$(1)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
-	for corner in SS TT FF; do cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done && \
-	cp constraints/$(1)_*.sdc $(HANDOFF_DIR)/$(1)/ && \
-	echo "handoff: $(1) in $(HANDOFF_DIR)/$(1)"
+# Inputs of a level from the flow and from sign-off
+handoff_flow_inputs = build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/abstract/$(1)_$(handoff_view_$(corner)).lib)
+handoff_signoff_inputs = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
 
-.PHONY: handoff
+.PHONY: handoff handoff-inputs handoff-views
+
 handoff:
-	@test -s build/signoff/sched_tile/layout/final.v && test -s build/signoff/sched_top/layout/final.v \
-	  || { echo "handoff: the netlists and SPEF come from each level's sign-off run, which is missing"; exit 1; }
-	@$(call handoff_level,sched_tile)
-	@$(call handoff_level,sched_top)
-	@cp constraints/sched_top.upf $(HANDOFF_DIR)/sched_top/
-	@ls $(HANDOFF_DIR)/*
+	@$(MAKE) --no-print-directory handoff-inputs
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+# Name every missing input and what builds it, and every view older than the layout it should come from
+handoff-inputs:
+	@missing=0; \
+	$(foreach level,$(HANDOFF_LEVELS), \
+	for file in build/$(level)/final.def $(call handoff_flow_inputs,$(level)); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file, which make $(level)-gds $(level)-abstract builds"; missing=$$((missing + 1)); }; \
+	done; \
+	for file in $(call handoff_signoff_inputs,$(level)); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file, which signoff run signoff/$(level).toml writes"; missing=$$((missing + 1)); }; \
+	done; \
+	for file in $(call handoff_flow_inputs,$(level)) $(call handoff_signoff_inputs,$(level)); do \
+	  [ ! -e $$file ] || [ ! $$file -ot build/$(level)/final.def ] \
+	    || { echo "handoff: $$file is older than build/$(level)/final.def, so it is of an earlier layout"; missing=$$((missing + 1)); }; \
+	done;) \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+	  constraints/sched_top.upf $(sched_top_MACRO_LEFS) $(sched_top_MACRO_LIBS); do \
+	  [ -s $$file ] || { echo "handoff: missing $$file"; missing=$$((missing + 1)); }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "handoff: $$missing inputs missing or stale, nothing handed off"; exit 1; }; \
+	echo "handoff: every input of both levels is there"
+
+# Copy a view under its hand-off name: $(1) copy, $(2) original.
+# The flow's outputs are named by their absolute path, so that make goes by their dates without
+# their rules, whose content stamps would run again any stage that changed since.
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@.new && mv $$@.new $$@
+	@echo "handoff: $$@ from $$<"
+
+HANDOFF_FILES += $(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(abspath build/$(level)/final.gds))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).lef,$(abspath build/$(level)/abstract/$(level).lef))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v)) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib,$(abspath build/$(level)/abstract/$(level)_$(handoff_view_$(corner)).lib))) \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sched_top.upf))
+
+# Standalone constraints of a mode: $(1) level, $(2) mode, $(3) LEF and $(4) slow Liberty of its blocks.
+# The at_mean_arrival that the constraints take from sign-off resolves the port budgets' reference on
+# the level's sign-off netlist and SS parasitics in openroad, as sign-off reads them, and its result is
+# written into a copy. A second session reads the copy alone and must give the same constraints.
+HANDOFF_OPENROAD = $(OPENROAD) -threads 4
+handoff_sdc_env = HANDOFF_DESIGN=$(1) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=SS \
+  HANDOFF_LEFS="$(LEFS) $(3)" HANDOFF_LIBS="$(SLOW_LIBS) $(4)" HANDOFF_BLOCK_LIBS="$(4)" \
+  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/$(1)/layout/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef \
+  HANDOFF_SOURCE_READ=$(HANDOFF_WORK)/$(1)_$(2)_source_read.sdc
+
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.tcl \
+  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(abspath $(3) $(4))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@for step in write check; do \
+	  HANDOFF_STEP=$$$$step $(call handoff_sdc_env,$(1),$(2),$(3),$(4)) \
+	  HANDOFF_OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).sdc HANDOFF_OUTPUT_READ=$(HANDOFF_WORK)/$(1)_$(2)_read.sdc \
+	  $$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log; exit 1; }; \
+	  grep -a '^handoff:' $(HANDOFF_WORK)/logs/$(1)_$(2)_$$$$step.log; \
+	done
+	@cp $(HANDOFF_WORK)/$(1)_$(2).sdc $$@
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
+endef
+
+$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sdc,sched_tile,$(mode),,)) \
+  $(eval $(call handoff_sdc,sched_top,$(mode),$(sched_top_MACRO_LEFS),$(sched_top_MACRO_LIBS))))
+
+handoff-views: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
 
 # Sign-off from a clean checkout: the tile to GDS, then the tile's sign-off run beside the top's
 # layout, which needs only the tile's views, then the top's sign-off run and the project's own
