@@ -9,9 +9,11 @@ sched_top_SDC = constraints/sched_top_func.sdc
 sched_top_TILE_LEF ?= build/sched_tile/abstract/sched_tile.lef
 sched_top_TILE_LIB ?= build/sched_tile/abstract/sched_tile_slow.lib
 sched_top_TILE_FAST_LIB ?= build/sched_tile/abstract/sched_tile_fast.lib
+sched_top_TILE_TYPICAL_LIB ?= build/sched_tile/abstract/sched_tile_typical.lib
 sched_top_MACRO_LEFS = $(sched_top_TILE_LEF)
 sched_top_MACRO_LIBS = $(sched_top_TILE_LIB)
 sched_top_MACRO_FAST_LIBS = $(sched_top_TILE_FAST_LIB)
+sched_top_MACRO_TYPICAL_LIBS = $(sched_top_TILE_TYPICAL_LIB)
 sched_top_MACRO_GDS = build/sched_tile/final.gds
 
 # First placement that places the dispatch pins again over their cells
