@@ -1,5 +1,5 @@
 name,figure,value
-sched_tile,bench_dispatch_to_issue_cycles,5
+sched_tile,bench_dispatch_to_issue_cycles,6
 sched_tile,bench_dispatched_per_cycle,6
 sched_tile,bench_peak_issued_per_cycle,8
 sched_tile,bench_wakeup_gap_cross_half,2
@@ -11,7 +11,7 @@ sched_tile,excepted_endpoints,0
 sched_tile,exceptions,2
 sched_tile,hold_slack_ns,0.006399
 sched_tile,period_ns,1.176
-sched_tile,power_mw,7.85015
+sched_tile,power_mw,7.85691
 sched_tile,setup_slack_ns,0.042463
 sched_tile,synth_cells,21365
 sched_tile,timed_endpoints,23367
