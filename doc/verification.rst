@@ -1141,7 +1141,54 @@ A session takes under a minute on four threads for the 241,195 cells of the bloc
 Results
 ~~~~~~~
 
-The last run, C, took both levels from their sign-off outputs (``build/signoff/sched_tile`` of the
+The last run, D, was made at commit cbde047 on the sign-off outputs of the tile's whole run 5
+and the top's whole run 3, the top routed as run K of the record "Top closure". Every group of
+paths passed in all three modes at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 10 10
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - result
+   * - worst setup / hold, all modes
+     - +12.6 / +11.6 ps
+     - +262.4 / +6.4 ps
+     - 0
+     - pass
+   * - wakeup loop, east / west half
+     - +219.0 / +187.0 ps
+     - +621.4 / +598.4 ps
+     - 0
+     - pass
+   * - other half's copies into the west / east half
+     - +160.2 / +161.2 ps
+     - +617.5 / +599.3 ps
+     - 0
+     - pass
+   * - skew across the block
+     - 50.4 ps
+     - 43.7 ps
+     - 100 ps
+     - pass
+   * - skew between tiles of the east / west half, with derates
+     - 70.2 / 71.6 ps
+     - 42.1 / 43.3 ps
+     - 79 ps
+     - pass
+   * - port registers from their mean
+     - 27.2 ps
+     - 22.4 ps
+     - 30 ps
+     - pass
+
+The worst hold, 6.4 ps at FF, lies inside the tiles (``u_tile_7``, an age-matrix scan input), as
+in the tile's own sign-off. The runs below are kept for their diagnosis.
+
+Run C took both levels from their sign-off outputs (``build/signoff/sched_tile`` of the
 tile's whole run 3 and ``build/signoff/sched_top`` of the top's whole run 1), so both levels' wires
 are extracted. It was run at commit 042dca5 on the top routed at commit e072cc0.
 

@@ -29,6 +29,7 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_signoff_32``  timing, own run      +42.5 ps  0    +6.4 ps                            3,884 um2
 ``tile_signoff_32``  sign-off, run 3      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_signoff_32``  sign-off, run 4      +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``tile_signoff_32``  sign-off, run 5      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
 Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
@@ -81,6 +82,15 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``dispatch_stage``      eco, H                                                       222
 ``dispatch_stage``      final, H      +15.9 ps   0            +15.1 ps               222        5,901 um2
 ``top_signoff``         sign-off 2    +13.3 ps   0            +14.6 ps               4          5,901 um2
+``top_closure``         repaired, J   -206.8 ps  -28,466 ps   +5.6 ps   6,303 trk
+``top_closure``         repaired, K   +5.7 ps    0            +14.6 ps  5,062 trk
+``top_closure``         route, K                                                     0
+``top_closure``         eco 1, K      -35.7 ps   -59.9 ps     +15.4 ps               0
+``top_closure``         final, K      +29.2 ps   0            +15.4 ps               0
+``top_closure``         pre-sign-off  +20.4 ps   0            +14.9 ps               0
+``top_closure``         repaired, O4  -28.4 ps   -195.7 ps    +16.9 ps  9,959 trk
+``top_closure``         route, O4                                                    3,368
+``top_closure``         repaired, O5  -309.5 ps  -66,456 ps   +7.2 ps   15,816 trk
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of

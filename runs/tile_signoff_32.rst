@@ -174,3 +174,27 @@ as stale, although the tile's own RTL and layout did not change::
 
 A whole run of the tile on the frozen RTL of the write lane is owed before the
 top's levels check can pass.
+
+Whole run 5
+-----------
+
+At commit d3a9843, on the same tile layout and the frozen RTL of commit 8a79814
+(with the write lane), the whole sign-off ran as
+``signoff run signoff/sched_tile.toml -j 6 --record`` from 08:52 to 10:58,
+2 hours 6 minutes, beside layout runs of the top. An earlier start of the same
+run at commit 422d4c5 ended unfinished with its working session::
+
+   PASS  bench        13 of 13 items passed, 926 s
+   PASS  slack        45 of 45 items passed, 980 s
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 1304 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   PASS  sdc          29 of 29 items passed, 7400 s
+   SIGNOFF PASS sched_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +42.5 ps at SS and hold +6.4 ps at FF in all three modes, as in run 4.
+The static drop is 0.30% of VDD, the power 7.857 mW at the workload, coverage
+100% of lines and branches, and 30 of 30 and 20 of 20 mutants are caught. Two
+recorded figures changed from run 4 in ``runs/signoff.csv``: dispatch to issue
+is 6 cycles with the write lane (5 before), and the power 7.857 mW (7.850). The
+top's levels check reads this run.
