@@ -21,8 +21,11 @@ def main():
     else:
         masters = list(layout.read_netlist(arguments.design).values())
 
-    # Count every cell but taps and fill
-    cells = [m for m in masters if layout.cell_kind(m) != "physical"]
+    # Count every cell but taps, fill and hardened blocks, which are checked on their own
+    blocks = [m for m in masters if m in macros and macros[m].kind == "BLOCK"]
+    if blocks:
+        print(f"vt share: {len(blocks)} hardened blocks left out ({', '.join(sorted(set(blocks)))})")
+    cells = [m for m in masters if layout.cell_kind(m) != "physical" and m not in blocks]
     if not cells:
         raise ValueError("no cells found")
     unknown = sorted({m for m in cells if layout.threshold(m) is None})
