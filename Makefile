@@ -144,28 +144,10 @@ handoff-views: $(HANDOFF_FILES)
 # layout, which needs only the tile's views, then the top's sign-off run and the project's own
 # checks. Every step runs, each prints its wall time, and the last line counts those that failed.
 SIGNOFF_CORES ?= 6
-SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-placed power-down reset-x scan-shift probe flat-timing ir-report
+SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final power-down reset-x scan-shift probe flat-timing ir-report
 SIGNOFF_LOG_DIR := build/logs
 
 .PHONY: signoff
+# The steps stand in a script of their own, so that make -n signoff prints them and runs none
 signoff:
-	@mkdir -p $(SIGNOFF_LOG_DIR); \
-	failed=0; \
-	start=$$(date +%s); \
-	echo "signoff: $(MAKE) sched_tile-gds sched_tile-abstract"; \
-	$(MAKE) sched_tile-gds sched_tile-abstract || { echo "signoff: failed: the tile's layout"; failed=$$((failed + 1)); }; \
-	echo "signoff: the tile's sign-off run beside the top's layout"; \
-	signoff run signoff/sched_tile.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOG_DIR)/signoff_sched_tile.log 2>&1 & tile_run=$$!; \
-	$(MAKE) sched_top-gds || { echo "signoff: failed: the top's layout"; failed=$$((failed + 1)); }; \
-	echo "signoff: the top's layout done after $$(( ($$(date +%s) - start) / 60 )) min"; \
-	wait $$tile_run || { echo "signoff: failed: the tile's sign-off run"; failed=$$((failed + 1)); }; \
-	tail -1 $(SIGNOFF_LOG_DIR)/signoff_sched_tile.log; \
-	echo "signoff: the tile's sign-off run done after $$(( ($$(date +%s) - start) / 60 )) min"; \
-	for step in "signoff run signoff/sched_top.toml -j $(SIGNOFF_CORES)" \
-	            $(foreach check,$(SIGNOFF_CHECKS),"$(MAKE) $(check)"); do \
-	  echo "signoff: $$step"; \
-	  $$step || { echo "signoff: failed: $$step"; failed=$$((failed + 1)); }; \
-	  echo "signoff: done after $$(( ($$(date +%s) - start) / 60 )) min"; \
-	done; \
-	echo "signoff: $$failed steps failed in $$(( ($$(date +%s) - start) / 60 )) min"; \
-	test $$failed -eq 0
+	@SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_LOG_DIR=$(SIGNOFF_LOG_DIR) SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" scripts/signoff.sh

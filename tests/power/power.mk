@@ -14,7 +14,7 @@ ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-fault reset-x
+.PHONY: check-clamps check-clamps-placed check-clamps-final check-clamps-fault power-down power-down-fault reset-x
 
 # Clamps of the synthesized top
 check-clamps: $(POWER_NETLIST)
@@ -27,6 +27,10 @@ check-clamps-placed: $(POWER_PLACED)
 		$(OPENROAD) tests/power/write_netlist.tcl > $(POWER_DIR)/write_netlist.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/write_netlist.log; exit 1; }
 	@python3 scripts/check_clamps.py $(POWER_DIR)/sched_top_placed.v --lef $(LEFS) $(POWER_TILE_LEF)
+
+# Clamps of the final top
+check-clamps-final:
+	@$(MAKE) --no-print-directory check-clamps-placed POWER_PLACED=build/sched_top/final.def
 
 # The clamp check passes its good case and fails the bad ones and the top with one clamp bypassed
 clamp_case = echo "check-clamps-fault: $(1) should $(2)"; \
