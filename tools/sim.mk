@@ -21,5 +21,8 @@ POPPY_FLAGS := --build-threads $(SIM_THREADS) --threads 1 --timescale $(SIM_TIME
 # four_state_run FOLDER TOP FILES PLUSARGS
 four_state_run = $(POPPY) sim $(POPPY_FLAGS) --cache $(1) --top $(2) $(3) $(4)
 
+# four_state_define NAME, among the FILES of four_state_run
+four_state_define = +define+$(1)
+
 # The four-state simulator's message for a failed assertion
 FOUR_STATE_ASSERT_FAILED := ProcAssertFail
