@@ -375,6 +375,7 @@ module power_tb;
     end else begin
       $display("%0d errors", errors);
       $display("POWER FAIL %s", first_error);
+      $error("the run failed with %0d errors", errors);
     end
   endtask
 
