@@ -159,6 +159,11 @@ module power_tb;
     int unknown_cycles;
     int vector_issues;
     int left_unknown;
+    int woken;
+    int first_credit;
+    int first_sent;
+    int first_issue;
+    logic [OP_W-1:0] word;
     logic [PORTS-1:0] expect_crd;
     logic [PORTS-1:0] expect_valid;
     logic [WORD_W-1:0] expect_word[PORTS];
@@ -214,6 +219,10 @@ module power_tb;
     filled = 0;
     unknown_cycles = 0;
     vector_issues = 0;
+    woken = -1;
+    first_credit = -1;
+    first_sent = -1;
+    first_issue = -1;
 
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
       if (cycle > 0) begin
@@ -245,6 +254,14 @@ module power_tb;
           "d": begin
             disp_valid[record_first[pointer]] = 1'b1;
             disp_op[record_first[pointer] * OP_W +: OP_W] = op_word[record_second[pointer]];
+            word = op_word[record_second[pointer]];
+            if (record_first[pointer] == CONFIG_SLOT && word[OP_CONFIG]) begin
+              if (rail_on >= 0 && woken < 0) begin
+                woken = cycle;
+              end
+            end else if (woken >= 0 && first_sent < 0 && word[OP_PORT_LSB +: $clog2(PORTS)] >= HALF) begin
+              first_sent = cycle;
+            end
           end
           "c": begin
             cpl_valid[record_first[pointer]] = 1'b1;
@@ -265,6 +282,20 @@ module power_tb;
           default: ;
         endcase
         pointer++;
+      end
+
+      // Note when the woken ports get credits and traffic
+      if (woken >= 0 && first_credit < 0 && expect_crd[PORTS-1:HALF] != '0) begin
+        first_credit = cycle;
+      end
+      if (cycle == woken) begin
+        $display("cycle %0d: packet that wakes ports 4-7", cycle);
+      end
+      if (cycle == first_credit) begin
+        $display("cycle %0d: first credit of ports 4-7 expected (packet + %0d)", cycle, cycle - woken);
+      end
+      if (cycle == first_sent) begin
+        $display("cycle %0d: first operation sent to ports 4-7 (packet + %0d)", cycle, cycle - woken);
       end
 
       // Switch the vector rail: every flop and output of tiles 4-7 unknown while it is off
@@ -319,6 +350,9 @@ module power_tb;
           end
           if (p >= HALF && rail_on >= 0 && iss_valid[p] === 1'b1) begin
             vector_issues++;
+            if (first_issue < 0) begin
+              first_issue = cycle;
+            end
           end
         end
       end
@@ -369,6 +403,10 @@ module power_tb;
       $display("FIGURE unknown_tile_output_cycles %0d", unknown_cycles);
       $display("FIGURE vector_issues_after_power_up %0d", vector_issues);
       $display("FIGURE vector_variables_unknown_at_end %0d", left_unknown);
+      $display("FIGURE wake_packet_cycle %0d", woken);
+      $display("FIGURE first_vector_credit_cycle %0d", first_credit);
+      $display("FIGURE first_vector_send_cycle %0d", first_sent);
+      $display("FIGURE first_vector_issue_cycle %0d", first_issue);
     end
     if (errors == 0) begin
       $display("POWER PASS");
