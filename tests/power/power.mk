@@ -14,7 +14,8 @@ ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-fault reset-x
+.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-fault reset-x \
+	power-netlists power-down-netlist power-down-netlist-fault
 
 # Clamps of the synthesized top
 check-clamps: $(POWER_NETLIST)
@@ -73,7 +74,7 @@ power-down: $(POWER_FILES) $(POWER_DIR)/power.vec
 
 # The same with the clamps forced open, or with the rail off too early, must fail
 power_caught = test $$status -ne 0 && grep -q "^POWER FAIL cycle [0-9]* .*unknown" $(POWER_DIR)/$(1).log \
-	&& echo "power-down-fault: caught: $$(grep '^POWER FAIL' $(POWER_DIR)/$(1).log)"
+	&& echo "$@: caught: $$(grep '^POWER FAIL' $(POWER_DIR)/$(1).log)"
 
 power-down-fault: $(POWER_FILES) $(POWER_DIR)/power.vec $(POWER_DIR)/early/power.vec
 	@echo "power-down-fault: clamps forced open while the rail is off should fail"
@@ -85,3 +86,70 @@ power-down-fault: $(POWER_FILES) $(POWER_DIR)/power.vec $(POWER_DIR)/early/power
 reset-x: $(POWER_FILES) $(POWER_DIR)/reset_x.vec
 	@$(call power_sim,reset_x,reset_x,reset_x); \
 	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/reset_x.log | tail -1 | grep -q "^POWER PASS$$"
+
+# Gate-level netlists of both levels: sign-off's netlist where it is not older than the level's final
+# database, else one written from that database
+POWER_NETLIST_DIR := $(POWER_DIR)/netlist
+power_signoff_netlist = $(shell test -f build/signoff/$(1)/layout/final.v \
+	&& { test ! -f build/$(1)/final.odb || test ! build/signoff/$(1)/layout/final.v -ot build/$(1)/final.odb; } \
+	&& echo build/signoff/$(1)/layout/final.v)
+POWER_TILE_GATES ?= $(call power_signoff_netlist,sched_tile)
+POWER_TOP_GATES ?= $(call power_signoff_netlist,sched_top)
+POWER_TILE_DB ?= build/sched_tile/final.odb
+POWER_TOP_DB ?= build/sched_top/final.odb
+
+# power_gates LEVEL NETLIST DATABASE: copy the netlist, or write one from the database
+power_gates = if [ -n "$(2)" ]; then \
+	  echo "power-netlists: $(1) from $(2)"; cp $(2) $(POWER_NETLIST_DIR)/$(1).v; \
+	elif [ -f "$(3)" ]; then \
+	  echo "power-netlists: $(1) written from $(3)"; \
+	  SCAN_DB=$(3) SCAN_NETLIST=$(POWER_NETLIST_DIR)/$(1).v $(PNR) tests/scan/write_netlist.tcl \
+	    > $(POWER_NETLIST_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(POWER_NETLIST_DIR)/$(1)_netlist.log; exit 1; }; \
+	else \
+	  echo "power-netlists: neither a netlist nor $(3) for $(1)"; exit 1; \
+	fi
+
+# Netlists, cell models and flop lists of the gate-level run
+power-netlists:
+	@mkdir -p $(POWER_NETLIST_DIR)
+	@$(call power_gates,sched_tile,$(POWER_TILE_GATES),$(POWER_TILE_DB))
+	@$(call power_gates,sched_top,$(POWER_TOP_GATES),$(POWER_TOP_DB))
+	@python3 tests/scan/cells.py --libs $(SLOW_LIBS) --netlists $(POWER_NETLIST_DIR)/sched_tile.v \
+		$(POWER_NETLIST_DIR)/sched_top.v --skip sched_tile --out $(POWER_NETLIST_DIR)/cells.v
+	@python3 tests/power/netlist_flops.py --top-netlist $(POWER_NETLIST_DIR)/sched_top.v \
+		--tile-netlist $(POWER_NETLIST_DIR)/sched_tile.v --cells $(POWER_NETLIST_DIR)/cells.v \
+		--out $(POWER_NETLIST_DIR)/power_flops.sv
+
+# power_netlist_sim FOLDER VECTORS LOG PLUSARGS: the testbench on the netlists in FOLDER
+power_netlist_sim = start=$$(date +%s); \
+	$(call four_state_run,$(1)/four_state,power_tb,$(call four_state_define,POWER_NETLIST) rtl/sched_pkg.sv \
+	$(POWER_NETLIST_DIR)/cells.v $(POWER_NETLIST_DIR)/sched_tile.v $(1)/sched_top.v $(1)/power_flops.sv \
+	tests/power/power_tb.sv,+mode=power +vectors=$(POWER_DIR)/$(2).vec +period_ns=$(POWER_PERIOD) $(4)) \
+	> $(POWER_DIR)/$(3).log 2>&1; \
+	status=$$?; grep -E "^(netlist:|cycle [0-9]+:|ERROR cycle|FIGURE|POWER)" $(POWER_DIR)/$(3).log | head -40; \
+	echo "$@: $(3) built and ran in $$(( $$(date +%s) - start )) s"
+
+# The power-down run on the gate-level netlists of both levels
+power-down-netlist: power-netlists $(POWER_DIR)/power.vec
+	@$(call power_netlist_sim,$(POWER_NETLIST_DIR),power,netlist_power_down); \
+	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/netlist_power_down.log | tail -1 | grep -q "^POWER PASS$$"
+
+# The same with the clamps forced open, with one clamp bypassed, or with the rail off too early, must fail
+power-down-netlist-fault: power-netlists $(POWER_DIR)/power.vec $(POWER_DIR)/early/power.vec
+	@echo "power-down-netlist-fault: clamps forced open while the rail is off should fail"
+	@$(call power_netlist_sim,$(POWER_NETLIST_DIR),power,netlist_open_clamps,+fault=open_clamps); \
+	$(call power_caught,netlist_open_clamps)
+	@echo "power-down-netlist-fault: the top with one clamp bypassed should fail"
+	@mkdir -p $(POWER_NETLIST_DIR)/fault
+	@python3 tests/power/remove_clamp.py $(POWER_NETLIST_DIR)/sched_top.v $(POWER_NETLIST_DIR)/fault/sched_top.v
+	@python3 tests/power/netlist_flops.py --top-netlist $(POWER_NETLIST_DIR)/fault/sched_top.v \
+		--tile-netlist $(POWER_NETLIST_DIR)/sched_tile.v --cells $(POWER_NETLIST_DIR)/cells.v \
+		--out $(POWER_NETLIST_DIR)/fault/power_flops.sv > $(POWER_NETLIST_DIR)/fault/flops.log \
+		|| { tail -5 $(POWER_NETLIST_DIR)/fault/flops.log; exit 1; }
+	@grep "without a two-input clamp" $(POWER_NETLIST_DIR)/fault/flops.log
+	@$(call power_netlist_sim,$(POWER_NETLIST_DIR)/fault,power,netlist_bypassed_clamp); \
+	$(call power_caught,netlist_bypassed_clamp)
+	@echo "power-down-netlist-fault: rail off two cycles after the parking packet should fail"
+	@$(call power_netlist_sim,$(POWER_NETLIST_DIR),early/power,netlist_early); \
+	$(call power_caught,netlist_early)
+	@echo "power-down-netlist-fault: every bad case failed"

@@ -7,6 +7,7 @@ module power_tb;
   import sched_pkg::*;
 
   localparam int REPORTED = 20;
+  localparam logic [CHAINS-1:0] VECTOR_CHAINS = {HALF * TILE_CHAINS{1'b1}} << (HALF * TILE_CHAINS);
 
   // Ports
   logic clk;
@@ -41,7 +42,7 @@ module power_tb;
     .cpl_tag(cpl_tag)
   );
 
-  // Flop lists written from the elaborated design
+  // Flop lists written from the elaborated design, or from the netlists
   power_flops flops ();
 
   // Vectors
@@ -167,6 +168,8 @@ module power_tb;
     logic [PORTS-1:0] expect_crd;
     logic [PORTS-1:0] expect_valid;
     logic [WORD_W-1:0] expect_word[PORTS];
+    logic [CHAINS-1:0] scan_seen;
+    logic [CHAINS-1:0] scan_passed;
 
     scan_clk = 1'b0;
     scan_en = 1'b0;
@@ -202,6 +205,11 @@ module power_tb;
     $display("mode %s%s, %0d vector tile variables (%0d bits), %0d always-on (%0d bits), %0d on a reset", mode,
              fault == "" ? "" : {", fault ", fault}, flops.VECTOR_VARIABLES, flops.VECTOR_BITS,
              flops.ALWAYS_ON_VARIABLES, flops.ALWAYS_ON_BITS, flops.CONTROL_VARIABLES);
+`ifdef POWER_NETLIST
+    $display("netlist: %0d flops and %0d clock gate latches of tiles 4-7 to force, %0d always-on, %0d clamps",
+             flops.VECTOR_VARIABLES - flops.VECTOR_LATCHES, flops.VECTOR_LATCHES, flops.ALWAYS_ON_VARIABLES,
+             flops.CLAMPS);
+`endif
 
     // Stop a run that outlives its vectors
     fork
@@ -302,7 +310,11 @@ module power_tb;
       if (rail_off == cycle) begin
         flops.vector_unknown();
         if (fault == "open_clamps") begin
+`ifdef POWER_NETLIST
+          flops.clamps_open();
+`else
           force dut.clamp_enable = 1'b1;
+`endif
         end
         $display("cycle %0d: vector rail off, %0d of %0d vector tile variables and all %0d tile outputs unknown",
                  cycle, flops.vector_unknown_count(), flops.VECTOR_VARIABLES, flops.VECTOR_OUTPUTS);
@@ -310,7 +322,11 @@ module power_tb;
       if (rail_on == cycle) begin
         flops.vector_release();
         if (fault == "open_clamps") begin
+`ifdef POWER_NETLIST
+          flops.clamps_release();
+`else
           release dut.clamp_enable;
+`endif
         end
         $display("cycle %0d: vector rail on, %0d vector tile variables unknown until reset or written", cycle,
                  flops.vector_unknown_count());
@@ -332,8 +348,19 @@ module power_tb;
       end
 
       // Outputs are never unknown and always as the model
+      scan_seen = scan_out;
+`ifdef POWER_NETLIST
+      // In the netlist each scan output shows the last flop of its chain, which can be a flop without a reset
+      // that stays unknown after power-up until written. Such a bit is passed while its tile is powered, and
+      // the bits of tiles 4-7 are checked in full while the rail is off.
+      scan_passed = CHAINS'(flops.scan_last_unknown());
+      if (rail_off >= 0 && rail_on < 0) begin
+        scan_passed &= ~VECTOR_CHAINS;
+      end
+      scan_seen = scan_out | scan_passed;
+`endif
       if (cycle >= compare_from) begin
-        if ($isunknown(crd_return) || $isunknown(iss_valid) || $isunknown(iss_op) || $isunknown(scan_out)) begin
+        if ($isunknown(crd_return) || $isunknown(iss_valid) || $isunknown(iss_op) || $isunknown(scan_seen)) begin
           fail($sformatf("cycle %0d an output is unknown: crd_return %b iss_valid %b scan_out %b", cycle,
                          crd_return, iss_valid, scan_out));
         end
@@ -367,7 +394,11 @@ module power_tb;
 
       // See that the forced unknowns reach the clamps
       if (rail_off >= 0 && rail_on < 0) begin
+`ifdef POWER_NETLIST
+        if (flops.vector_outputs_unknown()) begin
+`else
         if ($isunknown(dut.tile_issue_valid[PORTS-1:HALF]) && $isunknown(dut.tile_bus_valid[PORTS-1:HALF])) begin
+`endif
           unknown_cycles++;
         end
       end
