@@ -599,18 +599,20 @@ every output with the model in every cycle.
 
    * - cycles
      - stimulus
-   * - 0 to 343
+   * - 0 to 393
      - core reset, ports 4-7 woken, traffic on all ports, then ports 4-7 drained while ports 0-3
-       keep going, and the parking packet (enables 0x0F, isolation and reset set) in cycle 341
-   * - 344 to 543
+       keep going, and the parking packet (enables 0x0F, isolation and reset set) in cycle 391
+   * - 394 to 593
      - rail off three cycles after the packet, as the interface specification allows. Every flop
        and latch of tiles 4-7 and every output of those tiles is forced unknown, while ports 0-3
        carry traffic
-   * - 544 to 547
+   * - 594 to 597
      - rail on. The forces are released, so each flop stays unknown until the vector-domain
        reset or a write sets it. Isolation and reset are held four more cycles
-   * - 548 to 949
-     - packet that clears isolation and reset and enables ports 4-7, traffic on all ports, drain
+   * - 598 to 1038
+     - packet that clears isolation and reset and enables ports 4-7 in cycle 598, first credits of
+       ports 4-7 in cycle 603, traffic on ports 0-3 until every credit of ports 4-7 is home, then traffic
+       on all ports from cycle 635, and drain
 
 ``tests/power/flops.py`` elaborates the RTL flat with the Yosys SystemVerilog reader and names
 every flop and latch by the variable that it writes, so no list is typed by hand. It writes
