@@ -611,8 +611,8 @@ every output with the model in every cycle.
        reset or a write sets it. Isolation and reset are held four more cycles
    * - 598 to 1038
      - packet that clears isolation and reset and enables ports 4-7 in cycle 598, first credits of
-       ports 4-7 in cycle 603, traffic on ports 0-3 until every credit of ports 4-7 is home, then traffic
-       on all ports from cycle 635, and drain
+       ports 4-7 in cycle 603, traffic on ports 0-3 until every credit of ports 4-7 is home, then
+       traffic on all ports from cycle 635, and drain
 
 ``tests/power/flops.py`` elaborates the RTL flat with the Yosys SystemVerilog reader and names
 every flop and latch by the variable that it writes, so no list is typed by hand. It writes
@@ -629,6 +629,35 @@ until written. When the core reset is released, the testbench sets every always-
 still unknown to 0, as silicon starts from some value, so that an unknown seen later can only
 have come from the vector tiles. The power-down runs load no checker, and
 the testbench's own hold on assertions until that cycle now finds none in the RTL.
+
+Power-down simulation of the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-down-netlist`` runs the same testbench and vectors on the gate-level netlists of both
+levels. For each level it takes sign-off's netlist (``build/signoff/<level>/layout/final.v``) where
+that is not older than the level's ``build/<level>/final.odb``, and otherwise writes one from that
+database with the router, as the scan shift run does. ``POWER_TILE_GATES`` and ``POWER_TOP_GATES``
+name another netlist, and ``POWER_TILE_DB`` and ``POWER_TOP_DB`` another database. The cell models
+are written from the kit's Liberty at the slow corner by ``tests/scan/cells.py``. Every tile
+instance of the top gets the tile's netlist, and every file goes to ``build/power/netlist``.
+
+``tests/power/netlist_flops.py`` reads both netlists and the cell models and writes the flop lists
+with the same tasks as the RTL's. A state element is an instance of a cell model with a register,
+and its state is the register that reaches the cell's output. The script lists every flop and
+clock gate latch of ``u_tile_4`` to ``u_tile_7`` for the forces, and every one of the top and of
+tiles 0-3 for the always-on checks. A state element is on a reset when its data input, traced back
+through logic, reaches ``rst_n`` of the top, ``rst`` of the tile, or a register of either (a flop
+fed from them through buffers and inverters alone). Scan and clock pins are left out of the trace,
+because ``scan_en`` is 0. The script also finds the clamp on each output bit of tiles 4-7 with its
+enable pin, and the last flop of each tile chain.
+
+The testbench is built with the define ``POWER_NETLIST`` and makes the checks of the RTL run, with
+two differences. The fault of open clamps forces the enable pin of every clamp to 1, because the
+netlist has no ``clamp_enable``. Each bit of ``scan_out`` shows the last flop of its chain, which
+in the tile is a flop without a reset (a payload bit and an age bit), so that bit is unknown from
+power-up until the flop is written. A ``scan_out`` bit is therefore not checked while its flop is
+unknown, except for the chains of tiles 4-7 while the rail is off, whose clamps must hold them at
+0.
 
 Reset from unknown flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,6 +691,13 @@ Running
        failing unless both runs fail
    * - ``make reset-x``
      - the reset from unknown flops
+   * - ``make power-down-netlist``
+     - the power-down run on the gate-level netlists of both levels
+   * - ``make power-down-netlist-fault``
+     - the netlist run with the clamps forced open, with
+       ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` bypassed in the top's netlist by
+       ``tests/power/remove_clamp.py``, and with the rail off a cycle early, failing unless all
+       three runs fail
 
 Results
 ~~~~~~~
@@ -696,6 +732,45 @@ repairs, which had merged some of them into other cells in an earlier placed top
      - all 3,429 always-on variables unknown in cycle 0, none unknown after the release of
        ``rst_n`` (RTL of commit 8a79814)
 
+The netlist run was made at commit a02e62e on the routed and filled top
+(``build/sched_top/final.odb``, as there was no sign-off netlist of the top yet) and on sign-off's
+netlist of the tile, whose layout is that of ``build/sched_tile/final.odb``. Both passed, and the
+RTL run at the same commit is beside it. ``make power-down-netlist`` takes about 35 seconds, of
+which the netlists, models and lists take 20 and the simulation 14, or 30 when the testbench is
+built anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - RTL
+     - netlists
+   * - state forced unknown in tiles 4-7 for 200 cycles
+     - 3,344 variables
+     - 15,344 flops and 128 clock gate latches
+   * - always-on state checked from the release of the core reset
+     - 3,429 variables
+     - 19,143 flops (3,671 of the top, 3,868 a tile in tiles 0-3)
+   * - always-on bits without a reset set to 0 at that release
+     - 11,584
+     - 11,584
+   * - cycles with the tiles' outputs unknown while the rail is off
+     - 200 of 200
+     - 200 of 200
+   * - state on a reset in tiles 4-7, all known four cycles after the rail is on (cycle 598)
+     - 52 variables
+     - 1,044 flops
+   * - wake packet, first credit, first operation and first issue of ports 4-7
+     - cycles 598, 603, 635 and 643
+     - the same
+   * - issues on ports 4-7 after the power-up, as the model has them
+     - 237
+     - 237
+   * - state of tiles 4-7 still unknown at the end
+     - 0
+     - 0
+
 Each check has been seen to fail on a bad input.
 
 .. list-table::
@@ -721,6 +796,15 @@ Each check has been seen to fail on a bad input.
    * - power-down run, ``--off-after 2``
      - rail off two cycles after the parking packet
      - ``scan_out`` unknown in cycle 343
+   * - netlist run, ``+fault=open_clamps``
+     - the enable pins of all 344 clamps forced to 1 while the rail is off
+     - ``scan_out`` unknown in cycle 394, then ``iss_valid``, ``iss_op`` and always-on flops
+   * - netlist run, top copied by ``tests/power/remove_clamp.py``
+     - ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` replaced by an ``assign``
+     - ``iss_valid[6]`` unknown in cycle 395
+   * - netlist run, ``--off-after 2``
+     - rail off two cycles after the parking packet
+     - ``scan_out`` unknown in cycle 393
 
 The second power-down fault shows that the three cycles of the interface specification are also
 the least that is safe.
@@ -731,9 +815,12 @@ Not covered by these checks
 - The clamp check reads connections only. It does not check that the clamps sit in always-on
   rows beside the tiles' pins, and it follows buffers but no inverter pair on the enable.
 - The routed top was checked by connections alone, with no parasitics or timing.
-- The simulation is of the RTL. Unknowns stand for an unpowered tile, and the rail's ramp, leakage
-  and a floating input's current are not modelled. Outputs and flops are sampled once a cycle, a
-  quarter period after the falling clock edge.
+- Unknowns stand for an unpowered tile, and the rail's ramp, leakage and a floating input's
+  current are not modelled. Outputs and flops are sampled once a cycle, a quarter period after
+  the falling clock edge.
+- The netlists are simulated without delays or parasitics, with one tile netlist for all eight
+  tiles and the project's own model of the clock gate. Only the state and the outputs of tiles
+  4-7 are forced, so a net inside them is unknown only through those.
 - Setting the always-on bits without a reset to 0 means that the power-down run cannot see a
   dependence on those bits. The reset run covers that for the outputs and the control flops.
 - One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.
