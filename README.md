@@ -110,7 +110,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make vectors` | the testbench vectors, regenerated from the reference model in `model/` |
 | `make sched_tile`, `make sched_top` | each level through detailed placement (`flow/README.rst` lists every stage) |
 | `make check-scripts` | the project's own target checks, each on a good and a bad case |
-| `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks |
+| `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks, and `make power-down-netlist` the power-down run on the final netlists of both levels |
 | `make sched_tile-equivalence`, `make sched_top-equivalence` | the equivalence proof of a level's netlist (the placed tile, the final top by default) against its RTL, with `-bad` targets that change one gate |
 | `make flat-timing`, `make ir-report`, `make scan-shift`, `make probe` | flat timing of both levels, the IR report at 1.25 times the peak power, the scan flush and the cancel-bound probe |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
