@@ -14,7 +14,7 @@ ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-fault reset-x \
+.PHONY: check-clamps check-clamps-placed check-clamps-fault power-down power-down-early-use power-down-fault reset-x \
 	power-netlists power-down-netlist power-down-netlist-fault
 
 # Clamps of the synthesized top
@@ -62,6 +62,11 @@ $(POWER_DIR)/early/power.vec: tests/power/power_runs.py $(wildcard model/*.py) r
 	@mkdir -p $(POWER_DIR)/early
 	python3 tests/power/power_runs.py --out $(POWER_DIR)/early --off-after 2 power | grep -v "^\["
 
+# Ports 4-7 used from their first credit after the wake
+$(POWER_DIR)/early_use/power.vec: tests/power/power_runs.py $(wildcard model/*.py) rtl/sched_pkg.sv
+	@mkdir -p $(POWER_DIR)/early_use
+	python3 tests/power/power_runs.py --out $(POWER_DIR)/early_use --early-use power | grep -v "^\["
+
 # power_sim MODE VECTORS LOG PLUSARGS
 power_sim = $(call four_state_run,$(POWER_DIR)/four_state,power_tb,$(POWER_FILES),+mode=$(1) \
 	+vectors=$(POWER_DIR)/$(2).vec +period_ns=$(POWER_PERIOD) $(4)) > $(POWER_DIR)/$(3).log 2>&1; \
@@ -71,6 +76,11 @@ power_sim = $(call four_state_run,$(POWER_DIR)/four_state,power_tb,$(POWER_FILES
 power-down: $(POWER_FILES) $(POWER_DIR)/power.vec
 	@$(call power_sim,power,power,power_down); \
 	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/power_down.log | tail -1 | grep -q "^POWER PASS$$"
+
+# The same with the first operations to ports 4-7 in the first cycle that they accept
+power-down-early-use: $(POWER_FILES) $(POWER_DIR)/early_use/power.vec
+	@$(call power_sim,power,early_use/power,power_down_early_use); \
+	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/power_down_early_use.log | tail -1 | grep -q "^POWER PASS$$"
 
 # The same with the clamps forced open, or with the rail off too early, must fail
 power_caught = test $$status -ne 0 && grep -q "^POWER FAIL cycle [0-9]* .*unknown" $(POWER_DIR)/$(1).log \
@@ -129,10 +139,15 @@ power_netlist_sim = start=$$(date +%s); \
 	status=$$?; grep -E "^(netlist:|cycle [0-9]+:|ERROR cycle|FIGURE|POWER)" $(POWER_DIR)/$(3).log | head -40; \
 	echo "$@: $(3) built and ran in $$(( $$(date +%s) - start )) s"
 
-# The power-down run on the gate-level netlists of both levels
-power-down-netlist: power-netlists $(POWER_DIR)/power.vec
+# The power-down run on the gate-level netlists of both levels, then again with ports 4-7 used from
+# their first credit after the wake
+power-down-netlist: power-netlists $(POWER_DIR)/power.vec $(POWER_DIR)/early_use/power.vec
 	@$(call power_netlist_sim,$(POWER_NETLIST_DIR),power,netlist_power_down); \
 	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/netlist_power_down.log | tail -1 | grep -q "^POWER PASS$$"
+	@echo "power-down-netlist: again with the first operations to ports 4-7 in the first cycle that they accept"
+	@$(call power_netlist_sim,$(POWER_NETLIST_DIR),early_use/power,netlist_power_down_early_use); \
+	test $$status -eq 0 && grep "^POWER " $(POWER_DIR)/netlist_power_down_early_use.log | tail -1 \
+		| grep -q "^POWER PASS$$"
 
 # The same with the clamps forced open, with one clamp bypassed, or with the rail off too early, must fail
 power-down-netlist-fault: power-netlists $(POWER_DIR)/power.vec $(POWER_DIR)/early/power.vec

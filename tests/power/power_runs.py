@@ -13,7 +13,7 @@ from sched_model import ENTRIES, HALF, PORTS, check_package  # noqa: E402
 from traffic import Harness  # noqa: E402
 
 
-def run_power(off_after=3):
+def run_power(off_after=3, early_use=False):
     h = Harness("power", seed=29, pool=BACKGROUND_TAGS)
     start(h)
     traffic = Traffic(h, latency=(3, 16))
@@ -53,14 +53,20 @@ def run_power(off_after=3):
         h.tick(traffic.beat(4, east))
     check(h.top.isolate_eff and h.top.vreset_eff, "woken early")
 
-    # Wake the ports and use them
+    # Wake the ports and use them, at once or once all their credits are home
     h.tick(traffic.beat(3, east) + [h.config(ALL_PORTS)])
     h.log("vector ports woken")
-    for _ in range(40):
-        if all(h.credits[p] == ENTRIES for p in vector):
-            break
-        h.tick(traffic.beat(3, east))
-    check(all(h.credits[p] == ENTRIES for p in vector), "vector credits after waking")
+    if early_use:
+        while not any(h.credits[p] for p in vector):
+            h.tick(traffic.beat(3, east))
+        h.tick(traffic.beat(2, [p for p in vector if h.credits[p]]) + traffic.beat(2, east))
+        h.log("first operations to the woken ports")
+    else:
+        for _ in range(40):
+            if all(h.credits[p] == ENTRIES for p in vector):
+                break
+            h.tick(traffic.beat(3, east))
+        check(all(h.credits[p] == ENTRIES for p in vector), "vector credits after waking")
     for _ in range(200):
         h.tick(traffic.beat(h.rng.randint(3, 6), range(PORTS)))
     return h, finish(h), [(off, 0), (on, 1)]
@@ -111,13 +117,16 @@ def main():
     parser = argparse.ArgumentParser(description="Play the power runs on the model and write their vectors")
     parser.add_argument("--out", required=True)
     parser.add_argument("--off-after", type=int, default=3, help="cycles from the parking packet to the rail off")
+    parser.add_argument("--early-use", action="store_true",
+                        help="send to ports 4-7 from their first credit after the wake, not once all are home")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
     check_package(ROOT)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs:
-        h, end_ports, power = RUNS[name](arguments.off_after) if name == "power" else RUNS[name]()
+        h, end_ports, power = RUNS[name](arguments.off_after, arguments.early_use) if name == "power" \
+            else RUNS[name]()
         write(h, out / f"{name}.vec", end_ports, power)
         sent = sum(1 for op in h.ops if op.sent is not None and not op.packet)
         vector = sum(1 for op in h.ops if op.issued is not None and op.port >= HALF)
