@@ -614,6 +614,9 @@ every output with the model in every cycle.
        ports 4-7 in cycle 603, traffic on ports 0-3 until every credit of ports 4-7 is home, then
        traffic on all ports from cycle 635, and drain
 
+With ``--early-use`` the generator sends the first operations to ports 4-7 in cycle 604, the first
+cycle that they accept after the wake (packet + 6), and the run ends in cycle 946.
+
 ``tests/power/flops.py`` elaborates the RTL flat with the Yosys SystemVerilog reader and names
 every flop and latch by the variable that it writes, so no list is typed by hand. It writes
 ``build/power/power_flops.sv`` with the forces, the releases and the unknown checks.
@@ -622,7 +625,8 @@ The run passes only if, from the release of the core reset, no always-on flop (e
 top and of tiles 0-3) is unknown in any cycle, and no output of ``sched_top`` is unknown or
 differs from the model from cycle 4 on. It also fails if the forced unknowns do not reach the
 tiles' outputs while the rail is off, if a control flop of tiles 4-7 is still unknown four cycles
-after the rail comes on, or if nothing issues on ports 4-7 afterwards.
+after the rail comes on, or if nothing issues on ports 4-7 afterwards. The log gives the cycles
+of the wake packet and of the first credit, operation and issue of ports 4-7.
 
 Flops without a reset (payload, tags, age matrix) start unknown in the simulator and stay so
 until written. When the core reset is released, the testbench sets every always-on bit that is
@@ -633,10 +637,11 @@ the testbench's own hold on assertions until that cycle now finds none in the RT
 Power-down simulation of the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make power-down-netlist`` runs the same testbench and vectors on the gate-level netlists of both
-levels. For each level it takes sign-off's netlist (``build/signoff/<level>/layout/final.v``) where
-that is not older than the level's ``build/<level>/final.odb``, and otherwise writes one from that
-database with the router, as the scan shift run does. ``POWER_TILE_GATES`` and ``POWER_TOP_GATES``
+``make power-down-netlist`` runs the same testbench on the gate-level netlists of both levels,
+once with the power vectors and once with those of ``--early-use``. For each level it takes
+sign-off's netlist (``build/signoff/<level>/layout/final.v``) where that is not older than the
+level's ``build/<level>/final.odb``, and otherwise writes one from that database with the router,
+as the scan shift run does. ``POWER_TILE_GATES`` and ``POWER_TOP_GATES``
 name another netlist, and ``POWER_TILE_DB`` and ``POWER_TOP_DB`` another database. The cell models
 are written from the kit's Liberty at the slow corner by ``tests/scan/cells.py``. Every tile
 instance of the top gets the tile's netlist, and every file goes to ``build/power/netlist``.
@@ -686,13 +691,16 @@ Running
        bypassed, failing unless the good case passes and every bad one fails
    * - ``make power-down``
      - the power-down run
+   * - ``make power-down-early-use``
+     - the power-down run with the vectors of ``--early-use``
    * - ``make power-down-fault``
      - the power-down run with the clamps forced open, and with the rail off a cycle early,
        failing unless both runs fail
    * - ``make reset-x``
      - the reset from unknown flops
    * - ``make power-down-netlist``
-     - the power-down run on the gate-level netlists of both levels
+     - the power-down run and the one with ``--early-use`` on the gate-level netlists of both
+       levels
    * - ``make power-down-netlist-fault``
      - the netlist run with the clamps forced open, with
        ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` bypassed in the top's netlist by
@@ -732,12 +740,13 @@ repairs, which had merged some of them into other cells in an earlier placed top
      - all 3,429 always-on variables unknown in cycle 0, none unknown after the release of
        ``rst_n`` (RTL of commit 8a79814)
 
-The netlist run was made at commit a02e62e on the routed and filled top
+The netlist runs were made at commit 95cefb2 on the routed and filled top
 (``build/sched_top/final.odb``, as there was no sign-off netlist of the top yet) and on sign-off's
-netlist of the tile, whose layout is that of ``build/sched_tile/final.odb``. Both passed, and the
-RTL run at the same commit is beside it. ``make power-down-netlist`` takes about 35 seconds, of
-which the netlists, models and lists take 20 and the simulation 14, or 30 when the testbench is
-built anew.
+netlist of the tile, whose layout is that of ``build/sched_tile/final.odb``. All passed, and the
+RTL runs at the same commit are beside them. ``make power-down-netlist`` takes about a minute, of
+which the netlists, models and lists take 20 seconds and each simulation about 16, or 30 when the
+testbench is built anew. The figures are those of the power vectors, and the vectors of
+``--early-use`` differ only where the last rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +779,12 @@ built anew.
    * - state of tiles 4-7 still unknown at the end
      - 0
      - 0
+   * - with ``--early-use``: first operation and first issue of ports 4-7
+     - cycles 604 and 614
+     - the same
+   * - with ``--early-use``: issues on ports 4-7 after the power-up
+     - 283
+     - 283
 
 Each check has been seen to fail on a bad input.
 
