@@ -599,18 +599,23 @@ every output with the model in every cycle.
 
    * - cycles
      - stimulus
-   * - 0 to 343
+   * - 0 to 393
      - core reset, ports 4-7 woken, traffic on all ports, then ports 4-7 drained while ports 0-3
-       keep going, and the parking packet (enables 0x0F, isolation and reset set) in cycle 341
-   * - 344 to 543
+       keep going, and the parking packet (enables 0x0F, isolation and reset set) in cycle 391
+   * - 394 to 593
      - rail off three cycles after the packet, as the interface specification allows. Every flop
        and latch of tiles 4-7 and every output of those tiles is forced unknown, while ports 0-3
        carry traffic
-   * - 544 to 547
+   * - 594 to 597
      - rail on. The forces are released, so each flop stays unknown until the vector-domain
        reset or a write sets it. Isolation and reset are held four more cycles
-   * - 548 to 949
-     - packet that clears isolation and reset and enables ports 4-7, traffic on all ports, drain
+   * - 598 to 1038
+     - packet that clears isolation and reset and enables ports 4-7 in cycle 598, first credits of
+       ports 4-7 in cycle 603, traffic on ports 0-3 until every credit of ports 4-7 is home, then
+       traffic on all ports from cycle 635, and drain
+
+With ``--early-use`` the generator sends the first operations to ports 4-7 in cycle 604, the first
+cycle that they accept after the wake (packet + 6), and the run ends in cycle 946.
 
 ``tests/power/flops.py`` elaborates the RTL flat with the Yosys SystemVerilog reader and names
 every flop and latch by the variable that it writes, so no list is typed by hand. It writes
@@ -620,13 +625,44 @@ The run passes only if, from the release of the core reset, no always-on flop (e
 top and of tiles 0-3) is unknown in any cycle, and no output of ``sched_top`` is unknown or
 differs from the model from cycle 4 on. It also fails if the forced unknowns do not reach the
 tiles' outputs while the rail is off, if a control flop of tiles 4-7 is still unknown four cycles
-after the rail comes on, or if nothing issues on ports 4-7 afterwards.
+after the rail comes on, or if nothing issues on ports 4-7 afterwards. The log gives the cycles
+of the wake packet and of the first credit, operation and issue of ports 4-7.
 
 Flops without a reset (payload, tags, age matrix) start unknown in the simulator and stay so
 until written. When the core reset is released, the testbench sets every always-on bit that is
 still unknown to 0, as silicon starts from some value, so that an unknown seen later can only
 have come from the vector tiles. The power-down runs load no checker, and
 the testbench's own hold on assertions until that cycle now finds none in the RTL.
+
+Power-down simulation of the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-down-netlist`` runs the same testbench on the gate-level netlists of both levels,
+once with the power vectors and once with those of ``--early-use``. For each level it takes
+sign-off's netlist (``build/signoff/<level>/layout/final.v``) where that is not older than the
+level's ``build/<level>/final.odb``, and otherwise writes one from that database with the router,
+as the scan shift run does. ``POWER_TILE_GATES`` and ``POWER_TOP_GATES``
+name another netlist, and ``POWER_TILE_DB`` and ``POWER_TOP_DB`` another database. The cell models
+are written from the kit's Liberty at the slow corner by ``tests/scan/cells.py``. Every tile
+instance of the top gets the tile's netlist, and every file goes to ``build/power/netlist``.
+
+``tests/power/netlist_flops.py`` reads both netlists and the cell models and writes the flop lists
+with the same tasks as the RTL's. A state element is an instance of a cell model with a register,
+and its state is the register that reaches the cell's output. The script lists every flop and
+clock gate latch of ``u_tile_4`` to ``u_tile_7`` for the forces, and every one of the top and of
+tiles 0-3 for the always-on checks. A state element is on a reset when its data input, traced back
+through logic, reaches ``rst_n`` of the top, ``rst`` of the tile, or a register of either (a flop
+fed from them through buffers and inverters alone). Scan and clock pins are left out of the trace,
+because ``scan_en`` is 0. The script also finds the clamp on each output bit of tiles 4-7 with its
+enable pin, and the last flop of each tile chain.
+
+The testbench is built with the define ``POWER_NETLIST`` and makes the checks of the RTL run, with
+two differences. The fault of open clamps forces the enable pin of every clamp to 1, because the
+netlist has no ``clamp_enable``. Each bit of ``scan_out`` shows the last flop of its chain, which
+in the tile is a flop without a reset (a payload bit and an age bit), so that bit is unknown from
+power-up until the flop is written. A ``scan_out`` bit is therefore not checked while its flop is
+unknown, except for the chains of tiles 4-7 while the rail is off, whose clamps must hold them at
+0.
 
 Reset from unknown flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,11 +691,21 @@ Running
        bypassed, failing unless the good case passes and every bad one fails
    * - ``make power-down``
      - the power-down run
+   * - ``make power-down-early-use``
+     - the power-down run with the vectors of ``--early-use``
    * - ``make power-down-fault``
      - the power-down run with the clamps forced open, and with the rail off a cycle early,
        failing unless both runs fail
    * - ``make reset-x``
      - the reset from unknown flops
+   * - ``make power-down-netlist``
+     - the power-down run and the one with ``--early-use`` on the gate-level netlists of both
+       levels
+   * - ``make power-down-netlist-fault``
+     - the netlist run with the clamps forced open, with
+       ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` bypassed in the top's netlist by
+       ``tests/power/remove_clamp.py``, and with the rail off a cycle early, failing unless all
+       three runs fail
 
 Results
 ~~~~~~~
@@ -694,6 +740,52 @@ repairs, which had merged some of them into other cells in an earlier placed top
      - all 3,429 always-on variables unknown in cycle 0, none unknown after the release of
        ``rst_n`` (RTL of commit 8a79814)
 
+The netlist runs were made at commit 95cefb2 on the routed and filled top
+(``build/sched_top/final.odb``, as there was no sign-off netlist of the top yet) and on sign-off's
+netlist of the tile, whose layout is that of ``build/sched_tile/final.odb``. All passed, and the
+RTL runs at the same commit are beside them. ``make power-down-netlist`` takes about a minute, of
+which the netlists, models and lists take 20 seconds and each simulation about 16, or 30 when the
+testbench is built anew. The figures are those of the power vectors, and the vectors of
+``--early-use`` differ only where the last rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - RTL
+     - netlists
+   * - state forced unknown in tiles 4-7 for 200 cycles
+     - 3,344 variables
+     - 15,344 flops and 128 clock gate latches
+   * - always-on state checked from the release of the core reset
+     - 3,429 variables
+     - 19,143 flops (3,671 of the top, 3,868 a tile in tiles 0-3)
+   * - always-on bits without a reset set to 0 at that release
+     - 11,584
+     - 11,584
+   * - cycles with the tiles' outputs unknown while the rail is off
+     - 200 of 200
+     - 200 of 200
+   * - state on a reset in tiles 4-7, all known four cycles after the rail is on (cycle 598)
+     - 52 variables
+     - 1,044 flops
+   * - wake packet, first credit, first operation and first issue of ports 4-7
+     - cycles 598, 603, 635 and 643
+     - the same
+   * - issues on ports 4-7 after the power-up, as the model has them
+     - 237
+     - 237
+   * - state of tiles 4-7 still unknown at the end
+     - 0
+     - 0
+   * - with ``--early-use``: first operation and first issue of ports 4-7
+     - cycles 604 and 614
+     - the same
+   * - with ``--early-use``: issues on ports 4-7 after the power-up
+     - 283
+     - 283
+
 Each check has been seen to fail on a bad input.
 
 .. list-table::
@@ -719,6 +811,15 @@ Each check has been seen to fail on a bad input.
    * - power-down run, ``--off-after 2``
      - rail off two cycles after the parking packet
      - ``scan_out`` unknown in cycle 343
+   * - netlist run, ``+fault=open_clamps``
+     - the enable pins of all 344 clamps forced to 1 while the rail is off
+     - ``scan_out`` unknown in cycle 394, then ``iss_valid``, ``iss_op`` and always-on flops
+   * - netlist run, top copied by ``tests/power/remove_clamp.py``
+     - ``u_clamp_6.u_tile_6_clamp.gate[11].u_and`` replaced by an ``assign``
+     - ``iss_valid[6]`` unknown in cycle 395
+   * - netlist run, ``--off-after 2``
+     - rail off two cycles after the parking packet
+     - ``scan_out`` unknown in cycle 393
 
 The second power-down fault shows that the three cycles of the interface specification are also
 the least that is safe.
@@ -729,9 +830,12 @@ Not covered by these checks
 - The clamp check reads connections only. It does not check that the clamps sit in always-on
   rows beside the tiles' pins, and it follows buffers but no inverter pair on the enable.
 - The routed top was checked by connections alone, with no parasitics or timing.
-- The simulation is of the RTL. Unknowns stand for an unpowered tile, and the rail's ramp, leakage
-  and a floating input's current are not modelled. Outputs and flops are sampled once a cycle, a
-  quarter period after the falling clock edge.
+- Unknowns stand for an unpowered tile, and the rail's ramp, leakage and a floating input's
+  current are not modelled. Outputs and flops are sampled once a cycle, a quarter period after
+  the falling clock edge.
+- The netlists are simulated without delays or parasitics, with one tile netlist for all eight
+  tiles and the project's own model of the clock gate. Only the state and the outputs of tiles
+  4-7 are forced, so a net inside them is unknown only through those.
 - Setting the always-on bits without a reset to 0 means that the power-down run cannot see a
   dependence on those bits. The reset run covers that for the outputs and the control flops.
 - One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.

@@ -7,6 +7,7 @@ module power_tb;
   import sched_pkg::*;
 
   localparam int REPORTED = 20;
+  localparam logic [CHAINS-1:0] VECTOR_CHAINS = {HALF * TILE_CHAINS{1'b1}} << (HALF * TILE_CHAINS);
 
   // Ports
   logic clk;
@@ -41,7 +42,7 @@ module power_tb;
     .cpl_tag(cpl_tag)
   );
 
-  // Flop lists written from the elaborated design
+  // Flop lists written from the elaborated design, or from the netlists
   power_flops flops ();
 
   // Vectors
@@ -159,9 +160,16 @@ module power_tb;
     int unknown_cycles;
     int vector_issues;
     int left_unknown;
+    int woken;
+    int first_credit;
+    int first_sent;
+    int first_issue;
+    logic [OP_W-1:0] word;
     logic [PORTS-1:0] expect_crd;
     logic [PORTS-1:0] expect_valid;
     logic [WORD_W-1:0] expect_word[PORTS];
+    logic [CHAINS-1:0] scan_seen;
+    logic [CHAINS-1:0] scan_passed;
 
     scan_clk = 1'b0;
     scan_en = 1'b0;
@@ -197,6 +205,11 @@ module power_tb;
     $display("mode %s%s, %0d vector tile variables (%0d bits), %0d always-on (%0d bits), %0d on a reset", mode,
              fault == "" ? "" : {", fault ", fault}, flops.VECTOR_VARIABLES, flops.VECTOR_BITS,
              flops.ALWAYS_ON_VARIABLES, flops.ALWAYS_ON_BITS, flops.CONTROL_VARIABLES);
+`ifdef POWER_NETLIST
+    $display("netlist: %0d flops and %0d clock gate latches of tiles 4-7 to force, %0d always-on, %0d clamps",
+             flops.VECTOR_VARIABLES - flops.VECTOR_LATCHES, flops.VECTOR_LATCHES, flops.ALWAYS_ON_VARIABLES,
+             flops.CLAMPS);
+`endif
 
     // Stop a run that outlives its vectors
     fork
@@ -214,6 +227,10 @@ module power_tb;
     filled = 0;
     unknown_cycles = 0;
     vector_issues = 0;
+    woken = -1;
+    first_credit = -1;
+    first_sent = -1;
+    first_issue = -1;
 
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
       if (cycle > 0) begin
@@ -245,6 +262,14 @@ module power_tb;
           "d": begin
             disp_valid[record_first[pointer]] = 1'b1;
             disp_op[record_first[pointer] * OP_W +: OP_W] = op_word[record_second[pointer]];
+            word = op_word[record_second[pointer]];
+            if (record_first[pointer] == CONFIG_SLOT && word[OP_CONFIG]) begin
+              if (rail_on >= 0 && woken < 0) begin
+                woken = cycle;
+              end
+            end else if (woken >= 0 && first_sent < 0 && word[OP_PORT_LSB +: $clog2(PORTS)] >= HALF) begin
+              first_sent = cycle;
+            end
           end
           "c": begin
             cpl_valid[record_first[pointer]] = 1'b1;
@@ -267,11 +292,29 @@ module power_tb;
         pointer++;
       end
 
+      // Note when the woken ports get credits and traffic
+      if (woken >= 0 && first_credit < 0 && expect_crd[PORTS-1:HALF] != '0) begin
+        first_credit = cycle;
+      end
+      if (cycle == woken) begin
+        $display("cycle %0d: packet that wakes ports 4-7", cycle);
+      end
+      if (cycle == first_credit) begin
+        $display("cycle %0d: first credit of ports 4-7 expected (packet + %0d)", cycle, cycle - woken);
+      end
+      if (cycle == first_sent) begin
+        $display("cycle %0d: first operation sent to ports 4-7 (packet + %0d)", cycle, cycle - woken);
+      end
+
       // Switch the vector rail: every flop and output of tiles 4-7 unknown while it is off
       if (rail_off == cycle) begin
         flops.vector_unknown();
         if (fault == "open_clamps") begin
+`ifdef POWER_NETLIST
+          flops.clamps_open();
+`else
           force dut.clamp_enable = 1'b1;
+`endif
         end
         $display("cycle %0d: vector rail off, %0d of %0d vector tile variables and all %0d tile outputs unknown",
                  cycle, flops.vector_unknown_count(), flops.VECTOR_VARIABLES, flops.VECTOR_OUTPUTS);
@@ -279,7 +322,11 @@ module power_tb;
       if (rail_on == cycle) begin
         flops.vector_release();
         if (fault == "open_clamps") begin
+`ifdef POWER_NETLIST
+          flops.clamps_release();
+`else
           release dut.clamp_enable;
+`endif
         end
         $display("cycle %0d: vector rail on, %0d vector tile variables unknown until reset or written", cycle,
                  flops.vector_unknown_count());
@@ -301,8 +348,19 @@ module power_tb;
       end
 
       // Outputs are never unknown and always as the model
+      scan_seen = scan_out;
+`ifdef POWER_NETLIST
+      // In the netlist each scan output shows the last flop of its chain, which can be a flop without a reset
+      // that stays unknown after power-up until written. Such a bit is passed while its tile is powered, and
+      // the bits of tiles 4-7 are checked in full while the rail is off.
+      scan_passed = CHAINS'(flops.scan_last_unknown());
+      if (rail_off >= 0 && rail_on < 0) begin
+        scan_passed &= ~VECTOR_CHAINS;
+      end
+      scan_seen = scan_out | scan_passed;
+`endif
       if (cycle >= compare_from) begin
-        if ($isunknown(crd_return) || $isunknown(iss_valid) || $isunknown(iss_op) || $isunknown(scan_out)) begin
+        if ($isunknown(crd_return) || $isunknown(iss_valid) || $isunknown(iss_op) || $isunknown(scan_seen)) begin
           fail($sformatf("cycle %0d an output is unknown: crd_return %b iss_valid %b scan_out %b", cycle,
                          crd_return, iss_valid, scan_out));
         end
@@ -319,6 +377,9 @@ module power_tb;
           end
           if (p >= HALF && rail_on >= 0 && iss_valid[p] === 1'b1) begin
             vector_issues++;
+            if (first_issue < 0) begin
+              first_issue = cycle;
+            end
           end
         end
       end
@@ -333,7 +394,11 @@ module power_tb;
 
       // See that the forced unknowns reach the clamps
       if (rail_off >= 0 && rail_on < 0) begin
+`ifdef POWER_NETLIST
+        if (flops.vector_outputs_unknown()) begin
+`else
         if ($isunknown(dut.tile_issue_valid[PORTS-1:HALF]) && $isunknown(dut.tile_bus_valid[PORTS-1:HALF])) begin
+`endif
           unknown_cycles++;
         end
       end
@@ -369,12 +434,17 @@ module power_tb;
       $display("FIGURE unknown_tile_output_cycles %0d", unknown_cycles);
       $display("FIGURE vector_issues_after_power_up %0d", vector_issues);
       $display("FIGURE vector_variables_unknown_at_end %0d", left_unknown);
+      $display("FIGURE wake_packet_cycle %0d", woken);
+      $display("FIGURE first_vector_credit_cycle %0d", first_credit);
+      $display("FIGURE first_vector_send_cycle %0d", first_sent);
+      $display("FIGURE first_vector_issue_cycle %0d", first_issue);
     end
     if (errors == 0) begin
       $display("POWER PASS");
     end else begin
       $display("%0d errors", errors);
       $display("POWER FAIL %s", first_error);
+      $error("the run failed with %0d errors", errors);
     end
   endtask
 
