@@ -1619,6 +1619,40 @@ on ``VDD`` raised to 1.5%. No sign-off report of the top had an ir section yet, 
 Results
 ~~~~~~~
 
+On the tile's whole sign-off run 5 and the top's whole run 3 (run K of the record "Top closure",
+bump phase 14.0 and 10.0 um), ``make ir-report`` passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - top
+     - tile
+     - sum
+     - at 1.25 times
+     - limit
+   * - ``VDD``
+     - 0.951%
+     - 0.300%
+     - 1.250%
+     - 1.563%
+     - 3%
+   * - ``VDD_V``
+     - 0.994%
+     - 0.300%
+     - 1.294%
+     - 1.618%
+     - 3%
+   * - ``VSS``
+     - 0.881%
+     - 0.295%
+     - 1.176%
+     - 1.471%
+     - none
+
+The top's run 2, with the former bump phase, had 3.75% on ``VDD`` at the north edge over the
+west half and gave 5.06% at 1.25 times. The figures below are those of the first run.
+
 The tile's sign-off report, from the same run whose netlist and parasitics the flat run read,
 gave a workload power of 7.85 mW and drops of 0.295%
 on ``VDD`` and 0.292% on ``VSS``, within its 0.4% share. At 1.25 times the power, the tile's

@@ -91,9 +91,11 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_closure``         repaired, O4  -28.4 ps   -195.7 ps    +16.9 ps  9,959 trk
 ``top_closure``         route, O4                                                    3,368
 ``top_closure``         repaired, O5  -309.5 ps  -66,456 ps   +7.2 ps   15,816 trk
+``top_signoff``         sign-off 3    +20.4 ps   0            +14.9 ps               0          6,206 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
 0.55 and were built on 5 threads; the others have 0.45 and 4 threads, the flow's own setting, but
 run H and run O3 have 0.40. From ``dispatch_stage`` on, the overflow is given in tracks over the
-routable share (trk), and the rows of that record carry the RTL of the write lane.
+routable share (trk), and the rows of that record carry the RTL of the write lane. The route of
+run K ran on 8 threads and gave the same layout on 4.

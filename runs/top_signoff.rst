@@ -159,3 +159,68 @@ the wire across the die. The IR check finds 3.75% of VDD at ``rebuffer1085``
 
 Of the mutants, the two of the vector-domain reset term of tile 4 survive, as
 in run 1; the age-matrix bit of tile 5 is now killed by the collide run.
+
+Whole run 3
+-----------
+
+The top of run K of the record "Top closure" (dispatch pins eight tracks apart,
+output ports buffered at their pins, the bump phase chosen again) was signed off
+whole at commit cbde047, as ``signoff run signoff/sched_top.toml -j 8 --record``,
+from 10:59 for 69 minutes, with the tile's whole run 5 (SIGNOFF PASS) beneath
+it. The DRC deck took 3,968 s of it.
+
+=============  =======  ==========================================================
+Check          Verdict  Items and figures
+=============  =======  ==========================================================
+lock           pass     2 of 2
+size, design   pass     2 of 2, 14 of 14
+structure      pass     7 of 7
+bench          pass     14 of 14, every figure met, dispatch to issue 6 cycles
+crossings      pass     5 of 5
+equiv, rtl     pass     6 of 6, 6 of 6
+grid           pass     9 of 9
+placement      pass     4 of 4
+coverage       pass     3 of 3, 100% of lines, 98.9% of branches
+macros         pass     7 of 7
+gatesim        pass     20 of 20
+parasitics     pass     3 of 3
+electrical     pass     19 of 19, worst slew 0.265 ns at SS against 0.32
+slack          pass     54 of 54, setup +20.4 ps at SS, hold +14.9 ps at FF
+corners        pass     14 of 14
+power          pass     3 of 3, 89.6 mW at the workload
+lvs            pass     7 of 7
+routing        pass     6 of 6
+ir             pass     3 of 3, VDD 0.95%, VDD_V 0.99%, VSS 0.88% against 2.0%
+clocks         pass     15 of 15
+sdc            pass     30 of 30
+constrained    pass     26 of 26
+exceptions     pass     3 of 3
+mutants        pass     2 of 2, 29 of 30 and 19 of 20 caught
+drc            pass     3 of 3, 168 of 836 windows, 190,339 stock markers not judged
+levels         pass     1 of 1, the tile's run 5 says PASS
+goals          open     5 of 6, die_area_um2 81,872 against 80,000, listed as pending
+=============  =======  ==========================================================
+
+The verdict line::
+
+   SIGNOFF OPEN sched_top (not signed off): 28 passed; open: goals;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of sign-off passed but the die-area goal, which stands in
+``signoff/pending`` after five attempts (records "Top outline" and "Top
+closure"). The worst setup path runs from ``cpl_tag[8]`` to the completion
+register, and the worst hold at FF from ``u_broadcast.copy_tag[52]`` to the
+scan input of its neighbour. The two surviving mutants are those of run 2, the
+vector-domain reset term of tile 4, which the four-state power-down run kills.
+The recorded figures in ``runs/signoff.csv`` changed from run 2 in the top's
+cell area (6,206.3 um2), power (89.6 mW), slacks and wire length.
+
+The project's own checks on this layout and on the tile's run 5, at commit
+cbde047 or later with the same layout: flat timing passes every group in all
+modes (run D in the verification plan), the IR report gives 1.56% on VDD and
+1.62% on VDD_V at 1.25 times the workload's power against 3%, the clamp check
+finds 344 of 344 clamps on the final top, all 20 scan chains flush through the
+routed netlists, the power-down and reset four-state runs pass on the RTL and
+the power-down run on both final netlists, the cancel-bound probe gives 4
+cycles, and the equivalence proof of the top's final netlist with its tiles
+boxed passes.
