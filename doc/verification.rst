@@ -583,7 +583,12 @@ no output of a vector tile and pass through no clamp. A statement that the scrip
 cell without a LEF or a missing tile fails the check as well.
 
 ``make check-clamps-placed`` writes a netlist from the placed top's DEF with OpenROAD
-(``tests/power/write_netlist.tcl``) and runs the same check on it.
+(``tests/power/write_netlist.tcl``) and runs the same check on it, and ``make
+check-clamps-final`` does so on the final top. ``make check-clamps-final-fault`` then bypasses
+the clamp of ``issue_valid`` of ``u_tile_6`` in that final netlist, and passes only if the check
+fails on it. On run K's top the check found 344 clamps for 344 outputs and one enable, and failed
+on the bypassed copy with ``u_tile_6 issue_valid reaches a cell BUFx6f_ASAP7_75t_SL
+load_slew19483 pin A unclamped``.
 
 Power-down simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ ifeq ($(origin four_state_run),undefined)
 include tools/sim.mk
 endif
 
-.PHONY: check-clamps check-clamps-placed check-clamps-final check-clamps-fault power-down power-down-early-use \
+.PHONY: check-clamps check-clamps-placed check-clamps-final check-clamps-final-fault check-clamps-fault power-down power-down-early-use \
 	power-down-fault reset-x power-netlists power-down-netlist power-down-netlist-fault
 
 # Clamps of the synthesized top
@@ -29,9 +29,12 @@ check-clamps-placed: $(POWER_PLACED)
 		|| { tail -20 $(POWER_DIR)/write_netlist.log; exit 1; }
 	@python3 scripts/check_clamps.py $(POWER_DIR)/sched_top_placed.v --lef $(LEFS) $(POWER_TILE_LEF)
 
-# Clamps of the final top
+# Clamps of the final top, and the same netlist with one clamp bypassed, which must fail
 check-clamps-final:
 	@$(MAKE) --no-print-directory check-clamps-placed POWER_PLACED=build/sched_top/final.def
+
+check-clamps-final-fault: check-clamps-final
+	@$(MAKE) --no-print-directory check-clamps-fault POWER_NETLIST=$(POWER_DIR)/sched_top_placed.v
 
 # The clamp check passes its good case and fails the bad ones and the top with one clamp bypassed
 clamp_case = echo "check-clamps-fault: $(1) should $(2)"; \
