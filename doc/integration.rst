@@ -8,8 +8,9 @@ the top run on ``VDD``. Tiles 4-7, which serve the vector and FP ports, run on t
 hard macro over its own bumps and drive it through the ports below. Their cycle behaviour is given
 in the interface specification, and the design in the specification.
 
-The block is not signed off yet. Every open item, with its figure and the run that measured it,
-is listed in section Open items and estimates.
+The tile is signed off. The top passes every check of sign-off but its die-area goal, so the
+block is not signed off; that item and the others open are listed in section Open items and
+estimates.
 
 Outline and floorplan
 ---------------------
@@ -171,8 +172,8 @@ no power switch, since the package regulator switches ``VDD_V`` off when firmwar
 vector cluster (section Vector cluster power-down and power-up). The tile's ``VDD`` pin is joined
 to ``VDD`` in tiles 0-3 and to ``VDD_V`` in tiles 4-7.
 
-The block draws 88.7 mW on the peak workload (top sign-off run 2). A tile alone draws 7.85 mW
-on the same workload (tile sign-off run 4, measured on ``u_tile_0``).
+The block draws 89.6 mW on the peak workload (top sign-off run 3). A tile alone draws 7.86 mW
+on the same workload (tile sign-off run 5, measured on ``u_tile_0``).
 
 Straps
 ~~~~~~
@@ -279,20 +280,18 @@ dynamic drop is not analysed.
      - limit of the sum
    * - ``VDD``
      - 0.30%
-     - 3.75%
-     - 5.06%
+     - 0.95%
+     - 1.56%
      - 3%
    * - ``VDD_V``
      - 0.30%
-     - 0.66%
-     - 1.20%
+     - 0.99%
+     - 1.62%
      - 3%
 
-The tile's figures come from tile sign-off run 4, the top's from top sign-off run 2 and the sums
-from ``make ir-report`` on both at commit a744840. ``VSS`` passes at both levels, and its sum has
-no limit. Top sign-off run 2 used the former phase of the bump array, which left the west half
-without a ``VDD`` bump, and found its worst ``VDD`` drop at the north edge over the west half. The
-phase above was chosen after that, and no recorded run has judged it yet.
+The tile's figures come from tile sign-off run 5, the top's from top sign-off run 3 with the bump
+array above, and the sums from ``make ir-report`` on both. ``VSS`` drops 0.88% in the top and
+its sum has no limit.
 
 Clocks and reset
 ----------------
@@ -317,8 +316,7 @@ The two clocks are never active together. A clock mux at the east edge passes ``
 ``scan_mode`` is 1, and the tiles receive the muxed clock on their one ``clk`` pin. The top's tree
 reaches the four tiles of each half through one buffer at the middle of their clock pins and
 balances its own registers against the tiles' insertion delay. Flat timing of both levels found
-53.0 ps of skew across the block against a limit of 100 ps (``make flat-timing`` at commit
-a744840). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
+50.4 ps of skew across the block against a limit of 100 ps (``make flat-timing``, run D). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
 derate on every cell and net, and it is met at SS (0.63 V, 100 C), TT and FF.
 
 ``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer beside its pin, and
@@ -481,8 +479,8 @@ lists each chain in shift order in ``build/sched_tile/stitch.chains`` and
      - ``PD_AON``
      - 918, 918, 918 and 917
 
-The flop counts come from ``make scan-shift`` at commit a744840 on the top of run H (record
-"Dispatch stage"), which flushed all 20 chains through the routed netlists.
+The flop counts come from ``make scan-shift`` on the top of run K (record "Top closure"), which
+flushed all 20 chains through the routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +513,7 @@ Timing
 ------
 
 Every port budget counts from the mean clock arrival at the block's port registers, which stay
-within 30 ps of that mean (14.6 ps in ``make flat-timing`` at commit a744840). An
+within 30 ps of that mean (27.2 ps at SS in ``make flat-timing``, run D). An
 input's figure is the time after that clock edge that your logic may take to reach the pin, and
 an output's figure is the time that your logic needs after the pin. The minimum is 0 ps on every
 port.
@@ -577,38 +575,85 @@ applies its own drivers at the block's inputs. The views hold the functional mod
      - run
    * - setup at SS and hold at FF, every mode, the top with the tiles' views
      - 0 ps
-     - +13.3 ps, +14.6 ps
-     - top sign-off run 2
+     - +20.4 ps, +14.9 ps
+     - top sign-off run 3
    * - setup at SS and hold at FF, every mode, both levels flat
      - 0 ps
-     - +11.6 ps, +6.4 ps
-     - ``make flat-timing`` at commit a744840
+     - +12.6 ps, +6.4 ps
+     - ``make flat-timing``, run D
+   * - skew between tiles of one half, with clock derates
+     - 79 ps
+     - 70.2 ps east, 71.6 ps west
+     - ``make flat-timing``, run D
    * - port registers from their mean arrival
      - 30 ps
-     - 14.6 ps
-     - ``make flat-timing`` at commit a744840
+     - 27.2 ps
+     - ``make flat-timing``, run D
    * - clock skew across the block
      - 100 ps
-     - 53.0 ps
-     - ``make flat-timing`` at commit a744840
+     - 50.4 ps
+     - ``make flat-timing``, run D
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from a clean build, that is after ``make
-signoff`` has built both levels and run their sign-off, into ``build/handoff/sched_tile`` and
-``build/handoff/sched_top``. It copies what the flow and sign-off have built and builds nothing
-itself, so it stops when a level's sign-off netlist is missing. The table of views, with the
-file, corner and source of each, follows.
+``make handoff`` copies these files from a clean build, after ``make signoff``, to ``build/handoff/<level>/``, for both levels (``sched_tile``
+and ``sched_top``), and then times the handed-off top at SS with ``make handoff-check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - source
+   * - layout
+     - ``<level>.gds``
+     - all
+     - ``build/<level>/final.gds``, streamed from the final DEF (the top's holds the tile's layout)
+   * - abstract
+     - ``<level>.lef``
+     - all
+     - ``build/<level>/abstract/<level>.lef`` from ``make <level>-abstract``
+   * - timing model
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - SS, TT, FF
+     - ``build/<level>/abstract/<level>_slow.lib``, ``_typical.lib`` and ``_fast.lib``, each written
+       in a session with its corner alone
+   * - netlist
+     - ``<level>.v``
+     - all
+     - ``build/signoff/<level>/layout/final.v``, exported by the level's sign-off run
+   * - parasitics
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - SS, TT, FF
+     - ``build/signoff/<level>/parasitics/<corner>.spef`` from the same run
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_func_voff.sdc``, ``<level>_scan_shift.sdc``
+     - SS
+     - ``constraints/<level>_<mode>.sdc``, with the reference register of the port budgets resolved
+       at SS on the sign-off netlist and parasitics by ``scripts/handoff_sdc.tcl``
+   * - power intent
+     - ``sched_top.upf`` (top only)
+     - all
+     - ``constraints/sched_top.upf``
+
+The three SPEF files of a level are the same, because ASAP7 has one set of extraction rules. Each
+constraints file reads without the sign-off installation and names in its header the netlist,
+parasitics and Liberty that resolved its reference.
+
+``make handoff-check`` timed the top from the handed-off files alone (its netlist, SS parasitics
+and standalone ``func`` constraints, with the tile's SS Liberty) and found setup +20.4 ps and
+hold +40.7 ps at SS, with no unlinked cell, no driver without parasitics and no unconstrained
+endpoint, on the outputs of tile sign-off run 5 and top sign-off run 3. The setup figure equals
+that of the top's sign-off. The check times the ``func`` mode at SS only.
 
 Open items and estimates
 ------------------------
 
-Neither the top nor the block as a whole is signed off. The top's whole sign-off run 2, at commit
-a744840 on the layout of run H (record "Dispatch stage"), passed 21 checks. It failed routing,
-IR, DRC, LVS, slack and goals, and left electrical and levels open. Slack failed only on a stale
-row of the pending list, since setup and hold passed in every mode and corner. The tile is signed
-off by its whole run 4 at commit fde4340. The items below are those of the sign-off pending list
+The tile's whole sign-off run 5 gave SIGNOFF PASS at commit d3a9843. The top's whole run 3, at
+commit cbde047 on the layout of run K (record "Top closure"), gave SIGNOFF OPEN: 28 checks passed
+and only the die-area goal is open. The items below are those of the sign-off pending list
 (``signoff/pending``) and of the README.
 
 .. list-table::
@@ -619,75 +664,20 @@ off by its whole run 4 at commit fde4340. The items below are those of the sign-
      - figure
      - limit
      - run
-   * - routing
-     - 222 router violations (143 by the router's own count), end-of-line rules and shorts on M2
-       and M4 in the north strip between x = 120 and 135 um, under the dispatch pins, of which the
-       pin placer had put 203 of 486 in 20 um
-     - 0
-     - run H, record "Dispatch stage"
-   * - LVS
-     - 102 shorts, among those violations
-     - 0
-     - top sign-off run 2
-   * - DRC
-     - 4 spacing markers on M4, under the dispatch pins
-     - 0
-     - top sign-off run 2
-   * - electrical
-     - 9 pins over the slew limit at SS, worst ``scan_out[15]`` at 0.744 ns, then
-       ``scan_out[12]``, because the port buffers of the scan outputs of tiles 4-7 stand beside
-       their clamps at the west and not at the pins on the east edge
-     - 320 ps
-     - top sign-off run 2
-   * - IR, top
-     - 3.75% on ``VDD`` at the workload's power, at the north edge over the west half, with
-       ``VDD_V`` and ``VSS`` passing
-     - 2.0%
-     - top sign-off run 2
-   * - IR, both levels
-     - 5.06% on ``VDD`` and 1.20% on ``VDD_V`` at 1.25 times the workload's power
-     - 3%
-     - ``make ir-report`` on tile run 4 and top run 2
-   * - levels
-     - the tile's run 4 is stale at the top, because the write lane changed the top's RTL that the
-       tile's testbench runs, and a whole tile run on the frozen RTL of commit 8a79814 is owed,
-       estimated at about three hours
-     - a current tile run
-     - tile sign-off run 4
    * - die area
-     - 81,872 um2 (373.9 x 219.0 um). Three floorplans within the goal did not route, the best
-       at 79,663 um2 (run O2, 2,544 router violations).
+     - 81,872 um2 (373.9 x 219.0 um). Five floorplans within the goal failed: a 27 um north strip
+       overflowed the global route, and 10 um channels between the columns left detailed routing
+       with 3,368 violations in the west half's inner channel, the best at 79,663 um2.
      - 80,000 um2 (goal)
-     - top sign-off run 2, record "Top outline"
-   * - skew between tiles of one half, with derates
-     - 69.2 ps east and 70.6 ps west at SS, 41.4 and 42.5 ps at FF, with the one-cycle wakeup
-       loops at +222.0 ps east and +193.2 ps west
-     - 50 ps in the pending list, 79 ps in the specification
-     - ``make flat-timing`` on tile run 4 and top run 2
+     - top sign-off run 3, records "Top outline" and "Top closure"
    * - mutants
-     - 29 of 30 caught, and 19 of 20 of the control mutants. Two mutants survive, the
+     - 29 of 30 caught, and 19 of 20 of the control mutants. The two survivors are the
        vector-domain reset term of tile 4 at its gate and at ``scan_mode``'s term, and the
        four-state power-down run kills both.
      - at least 85% and 70%
-     - top sign-off run 2
+     - top sign-off run 3
    * - whole sign-off
-     - ``make signoff`` was not run end to end from a clean checkout. Its parts took about 4 hours
-       45 minutes in all, with the tile's sign-off (2 hours 51 minutes) beside the top's layout
-       (about 50 minutes), then the top's sign-off (72 minutes) and the project's checks (about
-       15 minutes).
+     - ``make signoff`` was not run end to end from a fresh clone. Its parts took about 4 hours
+       15 minutes in all, with the tile's sign-off (2 hours 6 minutes) beside the top's layout.
      - a clean run
-     - tile sign-off run 4, the top's layout of run H, top sign-off run 2
-
-The pending list and the README still hold the skew between tiles of one half to 50 ps, the first
-plan's limit. The specification, section Timing budgets, now derives 79 ps for it from the
-wakeup loop, and the measured figures lie within that.
-
-Two tries at the routing item failed (record "Dispatch stage"). Routing the 259 nets named in the
-violations again ended with 978 violations, and spreading the dispatch pins evenly, slot by slot
-(run I), overflowed the global route. A try at the electrical item outside the flow, with each
-scan output's buffer at its pin, left 13 pins over the limit (worst 1.357 ns).
-
-Two changes to the flow came after these runs, and no recorded run has judged either yet. The
-dispatch pins are now placed again after the first global placement (section Pins), which bears
-on the routing, LVS and DRC items. The bump array's phase was chosen again (section Bumps), which
-bears on both IR items.
+     - tile sign-off run 5, top sign-off run 3
