@@ -142,9 +142,10 @@ handoff-views: $(HANDOFF_FILES)
 
 # Sign-off from a clean checkout: the tile to GDS, then the tile's sign-off run beside the top's
 # layout, which needs only the tile's views, then the top's sign-off run and the project's own
-# checks. Every step runs, each prints its wall time, and the last line counts those that failed.
+# checks, and last the hand-off views with their check. Every step runs, each prints its wall
+# time, and the last line counts those that failed.
 SIGNOFF_CORES ?= 6
-SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final-fault power-down power-down-netlist reset-x scan-shift probe flat-timing ir-report
+SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final-fault power-down power-down-netlist reset-x scan-shift probe flat-timing ir-report handoff
 SIGNOFF_LOG_DIR := build/logs
 
 .PHONY: signoff

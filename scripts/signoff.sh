@@ -19,7 +19,7 @@ make sched_tile-gds sched_tile-abstract || { echo "signoff: failed: the tile's l
 echo "signoff: the tile's sign-off run beside the top's layout"
 signoff run signoff/sched_tile.toml -j "$cores" --record > "$logs/signoff_sched_tile.log" 2>&1 &
 tile_run=$!
-make sched_top-gds || { echo "signoff: failed: the top's layout"; failed=$((failed + 1)); }
+make sched_top-gds sched_top-abstract || { echo "signoff: failed: the top's layout"; failed=$((failed + 1)); }
 echo "signoff: the top's layout done after $(minutes) min"
 wait $tile_run || { echo "signoff: failed: the tile's sign-off run"; failed=$((failed + 1)); }
 tail -1 "$logs/signoff_sched_tile.log"

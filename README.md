@@ -104,7 +104,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make sched_tile-equivalence`, `make sched_top-equivalence` | the equivalence proof of a level's netlist (the placed tile, the final top by default) against its RTL, with `-bad` targets that change one gate |
 | `make flat-timing`, `make ir-report`, `make scan-shift`, `make probe` | flat timing of both levels, the IR report at 1.25 times the peak power, the scan flush and the cancel-bound probe |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
-| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs and every own check |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs with `--record`, every own check, and last `make handoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF and Liberty of SS, TT and FF, the netlist and SPEF from sign-off, standalone SDC of each mode with the port budgets' reference register written in, and the UPF, then `make handoff-check`, which times the handed-off top at SS from those files alone (`make handoff-check-bad` and `make handoff-sdc-bad` see its checks fail on bad copies) |
 
 Build output goes to `build/`. Results of the runs that decided something are in
