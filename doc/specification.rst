@@ -31,7 +31,7 @@ levels that are each hardened and signed off on their own.
    * - top
      - ``sched_top``
      - 1
-     - 16,000 of its own (43,221 routed)
+     - 16,000 of its own (45,107 routed)
      - M7 (M8 and M9 carry power only)
 
 The ports, the operation format, credits, configuration and resets as they are seen from outside
@@ -114,8 +114,8 @@ AND-OR, came out smaller than the 13,000 cells that a 256-to-1 multiplexer per r
 Its held confirmations (section Scoreboard) added 72 flip-flops and 1,164 cells. The write lanes
 (section Write lane) take 1,344 flip-flops and the beat's matches for them 96, the scoreboard's
 selects decoded in C0 take 384, and the second copies of the buses and the completion
-register 160. The tree, the repairs and the buffers of long wires take the routed top to 43,221
-cells, 18,935 of them buffers.
+register 160. The tree, the repairs and the buffers of long wires take the routed top to 45,107
+cells, 20,704 of them buffers (run K of the record "Top closure").
 
 Pipeline
 --------

@@ -1069,7 +1069,7 @@ Running
 Results
 ~~~~~~~
 
-``make scan-shift`` was run at commit a744840, on the top of run H of the record "Dispatch stage",
+``make scan-shift`` was run at commit cbde047, on the top of run K of the record "Top closure",
 and passed with ``FIGURE scan_chains_flushed 20`` at the top.
 
 .. list-table::
@@ -1086,7 +1086,7 @@ and passed with ``FIGURE scan_chains_flushed 20`` at the top.
      - 2 chains of 1,918 flops, both passed, every flop in its place
    * - top
      - ``build/sched_top/final.odb``, routed and filled
-     - 43,221 and 8 tiles
+     - 45,107 and 8 tiles
      - 16 tile chains of 1,918 flops, chains 16 to 19 of 918, 918, 918 and 917 flops, all passed,
        all 34,359 flops in their place
 
