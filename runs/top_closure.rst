@@ -7,7 +7,8 @@ DRC and LVS under the dispatch pins, IR on VDD at the north edge over the west
 half, and the slew limit at the scan outputs of tiles 4-7. This record gives
 the cause and fix of each, the layouts that judged them, and a fourth attempt
 at the die-area goal. Every run here is on the frozen RTL of commit 8a79814
-and the tile of sign-off run 4, on 4 threads up to global route.
+and the tile of sign-off runs 4 and 5 (the same layout), on 4 threads up to
+global route.
 
 Dispatch pins
 -------------
@@ -52,7 +53,9 @@ most 120 um apart
 =========================================  =========  ===========  ==============  =====================
 
 The small repeaters took 620 ps from clamp to pin and missed the functional
-budget of the scan outputs (118 ps before the edge). Hold stayed at +15.4 ps
+budget of the scan outputs (118 ps before the edge). The ECO stage with the
+strong repeaters ran on 8 threads and once more on 4, the flow's own setting,
+from the same routed layout, and gave the same DEF, as the route stage did. Hold stayed at +15.4 ps
 at FF. A sign-off run of routing, electrical, slack and LVS on that layout
 passed all four, each failing only on its row in ``signoff/pending``, which
 has since been removed: setup +20.4 ps at SS and hold +14.9 ps at FF. The
@@ -105,3 +108,26 @@ O5     north strip 27.0 um, south strip 5.67 um     79,954 um2   15,816, 706 edg
 The goal stays in ``signoff/pending`` with the kept floorplan's 81,872 um2.
 Five floorplans within the goal have now failed, the last two with the cause
 of the first three's detailed-routing failure removed.
+
+Sign-off
+--------
+
+Run K was signed off whole as run 3 of the record "Top sign-off": SIGNOFF OPEN
+with 28 checks passed and only the die-area goal open, on the tile's whole
+run 5 (SIGNOFF PASS). The project's own checks passed on the same layouts.
+
+=========================================  ====================  ====================  ==========
+Figure                                     Run 2 (layout H)      Run 3 (layout K)      Limit
+=========================================  ====================  ====================  ==========
+router violations, DRC markers judged      222, 4                0, 0                  0
+LVS shorts                                 102                   0                     0
+pins over the slew limit                   9                     0                     0
+setup at SS / hold at FF                   +13.3 / +14.6 ps      +20.4 / +14.9 ps      0
+IR drop of the top, VDD / VDD_V            3.75% / 0.66%         0.95% / 0.99%         2.0%
+IR report at 1.25 times, VDD / VDD_V       5.06% / 1.20%         1.56% / 1.62%         3%
+skew between tiles of one half, SS         69.2 / 70.6 ps        70.2 / 71.6 ps        79 ps
+die area                                   81,872 um2            81,872 um2            80,000 um2
+=========================================  ====================  ====================  ==========
+
+The skew row of run 2 was judged against the first plan's 50 ps; the
+specification now derives 79 ps for it (section Timing budgets).
