@@ -60,11 +60,11 @@ D     the beat's twelve tags matched at the middle, south row's   5,855, 732    
       lanes in the channel between the rows with their logic,
       regions dropped before legalization
 E     D without the design repair of the global route stage       5,855, 732         -240.7 ps   -12.9 ps
-F     E with a completion copy in each inner channel, the credits'  7,125, 664         -259.1 ps   +23.9 ps
-      reset taken off their subtraction, the lanes' matches in the
-      middle channel
-G     F with the lanes' matches back in the north strip             8,770, 697         -297.5 ps   +47.4 ps
-H     G at a placement density of 0.40                              7,044, 658         -241.2 ps   +8.2 ps
+F     E with a completion copy in each inner channel, the         7,125, 664         -259.1 ps   +23.9 ps
+      credits' reset taken off their subtraction, the lanes'
+      matches in the middle channel
+G     F with the lanes' matches back in the north strip           8,770, 697         -297.5 ps   +47.4 ps
+H     G at a placement density of 0.40                            7,044, 658         -241.2 ps   +8.2 ps
 ====  ==========================================================  =================  ==========  ==========
 
 Run A took every confirmation and completion tag to the comparators of all four

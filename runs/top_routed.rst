@@ -42,7 +42,7 @@ stage:
 Stage              WNS (SS)   TNS (SS)      Hold (FF)          Overflow                     Violations
 =================  =========  ============  =================  ===========================  ==========
 clock, repaired    -77.6 ps   -3,593 ps     +3.3 ps
-global route       -385.8 ps  -134,670 ps   -45.6 ps           7,381 tracks, none over free
+global route       -385.8 ps  -134,670 ps   -45.6 ps           7,381 tracks, none short
 repaired           -386.1 ps  -136,645 ps   +2.6 ps
 route                                                                                       0
 final, extracted   -260.3 ps  -66,519 ps    +3.1 ps                                         0
