@@ -14,9 +14,10 @@ the ports in [doc/interface.rst](doc/interface.rst).
 Figures come from the runs named in the last column, whose records in [runs/](runs/runs.rst)
 give the commit of each. The RTL is that of commit 8a79814, with the write lane. The tile's layout
 is that of commit ed88325, signed off by its whole run 5 at commit d3a9843. The top was routed as
-run K of the record [top_closure](runs/top_closure.rst) at commit 6367851, signed off by its whole
-run 3 at commit cbde047, and the project's own checks judged both layouts at commits cbde047 to
-6ad6089, on the same layouts.
+run K of the record [top_closure](runs/top_closure.rst) at commit 6367851 and judged by its whole
+sign-off run 3 at commit cbde047 (SIGNOFF OPEN, only the die-area goal open), and the project's own
+checks judged both layouts at commits cbde047 to 6ad6089. The integration notes for the chip team
+are in [doc/integration.rst](doc/integration.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
