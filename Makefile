@@ -145,8 +145,14 @@ handoff-views: $(HANDOFF_FILES)
 # checks, and last the hand-off views with their check. Every step runs, each prints its wall
 # time, and the last line counts those that failed.
 SIGNOFF_CORES ?= 6
-SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final-fault power-down power-down-netlist reset-x scan-shift probe flat-timing ir-report handoff
+SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final-fault power-down power-down-netlist reset-x scan-shift probe flat-timing ir-report equivalence-final handoff
 SIGNOFF_LOG_DIR := build/logs
+
+.PHONY: equivalence-final
+# Prove both levels' final netlists equal to their RTL, the top's with its tiles boxed
+equivalence-final:
+	$(MAKE) --no-print-directory sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final
+	$(MAKE) --no-print-directory sched_top-equivalence
 
 .PHONY: signoff
 # The steps stand in a script of their own, so that make -n signoff prints them and runs none

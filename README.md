@@ -45,7 +45,7 @@ are in [doc/integration.rst](doc/integration.rst).
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
 | clamps on the outputs of tiles 4-7, final top | 344 | 344 | `make check-clamps-final` |
 | vector power-down and power-up, four-state | no unknown on an always-on flop or output | pass on the RTL and on both final netlists (15,472 vector flops and latches forced) | `make power-down`, `make power-down-netlist` |
-| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final`, `make sched_top-equivalence` |
+| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make equivalence-final` |
 
 ## What is closed and what is open
 
@@ -102,7 +102,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make sched_tile`, `make sched_top` | each level through detailed placement (`flow/README.rst` lists every stage) |
 | `make check-scripts` | the project's own target checks, each on a good and a bad case |
 | `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks, and `make power-down-netlist` the power-down run on the final netlists of both levels |
-| `make sched_tile-equivalence`, `make sched_top-equivalence` | the equivalence proof of a level's netlist (the placed tile, the final top by default) against its RTL, with `-bad` targets that change one gate |
+| `make sched_tile-equivalence`, `make sched_top-equivalence`, `make equivalence-final` | the equivalence proof of a level's netlist (the placed tile, the final top by default; both final netlists with the last target) against its RTL, with `-bad` targets that change one gate |
 | `make flat-timing`, `make ir-report`, `make scan-shift`, `make probe` | flat timing of both levels, the IR report at 1.25 times the peak power, the scan flush and the cancel-bound probe |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off runs with `--record`, every own check, and last `make handoff` |
