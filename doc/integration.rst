@@ -10,7 +10,8 @@ in the interface specification, and the design in the specification.
 
 The tile is signed off. The top passes every check of sign-off but its die-area goal, so the
 block is not signed off; that item and the others open are listed in section Open items and
-estimates.
+estimates. Every figure here comes from the release run of release 1.0 (commit ddd1a03), one
+``make signoff`` from a fresh clone, unless another run is named.
 
 Outline and floorplan
 ---------------------
@@ -172,8 +173,8 @@ no power switch, since the package regulator switches ``VDD_V`` off when firmwar
 vector cluster (section Vector cluster power-down and power-up). The tile's ``VDD`` pin is joined
 to ``VDD`` in tiles 0-3 and to ``VDD_V`` in tiles 4-7.
 
-The block draws 89.6 mW on the peak workload (top sign-off run 3). A tile alone draws 7.86 mW
-on the same workload (tile sign-off run 5, measured on ``u_tile_0``).
+The block draws 89.6 mW on the peak workload (top sign-off, release run). A tile alone draws 7.86 mW
+on the same workload (tile sign-off, release run, measured on ``u_tile_0``).
 
 Straps
 ~~~~~~
@@ -289,8 +290,8 @@ dynamic drop is not analysed.
      - 1.62%
      - 3%
 
-The tile's figures come from tile sign-off run 5, the top's from top sign-off run 3 with the bump
-array above, and the sums from ``make ir-report`` on both. ``VSS`` drops 0.88% in the top and
+The tile's figures come from the release run's tile sign-off, the top's from its top sign-off with
+the bump array above, and the sums from ``make ir-report`` on both. ``VSS`` drops 0.88% in the top and
 its sum has no limit.
 
 Clocks and reset
@@ -316,7 +317,7 @@ The two clocks are never active together. A clock mux at the east edge passes ``
 ``scan_mode`` is 1, and the tiles receive the muxed clock on their one ``clk`` pin. The top's tree
 reaches the four tiles of each half through one buffer at the middle of their clock pins and
 balances its own registers against the tiles' insertion delay. Flat timing of both levels found
-50.4 ps of skew across the block against a limit of 100 ps (``make flat-timing``, run D). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
+50.4 ps of skew across the block against a limit of 100 ps (``make flat-timing``, release run). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
 derate on every cell and net, and it is met at SS (0.63 V, 100 C), TT and FF.
 
 ``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer beside its pin, and
@@ -479,7 +480,7 @@ lists each chain in shift order in ``build/sched_tile/stitch.chains`` and
      - ``PD_AON``
      - 918, 918, 918 and 917
 
-The flop counts come from ``make scan-shift`` on the top of run K (record "Top closure"), which
+The flop counts come from ``make scan-shift`` on the release run's top, which
 flushed all 20 chains through the routed netlists.
 
 .. list-table::
@@ -513,7 +514,7 @@ Timing
 ------
 
 Every port budget counts from the mean clock arrival at the block's port registers, which stay
-within 30 ps of that mean (27.2 ps at SS in ``make flat-timing``, run D). An
+within 30 ps of that mean (27.2 ps at SS in ``make flat-timing``, release run). An
 input's figure is the time after that clock edge that your logic may take to reach the pin, and
 an output's figure is the time that your logic needs after the pin. The minimum is 0 ps on every
 port.
@@ -576,23 +577,23 @@ applies its own drivers at the block's inputs. The views hold the functional mod
    * - setup at SS and hold at FF, every mode, the top with the tiles' views
      - 0 ps
      - +20.4 ps, +14.9 ps
-     - top sign-off run 3
+     - top sign-off, release run
    * - setup at SS and hold at FF, every mode, both levels flat
      - 0 ps
      - +12.6 ps, +6.4 ps
-     - ``make flat-timing``, run D
+     - ``make flat-timing``, release run
    * - skew between tiles of one half, with clock derates
      - 79 ps
      - 70.2 ps east, 71.6 ps west
-     - ``make flat-timing``, run D
+     - ``make flat-timing``, release run
    * - port registers from their mean arrival
      - 30 ps
      - 27.2 ps
-     - ``make flat-timing``, run D
+     - ``make flat-timing``, release run
    * - clock skew across the block
      - 100 ps
      - 50.4 ps
-     - ``make flat-timing``, run D
+     - ``make flat-timing``, release run
 
 Hand-off views
 --------------
@@ -645,16 +646,16 @@ parasitics and Liberty that resolved its reference.
 ``make handoff-check`` timed the top from the handed-off files alone (its netlist, SS parasitics
 and standalone ``func`` constraints, with the tile's SS Liberty) and found setup +20.4 ps and
 hold +40.7 ps at SS, with no unlinked cell, no driver without parasitics and no unconstrained
-endpoint, on the outputs of tile sign-off run 5 and top sign-off run 3. The setup figure equals
+endpoint, on the outputs of tile sign-off, release run and top sign-off, release run. The setup figure equals
 that of the top's sign-off. The check times the ``func`` mode at SS only.
 
 Open items and estimates
 ------------------------
 
-The tile's whole sign-off run 5 gave SIGNOFF PASS at commit d3a9843. The top's whole run 3, at
-commit cbde047 on the layout of run K (record "Top closure"), gave SIGNOFF OPEN: 28 checks passed
-and only the die-area goal is open. The items below are those of the sign-off pending list
-(``signoff/pending``) and of the README.
+The release run gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top, with 27 checks
+passed and only the die-area goal open. The layouts are those of the tile's run 5 and the top's
+run K (record "Top closure"), built again from the RTL with the same figures. The items below
+are those of the sign-off pending list (``signoff/pending``) and of the README.
 
 .. list-table::
    :header-rows: 1
@@ -669,15 +670,10 @@ and only the die-area goal is open. The items below are those of the sign-off pe
        overflowed the global route, and 10 um channels between the columns left detailed routing
        with 3,368 violations in the west half's inner channel, the best at 79,663 um2.
      - 80,000 um2 (goal)
-     - top sign-off run 3, records "Top outline" and "Top closure"
+     - top sign-off, release run, records "Top outline" and "Top closure"
    * - mutants
      - 29 of 30 caught, and 19 of 20 of the control mutants. The two survivors are the
        vector-domain reset term of tile 4 at its gate and at ``scan_mode``'s term, and the
        four-state power-down run kills both.
      - at least 85% and 70%
-     - top sign-off run 3
-   * - whole sign-off
-     - ``make signoff`` was not run end to end from a fresh clone. Its parts took about 4 hours
-       15 minutes in all, with the tile's sign-off (2 hours 6 minutes) beside the top's layout.
-     - a clean run
-     - tile sign-off run 5, top sign-off run 3
+     - top sign-off, release run

@@ -30,6 +30,7 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_signoff_32``  sign-off, run 3      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_signoff_32``  sign-off, run 4      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``tile_signoff_32``  sign-off, run 5      +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``release_1_0``      sign-off, release    +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
 Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
@@ -92,10 +93,13 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_closure``         route, O4                                                    3,368
 ``top_closure``         repaired, O5  -309.5 ps  -66,456 ps   +7.2 ps   15,816 trk
 ``top_signoff``         sign-off 3    +20.4 ps   0            +14.9 ps               0          6,206 um2
+``release_1_0``         sign-off      +20.4 ps   0            +14.9 ps               0          6,206 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
 0.55 and were built on 5 threads; the others have 0.45 and 4 threads, the flow's own setting, but
 run H and run O3 have 0.40. From ``dispatch_stage`` on, the overflow is given in tracks over the
 routable share (trk), and the rows of that record carry the RTL of the write lane. The route of
-run K ran on 8 threads and gave the same layout on 4.
+run K ran on 8 threads and gave the same layout on 4. The rows of ``release_1_0`` come from one
+``make signoff`` in a fresh clone, which built both levels again from the RTL and gave the
+figures of the tile's run 5 and the top's run K.

@@ -11,39 +11,41 @@ the ports in [doc/interface.rst](doc/interface.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records in [runs/](runs/runs.rst)
-give the commit of each. The RTL is that of commit 8a79814, with the write lane. The tile's layout
-is that of commit ed88325, signed off by its whole run 5 at commit d3a9843. The top was routed as
-run K of the record [top_closure](runs/top_closure.rst) at commit 6367851 and judged by its whole
-sign-off run 3 at commit cbde047 (SIGNOFF OPEN, only the die-area goal open), and the project's own
-checks judged both layouts at commits cbde047 to 6ad6089. The integration notes for the chip team
-are in [doc/integration.rst](doc/integration.rst).
+Release 1.0 is commit ddd1a03. The figures below come from its release run, one `make signoff`
+in a fresh clone of that commit (record [release_1_0](runs/release_1_0.rst)), which built both
+levels from the RTL to GDS in 18 minutes, signed them off, ran every own check and wrote the
+hand-off views in 232 minutes in all. The last column names the step of that run, or the record
+for the utilization, which the release run did not measure. The RTL is that
+of commit 8a79814, with the write lane. The layouts came out as the tile's whole run 5
+([tile_signoff_32](runs/tile_signoff_32.rst)) and the top's run K
+([top_closure](runs/top_closure.rst)), with the same figures. The integration notes for the chip
+team are in [doc/integration.rst](doc/integration.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| operations accepted per cycle, peak workload | at least 6.0 | 6.00 | top sign-off run 3, bench `+test=workload` |
-| operations issued in one cycle | 8 | 8 | top sign-off run 3, bench `+test=workload` |
-| dispatch to issue, ready sources | at most 7 cycles | 6 | top sign-off run 3, bench `+test=latency` |
-| wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | top sign-off run 3, bench `+test=latency` |
+| operations accepted per cycle, peak workload | at least 6.0 | 6.00 | top sign-off, bench `+test=workload` |
+| operations issued in one cycle | 8 | 8 | top sign-off, bench `+test=workload` |
+| dispatch to issue, ready sources | at most 7 cycles | 6 | top sign-off, bench `+test=latency` |
+| wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | top sign-off, bench `+test=latency` |
 | a victim's dependents undone after its request | at most 4 cycles | 4 | `make probe` |
-| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off run 5 ([tile_signoff_32](runs/tile_signoff_32.rst)) |
-| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +20.4 / +14.9 ps | top sign-off run 3 ([top_signoff](runs/top_signoff.rst)) |
-| flat setup / hold, both levels' netlists and parasitics | 0 ps | +12.6 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing`, run D |
-| one-cycle wakeup loop, flat, SS | 0 ps | +219.0 ps east, +187.0 ps west | `make flat-timing`, run D |
-| clock skew across the block | at most 100 ps | 50.4 ps | `make flat-timing`, run D |
-| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 70.2 ps east, 71.6 ps west at SS; 42.1 and 43.3 ps at FF | `make flat-timing`, run D |
-| port registers from their mean arrival | at most 30 ps | 27.2 ps | `make flat-timing`, run D |
-| SLVT share, tile / top | at most 32% | 10.4% / 15.9% | `scripts/check_vt_share.py` on both final layouts |
+| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off |
+| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +20.4 / +14.9 ps | top sign-off |
+| flat setup / hold, both levels' netlists and parasitics | 0 ps | +12.6 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing` |
+| one-cycle wakeup loop, flat, SS | 0 ps | +219.0 ps east, +187.0 ps west | `make flat-timing` |
+| clock skew across the block | at most 100 ps | 50.4 ps | `make flat-timing` |
+| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 70.2 ps east, 71.6 ps west at SS; 42.1 and 43.3 ps at FF | `make flat-timing` |
+| port registers from their mean arrival | at most 30 ps | 27.2 ps | `make flat-timing` |
+| SLVT share, tile / top | at most 32% | 10.4% / 15.9% | `scripts/check_vt_share.py` on the release run's final layouts |
 | tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
 | channels between tiles | at most 12 um | 12 um | `flow/sched_top/floorplan.tcl` |
-| die area of the top (goal) | at most 80,000 um2 | 81,872 um2 (373.9 x 219.0 um, 1.71:1), open | top sign-off run 3, [top_outline](runs/top_outline.rst), [top_closure](runs/top_closure.rst) |
-| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 0.95% VDD, 0.99% VDD_V | tile sign-off run 5, top sign-off run 3 |
+| die area of the top (goal) | at most 80,000 um2 | 81,872 um2 (373.9 x 219.0 um, 1.71:1), open | top sign-off, [top_outline](runs/top_outline.rst), [top_closure](runs/top_closure.rst) |
+| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 0.95% VDD, 0.99% VDD_V | tile and top sign-off |
 | static IR drop of both levels at 1.25 times the peak power | at most 3% | 1.56% VDD, 1.62% VDD_V | `make ir-report` |
-| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 45,107 / 256,451 | final layouts |
-| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off run 3 |
-| mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off run 3 |
+| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 45,107 / 256,451 | final layouts, `make handoff` |
+| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off |
+| mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
-| clamps on the outputs of tiles 4-7, final top | 344 | 344 | `make check-clamps-final` |
+| clamps on the outputs of tiles 4-7, final top | 344 | 344 | `make check-clamps-final-fault` |
 | vector power-down and power-up, four-state | no unknown on an always-on flop or output | pass on the RTL and on both final netlists (15,472 vector flops and latches forced) | `make power-down`, `make power-down-netlist` |
 | final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make equivalence-final` |
 
@@ -57,22 +59,27 @@ Closed:
   (record [dispatch_stage](runs/dispatch_stage.rst)). Dispatch to issue is six cycles, the
   wakeup loops one and two cycles, the cancel bound four. The testbench's ten runs pass against the
   model cycle by cycle with every figure met.
-- The tile is signed off: its whole run 5 gave SIGNOFF PASS at commit d3a9843, in all three modes
-  at SS, TT and FF, on the frozen RTL.
-- The top passes every check of sign-off but one: its whole run 3 gives SIGNOFF OPEN with 28
+- The tile is signed off: the release run's whole sign-off of the tile gave SIGNOFF PASS, in all
+  three modes at SS, TT and FF, on the frozen RTL, as its run 5 had at commit d3a9843.
+- The top passes every check of sign-off but one: the release run gives SIGNOFF OPEN with 27
   checks passed, routing, DRC, LVS, electrical, IR and levels among them, and only the die-area
   goal open. Setup is +20.4 ps at SS and hold +14.9 ps at FF in every mode.
-- The project's own checks on both final layouts: flat timing with every group passing, the IR
-  report at 1.25 times the peak power, the clamp check (344 of 344), the scan shift simulation of
-  all twenty chains, the four-state power-down run on the RTL and on both final netlists, the reset
-  run from unknown flops, the cancel-bound probe, and the equivalence proof of both final
-  netlists, the top's with its tiles boxed.
+- The project's own checks on both final layouts, each a step of the release run: flat timing with
+  every group passing, the IR report at 1.25 times the peak power, the clamp check (344 of 344,
+  and a fail with one clamp bypassed), the scan shift simulation of all twenty chains, the
+  four-state power-down run on the RTL and on both final netlists, the reset run from unknown
+  flops, the cancel-bound probe, and the equivalence proof of both final netlists, the top's with
+  its tiles boxed.
 - The hand-off views: `make handoff` collects them with standalone constraints and times the
-  handed-off top at SS from those files alone; the integration notes are in
-  [doc/integration.rst](doc/integration.rst).
-- CI from a fresh clone of commit 01f3dbf: 12 steps passed, none failed, in 1,216 s.
+  handed-off top at SS from those files alone (setup +20.4 ps, hold +40.7 ps in the release run).
+  The integration notes are in [doc/integration.rst](doc/integration.rst).
+- `make signoff` from a fresh clone takes 232 minutes on 15 cores: 18 for both layouts, 127 for
+  the tile's sign-off beside the top's layout, 78 for the top's sign-off and 22 for the own checks
+  and the hand-off views.
+- CI from a fresh clone of commit ddd1a03 with an empty HOME: 12 steps passed, none failed, in
+  948 s.
 
-Open, each listed in [signoff/pending](signoff/pending):
+Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
 
 - The top, and so the block, is not signed off: the die is 81,872 um2 against the goal of
   80,000 um2. Five floorplans within the goal failed (records [top_outline](runs/top_outline.rst)
@@ -81,11 +88,11 @@ Open, each listed in [signoff/pending](signoff/pending):
   inner channel short of vertical tracks even with the dispatch pins spread.
 - Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
-  reset takes effect; the four-state power-down run kills both (`make power-down-mutants`).
-- `make signoff` has not been run end to end from a fresh clone. Its parts took: the tile's
-  sign-off 2 hours 6 minutes beside the top's layout (about 45 minutes), the top's sign-off 69
-  minutes, and the project's checks about 20 minutes, about 4 hours 15 minutes in all with the
-  tile's layout ahead of them. Release 1.0 is owed to that run.
+  reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
+  the release clone after the release run), but sign-off's mutant check does not run it.
+- In the release clone the lock check was not applicable, since the clone stood outside the
+  working folder that holds the specification's locked limits. The same commit's limits passed the
+  lock check in the working checkout.
 
 ## Building
 
