@@ -119,6 +119,8 @@ Not run
   outline" and "Top closure"), and none was tried in this run.
 - ``make ci`` is not part of ``make signoff``. A fresh clone of the same commit
   ran ``.ci/run`` with an empty HOME: 12 steps passed and none failed, in 948 s.
-- The bad-input cases of the equivalence proof (``-bad`` targets) and of the
-  hand-off check were not repeated in this run. They were last run on the
-  layouts of run K.
+- The bad-input cases are not steps of ``make signoff``. They ran after it in
+  the same clone: the equivalence proof of both final netlists with one gate
+  changed failed as it should (``u_tile_3.wr_ready[1]`` in the top in 27 s,
+  ``bus_cancel`` in the tile in 15 s), and ``make handoff-check-bad`` and
+  ``make handoff-sdc-bad`` saw their checks fail on every bad copy.
