@@ -112,8 +112,8 @@ back. ``scripts/check_vt_share.py`` on both final DEFs gave 2,744 SLVT cells of
 26,418 in the tile (10.4%) and 7,159 of 45,107 in the top (15.9%), against the
 specification's 32%.
 
-Not run
--------
+Outside the run
+---------------
 
 - The die-area goal stays open. Five floorplans within it failed (records "Top
   outline" and "Top closure"), and none was tried in this run.
