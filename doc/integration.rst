@@ -666,9 +666,10 @@ are those of the sign-off pending list (``signoff/pending``) and of the README.
      - limit
      - run
    * - die area
-     - 81,872 um2 (373.9 x 219.0 um). Five floorplans within the goal failed: a 27 um north strip
-       overflowed the global route, and 10 um channels between the columns left detailed routing
-       with 3,368 violations in the west half's inner channel, the best at 79,663 um2.
+     - 81,872 um2 (373.9 x 219.0 um). Six floorplans within the goal failed: a 27 um north strip
+       overflowed the global route, 10 um channels between the columns left detailed routing
+       with 3,368 violations in the west half's inner channel, and a 6 um channel between the
+       halves left 1,592 in the north strip (79,665 um2).
      - 80,000 um2 (goal)
      - top sign-off, release run, records "Top outline" and "Top closure"
    * - mutants

@@ -94,6 +94,8 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_closure``         repaired, O5  -309.5 ps  -66,456 ps   +7.2 ps   15,816 trk
 ``top_signoff``         sign-off 3    +20.4 ps   0            +14.9 ps               0          6,206 um2
 ``release_1_0``         sign-off      +20.4 ps   0            +14.9 ps               0          6,206 um2
+``top_closure``         repaired, O6  -0.7 ps    -0.7 ps      +14.0 ps  5,511 trk
+``top_closure``         route, O6                                                    1,592
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of

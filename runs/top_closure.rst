@@ -96,6 +96,20 @@ was -309.5 ps after repair, so it was stopped there: 2.7 um less of the north
 strip leaves the dispatch stage's east-west wires short of tracks whatever the
 pins do.
 
+A sixth attempt, run O6, kept the inner channels of each half at 12 um and
+the north strip at 29.7 um, and took the width from the channel between the
+halves, which holds no tile pin and only the completion register: 6 um there
+and a 5.67 um south strip give a die of 367.9 x 216.5 um (79,665 um2). It was
+built on the release build's synthesis at commit e321076 with only those two
+sizes changed. Global route overflowed by 5,511 tracks on 312 edges, close to
+run K, and setup was -0.7 ps after repair, but detailed routing ended with
+1,592 violations. Of the 1,580 markers with a place, 1,515 lie in the north
+strip (y = 185.8 to 215.5 um), over the west half at x = 100 to 140 um, over the middle
+at x = 180 to 200 um and over the east half at x = 240 to 270 um, mostly
+end-of-line and short markers on M2 and M4. The strip, now 6 um shorter,
+carries the same dispatch wires, so it is again the strip's east-west
+tracks that fail. The run was stopped before its ECO.
+
 =====  ===========================================  ===========  ===================  ==========  ========
 Run    Floorplan                                    Die          GR overflow          Repaired    Routed
 =====  ===========================================  ===========  ===================  ==========  ========
@@ -103,11 +117,15 @@ K      12 um channels, strips 29.7 and 8.1 um       81,872 um2   5,062, 520 edge
 O4     10 um channels between the columns, south    79,663 um2   9,959, 1,142 edges   -28.4 ps    3,368
        strip 5.67 um
 O5     north strip 27.0 um, south strip 5.67 um     79,954 um2   15,816, 706 edges    -309.5 ps   stopped
+O6     6 um channel between the halves, south       79,665 um2   5,511, 312 edges     -0.7 ps     1,592
+       strip 5.67 um
 =====  ===========================================  ===========  ===================  ==========  ========
 
 The goal stays in ``signoff/pending`` with the kept floorplan's 81,872 um2.
-Five floorplans within the goal have now failed, the last two with the cause
-of the first three's detailed-routing failure removed.
+Six floorplans within the goal have now failed, the last three with the cause
+of the first three's detailed-routing failure removed. Every one that kept
+12 um channels inside the halves failed in the north strip, whose length
+follows the die's width.
 
 Sign-off
 --------

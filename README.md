@@ -82,10 +82,12 @@ Closed:
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
 
 - The top, and so the block, is not signed off: the die is 81,872 um2 against the goal of
-  80,000 um2. Five floorplans within the goal failed (records [top_outline](runs/top_outline.rst)
+  80,000 um2. Six floorplans within the goal failed (records [top_outline](runs/top_outline.rst)
   and [top_closure](runs/top_closure.rst)): a north strip of 27 um leaves the dispatch stage's
-  east-west wires short of tracks, and 10 um channels between the columns leave the west half's
-  inner channel short of vertical tracks even with the dispatch pins spread.
+  east-west wires short of tracks, 10 um channels between the columns leave the west half's
+  inner channel short of vertical tracks even with the dispatch pins spread, and a die 6 um
+  narrower, with a 6 um channel between the halves, left 1,592 routing violations in the north
+  strip (run O6, after the release run).
 - Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
   reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
