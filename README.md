@@ -73,9 +73,9 @@ Closed:
 - The hand-off views: `make handoff` collects them with standalone constraints and times the
   handed-off top at SS from those files alone (setup +20.4 ps, hold +40.7 ps in the release run).
   The integration notes are in [doc/integration.rst](doc/integration.rst).
-- `make signoff` from a fresh clone takes 232 minutes on 15 cores: 18 for both layouts, 127 for
-  the tile's sign-off beside the top's layout, 78 for the top's sign-off and 22 for the own checks
-  and the hand-off views.
+- `make signoff` from a fresh clone takes 232 minutes on 15 cores: about 6 for the tile's layout,
+  127 for the tile's sign-off with the top's 12-minute layout beside it, 78 for the top's sign-off
+  and 22 for the own checks and the hand-off views.
 - CI from a fresh clone of commit ddd1a03 with an empty HOME: 12 steps passed, none failed, in
   948 s.
 
