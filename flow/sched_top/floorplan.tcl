@@ -114,10 +114,13 @@ puts [format "floorplan: top cells %.1f um2 for the north strip, %.1f um2 south,
 # each channel holds the facing pins of two tiles, 10 um of rows between the halos for the clamps,
 # the bus repeaters and the other-half registers, and vertical routes on M5 and M7. No tile pin
 # faces the east or west edge, so the outer tiles keep only the row halo to the core's edge.
+# The channel between the halves holds no tile pin, only the completion register and the far buses'
+# way across, so the settings may make it narrower.
 set channel 12.0
+set halves_channel $middle_channel
 set halo 1.0
 set edge_margin $halo
-set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] $site_width]
+set core_width [snap [expr {4 * $tile_width + 2 * $channel + $halves_channel + 2 * $edge_margin}] $site_width]
 
 # Height of the strips
 # Each strip holds its share of the top's cells at 45%, but no less than its routes need, since
@@ -129,7 +132,7 @@ set core_width [snap [expr {4 * $tile_width + 3 * $channel + 2 * $edge_margin}] 
 # density and takes the 36 completion wires from their pins to the middle channel, 8.1 um (30 rows).
 set strip_density 0.45
 set north_height [expr {max(29.7, ([dict get $areas north] + [dict get $areas lane]) / $core_width / $strip_density)}]
-set south_height [expr {max(8.1, [dict get $areas south] / $core_width / $strip_density)}]
+set south_height [expr {max($south_strip, [dict get $areas south] / $core_width / $strip_density)}]
 set north_height [snap $north_height $row_height]
 set south_height [snap $south_height $row_height]
 set channel_height [snap $channel $row_height]
@@ -160,7 +163,8 @@ set row_y [list [expr {$core_y + $south_height}] \
     [expr {$core_y + $south_height + $tile_height + $channel_height}]]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [snap [expr {$core_x + $edge_margin + $column * ($tile_width + $channel)}] $site_width]
+    set channels [expr {$column * $channel - ($column >= 2 ? $channel - $halves_channel : 0.0)}]
+    lappend column_x [snap [expr {$core_x + $edge_margin + $column * $tile_width + $channels}] $site_width]
 }
 
 # Place the tiles, mirroring columns 1 and 3 so that every tile's bus pins face its half's inner channel
