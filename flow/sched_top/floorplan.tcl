@@ -135,7 +135,7 @@ set north_height [expr {max(29.7, ([dict get $areas north] + [dict get $areas la
 set south_height [expr {max($south_strip, [dict get $areas south] / $core_width / $strip_density)}]
 set north_height [snap $north_height $row_height]
 set south_height [snap $south_height $row_height]
-set channel_height [snap $channel $row_height]
+set channel_height [snap $row_channel $row_height]
 set core_height [snap [expr {$south_height + 2 * $tile_height + $channel_height + $north_height}] $row_height]
 puts [format "floorplan: core %.3f x %.3f um, aspect %.2f, strips %.2f um north and %.2f um south" \
     $core_width $core_height [expr {$core_width / $core_height}] $north_height $south_height]

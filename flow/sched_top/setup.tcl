@@ -8,8 +8,10 @@ set core_margin 1.08
 set core_utilization 0.52
 
 # Outline
-# Channel between the halves, and the least height of the south strip, which holds the issue flops
+# Channels between the halves and between the rows, and the least height of the south strip, which
+# holds the issue flops
 set middle_channel 12.0
+set row_channel 12.0
 set south_strip 8.1
 
 # Routing layers, M7 being the top's own top layer and M8 and M9 power only
