@@ -25,8 +25,12 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.4 -offset 1.4 -nets {VDD 
 
 # Vias
 # The deck wants the cuts between M8 and M9 at 114 nm.
+# Each rail meets an M7 strap of its net every 7.5 um through a stack of one cut a layer. Arrays as
+# wide as the strap left pads of 0.25 to 0.28 um on M2 to M5 at every rail, about 8 M3 tracks wide,
+# and most of the router's markers in the north strip lay beside those stacks. One cut carries the
+# few microamperes that a rail draws between two straps.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

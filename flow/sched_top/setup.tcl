@@ -9,10 +9,12 @@ set core_utilization 0.52
 
 # Outline
 # Channels between the halves and between the rows, and the least height of the south strip, which
-# holds the issue flops
+# holds the issue flops. The channel between the rows holds only the lanes of the south row, the
+# reset synchronizer and the wires that cross it, so 9 um (34 rows, 9.18 um) serves, and the south
+# strip holds its flops at 21 rows. The die is then 373.9 x 213.6 um, 1.75:1.
 set middle_channel 12.0
-set row_channel 12.0
-set south_strip 8.1
+set row_channel 9.0
+set south_strip 5.67
 
 # Routing layers, M7 being the top's own top layer and M8 and M9 power only
 set signal_layers M2-M7
