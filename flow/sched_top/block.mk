@@ -52,3 +52,12 @@ sched_top-bumps: build/sched_top/powergrid.odb
 	  FLOW_OUTPUT=flow/sched_top/bumps.toml $(PNR) flow/sched_top/bumps.tcl > build/sched_top/logs/bumps.log 2>&1 \
 	  || { tail -40 build/sched_top/logs/bumps.log; exit 1; }
 	@grep -h '^flow:' build/sched_top/logs/bumps.log
+
+# The router's markers of the top set against the power vias, cells and tiles under them
+.PHONY: sched_top-route-markers
+sched_top-route-markers: build/sched_top/route.def
+	@echo "flow: sched_top route markers"
+	@MARKERS_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" MARKERS_DEF=$< MARKERS_OUTPUT=build/sched_top/markers \
+	  $(OPENROAD) scripts/route_markers.tcl > build/sched_top/logs/route_markers.log 2>&1 \
+	  || { tail -20 build/sched_top/logs/route_markers.log; exit 1; }
+	@python3 scripts/route_markers.py build/sched_top/reports/route_drc.rpt build/sched_top/markers
