@@ -53,6 +53,15 @@ sched_top-bumps: build/sched_top/powergrid.odb
 	  || { tail -40 build/sched_top/logs/bumps.log; exit 1; }
 	@grep -h '^flow:' build/sched_top/logs/bumps.log
 
+# Picture of the final top without metal, its cells shaded by the part of the floorplan that holds them
+.PHONY: sched_top-parts-picture
+doc/images/sched_top_parts.png: build/sched_top/final.def flow/sched_top/parts_picture.py
+	@echo "flow: sched_top parts picture"
+	@mkdir -p doc/images
+	@$(PYTHON_EXE) flow/sched_top/parts_picture.py --def $< --lef $(LEFS) $(sched_top_MACRO_LEFS) --output $@
+
+sched_top-parts-picture: doc/images/sched_top_parts.png
+
 # The router's markers of the top set against the power vias, cells and tiles under them
 .PHONY: sched_top-route-markers
 sched_top-route-markers: build/sched_top/route.def
