@@ -16,10 +16,10 @@ estimates. Every figure here comes from the release run of release 1.0 (commit d
 Outline and floorplan
 ---------------------
 
-The die is 373.9 um wide and 219.0 um tall (81,872 um2), and the core lies 1.08 um inside each
-edge. The tiles sit in two rows of four, with 12 um channels between the columns and a 12.2 um
+The die is 373.9 um wide and 213.6 um tall (79,853 um2, 1.75:1), and the core lies 1.08 um inside
+each edge. The tiles sit in two rows of four, with 12 um channels between the columns and a 9.2 um
 channel between the rows. A north strip of 29.7 um holds most of the top's own logic and a south
-strip of 8.1 um holds the issue output registers. Tiles 4-7 form the west half and tiles 0-3 the
+strip of 5.7 um holds the issue output registers. Tiles 4-7 form the west half and tiles 0-3 the
 east half. Columns 1 and 3 are mirrored about the vertical axis, so that the bus pins of every
 tile face its half's inner channel.
 
@@ -28,8 +28,8 @@ tile face its half's inner channel.
 
    * - column
      - x from the west edge
-     - north row (y 104.8 to 188.2 um)
-     - south row (y 9.2 to 92.6 um)
+     - north row (y 99.4 to 182.8 um)
+     - south row (y 6.8 to 90.2 um)
      - orientation
    * - 0
      - 2.1 to 85.5 um
@@ -94,7 +94,7 @@ has no pin. The supply pins are the top's M9 straps (section Power).
      - 1 each
      - in
      - east, M4
-     - level with the channel between the rows (y about 93.6 to 103.8 um)
+     - level with the channel between the rows (y about 91.2 to 98.3 um)
    * - ``scan_in``, ``scan_out``
      - 20, 20
      - in, out
@@ -218,8 +218,9 @@ Straps
      - 0.288 um
      - 5.4 um
 
-The top's M7 straps cross the tiles' M6 supply pins and join them. Two M9 straps of each net lie
-under every bump pad of 16 um.
+The top's M7 straps cross the tiles' M6 supply pins and join them, and meet the top's own M2 rails
+through stacks of one cut a layer. Two M9
+straps of its net lie under every bump pad of 16 um, but one under each ``VDD`` pad at x = 78 um.
 
 Bumps
 ~~~~~
@@ -229,8 +230,8 @@ sites on the same grid shifted by 25 um in both directions. A power site whose w
 a west tile takes ``VDD_V``, and every other power site takes ``VDD``, so ``VDD_V`` bumps stand
 over the west tiles only. Among the phases of the array that give each west tile at least two
 ``VDD_V`` bumps, the flow takes the one whose farthest point of any rail lies nearest to a bump of
-its own net. That phase puts the first power site 14 um from the west edge and 10 um from the
-south edge, which gives the array below. Sign-off feeds each bump into its net's M9 straps under
+its own net. That phase puts the first power site 28 um from the west edge and 24 um from the
+south edge, which gives the array below: four rows of pads fit on the die's height. Sign-off feeds each bump into its net's M9 straps under
 the pad, at three points 6 um apart.
 
 .. list-table::
@@ -241,24 +242,25 @@ the pad, at three points 6 um apart.
      - x of the centres
      - y of the centres
    * - ``VDD``
-     - 12
-     - 14, 64, 114, 164 um
-     - 10, 110, 210 um
+     - 8
+     - 78, 178 um
+     - 24, 74, 124, 174 um
    * - ``VDD``
-     - 20
-     - 214, 264, 314, 364 um
-     - 10, 60, 110, 160, 210 um
+     - 12
+     - 228, 278, 328 um
+     - 24, 74, 124, 174 um
    * - ``VDD_V``
      - 8
-     - 14, 64, 114, 164 um
-     - 60, 160 um
+     - 28, 128 um
+     - 24, 74, 124, 174 um
    * - ``VSS``
      - 28
-     - 39, 89, 139, 189, 239, 289, 339 um
-     - 35, 85, 135, 185 um
+     - 53, 103, 153, 203, 253, 303, 353 um
+     - 49, 99, 149, 199 um
 
-Each west tile has two ``VDD_V`` bumps, and the west half also has ``VDD`` bumps over its strips
-and the channel between the rows. The block's IR figures hold for bumps at these places.
+Each west tile has two ``VDD_V`` bumps, and the west half's ``VDD`` bumps stand over the east
+edges of its tiles and the channels beside them. Every point of a rail lies within 79.3 um of a
+bump of its net. The block's IR figures hold for bumps at these places.
 
 IR drop
 ~~~~~~~

@@ -579,8 +579,11 @@ on its north edge, its issue pins on its south edge, and its bus, far-bus and co
 the edge that faces its half's inner channel.
 
 The top's core is 4 x 83.4 + 3 x 12 + 2 x 1 = 371.7 um wide, with 12 um channels and a 1 um
-halo at the tiles, and 8.1 + 2 x 83.4 + 12.2 + 29.7 = 216.8 um tall, so the outline is 1.71:1
-against the 1.8:1 planned. The north strip holds most of the top's own logic: the dispatch
+halo at the tiles, and 5.7 + 2 x 83.4 + 9.2 + 29.7 = 211.4 um tall, so the die is 373.9 x
+213.6 um (79,853 um2, within the goal of 80,000 um2) and the outline is 1.75:1 against the 1.8:1
+planned. The south strip is the least height that holds the issue output registers in 21 rows, and
+the channel between the rows, 34 rows, holds the south row's write lanes, the reset synchronizer
+and the wires that cross it (the record "Top strip grid"). The north strip holds most of the top's own logic: the dispatch
 register, the scoreboard, the crossbar, the lanes' matches, the configuration, the credits and the
 lanes of the north row. It is sized by the wires that run along it,
 since M7 runs north-south over the tiles and only the strips and the channels carry the top's
@@ -600,7 +603,9 @@ Dispatch and credits are on the north edge, issue ports and completions on the s
 the clock, reset and scan pins on the east edge. The tiles route on M2 to M6 and have their
 supply pins on M6. The top routes on M2 to M7, with M7 running vertically over the tiles, and
 M8 and M9 carry power. VDD and VDD_V each have a grid fed from bumps at a 50 um pitch, with the
-VDD_V bumps over the west tiles only.
+VDD_V bumps over the west tiles only. The top's M2 rails meet its M7 straps every 7.5 um through
+stacks of one cut a layer, which leave the north strip's M2 to M5 tracks beside each stack free for
+signals.
 
 Timing budgets
 --------------

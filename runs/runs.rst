@@ -96,6 +96,11 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``release_1_0``         sign-off      +20.4 ps   0            +14.9 ps               0          6,206 um2
 ``top_closure``         repaired, O6  -0.7 ps    -0.7 ps      +14.0 ps  5,511 trk
 ``top_closure``         route, O6                                                    1,592
+``top_grid``            repaired, O7  +18.3 ps   0            +22.0 ps  6,594 trk
+``top_grid``            route, O7                                                    47
+``top_grid``            repaired, O8  +23.5 ps   0            +20.6 ps  5,479 trk
+``top_grid``            route, O8                                                    0
+``top_grid``            final, O8     +17.8 ps   0            +20.4 ps               0
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
