@@ -108,3 +108,37 @@ sites on a die of 213.6 um, one fewer than on 219.0 um. ``make sched_top-bumps``
 chose the phase 28.0, 24.0 um, with two ``VDD_V`` bumps over each west tile,
 20 ``VDD`` bumps (32 before) and 28 ``VSS`` bumps, and every point of a rail
 within 79.3 um of a bump of its net (49.7 um before).
+
+Sign-off of O8 before the release
+---------------------------------
+
+On O8's layout as built again at commit 9f38320, a partial sign-off run
+(``signoff run signoff/sched_top.toml --only placement,macros,grid,routing,
+antenna,power,ir,drc,lvs,parasitics,slack,electrical,clocks,goals -j 6``)
+passed its 12 checks, with antenna not applicable. Goals passed the die area,
+79,853 um2, and found no bench figure, since the bench was not in the run.
+Setup was +14.4 ps at SS and hold +19.8 ps at FF in every mode, the cells
+6,272.8 um2, and the DRC deck judged no marker in its 168 windows, so the
+single cuts under the M7 straps broke no rule of the kit.
+
+That run found no sign-off run of the tile in its build and took the tiles'
+power as zero: 27.1 mW on ``VDD``, the top's own, with a drop of 1.42%. A
+second partial run (power and ir) of a configuration copy, not committed, that
+gave each tile 7.86 mW, the tile's power in release 1.0, had 90.0 mW in all
+and these drops against 2.0%:
+
+=========  ===========  ===========
+net        power        static drop
+=========  ===========  ===========
+``VDD``    58.5 mW      1.42%
+``VDD_V``  31.4 mW      0.58%
+``VSS``    90.0 mW      1.08%
+=========  ===========  ===========
+
+The drop on ``VDD`` rose from release 1.0's 0.95%. Its worst point lies in
+the north strip over the west half, at x = 111 um and y = 207 um, and the
+drop there is the same with and without the tiles' power. The top row of
+pads now stands at y = 174 um, so no ``VDD`` bump lies over the north strip,
+and over the west half the nearest are at x = 78 and 178 um; release 1.0's
+array had a row at y = 210 um. The drop is within the top's share, and with
+the tile's 0.30% it gives about 2.15% at 1.25 times the power against 3%.
