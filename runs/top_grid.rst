@@ -100,6 +100,20 @@ routing ended with no violation after 14 iterations. The ECO stage added 47
 cells with the 26 scan-output repeaters and left no violation, and the final
 layout has setup +17.8 ps at SS and hold +20.4 ps at FF.
 
+Pictures
+--------
+
+The routed top of O8 with its straps (``make sched_top-routed-picture``) and
+the same layout without metal, its cells shaded by part of the floorplan
+(``make sched_top-parts-picture``), both drawn from the final DEF built at
+commit 9f38320:
+
+.. image:: ../doc/images/sched_top_routed.png
+   :alt: The routed top of run O8, the power straps over the tiles and strips
+
+.. image:: ../doc/images/sched_top_parts.png
+   :alt: The top of run O8 without metal: north strip orange, channels blue, south strip green, tiles outlined
+
 The bump array
 --------------
 
