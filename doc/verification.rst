@@ -1295,7 +1295,53 @@ paths passed in all three modes at SS and FF.
      - pass
 
 The worst hold, 6.4 ps at FF, lies inside the tiles (``u_tile_7``, an age-matrix scan input), as
-in the tile's own sign-off. The runs below are kept for their diagnosis.
+in the tile's own sign-off.
+
+The release run of release 1.1 (commit 04713a4) ran ``make flat-timing`` on the sign-off outputs
+of the same tile and of the top routed as run O8 of the record "Top strip grid". Every group of
+paths passed in all three modes at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 10 10
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - result
+   * - worst setup / hold, all modes
+     - +16.2 / +11.6 ps
+     - +287.4 / +6.4 ps
+     - 0
+     - pass
+   * - wakeup loop, east / west half
+     - +232.7 / +209.2 ps
+     - +628.9 / +600.4 ps
+     - 0
+     - pass
+   * - other half's copies into the west / east half
+     - +141.6 / +166.4 ps
+     - +554.6 / +608.8 ps
+     - 0
+     - pass
+   * - skew across the block
+     - 56.2 ps
+     - 40.9 ps
+     - 100 ps
+     - pass
+   * - skew between tiles of the east / west half, with derates
+     - 69.6 / 68.7 ps
+     - 41.6 / 41.0 ps
+     - 79 ps
+     - pass
+   * - port registers from their mean
+     - 11.5 ps
+     - 10.2 ps
+     - 30 ps
+     - pass
+
+The runs below are kept for their diagnosis.
 
 Run C took both levels from their sign-off outputs (``build/signoff/sched_tile`` of the
 tile's whole run 3 and ``build/signoff/sched_top`` of the top's whole run 1), so both levels' wires
@@ -1675,6 +1721,13 @@ on ``VDD`` and 0.292% on ``VSS``, within its 0.4% share. At 1.25 times the power
      - pass, 1.869% on ``VDD`` and 1.619% on ``VDD_V`` at 1.25 times the power
    * - ``make ir-report-bad``, ``ir_tile_bad.json``
      - fail, 3.375% on ``VDD`` and 3.125% on ``VDD_V``
+
+The release run of release 1.1 (commit 04713a4), with the top routed as run O8 of the record "Top
+strip grid" and its bump array of four rows, gave 1.424% on ``VDD``, 0.583% on ``VDD_V`` and
+1.081% on ``VSS`` in the top, with the tile's 0.300% and 0.295%, so ``make ir-report`` passes at
+2.155% on ``VDD`` and 1.103% on ``VDD_V`` at 1.25 times the power (1.720% on ``VSS``, no limit).
+The top's worst ``VDD`` point lies in the north strip over the west half, which no ``VDD`` bump
+covers on the lower die.
 
 Not covered by the IR report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,19 +7,24 @@ operation a cycle. Tiles 4-7 sit on the switched rail VDD_V and are clamped in t
 off. The design, its floorplan and clocking are in [doc/specification.rst](doc/specification.rst),
 the ports in [doc/interface.rst](doc/interface.rst).
 
-![The routed top: tiles 4-7 (west) and 0-3 (east), the north strip with the top's logic, and the power straps over all](doc/images/sched_top_routed.png)
+![The final top without metal: its own cells in the north strip (orange), the channels (blue) and the south strip (green), and tiles 4-7 (west) and 0-3 (east) outlined](doc/images/sched_top_parts.png)
+
+The final top of release 1.1 without metal, its cells shaded by part of the floorplan
+(`make sched_top-parts-picture`). The routed layout with its power straps is in the record
+[top_grid](runs/top_grid.rst).
 
 ## Targets and results
 
-Release 1.0 is commit ddd1a03. The figures below come from its release run, one `make signoff`
-in a fresh clone of that commit (record [release_1_0](runs/release_1_0.rst)), which built both
-levels from the RTL to GDS in 18 minutes, signed them off, ran every own check and wrote the
-hand-off views in 232 minutes in all. The last column names the step of that run, or the record
-for the utilization, which the release run did not measure. The RTL is that
-of commit 8a79814, with the write lane. The layouts came out as the tile's whole run 5
-([tile_signoff_32](runs/tile_signoff_32.rst)) and the top's run K
-([top_closure](runs/top_closure.rst)), with the same figures. The integration notes for the chip
-team are in [doc/integration.rst](doc/integration.rst).
+Release 1.1 is commit 04713a4. The figures below come from its release run, one `make signoff`
+in a fresh clone of that commit placed beside the working checkout (record
+[release_1_1](runs/release_1_1.rst)), which built both levels from the RTL to GDS in 7 minutes,
+signed them off, ran every own check and wrote the hand-off views in 93 minutes in all. The last
+column names the step of that run, or the record for the utilization, which the release run did
+not measure. The RTL is that of commit 8a79814, with the write lane. The layouts came out as the
+tile's whole run 5 ([tile_signoff_32](runs/tile_signoff_32.rst)) and the top's run O8
+([top_grid](runs/top_grid.rst)), with the same figures. Release 1.0 (commit ddd1a03, record
+[release_1_0](runs/release_1_0.rst)) signed off the tile, and its top missed the die-area goal.
+The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -29,19 +34,19 @@ team are in [doc/integration.rst](doc/integration.rst).
 | wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | top sign-off, bench `+test=latency` |
 | a victim's dependents undone after its request | at most 4 cycles | 4 | `make probe` |
 | tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off |
-| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +20.4 / +14.9 ps | top sign-off |
-| flat setup / hold, both levels' netlists and parasitics | 0 ps | +12.6 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing` |
-| one-cycle wakeup loop, flat, SS | 0 ps | +219.0 ps east, +187.0 ps west | `make flat-timing` |
-| clock skew across the block | at most 100 ps | 50.4 ps | `make flat-timing` |
-| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 70.2 ps east, 71.6 ps west at SS; 42.1 and 43.3 ps at FF | `make flat-timing` |
-| port registers from their mean arrival | at most 30 ps | 27.2 ps | `make flat-timing` |
-| SLVT share, tile / top | at most 32% | 10.4% / 15.9% | `scripts/check_vt_share.py` on the release run's final layouts |
+| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +14.4 / +19.8 ps | top sign-off |
+| flat setup / hold, both levels' netlists and parasitics | 0 ps | +16.2 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing` |
+| one-cycle wakeup loop, flat, SS | 0 ps | +232.7 ps east, +209.2 ps west | `make flat-timing` |
+| clock skew across the block | at most 100 ps | 56.2 ps | `make flat-timing` |
+| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 69.6 ps east, 68.7 ps west at SS; 41.6 and 41.0 ps at FF | `make flat-timing` |
+| port registers from their mean arrival | at most 30 ps | 11.5 ps | `make flat-timing` |
+| SLVT share, tile / top | at most 32% | 10.4% / 13.9% | `scripts/check_vt_share.py` on the release run's final layouts |
 | tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
-| channels between tiles | at most 12 um | 12 um | `flow/sched_top/floorplan.tcl` |
-| die area of the top (goal) | at most 80,000 um2 | 81,872 um2 (373.9 x 219.0 um, 1.71:1), open | top sign-off, [top_outline](runs/top_outline.rst), [top_closure](runs/top_closure.rst) |
-| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 0.95% VDD, 0.99% VDD_V | tile and top sign-off |
-| static IR drop of both levels at 1.25 times the peak power | at most 3% | 1.56% VDD, 1.62% VDD_V | `make ir-report` |
-| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 45,107 / 256,451 | final layouts, `make handoff` |
+| channels between tiles | at most 12 um | 12 um between the columns, 9.2 um between the rows | `flow/sched_top/floorplan.tcl` |
+| die area of the top (goal) | at most 80,000 um2 | 79,853 um2 (373.9 x 213.6 um, 1.75:1) | top sign-off, [top_grid](runs/top_grid.rst) |
+| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.42% VDD, 0.58% VDD_V | tile and top sign-off |
+| static IR drop of both levels at 1.25 times the peak power | at most 3% | 2.15% VDD, 1.10% VDD_V | `make ir-report` |
+| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 45,570 / 256,914 | final layouts, `make handoff` |
 | RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off |
 | mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
@@ -59,11 +64,13 @@ Closed:
   (record [dispatch_stage](runs/dispatch_stage.rst)). Dispatch to issue is six cycles, the
   wakeup loops one and two cycles, the cancel bound four. The testbench's ten runs pass against the
   model cycle by cycle with every figure met.
-- The tile is signed off: the release run's whole sign-off of the tile gave SIGNOFF PASS, in all
-  three modes at SS, TT and FF, on the frozen RTL, as its run 5 had at commit d3a9843.
-- The top passes every check of sign-off but one: the release run gives SIGNOFF OPEN with 27
-  checks passed, routing, DRC, LVS, electrical, IR and levels among them, and only the die-area
-  goal open. Setup is +20.4 ps at SS and hold +14.9 ps at FF in every mode.
+- The block is signed off: in the release run, the whole sign-off of the tile and then of the
+  top gave SIGNOFF PASS, in all three modes at SS, TT and FF, on the frozen RTL, the lock check
+  and the top's die-area goal included (26 checks passed at the tile, 29 at the top). Setup is
+  +14.4 ps at SS and hold +19.8 ps at FF at the top, in every mode.
+- The top's outline: 373.9 x 213.6 um (79,853 um2, 1.75:1), with the channel between the tile
+  rows at 9.2 um and the top's rails joined to its M7 straps by stacks of one cut a layer, which
+  took away the routing markers of the narrower outlines (record [top_grid](runs/top_grid.rst)).
 - The project's own checks on both final layouts, each a step of the release run: flat timing with
   every group passing, the IR report at 1.25 times the peak power, the clamp check (344 of 344,
   and a fail with one clamp bypassed), the scan shift simulation of all twenty chains, the
@@ -71,30 +78,30 @@ Closed:
   flops, the cancel-bound probe, and the equivalence proof of both final netlists, the top's with
   its tiles boxed.
 - The hand-off views: `make handoff` collects them with standalone constraints and times the
-  handed-off top at SS from those files alone (setup +20.4 ps, hold +40.7 ps in the release run).
-  The integration notes are in [doc/integration.rst](doc/integration.rst).
-- `make signoff` from a fresh clone takes 232 minutes on 15 cores: about 6 for the tile's layout,
-  127 for the tile's sign-off with the top's 12-minute layout beside it, 78 for the top's sign-off
-  and 22 for the own checks and the hand-off views.
-- CI from a fresh clone of commit ddd1a03 with an empty HOME: 12 steps passed, none failed, in
-  948 s.
+  handed-off top at SS from those files alone (setup +14.4 ps, hold +44.9 ps in the release run).
+  The integration notes, with the outline, the pins by edge and the bump array, are in
+  [doc/integration.rst](doc/integration.rst).
+- `make signoff` from a fresh clone took 93 minutes on 15 cores in the release run of 1.1: 7 for
+  both layouts, 46 more for the tile's sign-off with the top's layout beside it, 31 for the top's
+  sign-off and 9 for the own checks and the hand-off views. Release 1.0's run of the same steps
+  took 232 minutes on a machine of the same kind; plan for that.
+- CI from a fresh clone of commit 04713a4 with an empty HOME: 12 steps passed, none failed, in
+  471 s.
 
-Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
+Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since no check misses:
 
-- The top, and so the block, is not signed off: the die is 81,872 um2 against the goal of
-  80,000 um2. Six floorplans within the goal failed (records [top_outline](runs/top_outline.rst)
-  and [top_closure](runs/top_closure.rst)): a north strip of 27 um leaves the dispatch stage's
-  east-west wires short of tracks, 10 um channels between the columns leave the west half's
-  inner channel short of vertical tracks even with the dispatch pins spread, and a die 6 um
-  narrower, with a 6 um channel between the halves, left 1,592 routing violations in the north
-  strip (run O6, after the release run).
 - Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
   reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
   the release clone after the release run), but sign-off's mutant check does not run it.
-- In the release clone the lock check was not applicable, since the clone stood outside the
-  working folder that holds the specification's locked limits. The same commit's limits passed the
-  lock check in the working checkout.
+- The top's static drop on VDD rose from 0.95% in release 1.0 to 1.42%, within its 2.0% share:
+  four rows of bump pads fit on the lower die, and none of them covers the north strip, whose
+  worst point lies over the west half. Dynamic drop, the package and the bumps are not analysed.
+- The DRC deck runs on the windows that sign-off draws, 168 of the top's 836 and 36 of the tile's
+  81; the rest of each GDS was not run through the deck.
+- In run O8, 17,504 of the north strip's 34,627 cells are buffers, delay cells or inverters
+  (`make sched_top-route-markers`). Their nets were not traced, so the share that serves the
+  dispatch broadcast is not known, and no repeater plan was tried.
 
 ## Building
 
