@@ -94,9 +94,12 @@ from the channel between the halves. That channel holds the lanes of the
 south row's tiles, the reset synchronizer and the wires that cross it, but
 no pin of the die's edges except clock, reset and scan, and the lanes'
 regions keep 7.2 um of its 9.18 um. The die is 373.9 x 213.6 um (79,853 um2,
-1.75:1, against 1.71:1 for run K and 1.70:1 for O6). Its global route was
-as congested as run K's, setup was +23.5 ps after repair, and detailed
-routing ended with no violation after 14 iterations. The ECO stage added 47
+1.75:1, against 1.71:1 for run K and 1.70:1 for O6). Its global route left
+5,479 tracks over on 522 edges, against run K's 5,062 on 520: as many edges
+short, but 8% more tracks over, a little above the bound of run K that the
+attempts were held to. It was routed in detail since the edges short were
+as few as run K's and setup was +23.5 ps after repair, and detailed routing
+ended with no violation after 14 iterations. The ECO stage added 47
 cells with the 26 scan-output repeaters and left no violation, and the final
 layout has setup +17.8 ps at SS and hold +20.4 ps at FF.
 
