@@ -70,3 +70,23 @@ sched_top-route-markers: build/sched_top/route.def
 	  $(OPENROAD) scripts/route_markers.tcl > build/sched_top/logs/route_markers.log 2>&1 \
 	  || { tail -20 build/sched_top/logs/route_markers.log; exit 1; }
 	@python3 scripts/route_markers.py build/sched_top/reports/route_drc.rpt build/sched_top/markers
+
+# Buffers, inverters and delay cells of the final top by the step that inserted them, the net class
+# that they serve and their part of the floorplan, with their power where sign-off has run
+.PHONY: sched_top-buffer-trace sched_top-buffer-trace-bad
+BUFFER_TRACE_POWER ?= $(wildcard build/signoff/sched_top/power/instances.tsv)
+buffer_trace = python3 scripts/buffer_trace.py --lef $(LEFS) $(sched_top_MACRO_LEFS) --build build/sched_top
+
+sched_top-buffer-trace: build/sched_top/final.def
+	@mkdir -p build/sched_top/reports
+	@$(buffer_trace) $(if $(BUFFER_TRACE_POWER),--power $(BUFFER_TRACE_POWER)) --output build/sched_top/reports/buffer_trace.rst
+
+# The trace of a copy of the final top whose hold buffers have new names, which no stage holds, must fail
+sched_top-buffer-trace-bad: build/sched_top/final.def
+	@mkdir -p build/sched_top/trace_bad
+	@echo "trace: final.def with tests/cases/buffer_trace_bad.sed applied, should fail"
+	@sed -f tests/cases/buffer_trace_bad.sed build/sched_top/final.def > build/sched_top/trace_bad/final.def
+	@$(buffer_trace) --final build/sched_top/trace_bad/final.def > build/sched_top/trace_bad/trace.log; \
+	status=$$?; \
+	grep -a '^trace: \(FAIL\|PASS\)' build/sched_top/trace_bad/trace.log; \
+	test $$status -eq 1 && grep -aq '^trace: FAIL buffer stray[0-9]* is in no stage' build/sched_top/trace_bad/trace.log
