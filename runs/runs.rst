@@ -103,6 +103,22 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_grid``            route, O8                                                    0
 ``top_grid``            final, O8     +17.8 ps   0            +20.4 ps               0
 ``release_1_1``         sign-off      +14.4 ps   0            +19.8 ps               0          6,273 um2
+``top_buffers``         repaired, T1  -30.1 ps   -129.4 ps    +10.7 ps  5,230 trk
+``top_buffers``         final, T1     +40.5 ps   0            +11.1 ps               0          5,841 um2
+``top_buffers``         repaired, T2  +61.6 ps   0            +5.9 ps   5,275 trk
+``top_buffers``         final, T2     +55.1 ps   0            +5.5 ps                0          5,830 um2
+``top_buffers``         repaired, T3  -269.2 ps  -29,854 ps   +10.8 ps
+``top_buffers``         final, T3     -204.1 ps  -8,835 ps    +10.4 ps
+``top_buffers``         repaired, T4  -266.8 ps  -28,107 ps   +10.8 ps
+``top_buffers``         final, T4     -175.6 ps  -8,733 ps    +9.9 ps
+``top_buffers``         repaired, T5  -284.7 ps  -29,146 ps   +5.9 ps   5,128 trk
+``top_buffers``         final, T5     -197.9 ps  -8,765 ps    +3.8 ps                0          4,759 um2
+``top_buffers``         repaired, T6  +31.0 ps   0            +5.7 ps   6,157 trk
+``top_buffers``         repaired, T7  -29.8 ps   -166.2 ps    +6.0 ps   5,602 trk
+``top_buffers``         repaired, T8  -141.7 ps  -17,239 ps   +2.4 ps
+``top_buffers``         final, T8     -130.5 ps  -6,753 ps    +7.9 ps
+``top_buffers``         repaired, T9  +12.3 ps   0            -0.6 ps   6,819 trk
+``top_buffers``         repaired T10  -156.6 ps  -14,821 ps   +4.4 ps   6,906 trk
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
@@ -112,4 +128,5 @@ routable share (trk), and the rows of that record carry the RTL of the write lan
 run K ran on 8 threads and gave the same layout on 4. The rows of ``release_1_0`` come from one
 ``make signoff`` in a fresh clone, which built both levels again from the RTL and gave the
 figures of the tile's run 5 and the top's run K; the row of ``release_1_1`` comes the same way
-and gave the figures of the tile's run 5 and the top's run O8.
+and gave the figures of the tile's run 5 and the top's run O8. The rows of ``top_buffers`` are
+runs of the flows under the tags ``top-buffers-t1`` to ``top-buffers-t11``, on release 1.1's tile.

@@ -25,6 +25,8 @@ tile's whole run 5 ([tile_signoff_32](runs/tile_signoff_32.rst)) and the top's r
 ([top_grid](runs/top_grid.rst)), with the same figures. Release 1.0 (commit ddd1a03, record
 [release_1_0](runs/release_1_0.rst)) signed off the tile, and its top missed the die-area goal.
 The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
+Later commits add the buffer trace and the record of the recovery job after release 1.1, and leave
+the design and its flow as released.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -99,9 +101,20 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   worst point lies over the west half. Dynamic drop, the package and the bumps are not analysed.
 - The DRC deck runs on the windows that sign-off draws, 168 of the top's 836 and 36 of the tile's
   81; the rest of each GDS was not run through the deck.
-- In run O8, 17,504 of the north strip's 34,627 cells are buffers, delay cells or inverters
-  (`make sched_top-route-markers`). Their nets were not traced, so the share that serves the
-  dispatch broadcast is not known, and no repeater plan was tried.
+- The top's own cells and power were not brought down to the targets of the recovery job after
+  release 1.1, at most 38,000 cells and 24.0 mW (targets of that job, not sign-off limits; record
+  [top_buffers](runs/top_buffers.rst)). `make sched_top-buffer-trace` classes release 1.1's
+  25,186 buffers, inverters and delay cells: 9,381 are hold buffers, most of them on the
+  dispatch inputs, whose clock reference needs about 70 ps of delay at FF, and on scan paths that
+  the hold repair padded without need; 9,181 are repeaters that the timing-driven placement
+  added; and the dispatch register's broadcast to the write lanes draws 7.5 mW of the top's
+  27.1. Eleven runs tried three changes: a hold repair of only the ends that miss, at a margin of
+  5 ps (best, run T2: 40,042 cells and 25.85 mW with timing and routing held), delay cells for the
+  dispatch inputs (37,647 cells, but the router's setup repair at global route was taken back and
+  setup missed by 198 ps), and placement that leaves buffering to the repair after it (36,052
+  cells at global route, with more routing overflow than run O8). No attempt met both targets, so
+  the flow and the release stay those of release 1.1. No planned repeater tree for the dispatch
+  broadcast was built.
 
 ## Building
 
@@ -120,6 +133,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks, and `make power-down-netlist` the power-down run on the final netlists of both levels |
 | `make sched_tile-equivalence`, `make sched_top-equivalence`, `make equivalence-final` | the equivalence proof of a level's netlist (the placed tile, the final top by default; both final netlists with the last target) against its RTL, with `-bad` targets that change one gate |
 | `make flat-timing`, `make ir-report`, `make scan-shift`, `make probe` | flat timing of both levels, the IR report at 1.25 times the peak power, the scan flush and the cancel-bound probe |
+| `make sched_top-buffer-trace` | the final top's buffers, inverters and delay cells by the step that inserted them, the net class that they serve and their part of the floorplan, with their power where sign-off has run (`make sched_top-buffer-trace-bad` sees it fail on a bad copy) |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off runs with `--record`, every own check, and last `make handoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF and Liberty of SS, TT and FF, the netlist and SPEF from sign-off, standalone SDC of each mode with the port budgets' reference register written in, and the UPF, then `make handoff-check`, which times the handed-off top at SS from those files alone (`make handoff-check-bad` and `make handoff-sdc-bad` see its checks fail on bad copies) |
