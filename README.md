@@ -108,11 +108,13 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   dispatch inputs, whose clock reference needs about 70 ps of delay at FF, and on scan paths that
   the hold repair padded without need; 9,181 are repeaters that the timing-driven placement
   added; and the dispatch register's broadcast to the write lanes draws 7.5 mW of the top's
-  27.1. Eleven runs tried three changes: a hold repair of only the ends that miss, at a margin of
+  27.1. Eleven runs tried four changes: a hold repair of only the ends that miss, at a margin of
   5 ps (best, run T2: 40,042 cells and 25.85 mW with timing and routing held), delay cells for the
   dispatch inputs (37,647 cells, but the router's setup repair at global route was taken back and
-  setup missed by 198 ps), and placement that leaves buffering to the repair after it (36,052
-  cells at global route, with more routing overflow than run O8). No attempt met both targets, so
+  setup missed by 198 ps), placement that leaves buffering to the repair after it (36,052 cells at
+  global route, with more routing overflow than run O8), and the router's power recovery, which
+  changed no cell. Each run's flow is kept under a tag `top-buffers-t1` to `top-buffers-t11`.
+  No attempt met both targets, so
   the flow and the release stay those of release 1.1. No planned repeater tree for the dispatch
   broadcast was built.
 
