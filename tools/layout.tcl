@@ -24,3 +24,12 @@ proc extract_wires {rules} {
 proc check_routes {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Repair hold to a margin; with unpadded, only the ends that miss it get cells
+proc repair_hold {margin unpadded} {
+    if {$unpadded} {
+        repair_timing -hold -hold_margin $margin -hold_missed_only
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+}
