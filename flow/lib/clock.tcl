@@ -30,7 +30,7 @@ unset_case_analysis [get_ports $scan_enable]
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at tree
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -24,9 +24,32 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
 # Read the router's own commands, which live with the tools
 source [file join [file dirname [info script]] .. .. tools layout.tcl]
 
+# Repair and placement settings that a block may change, at the values that a block without them had
+set hold_unpadded 0
+set hold_delay_cells none
+set delay_cell_pattern HB*xp67_ASAP7_75t_*
+set port_buffer_cell {}
+set port_buffer_ports {}
+set place_keeps_netlist 0
+set route_power_recovery 0
+
 # Read the block's settings
 set block_dir $::env(FLOW_BLOCK_DIR)
 source [file join $block_dir setup.tcl]
+
+# Apply the settings of one run, each NAME=VALUE, over the block's own
+if {[info exists ::env(FLOW_SET)]} {
+    foreach setting $::env(FLOW_SET) {
+        if {![regexp {^([a-z_]+)=(.*)$} $setting -> name value]} {
+            error "flow: setting '$setting' is not NAME=VALUE"
+        }
+        if {![info exists $name]} {
+            error "flow: $name is no setting of [file tail $block_dir]"
+        }
+        set $name $value
+        puts "flow: setting $name = $value"
+    }
+}
 
 # Load the previous stage with its constraints and wire values
 proc read_stage {} {
@@ -39,6 +62,9 @@ proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     set_wire_values
     set_dont_use $::env(FLOW_DONT_USE)
+    if {$::hold_delay_cells eq "every"} {
+        unset_dont_use $::delay_cell_pattern
+    }
 }
 
 proc set_wire_values {} {
@@ -88,6 +114,20 @@ proc report_slack {label} {
         set hold_total [total_negative_slack -min -corner $corner]
         puts [format "flow: %s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
             $label $corner $setup $setup_total $hold $hold_total]
+    }
+}
+
+# Repair hold at the margin of the block's settings, after the tree or at global route
+# The kit's delay cells, which the list of cells not to use bars, are freed for the repairs that
+# hold_delay_cells names: tree, both (tree and global route) or every (every step).
+proc repair_hold_at {stage} {
+    set delay_cells [expr {$::hold_delay_cells eq "both" || ($::hold_delay_cells eq "tree" && $stage eq "tree")}]
+    if {$delay_cells} {
+        unset_dont_use $::delay_cell_pattern
+    }
+    repair_hold $::hold_margin $::hold_unpadded
+    if {$delay_cells} {
+        set_dont_use $::delay_cell_pattern
     }
 }
 

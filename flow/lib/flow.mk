@@ -38,7 +38,7 @@ CORNER_STAGES := clock global_route route eco final
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
-	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS)' $(3) flow/lib/common.tcl tools/layout.tcl \
+	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS) $$($(1)_SET)' $(3) flow/lib/common.tcl tools/layout.tcl \
 	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
 	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
 	  $$(if $$(filter $(2),$$(CORNER_STAGES)),$$($(1)_MACRO_FAST_LIBS))
@@ -73,11 +73,13 @@ build/$(1)/abstract/$(1)_$(2).lib: build/$(1)/abstract.inputs
 endef
 
 # $(1) block
+# <block>_SET holds one run's settings over the block's own (flow/<block>/setup.tcl), each NAME=VALUE,
+# so that a run is named by one make command, e.g. make sched_top-final sched_top_SET="hold_margin=5".
 define flow_block
 $(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_DIR) \
   FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
-  FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)"
+  FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)" FLOW_SET='$$($(1)_SET)'
 
 .PHONY: $(1)-routed-picture $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check $(1)-gds
 

@@ -29,7 +29,7 @@ unset_case_analysis [get_ports $scan_enable]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at route
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt] {*}$overflow_option
 check_placement

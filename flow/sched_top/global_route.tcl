@@ -21,7 +21,10 @@ report_slack "global route"
 unset_case_analysis [get_ports $scan_enable]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$route_power_recovery > 0} {
+    repair_timing -recover_power $route_power_recovery
+}
+repair_hold_at route
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt] {*}$overflow_option
 check_placement
