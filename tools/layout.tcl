@@ -15,6 +15,11 @@ proc build_clock_tree {max_skew args} {
     clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
+# Build the clock tree with the latency set on register clock pins built in as skew
+proc build_clock_tree_with_pin_latency {max_skew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -latency_as_skew
+}
+
 # Extract the routed wires for the timer
 proc extract_wires {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
