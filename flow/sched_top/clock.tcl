@@ -41,5 +41,26 @@ set_dont_touch [get_cells $half_roots]
 # choice of cells gave 10 levels and a mean of 617 ps at the top's registers, with the tiles' registers
 # up to 60 ps later; strong buffers and clusters of 24 gave 478 ps, with the tiles' registers within
 # the top's own spread.
-clock_tree_synthesis -clk_nets $root_name -max_skew $clock_max_skew -root_buf $clock_root_cell \
-    -buf_list $clock_cells -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set tree_options [list -clk_nets $root_name -root_buf $clock_root_cell -buf_list $clock_cells \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40]
+
+# Clock the registers of the dispatch and completion inputs ahead of the others
+# Each input's least delay counts from the reference register's early clock and is captured at its
+# own register's late clock. The derates set those about 50 ps apart at FF even at one register,
+# with no credit for the tree that the two share, so the inputs need that much hold delay. Built
+# ahead by input_register_lead, their registers need as much less. The lead is bounded by the
+# 30 ps within which the port registers must lie from their mean.
+if {$input_register_lead > 0} {
+    set input_clock_pins {}
+    foreach pin [get_fanout -from [get_ports $input_register_ports] -endpoints_only] {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+        if {$clock_pin ne ""} {
+            dict set input_clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    set_clock_latency -$input_register_lead [dict values $input_clock_pins]
+    puts "flow: [dict size $input_clock_pins] input registers clocked $input_register_lead ps ahead"
+    build_clock_tree_with_pin_latency $clock_max_skew {*}$tree_options
+} else {
+    clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
+}

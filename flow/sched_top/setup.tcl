@@ -47,6 +47,9 @@ set clock_root_cell BUFx24_ASAP7_75t_L
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_halves {west {4 5 6 7} east {0 1 2 3}}
 set clock_half_cell BUFx12f_ASAP7_75t_L
+# Registers of the dispatch and completion inputs clocked ahead of the rest, in ps (0 for none)
+set input_register_lead 0
+set input_register_ports {disp_valid* disp_op* cpl_valid* cpl_tag*}
 
 # Repair after the tree
 set setup_margin 0
