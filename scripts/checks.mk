@@ -148,3 +148,25 @@ handoff-check-bad:
 	$(call handoff_check,$(HANDOFF_BAD)/no_cpl_delay,$(HANDOFF_BAD)/no_cpl_delay.log); \
 	test $$status -eq 1 && grep -aq '^handoff-check: FAIL unconstrained endpoints' $(HANDOFF_BAD)/no_cpl_delay.log
 	@echo "handoff-check-bad: every bad hand-off folder failed as it should"
+
+# Clock spread at the registers that the dispatch and completion inputs reach, against the port
+# budgets' reference, at FF and SS, one corner a session
+SPREAD_STAGE ?= final
+SPREAD_DB = build/sched_top/$(SPREAD_STAGE).odb
+spread_parasitics = $(if $(filter route eco final,$(1)),extracted,$(if $(filter global_route,$(1)),global_routing,placement))
+spread_libs_FF = $(FAST_LIBS) $(sched_top_MACRO_FAST_LIBS)
+spread_libs_SS = $(SLOW_LIBS) $(sched_top_MACRO_LIBS)
+spread_run = SPREAD_CORNER=$(1) SPREAD_DB=$(SPREAD_DB) SPREAD_SDC=$(sched_top_SDC) \
+	  SPREAD_PARASITICS=$(call spread_parasitics,$(SPREAD_STAGE)) FLOW_PLATFORM=$(PLATFORM_DIR) \
+	  SPREAD_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" SPREAD_LIBS="$(spread_libs_$(1))" \
+	  $(PNR) scripts/input_clock_spread.tcl > build/sched_top/reports/input_spread_$(1).txt 2>&1; \
+	status=$$?; \
+	grep -a '^spread:' build/sched_top/reports/input_spread_$(1).txt; \
+	exit $$status
+
+.PHONY: sched_top-input-spread
+sched_top-input-spread:
+	@test -s $(SPREAD_DB) || { echo "spread: FAIL no $(SPREAD_DB)"; exit 2; }
+	@mkdir -p build/sched_top/reports
+	@$(call spread_run,FF)
+	@$(call spread_run,SS)
