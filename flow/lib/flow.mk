@@ -32,7 +32,7 @@ FLOW_STAGES := floorplan powergrid scan place_first stitch place_global resize p
 stage_script = $(if $(filter placed,$(1)),place_detail,$(if $(filter final,$(1)),finish,$(1)))
 
 # Stages from the clock tree on time the slow and the fast corner together
-CORNER_STAGES := clock global_route route eco final
+CORNER_STAGES := clock global_route recover route eco final
 
 # $(1) block, $(2) stage, $(3) input file; <block>_SCRIPT_<stage> can name a script of the block's own.
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
@@ -81,7 +81,7 @@ $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_D
   FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
   FLOW_SDC=$$($(1)_SDC) FLOW_DONT_USE="$$(DONT_USE)" FLOW_SET='$$($(1)_SET)'
 
-.PHONY: $(1)-routed-picture $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-report $(1)-picture $(1)-abstract $(1)-check $(1)-gds
+.PHONY: $(1)-routed-picture $(1) $(1)-synth $(addprefix $(1)-,$(FLOW_STAGES) recover) $(1)-report $(1)-picture $(1)-abstract $(1)-check $(1)-gds
 
 # Synthesis
 build/$(1)/synth.inputs: FORCE
@@ -111,7 +111,8 @@ $$(eval $$(call flow_stage,$(1),resize,build/$(1)/place_global.odb))
 $$(eval $$(call flow_stage,$(1),placed,build/$(1)/resize.odb))
 $$(eval $$(call flow_stage,$(1),clock,build/$(1)/placed.odb))
 $$(eval $$(call flow_stage,$(1),global_route,build/$(1)/clock.odb))
-$$(eval $$(call flow_stage,$(1),route,build/$(1)/global_route.odb))
+$$(if $$($(1)_SCRIPT_recover),$$(eval $$(call flow_stage,$(1),recover,build/$(1)/global_route.odb)))
+$$(eval $$(call flow_stage,$(1),route,build/$(1)/$$(if $$($(1)_SCRIPT_recover),recover,global_route).odb))
 $$(eval $$(call flow_stage,$(1),eco,build/$(1)/route.odb))
 $$(eval $$(call flow_stage,$(1),final,build/$(1)/eco.odb))
 
