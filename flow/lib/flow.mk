@@ -38,6 +38,7 @@ CORNER_STAGES := clock global_route recover route eco final
 # Every run holds the block's lock, so that a level whose rules reach another's waits for it.
 define flow_stage
 build/$(1)/$(2).inputs: $(3) FORCE
+	@mkdir -p build/$(1) && printf '%s\n' '$$($(1)_SET)' > build/$(1)/settings
 	@flow/lib/stamp.sh $$@ '$$($(1)_SETTINGS) $$($(1)_SET)' $(3) flow/lib/common.tcl tools/layout.tcl \
 	  $$(or $$($(1)_SCRIPT_$(2)),flow/lib/$(call stage_script,$(2)).tcl) \
 	  $$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
@@ -75,7 +76,10 @@ endef
 # $(1) block
 # <block>_SET holds one run's settings over the block's own (flow/<block>/setup.tcl), each NAME=VALUE,
 # so that a run is named by one make command, e.g. make sched_top-final sched_top_SET="hold_margin=5".
+# The stages write them to build/<block>/settings, and a later make without them reads them from
+# there, so that a report on the same folder does not build the block again with other settings.
 define flow_block
+$(1)_SET ?= $$(strip $$(file <build/$(1)/settings))
 $(1)_SETTINGS = $$(SYNTH_SETTINGS) $$(PNR_SETTINGS) $$(VT_LIST) $$(DONT_USE)
 $(1)_ENV = FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_PLATFORM=$$(PLATFORM_DIR) \
   FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
