@@ -148,3 +148,45 @@ handoff-check-bad:
 	$(call handoff_check,$(HANDOFF_BAD)/no_cpl_delay,$(HANDOFF_BAD)/no_cpl_delay.log); \
 	test $$status -eq 1 && grep -aq '^handoff-check: FAIL unconstrained endpoints' $(HANDOFF_BAD)/no_cpl_delay.log
 	@echo "handoff-check-bad: every bad hand-off folder failed as it should"
+
+# Switched capacitance of the dispatch register's broadcast to the write lanes, from a final layout
+# and the activity, parasitics and power of a sign-off power run on it
+.PHONY: sched_top-broadcast-estimate sched_top-broadcast-estimate-bad
+BROADCAST_LAYOUT ?= build/sched_top/final.def
+BROADCAST_SIGNOFF ?= build/signoff/sched_top
+BROADCAST_SPEF ?= $(BROADCAST_SIGNOFF)/parasitics/TT.spef
+BROADCAST_ACTIVITY ?= $(BROADCAST_SIGNOFF)/activity/activity.tcl
+BROADCAST_POWER ?= $(BROADCAST_SIGNOFF)/power/instances.tsv
+BROADCAST_VECTORS ?= tests/cases/workload.vec
+BROADCAST_RUN ?=
+BROADCAST_DIR ?= build/sched_top/reports
+BROADCAST_LIBS = $(TYPICAL_LIBS) $(sched_top_MACRO_TYPICAL_LIBS)
+broadcast_trees = ESTIMATE_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" ESTIMATE_LIBS="$(BROADCAST_LIBS)" \
+  ESTIMATE_DEF=$(BROADCAST_LAYOUT) ESTIMATE_SPEF=$(BROADCAST_SPEF) ESTIMATE_ACTIVITY=$(1) ESTIMATE_OUTPUT=$(2) \
+  $(OPENROAD) scripts/broadcast_estimate.tcl
+
+# The layout's files are named, not made, so that the estimate never starts the flow
+sched_top-broadcast-estimate:
+	@mkdir -p $(BROADCAST_DIR)
+	@echo "estimate: broadcast trees of $(BROADCAST_LAYOUT)"
+	@$(call broadcast_trees,$(BROADCAST_ACTIVITY),$(BROADCAST_DIR)/broadcast_trees.txt) \
+	  > $(BROADCAST_DIR)/broadcast_trees.log 2>&1; \
+	status=$$?; \
+	grep -a '^estimate:' $(BROADCAST_DIR)/broadcast_trees.log; \
+	test $$status -eq 0 || { grep -aq '^estimate: FAIL' $(BROADCAST_DIR)/broadcast_trees.log \
+	  || tail -5 $(BROADCAST_DIR)/broadcast_trees.log; exit 1; }
+	@python3 scripts/broadcast_estimate.py --trees $(BROADCAST_DIR)/broadcast_trees.txt --activity $(BROADCAST_ACTIVITY) \
+	  --power $(BROADCAST_POWER) --vectors $(BROADCAST_VECTORS) \
+	  --liberty $(filter %INVBUF_RVT_TT_nldm_220122.lib.gz,$(TYPICAL_LIBS)) --run "$(BROADCAST_RUN)" \
+	  --output $(BROADCAST_DIR)/broadcast_estimate.rst
+
+# The estimate on a copy of the activity without the dispatch register's pins must fail
+sched_top-broadcast-estimate-bad:
+	@mkdir -p build/sched_top/estimate_bad
+	@echo "estimate: $(BROADCAST_ACTIVITY) without the lines of u_dispatch.op, should fail"
+	@grep -v '^set "::so::activity(u_dispatch\.op' $(BROADCAST_ACTIVITY) > build/sched_top/estimate_bad/activity.tcl
+	@$(call broadcast_trees,build/sched_top/estimate_bad/activity.tcl,build/sched_top/estimate_bad/trees.txt) \
+	  > build/sched_top/estimate_bad/estimate.log 2>&1; \
+	status=$$?; \
+	grep -a '^estimate: \(FAIL\|PASS\)' build/sched_top/estimate_bad/estimate.log; \
+	test $$status -eq 1 && grep -aq '^estimate: FAIL pin u_dispatch\.op.* has no activity' build/sched_top/estimate_bad/estimate.log
