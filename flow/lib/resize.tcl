@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage
 
+# Run the block's own part of the stage, where it has one
+block_step resize
+
 # Put a buffer on every port that switches, so that the level above meets one cell of known drive and load
 buffer_ports -inputs -outputs
 

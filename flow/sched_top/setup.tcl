@@ -38,6 +38,17 @@ set reset_sync_pattern {u_reset_sync.*}
 set place_density 0.40
 set max_fanout 24
 
+# Planned trees of the dispatch broadcast (0 leaves them to placement and repair)
+# A stage length of 55 um is about where the wire's delay behind a BUFx4 equals the cell's own.
+set broadcast_plan 0
+set broadcast_stage_um 55
+set broadcast_fanout 24
+set broadcast_cell BUFx4_ASAP7_75t_R
+set broadcast_root_cell BUFx6f_ASAP7_75t_R
+set broadcast_leaf_cell BUFx2_ASAP7_75t_R
+set broadcast_op_width 80
+set broadcast_word_width 72
+
 # Clock tree, estimated on M5 where its trunk runs. The tree balances the top's flops to the tiles'
 # clock pins plus their own insertion, which the tiles' views give as clock tree paths; 40 ps of
 # the block's 100 ps leaves room for the tiles' own spread and for routing.
