@@ -172,11 +172,27 @@ foreach name $outputs {
 }
 puts "flow: [llength $outputs] output ports buffered at their pins with $repeaters repeaters"
 
-# Legalize the new cells alone
+# Repair the last setup and hold misses on the routed wires, where the settings ask for it
+# The global route's estimate and the extracted wires disagree by some picoseconds, so a layout that
+# met both at global route can end with a few ends that miss. Cells that the repair sizes are
+# noted with the new ones, so that they move and their nets are routed again.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$eco_timing_repair} {
+    unset_case_analysis [get_ports $scan_enable]
+    repair_timing -setup -setup_margin 0
+    repair_hold $eco_hold_margin 1
+    set_case_analysis 0 [get_ports $scan_enable]
+    report_slack "timing repair"
+}
+
+# Legalize the new and resized cells alone
 set fixed {}
 set added {}
 foreach inst [$block getInsts] {
-    if {![dict exists $routed [$inst getName]]} {
+    if {![dict exists $routed [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
         lappend added $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -67,6 +67,10 @@ set setup_margin 0
 # Hold inside a level reads a few picoseconds worse in flat timing than alone
 set hold_margin 10
 
+# Repair of the ends that still miss setup or hold on the routed wires, in the ECO stage (0 for none)
+set eco_timing_repair 0
+set eco_hold_margin 0
+
 # Routing
 # Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
 # long wires run in the north strip. The global route of the chosen floorplan passes that share in
