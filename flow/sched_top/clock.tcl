@@ -60,6 +60,9 @@ if {$input_register_lead > 0} {
     }
     set_clock_latency -$input_register_lead [dict values $input_clock_pins]
     puts "flow: [dict size $input_clock_pins] input registers clocked $input_register_lead ps ahead"
+    if {$input_register_small_cells} {
+        set tree_options [lreplace $tree_options 5 5 [concat {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} $clock_cells]]
+    }
     build_clock_tree_with_pin_latency $clock_max_skew {*}$tree_options
 } else {
     clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options

@@ -61,6 +61,8 @@ set clock_half_cell BUFx12f_ASAP7_75t_L
 # Registers of the dispatch and completion inputs clocked ahead of the rest, in ps (0 for none)
 set input_register_lead 0
 set input_register_ports {disp_valid* disp_op* cpl_valid* cpl_tag*}
+# Give the tree the small buffers too for the lead, which the tree builder asks for small steps
+set input_register_small_cells 0
 
 # Repair after the tree
 set setup_margin 0
