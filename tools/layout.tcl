@@ -24,3 +24,16 @@ proc extract_wires {rules} {
 proc check_routes {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Open a trial of changes that close_trial keeps or takes back whole, with their wires and parasitics
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
