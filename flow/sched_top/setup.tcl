@@ -53,6 +53,18 @@ set setup_margin 0
 # Hold inside a level reads a few picoseconds worse in flat timing than alone
 set hold_margin 10
 
+# Recovery at global route
+# Buffers are removed and cells downsized only where the slack through them stays above these
+# margins at both corners, with the scan enable free. From the
+# global route to the final layout of run T2 (record Top buffers), the endpoints within 200 ps of
+# setup lost up to 71.9 ps (the write masks of tile 4) and those within 50 ps of hold up to 23.9 ps
+# (the issue outputs), so a path left at the margins still meets after routing.
+set recover_setup_margin 75
+set recover_hold_margin 25
+set recover_batch_size 2000
+set recover_batches 30
+set recover_rounds 12
+
 # Routing
 # Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
 # long wires run in the north strip. The global route of the chosen floorplan passes that share in
