@@ -111,6 +111,29 @@ proc is_held {cell} {
     return 0
 }
 
+# Measure the half perimeter that the cells on some nets span, in microns, one cell aside
+proc span {nets {aside ""}} {
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+            set name [get_full_name $cell]
+            if {$name eq $aside} {
+                continue
+            }
+            set box [[$::block findInst $name] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return 0.0
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
 # Find the next smaller cell of the same function and threshold voltage that is no wider
 set smaller_cells {}
 proc smaller_cell {lib_cell} {
@@ -171,7 +194,8 @@ proc find_changes {} {
             set net [connected_net $output]
             if {$feed ne "" && [driver_pin $feed] ne "" \
                 && [llength [load_pins $feed]] - 1 + [llength [load_pins $net]] <= $::max_fanout \
-                && $hold - [early_delay $input $output] >= $::recover_hold_margin} {
+                && $hold - [early_delay $input $output] >= $::recover_hold_margin \
+                && [span [list $feed $net] $name] <= $::recover_reach} {
                 lappend removals [list $setup remove $cell]
                 continue
             }
@@ -191,7 +215,8 @@ proc find_changes {} {
                     set far [connected_net $second_output]
                     if {$second_setup >= $::recover_setup_margin \
                         && $second_hold - [early_delay $input $second_output] >= $::recover_hold_margin \
-                        && [llength [load_pins $feed]] - 1 + [llength [load_pins $far]] <= $::max_fanout} {
+                        && [llength [load_pins $feed]] - 1 + [llength [load_pins $far]] <= $::max_fanout \
+                        && [span [list $feed $far]] <= $::recover_reach} {
                         lappend removals [list $second_setup pair $cell $second]
                         incr pair_count
                         continue
@@ -202,7 +227,8 @@ proc find_changes {} {
 
         # Cell with a smaller drive
         set smaller [smaller_cell [get_property $cell liberty_cell]]
-        if {$smaller ne "" && ![dict exists $::rejected "size $name $smaller"]} {
+        if {$smaller ne "" && ![dict exists $::rejected "size $name $smaller"] \
+            && [span [lmap pin [output_pins $cell] { connected_net $pin }]] <= $::recover_reach} {
             lappend sizings [list $setup size $cell $smaller]
         }
     }
@@ -499,6 +525,7 @@ for {set batch 1} {$batch <= $recover_batches} {incr batch} {
     # against overflow: those rounds rerouted nets that no change touched in the crowded north strip
     # and took a path of the credits from 72.5 to 25.0 ps.
     set tried [llength $chosen]
+    set left_in_place 0
     for {set round 1} {[llength $chosen] > 0} {incr round} {
         open_trial
         global_route -start_incremental
@@ -515,6 +542,23 @@ for {set batch 1} {$batch <= $recover_batches} {incr batch} {
         if {[llength $buffers] > 0} {
             remove_buffers $buffers
         }
+
+        # Drop the buffers that the removal left in place
+        set left {}
+        set index 0
+        foreach item $chosen {
+            lassign $item kind names
+            if {$kind eq "remove" && [get_cells -quiet [lindex $names 0]] ne ""} {
+                dict set rejected "remove [lindex $names 0] " 1
+                lappend left $index
+            }
+            incr index
+        }
+        foreach index [lsort -integer -decreasing $left] {
+            set chosen [lreplace $chosen $index $index]
+            set changes [lreplace $changes $index $index]
+        }
+        incr left_in_place [llength $left]
         detailed_placement
         global_route -end_incremental -congestion_iterations 0 {*}$overflow_option
         estimate_parasitics -global_routing
@@ -542,9 +586,9 @@ for {set batch 1} {$batch <= $recover_batches} {incr batch} {
         dict incr kept_counts [lindex $item 0]
     }
     lassign [cell_totals] cells_end area_end
-    puts [format "flow: batch %d keeps %d buffers removed, %d inverter pairs removed and %d cells downsized of %d changes, takes back %d; %d cells of %.1f um2" \
+    puts [format "flow: batch %d keeps %d buffers removed, %d inverter pairs removed and %d cells downsized of %d changes, takes back %d, finds %d buffers left in place; %d cells of %.1f um2" \
         $batch [dict get $kept_counts remove] [dict get $kept_counts pair] [dict get $kept_counts size] $tried \
-        [expr {$tried - [llength $chosen]}] $cells_end $area_end]
+        [expr {$tried - [llength $chosen] - $left_in_place}] $left_in_place $cells_end $area_end]
     report_slack "batch $batch"
     if {[llength $chosen] == 0 || $area_end >= $area_start} {
         break
