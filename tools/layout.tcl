@@ -38,3 +38,16 @@ proc repair_hold {margin unpadded} {
         repair_timing -hold -hold_margin $margin
     }
 }
+
+# Open a trial of changes that close_trial keeps or takes back whole, with their wires and parasitics
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}

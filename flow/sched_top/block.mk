@@ -29,6 +29,9 @@ sched_top_SCRIPT_placed = flow/sched_top/place_detail.tcl
 # Global routing without the design repair, whose buffers for the router's own edge rule cost setup
 sched_top_SCRIPT_global_route = flow/sched_top/global_route.tcl
 
+# Recovery of area and power on the global routes, before the detailed route
+sched_top_SCRIPT_recover = flow/sched_top/recover.tcl
+
 # Picture of the routed top, coarse enough to stay small
 sched_top_ROUTED_PICTURE_RESOLUTION = 0.6
 

@@ -73,6 +73,24 @@ set hold_margin 10
 set eco_timing_repair 0
 set eco_hold_margin 0
 
+# Recovery at global route (0 passes the global route on unchanged)
+set recovery 0
+# Buffers are removed and cells downsized only where the slack through them stays above these
+# margins at both corners, with the scan enable free. From the
+# global route to the final layout of run T2 (record Top buffers), the endpoints within 200 ps of
+# setup lost up to 71.9 ps (the write masks of tile 4) and those within 50 ps of hold up to 23.9 ps
+# (the issue outputs), so a path left at the margins still meets after routing.
+set recover_setup_margin 75
+set recover_hold_margin 25
+# Only nets whose cells lie within this half perimeter are merged or driven by a smaller cell. With
+# no bound, the global route passed 4,778 fewer cells, but 91 merged or weakened nets broke a slew or
+# load limit on the routed wires, and the ECO's repeaters on them missed setup by 96.4 ps. The bound
+# is the record's reach of a repeater that serves neither distance nor fanout.
+set recover_reach 25
+set recover_batch_size 2000
+set recover_batches 30
+set recover_rounds 12
+
 # Routing
 # Keep a quarter of M2 and M3 for pin access, but only a tenth of the upper layers, since the top's
 # long wires run in the north strip. The global route of the chosen floorplan passes that share in
