@@ -63,9 +63,9 @@ set recover_setup_margin 75
 set recover_hold_margin 25
 # Only nets whose cells lie within this half perimeter are merged or driven by a smaller cell. With
 # no bound, the global route passed 4,778 fewer cells, but 91 merged or weakened nets broke a slew or
-# load limit on the routed wires, and the ECO's repeaters on them missed setup by 96.4 ps. The bound
-# is the record's reach of a repeater that serves neither distance nor fanout.
-set recover_reach 25
+# load limit on the routed wires, and the ECO's repeaters on them missed setup by 96.4 ps. Each of
+# those nets spans 94.9 um or more.
+set recover_reach 80
 set recover_batch_size 2000
 set recover_batches 30
 set recover_rounds 12
