@@ -66,15 +66,18 @@ set input_register_small_cells 0
 
 # Repair after the tree
 set setup_margin 0
-# Hold inside a level reads a few picoseconds worse in flat timing than alone
-set hold_margin 10
+# Pad only the ends that miss hold, at 5 ps beyond the uncertainty. Padding every end that met it
+# narrowly cost 5,622 cells in release 1.1 (record Top buffers), and flat timing of run T2 kept
+# +4.6 ps of hold across the boundary at FF, since hold inside a level reads a little worse there.
+set hold_unpadded 1
+set hold_margin 5
 
 # Repair of the ends that still miss setup or hold on the routed wires, in the ECO stage (0 for none)
 set eco_timing_repair 0
 set eco_hold_margin 0
 
 # Recovery at global route (0 passes the global route on unchanged)
-set recovery 0
+set recovery 1
 # Buffers are removed and cells downsized only where the slack through them stays above these
 # margins at both corners, with the scan enable free. From the
 # global route to the final layout of run T2 (record Top buffers), the endpoints within 200 ps of
