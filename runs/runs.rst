@@ -107,16 +107,16 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_buffers``         final, T1     +40.5 ps   0            +11.1 ps               0          5,841 um2
 ``top_buffers``         repaired, T2  +61.6 ps   0            +5.9 ps   5,275 trk
 ``top_buffers``         final, T2     +55.1 ps   0            +5.5 ps                0          5,830 um2
-``top_buffers``         repaired, T3  -269.2 ps  -29,854 ps   +10.8 ps
-``top_buffers``         final, T3     -204.1 ps  -8,835 ps    +10.4 ps
-``top_buffers``         repaired, T4  -266.8 ps  -28,107 ps   +10.8 ps
-``top_buffers``         final, T4     -175.6 ps  -8,733 ps    +9.9 ps
+``top_buffers``         repaired, T3  -269.2 ps  -29,854 ps   +10.8 ps  5,338 trk
+``top_buffers``         final, T3     -204.1 ps  -8,835 ps    +10.4 ps               0          4,756 um2
+``top_buffers``         repaired, T4  -266.8 ps  -28,107 ps   +10.8 ps  5,338 trk
+``top_buffers``         final, T4     -175.6 ps  -8,733 ps    +9.9 ps                0          4,765 um2
 ``top_buffers``         repaired, T5  -284.7 ps  -29,146 ps   +5.9 ps   5,128 trk
 ``top_buffers``         final, T5     -197.9 ps  -8,765 ps    +3.8 ps                0          4,759 um2
 ``top_buffers``         repaired, T6  +31.0 ps   0            +5.7 ps   6,157 trk
 ``top_buffers``         repaired, T7  -29.8 ps   -166.2 ps    +6.0 ps   5,602 trk
-``top_buffers``         repaired, T8  -141.7 ps  -17,239 ps   +2.4 ps
-``top_buffers``         final, T8     -130.5 ps  -6,753 ps    +7.9 ps
+``top_buffers``         repaired, T8  -141.7 ps  -17,239 ps   +2.4 ps   7,243 trk
+``top_buffers``         final, T8     -130.5 ps  -6,753 ps    +7.9 ps                0          4,804 um2
 ``top_buffers``         repaired, T9  +12.3 ps   0            -0.6 ps   6,819 trk
 ``top_buffers``         repaired T10  -156.6 ps  -14,821 ps   +4.4 ps   6,906 trk
 ======================  ============  =========  ===========  ========  ===========  =========  =========

@@ -15,9 +15,12 @@ are this job's own and are not among the sign-off limits.
 
 Every run below is on the frozen RTL of commit 8a79814 and the tile of release
 1.1 (the tile's final layout was rebuilt in every run and was byte for byte the
-release's), on 4 threads. Each run's flow is kept under the tag
-``top-buffers-`` and the run's name in lower case (``top-buffers-t2``, for
-example), so that ``make sched_top-final`` in a checkout of that tag repeats it.
+release's), on 4 threads. What each attempt changed is a named setting of the
+flow, at release 1.1's value by default (``flow/lib/common.tcl`` and
+``flow/sched_top/setup.tcl``), and the table Commands below gives the one make
+command that repeats each run. Run each in a checkout of its own whose
+``build/`` is a folder of its own, since a run rebuilds every stage whose
+settings differ; the settings of a run stay in ``build/sched_top/settings``.
 
 The trace
 ---------
@@ -167,24 +170,65 @@ Run    Change from O8                           GR setup   GR hold   Overflow  F
 O8     none                                     +23.5 ps   +20.6 ps  5,479     +17.8/+20.4 ps  45,570      9,381     27.1 mW
 T1     repair only ends that miss, margin 10    -30.1 ps   +10.7 ps  5,230     +40.5/+11.1 ps  40,240      4,010     25.9 mW
 T2     T1 at a margin of 5 ps                   +61.6 ps   +5.9 ps   5,275     +55.1/+5.5 ps   40,042      3,759     25.9 mW
-T3     T1 with delay cells in both repairs      -269.2 ps  +10.8 ps  (2)       -204.1 ps       (2)                   
-T4     T1 with delay cells after the tree       -266.8 ps  +10.8 ps  (2)       -175.6/+9.9 ps  (2)                   
+T3     T1 with delay cells in both repairs      -269.2 ps  +10.8 ps  5,338     -204.1/+10.4    37,636      1,691                
+T4     T1 with delay cells after the tree       -266.8 ps  +10.8 ps  5,338     -175.6/+9.9 ps  37,740      1,795                
 T5     T4 at a margin of 5 ps                   -284.7 ps  +5.9 ps   5,128     -197.9/+3.8 ps  37,647      1,695     
-T6     T2 with delay cells in every step        +31.0 ps   +5.7 ps   6,157     not routed      38,739 GR   2,554     
+T6     T2 with delay cells in every step        -18.1 ps   +6.0 ps   5,382     +6.0/-8.1 ps    39,118      1,606     
 T7     T2 with a delay cell at each input       -29.8 ps   +6.0 ps   5,602     not routed      41,282 GR   2,010     
-T8     placement keeps the netlist, T3          -141.7 ps  +2.4 ps   (2)       -130.5/+7.9 ps  (2)                   
-T9     placement keeps the netlist, T5          +12.3 ps   -0.6 ps   6,819     not routed      36,052 GR   2,486     
-T10    placement keeps the netlist, T2          -156.6 ps  +4.4 ps   6,906     not routed                            
+T8     placement keeps the netlist, T3          -141.7 ps  +2.4 ps   7,243     -130.5/+7.9 ps  34,911      1,617                
+T9     placement keeps the netlist, T5          +12.3 ps   -0.6 ps   6,819     -27.9/-4.3 ps   36,155      2,486     
+T10    placement keeps the netlist, T2          -156.6 ps  +4.4 ps   6,906     not routed      36,904 GR   3,749     
 T11    T1 with power recovery at global route   -30.1 ps   +10.7 ps  5,230     as T1           as T1       as T1     as T1
 =====  =======================================  =========  ========  ========  ==============  ==========  ========  ======
 
-Overflow is in tracks over, and the gcell edges short of tracks were 336 (T1,
-read from T11's run, whose global route gave T1's figures), 391 (T2), 263 (T5), 403 (T6), 290 (T7), 774 (T9) and 656 (T10). Final setup is
-at SS and hold at FF, from the flow's final report on extracted wires. GR marks
-a count of the global-routed layout. Power is sign-off's, 25.87 mW for T1 and
-25.85 mW for T2. (2) was not kept: T3, T4 and T8 ran in folders that later runs reused before their overflow and cells
-were read. T3, T4, T5 and T8 were routed in detail by a make run before their
-global route had been judged, and their results are kept here as they came.
+Overflow is in tracks over, and the gcell edges short of tracks were 336 (T1
+and T11), 391 (T2), 563 (T3 and T4), 263 (T5), 401 (T6), 290 (T7), 1,123 (T8),
+774 (T9) and 656 (T10). Final setup is at SS and hold at FF, from the flow's
+final report on extracted wires. GR marks a count of the global-routed layout.
+Power is sign-off's, 25.87 mW for T1 and 25.85 mW for T2. The first runs of
+T3, T4, T5 and T8 were routed in detail by a make run before their global route
+had been judged, and their results are kept here as they came.
+
+Every row was run again at commit 3aa3561 with the command of the table below,
+each in a folder of its own, and all but T6 gave the figures that the first
+runs had printed; T2's final layout was byte for byte the first run's. The
+first runs of T3, T4 and T8 shared folders with later runs, which had removed
+their overflow and cells before these were read, and the figures above come
+from the runs again. The first T6 froze the delay cells in a way that is not
+known any more: it printed +31.0 ps and +5.7 ps at global route, 6,157 tracks
+over on 403 edges and 38,739 cells with 2,554 hold cells. The setting
+``hold_delay_cells=every`` frees them in every step of the layout, and the row
+gives what that does. Its route was run this time and misses hold by 8.1 ps at
+FF. T9, which was not routed at first, was routed this time: detailed
+routing ended with no violation after 9 minutes, and the final layout misses
+setup by 27.9 ps at SS on one input path (``disp_op[470]`` to
+``u_scoreboard.high_select[183]``, through a delay cell) and hold by 4.3 ps at
+FF on one end; its port registers lie up to 40.9 ps from their mean, over the
+30 ps that the port budgets allow, and its power is 25.01 mW.
+
+Commands
+--------
+
+Each run is ``make sched_top-final sched_top_SET="..."`` with the settings
+below (T7, T10 and T11 stop at ``sched_top-global_route``). O8 is
+``make sched_top-final`` with no settings, and gives release 1.1's final
+layout byte for byte.
+
+=====  =====================================================================
+Run    sched_top_SET
+=====  =====================================================================
+T1     ``hold_unpadded=1``
+T2     ``hold_unpadded=1 hold_margin=5``
+T3     ``hold_unpadded=1 hold_delay_cells=both``
+T4     ``hold_unpadded=1 hold_delay_cells=tree``
+T5     ``hold_unpadded=1 hold_delay_cells=tree hold_margin=5``
+T6     ``hold_unpadded=1 hold_margin=5 hold_delay_cells=every``
+T7     ``hold_unpadded=1 hold_margin=5 port_buffer_cell=HB4xp67_ASAP7_75t_R port_buffer_ports=disp_*``
+T8     ``place_keeps_netlist=1 hold_unpadded=1 hold_delay_cells=both``
+T9     ``place_keeps_netlist=1 hold_unpadded=1 hold_delay_cells=tree hold_margin=5``
+T10    ``place_keeps_netlist=1 hold_unpadded=1 hold_margin=5``
+T11    ``hold_unpadded=1 route_power_recovery=100``
+=====  =====================================================================
 
 What the attempts found
 -----------------------
