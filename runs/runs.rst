@@ -119,6 +119,20 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_buffers``         final, T8     -130.5 ps  -6,753 ps    +7.9 ps                0          4,804 um2
 ``top_buffers``         repaired, T9  +12.3 ps   0            -0.6 ps   6,819 trk
 ``top_buffers``         repaired T10  -156.6 ps  -14,821 ps   +4.4 ps   6,906 trk
+``top_buffers``         repaired, T6  -18.1 ps   -24.3 ps     +6.0 ps   5,382 trk
+``top_buffers``         final, T6     +6.0 ps    0            -8.1 ps                0          5,854 um2
+``top_buffers``         final, T9     -27.9 ps   -27.9 ps     -4.3 ps                0          5,523 um2
+``top_power``           repaired c1   -690.3 ps  -292,575 ps  -359.5    25,149 trk
+``top_power``           repaired c2   -490.7 ps  -224,216 ps  -158.4    30,715 trk
+``top_power``           repaired p1   -243.1 ps  -24,700 ps   +6.1 ps   6,806 trk
+``top_power``           repaired L20  +53.3 ps   0            +6.0 ps   6,287 trk
+``top_power``           repaired L40  -253.3 ps  -36,338 ps   +5.0 ps   5,891 trk
+``top_power``           repaired L10  -282.1 ps  -51,787 ps   +5.0 ps   6,076 trk
+``top_power``           final, R25    +57.8 ps   0            +4.4 ps                0          5,706 um2
+``top_power``           final, R60    +17.8 ps   0            +3.2 ps                0          5,299 um2
+``top_power``           final, R80    +40.5 ps   0            +3.7 ps                0          5,064 um2
+``top_power``           final, R120   -2.2 ps    -2.2 ps      +4.7 ps                0          4,957 um2
+``top_power``           final, R0     +63.7 ps   0            +4.2 ps                0          5,409 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
@@ -129,4 +143,8 @@ run K ran on 8 threads and gave the same layout on 4. The rows of ``release_1_0`
 ``make signoff`` in a fresh clone, which built both levels again from the RTL and gave the
 figures of the tile's run 5 and the top's run K; the row of ``release_1_1`` comes the same way
 and gave the figures of the tile's run 5 and the top's run O8. The rows of ``top_buffers`` are
-runs of the flows under the tags ``top-buffers-t1`` to ``top-buffers-t11``, on release 1.1's tile.
+runs of main's flow with the settings that the table Commands of each record gives, each in a folder of its
+own, on release 1.1's tile; the second rows of T6 come from its setting run again, whose first flow
+is not kept. The recovery runs share T2's global route (``repaired, T2``), so only their final rows
+are given; c1 and c2 are copy1 and copy2, p1 is plan1, L20, L40 and L10 the runs of the input
+registers' lead.

@@ -189,8 +189,9 @@ Power is sign-off's, 25.87 mW for T1 and 25.85 mW for T2. The first runs of
 T3, T4, T5 and T8 were routed in detail by a make run before their global route
 had been judged, and their results are kept here as they came.
 
-Every row was run again at commit 3aa3561 with the command of the table below,
-each in a folder of its own, and all but T6 gave the figures that the first
+Every row was run again at commit 3aa3561, whose flow still had release 1.1's
+settings, with the same settings as the table below gives against release
+1.2's flow, each in a folder of its own, and all but T6 gave the figures that the first
 runs had printed; T2's final layout was byte for byte the first run's. The
 first runs of T3, T4 and T8 shared folders with later runs, which had removed
 their overflow and cells before these were read, and the figures above come
@@ -210,24 +211,27 @@ Commands
 --------
 
 Each run is ``make sched_top-final sched_top_SET="..."`` with the settings
-below (T7, T10 and T11 stop at ``sched_top-global_route``). O8 is
-``make sched_top-final`` with no settings, and gives release 1.1's final
+below (T7, T10 and T11 stop at ``sched_top-global_route``). The settings are
+those that differ from the flow of release 1.2, which repairs hold only where
+it misses (``hold_unpadded=1``) at a margin of 5 ps and runs the recovery
+stage (record "Top power and area"); O8's settings give release 1.1's final
 layout byte for byte.
 
 =====  =====================================================================
 Run    sched_top_SET
 =====  =====================================================================
-T1     ``hold_unpadded=1``
-T2     ``hold_unpadded=1 hold_margin=5``
-T3     ``hold_unpadded=1 hold_delay_cells=both``
-T4     ``hold_unpadded=1 hold_delay_cells=tree``
-T5     ``hold_unpadded=1 hold_delay_cells=tree hold_margin=5``
-T6     ``hold_unpadded=1 hold_margin=5 hold_delay_cells=every``
-T7     ``hold_unpadded=1 hold_margin=5 port_buffer_cell=HB4xp67_ASAP7_75t_R port_buffer_ports=disp_*``
-T8     ``place_keeps_netlist=1 hold_unpadded=1 hold_delay_cells=both``
-T9     ``place_keeps_netlist=1 hold_unpadded=1 hold_delay_cells=tree hold_margin=5``
-T10    ``place_keeps_netlist=1 hold_unpadded=1 hold_margin=5``
-T11    ``hold_unpadded=1 route_power_recovery=100``
+O8     ``hold_unpadded=0 hold_margin=10 recovery=0``
+T1     ``hold_margin=10 recovery=0``
+T2     ``recovery=0``
+T3     ``hold_margin=10 hold_delay_cells=both recovery=0``
+T4     ``hold_margin=10 hold_delay_cells=tree recovery=0``
+T5     ``hold_delay_cells=tree recovery=0``
+T6     ``hold_delay_cells=every recovery=0``
+T7     ``port_buffer_cell=HB4xp67_ASAP7_75t_R port_buffer_ports=disp_* recovery=0``
+T8     ``place_keeps_netlist=1 hold_margin=10 hold_delay_cells=both recovery=0``
+T9     ``place_keeps_netlist=1 hold_delay_cells=tree recovery=0``
+T10    ``place_keeps_netlist=1 recovery=0``
+T11    ``hold_margin=10 route_power_recovery=100 recovery=0``
 =====  =====================================================================
 
 What the attempts found
