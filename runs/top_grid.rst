@@ -106,16 +106,9 @@ layout has setup +17.8 ps at SS and hold +20.4 ps at FF.
 Pictures
 --------
 
-The routed top of O8 with its straps (``make sched_top-routed-picture``) and
-the same layout without metal, its cells shaded by part of the floorplan
-(``make sched_top-parts-picture``), both drawn from the final DEF built at
-commit 9f38320:
-
-.. image:: ../doc/images/sched_top_routed.png
-   :alt: The routed top of run O8, the power straps over the tiles and strips
-
-.. image:: ../doc/images/sched_top_parts.png
-   :alt: The top of run O8 without metal: north strip orange, channels blue, south strip green, tiles outlined
+The pictures of O8's routed top and of its parts were drawn from the final DEF
+built at commit 9f38320. They now show the layout of release 1.2, which keeps
+this outline and grid, and stand in the record "Top power and area".
 
 The bump array
 --------------

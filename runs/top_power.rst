@@ -240,6 +240,17 @@ figures in every one of them, since the repairs now pad only the ends that
 miss, and is still positive everywhere. The figures of the release run are
 in the record "Release 1.2".
 
+The routed top of R80 with its straps (``make sched_top-routed-picture``) and
+the same layout without metal, its cells shaded by part of the floorplan
+(``make sched_top-parts-picture``), both drawn from the final DEF of
+``make sched_top-final`` at commit 0974faf:
+
+.. image:: ../doc/images/sched_top_routed.png
+   :alt: The routed top of release 1.2, the power straps over the tiles and strips
+
+.. image:: ../doc/images/sched_top_parts.png
+   :alt: The top of release 1.2 without metal: north strip orange, channels blue, south strip green, tiles outlined
+
 Buffer classes
 ~~~~~~~~~~~~~~
 
