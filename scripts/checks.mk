@@ -212,3 +212,21 @@ sched_top-broadcast-estimate-bad:
 	status=$$?; \
 	grep -a '^estimate: \(FAIL\|PASS\)' build/sched_top/estimate_bad/estimate.log; \
 	test $$status -eq 1 && grep -aq '^estimate: FAIL pin u_dispatch\.op.* has no activity' build/sched_top/estimate_bad/estimate.log
+
+# The spread on constraints whose port budgets count from the clock's edge, with no reference
+# register, must fail
+.PHONY: sched_top-input-spread-bad
+sched_top-input-spread-bad:
+	@test -s $(SPREAD_DB) || { echo "spread: FAIL no $(SPREAD_DB)"; exit 2; }
+	@mkdir -p build/sched_top/spread_bad
+	@echo "spread: $(sched_top_SDC) with its reference taken away, should fail"
+	@sed 's/^set reference \[at_mean_arrival clk\]$$/set reference [list -clock clk]/' $(sched_top_SDC) \
+	  > build/sched_top/spread_bad/func.sdc
+	@grep -q '^set reference \[list -clock clk\]$$' build/sched_top/spread_bad/func.sdc
+	@SPREAD_CORNER=FF SPREAD_DB=$(SPREAD_DB) SPREAD_SDC=build/sched_top/spread_bad/func.sdc \
+	  SPREAD_PARASITICS=$(call spread_parasitics,$(SPREAD_STAGE)) FLOW_PLATFORM=$(PLATFORM_DIR) \
+	  SPREAD_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" SPREAD_LIBS="$(spread_libs_FF)" \
+	  $(PNR) scripts/input_clock_spread.tcl > build/sched_top/spread_bad/spread.log 2>&1; \
+	status=$$?; \
+	grep -a '^spread:' build/sched_top/spread_bad/spread.log; \
+	test $$status -eq 2 && grep -aq '^spread: FAIL the constraints give no reference pin' build/sched_top/spread_bad/spread.log

@@ -52,7 +52,8 @@ proc clock_arrival {pin} {
 }
 
 # Find the reference of the port budgets
-set reference_pin [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
+set at [lsearch $reference -reference_pin]
+set reference_pin [expr {$at < 0 ? "" : [lindex $reference [expr {$at + 1}]]}]
 if {$reference_pin eq ""} {
     puts "spread: FAIL the constraints give no reference pin"
     exit 2
