@@ -114,8 +114,10 @@ AND-OR, came out smaller than the 13,000 cells that a 256-to-1 multiplexer per r
 Its held confirmations (section Scoreboard) added 72 flip-flops and 1,164 cells. The write lanes
 (section Write lane) take 1,344 flip-flops and the beat's matches for them 96, the scoreboard's
 selects decoded in C0 take 384, and the second copies of the buses and the completion
-register 160. The tree, the repairs and the buffers of long wires take the routed top to 45,107
-cells, 20,704 of them buffers (run K of the record "Top closure").
+register 160. The tree, the repairs and the buffers of long wires take the routed top to 37,707
+cells, 17,235 of them buffers, inverters and delay cells (release 1.2, run R80 of the record "Top
+power and area"), after a recovery stage has taken out the buffers and drive that the slack does
+not need.
 
 Pipeline
 --------

@@ -135,6 +135,8 @@ verdict SIGNOFF PASS signs a level off.
 | `make check-clamps`, `make power-down`, `make reset-x` | the power-intent checks, and `make power-down-netlist` the power-down run on the final netlists of both levels |
 | `make sched_tile-equivalence`, `make sched_top-equivalence`, `make equivalence-final` | the equivalence proof of a level's netlist (the placed tile, the final top by default; both final netlists with the last target) against its RTL, with `-bad` targets that change one gate |
 | `make flat-timing`, `make ir-report`, `make scan-shift`, `make probe` | flat timing of both levels, the IR report at 1.25 times the peak power, the scan flush and the cancel-bound probe |
+| `make sched_top-final sched_top_SET="NAME=VALUE ..."` | a run of the top with some of its flow settings changed, kept in `build/sched_top/settings` ([flow/README.rst](flow/README.rst), section Settings of a run) |
+| `make sched_top-input-spread`, `make sched_top-broadcast-estimate` | the clock arrivals at the input registers against the port budgets' reference, and the switched capacitance of the dispatch broadcast on a final layout and its sign-off power run, each with a `-bad` target that sees it fail |
 | `make sched_top-buffer-trace` | the final top's buffers, inverters and delay cells by the step that inserted them, the net class that they serve and their part of the floorplan, with their power where sign-off has run (`make sched_top-buffer-trace-bad` sees it fail on a bad copy) |
 | `signoff run signoff/sched_tile.toml` | the sign-off of a level (the tile first, then the top) |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off runs with `--record`, every own check, and last `make handoff` |
