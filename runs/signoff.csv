@@ -21,16 +21,16 @@ sched_top,bench_dispatched_per_cycle,6
 sched_top,bench_peak_issued_per_cycle,8
 sched_top,bench_wakeup_gap_cross_half,2
 sched_top,bench_wakeup_gap_same_half,1
-sched_top,cell_area_um2,6272.77
+sched_top,cell_area_um2,5063.68
 sched_top,core_area_um2,78588.7
 sched_top,die_area_um2,79853
 sched_top,excepted_endpoints,6
 sched_top,exceptions,13
-sched_top,hold_slack_ns,0.019809
+sched_top,hold_slack_ns,0.00468
 sched_top,max_delays_ns,0.5
 sched_top,period_ns,1.176
-sched_top,power_mw,89.9386
-sched_top,setup_slack_ns,0.014353
+sched_top,power_mw,86.0559
+sched_top,setup_slack_ns,0.058872
 sched_top,synth_cells,24066
 sched_top,timed_endpoints,30098
-sched_top,wire_length_um,766675
+sched_top,wire_length_um,753091
