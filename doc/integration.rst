@@ -10,7 +10,7 @@ in the interface specification, and the design in the specification.
 
 Both levels are signed off: sign-off gives SIGNOFF PASS for the tile and for the top. What is
 still open or estimated is listed in section Open items and estimates. Every figure here comes
-from the release run of release 1.1 (commit 04713a4), one ``make signoff`` from a fresh clone,
+from the release run of release 1.2 (commit 4ac15fe), one ``make signoff`` from a fresh clone,
 unless another run is named.
 
 Outline and floorplan
@@ -173,8 +173,26 @@ no power switch, since the package regulator switches ``VDD_V`` off when firmwar
 vector cluster (section Vector cluster power-down and power-up). The tile's ``VDD`` pin is joined
 to ``VDD`` in tiles 0-3 and to ``VDD_V`` in tiles 4-7.
 
-The block draws 89.9 mW on the peak workload (top sign-off, release run). A tile alone draws 7.86 mW
-on the same workload (tile sign-off, release run, measured on ``u_tile_0``).
+The block draws 86.1 mW on the peak workload (top sign-off of the release 1.2 run). A tile alone
+draws 7.86 mW on the same workload (tile sign-off of the same run, measured on ``u_tile_0``), and
+the top's own cells the remaining 23.2 mW. By rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feeds
+     - power on the workload
+   * - ``VDD``
+     - the top's own cells and tiles 0-3
+     - 54.6 mW
+   * - ``VDD_V``
+     - tiles 4-7
+     - 31.4 mW
+
+The tiles' share is taken from the one tile's run at the workload's activity, so the split by rail
+is an estimate that assumes the eight tiles switch alike. Sign-off's power is at TT from a run
+without cell delays, so glitch power is left out.
 
 Straps
 ~~~~~~
@@ -283,8 +301,8 @@ dynamic drop is not analysed.
      - limit of the sum
    * - ``VDD``
      - 0.30%
-     - 1.42%
-     - 2.15%
+     - 1.28%
+     - 1.97%
      - 3%
    * - ``VDD_V``
      - 0.30%
@@ -292,11 +310,11 @@ dynamic drop is not analysed.
      - 1.10%
      - 3%
 
-The tile's figures come from the release run's tile sign-off, the top's from its top sign-off with
-the bump array above, and the sums from ``make ir-report`` on both. ``VSS`` drops 1.08% in the top and
-its sum has no limit. The top's worst ``VDD`` point lies in the north strip over the west half
-(x = 111 um, y = 207 um), which no ``VDD`` bump covers, since four rows of pads fit on the die's
-height (release 1.0's taller die had a fifth row and a drop of 0.95%).
+The tile's figures come from the release 1.2 run's tile sign-off, the top's from its top sign-off
+with the bump array above, and the sums from ``make ir-report`` on both. ``VSS`` drops 1.07% in the
+top and its sum has no limit. The top's worst ``VDD`` point lies in the north strip over the west
+half (x = 97 um, y = 209 um), which no ``VDD`` bump covers, since four rows of pads fit on the
+die's height (release 1.0's taller die had a fifth row and a drop of 0.95%).
 
 Clocks and reset
 ----------------
@@ -321,7 +339,7 @@ The two clocks are never active together. A clock mux at the east edge passes ``
 ``scan_mode`` is 1, and the tiles receive the muxed clock on their one ``clk`` pin. The top's tree
 reaches the four tiles of each half through one buffer at the middle of their clock pins and
 balances its own registers against the tiles' insertion delay. Flat timing of both levels found
-56.2 ps of skew across the block against a limit of 100 ps (``make flat-timing``, release run). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
+62.3 ps of skew across the block against a limit of 100 ps (``make flat-timing``, release run). The timing takes a setup uncertainty of 35 ps, a hold uncertainty of 10 ps and a 5%
 derate on every cell and net, and it is met at SS (0.63 V, 100 C), TT and FF.
 
 ``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer beside its pin, and
@@ -518,7 +536,7 @@ Timing
 ------
 
 Every port budget counts from the mean clock arrival at the block's port registers, which stay
-within 30 ps of that mean (11.5 ps at SS in ``make flat-timing``, release run). An
+within 30 ps of that mean (17.9 ps at SS in ``make flat-timing``, release run). An
 input's figure is the time after that clock edge that your logic may take to reach the pin, and
 an output's figure is the time that your logic needs after the pin. The minimum is 0 ps on every
 port.
@@ -580,23 +598,23 @@ applies its own drivers at the block's inputs. The views hold the functional mod
      - run
    * - setup at SS and hold at FF, every mode, the top with the tiles' views
      - 0 ps
-     - +14.4 ps, +19.8 ps
+     - +58.9 ps, +4.7 ps
      - top sign-off, release run
    * - setup at SS and hold at FF, every mode, both levels flat
      - 0 ps
-     - +16.2 ps, +6.4 ps
+     - +51.7 ps, +4.8 ps
      - ``make flat-timing``, release run
    * - skew between tiles of one half, with clock derates
      - 79 ps
-     - 69.6 ps east, 68.7 ps west
+     - 70.2 ps east, 70.4 ps west
      - ``make flat-timing``, release run
    * - port registers from their mean arrival
      - 30 ps
-     - 11.5 ps
+     - 17.9 ps
      - ``make flat-timing``, release run
    * - clock skew across the block
      - 100 ps
-     - 56.2 ps
+     - 62.3 ps
      - ``make flat-timing``, release run
 
 Hand-off views
@@ -648,8 +666,8 @@ constraints file reads without the sign-off installation and names in its header
 parasitics and Liberty that resolved its reference.
 
 ``make handoff-check`` timed the top from the handed-off files alone (its netlist, SS parasitics
-and standalone ``func`` constraints, with the tile's SS Liberty) and found setup +14.4 ps and
-hold +44.9 ps at SS, with no unlinked cell, no driver without parasitics and no unconstrained
+and standalone ``func`` constraints, with the tile's SS Liberty) and found setup +58.9 ps and
+hold +20.4 ps at SS, with no unlinked cell, no driver without parasitics and no unconstrained
 endpoint, on the outputs of tile sign-off, release run and top sign-off, release run. The setup figure equals
 that of the top's sign-off. The check times the ``func`` mode at SS only.
 
@@ -658,8 +676,8 @@ Open items and estimates
 
 The release run gave SIGNOFF PASS for the tile, with 26 checks passed, and for the top, with 29
 passed, the die-area goal among them (79,853 um2 against 80,000). The layouts are those of the
-tile's run 5 and the top's run O8 (record "Top strip grid"), built again from the RTL with the same
-figures. The sign-off pending list (``signoff/pending``) is empty; the items below are those of
+tile's run 5 and the top's run R80 (record "Top power and area"), built again from the RTL with the
+same figures. The sign-off pending list (``signoff/pending``) is empty; the items below are those of
 the README.
 
 .. list-table::
@@ -677,7 +695,7 @@ the README.
      - at least 85% and 70%
      - top sign-off, release run
    * - static IR drop
-     - 1.42% on ``VDD`` in the top, at the north strip over the west half, and 2.15% for both
+     - 1.28% on ``VDD`` in the top, at the north strip over the west half, and 1.97% for both
        levels at 1.25 times the power; dynamic drop, the package and the bumps are not analysed
      - 2.0% and 3%
      - top sign-off and ``make ir-report``, release run

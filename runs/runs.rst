@@ -32,6 +32,7 @@ Run                  Stage reached        WNS       TNS  Hold          Overflow 
 ``tile_signoff_32``  sign-off, run 5      +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``release_1_0``      sign-off, release    +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ``release_1_1``      sign-off, release    +42.5 ps  0    +6.4 ps                 0          3,884 um2
+``release_1_2``      sign-off, release    +42.5 ps  0    +6.4 ps                 0          3,884 um2
 ===================  ===================  ========  ===  ============  ========  =========  =========
 
 Sign-off run 1 was stopped in its timing audit, the timing row is a sign-off run
@@ -133,6 +134,7 @@ Run                     Stage         WNS        TNS          Hold      Overflow
 ``top_power``           final, R80    +40.5 ps   0            +3.7 ps                0          5,064 um2
 ``top_power``           final, R120   -2.2 ps    -2.2 ps      +4.7 ps                0          4,957 um2
 ``top_power``           final, R0     +63.7 ps   0            +4.2 ps                0          5,409 um2
+``release_1_2``         sign-off      +58.9 ps   0            +4.7 ps                0          5,064 um2
 ======================  ============  =========  ===========  ========  ===========  =========  =========
 
 The rows of ``top_floorplan`` and the first three of ``top_routed`` have a placement density of
@@ -147,4 +149,5 @@ runs of main's flow with the settings that the table Commands of each record giv
 own, on release 1.1's tile; the second rows of T6 come from its setting run again, whose first flow
 is not kept. The recovery runs share T2's global route (``repaired, T2``), so only their final rows
 are given; c1 and c2 are copy1 and copy2, p1 is plan1, L20, L40 and L10 the runs of the input
-registers' lead.
+registers' lead. The row of ``release_1_2`` comes from one ``make signoff`` in a fresh clone, which
+built both levels again and gave the tile's run 5 and the top's run R80 byte for byte.

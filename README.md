@@ -9,24 +9,23 @@ the ports in [doc/interface.rst](doc/interface.rst).
 
 ![The final top without metal: its own cells in the north strip (orange), the channels (blue) and the south strip (green), and tiles 4-7 (west) and 0-3 (east) outlined](doc/images/sched_top_parts.png)
 
-The final top of release 1.1 without metal, its cells shaded by part of the floorplan
+The final top of release 1.2 without metal, its cells shaded by part of the floorplan
 (`make sched_top-parts-picture`). The routed layout with its power straps is in the record
-[top_grid](runs/top_grid.rst).
+[top_power](runs/top_power.rst).
 
 ## Targets and results
 
-Release 1.1 is commit 04713a4. The figures below come from its release run, one `make signoff`
+Release 1.2 is commit 4ac15fe. The figures below come from its release run, one `make signoff`
 in a fresh clone of that commit placed beside the working checkout (record
-[release_1_1](runs/release_1_1.rst)), which built both levels from the RTL to GDS in 7 minutes,
-signed them off, ran every own check and wrote the hand-off views in 93 minutes in all. The last
-column names the step of that run, or the record for the utilization, which the release run did
-not measure. The RTL is that of commit 8a79814, with the write lane. The layouts came out as the
-tile's whole run 5 ([tile_signoff_32](runs/tile_signoff_32.rst)) and the top's run O8
-([top_grid](runs/top_grid.rst)), with the same figures. Release 1.0 (commit ddd1a03, record
-[release_1_0](runs/release_1_0.rst)) signed off the tile, and its top missed the die-area goal.
-The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
-Later commits add the buffer trace and the record of the recovery job after release 1.1, and leave
-the design and its flow as released.
+[release_1_2](runs/release_1_2.rst)), which built both levels from the RTL to GDS, signed them
+off, ran every own check and wrote the hand-off views in 98 minutes in all. The last column names
+the step of that run, or the record for the utilization, which the release run did not measure.
+The RTL is that of commit 8a79814, with the write lane. The tile came out as in release 1.1
+(its whole run 5, [tile_signoff_32](runs/tile_signoff_32.rst)) and the top as run R80 of the
+record [top_power](runs/top_power.rst), byte for byte. Release 1.2 changes only the top's flow
+against release 1.1 (commit 04713a4, record [release_1_1](runs/release_1_1.rst)): hold is
+repaired only where it misses, and a recovery stage removes buffers and drive that the slack does
+not need. The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -36,19 +35,21 @@ the design and its flow as released.
 | wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | top sign-off, bench `+test=latency` |
 | a victim's dependents undone after its request | at most 4 cycles | 4 | `make probe` |
 | tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off |
-| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +14.4 / +19.8 ps | top sign-off |
-| flat setup / hold, both levels' netlists and parasitics | 0 ps | +16.2 ps (SS) / +6.4 ps (FF, inside the tiles), all three modes | `make flat-timing` |
-| one-cycle wakeup loop, flat, SS | 0 ps | +232.7 ps east, +209.2 ps west | `make flat-timing` |
-| clock skew across the block | at most 100 ps | 56.2 ps | `make flat-timing` |
-| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 69.6 ps east, 68.7 ps west at SS; 41.6 and 41.0 ps at FF | `make flat-timing` |
-| port registers from their mean arrival | at most 30 ps | 11.5 ps | `make flat-timing` |
-| SLVT share, tile / top | at most 32% | 10.4% / 13.9% | `scripts/check_vt_share.py` on the release run's final layouts |
+| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +58.9 / +4.7 ps | top sign-off |
+| flat setup / hold, both levels' netlists and parasitics | 0 ps | +51.7 ps (SS) / +4.8 ps (FF), all three modes | `make flat-timing` |
+| one-cycle wakeup loop, flat, SS | 0 ps | +226.9 ps east, +186.1 ps west | `make flat-timing` |
+| clock skew across the block | at most 100 ps | 62.3 ps | `make flat-timing` |
+| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 70.2 ps east, 70.4 ps west at SS; 42.2 and 42.4 ps at FF | `make flat-timing` |
+| port registers from their mean arrival | at most 30 ps | 17.9 ps | `make flat-timing` |
+| SLVT share, tile / top | at most 32% | 10.4% / 15.8% | `scripts/check_vt_share.py` on the release run's final layouts |
 | tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
 | channels between tiles | at most 12 um | 12 um between the columns, 9.2 um between the rows | `flow/sched_top/floorplan.tcl` |
 | die area of the top (goal) | at most 80,000 um2 | 79,853 um2 (373.9 x 213.6 um, 1.75:1) | top sign-off, [top_grid](runs/top_grid.rst) |
-| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.42% VDD, 0.58% VDD_V | tile and top sign-off |
-| static IR drop of both levels at 1.25 times the peak power | at most 3% | 2.15% VDD, 1.10% VDD_V | `make ir-report` |
-| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 45,570 / 256,914 | final layouts, `make handoff` |
+| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.28% VDD, 0.58% VDD_V | tile and top sign-off |
+| static IR drop of both levels at 1.25 times the peak power | at most 3% | 1.97% VDD, 1.10% VDD_V | `make ir-report` |
+| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 37,707 / 249,051 | final layouts, `make handoff` |
+| top's own cells in its final layout (target of the recovery job, not a sign-off limit) | at most 38,000 | 37,707 | release run's final DEF, [release_1_2](runs/release_1_2.rst) |
+| top's own power on the workload (target of the recovery job) | at most 24.0 mW | 23.20 mW (86.06 mW less 8 tiles of 7.857) | top and tile sign-off |
 | RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off |
 | mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off |
 | scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
@@ -66,13 +67,22 @@ Closed:
   (record [dispatch_stage](runs/dispatch_stage.rst)). Dispatch to issue is six cycles, the
   wakeup loops one and two cycles, the cancel bound four. The testbench's ten runs pass against the
   model cycle by cycle with every figure met.
-- The block is signed off: in the release run, the whole sign-off of the tile and then of the
-  top gave SIGNOFF PASS, in all three modes at SS, TT and FF, on the frozen RTL, the lock check
+- The block is signed off: in the release run of 1.2, the whole sign-off of the tile and then of
+  the top gave SIGNOFF PASS, in all three modes at SS, TT and FF, on the frozen RTL, the lock check
   and the top's die-area goal included (26 checks passed at the tile, 29 at the top). Setup is
-  +14.4 ps at SS and hold +19.8 ps at FF at the top, in every mode.
+  +58.9 ps at SS and hold +4.7 ps at FF at the top, in every mode.
 - The top's outline: 373.9 x 213.6 um (79,853 um2, 1.75:1), with the channel between the tile
-  rows at 9.2 um and the top's rails joined to its M7 straps by stacks of one cut a layer, which
-  took away the routing markers of the narrower outlines (record [top_grid](runs/top_grid.rst)).
+  rows at 9.2 um (record [top_grid](runs/top_grid.rst)).
+- The recovery job after release 1.1 (record [top_power](runs/top_power.rst)) met both of its
+  targets: the top's own cells fell from 45,570 to 37,707 (at most 38,000) and its own power on
+  the workload from 27.1 to 23.20 mW (at most 24.0), with every sign-off check and own check of
+  release 1.1 passing again. Hold is repaired only at the ends that miss a margin of 5 ps, as
+  run T2 of the record [top_buffers](runs/top_buffers.rst) showed, and a recovery stage after
+  global routing removes buffers and gives cells a smaller drive where setup keeps 75 ps and hold
+  25 ps, on nets that reach at most 80 um. `make sched_top-buffer-trace` gives 17,235 buffers,
+  inverters and delay cells in the final top against 25,186 in release 1.1, and 14.3 mW in them
+  against 18.5 mW. Every run of both records is repeated by one make command with the settings
+  that the records' Commands tables give, in a checkout and build folder of its own.
 - The project's own checks on both final layouts, each a step of the release run: flat timing with
   every group passing, the IR report at 1.25 times the peak power, the clamp check (344 of 344,
   and a fail with one clamp bypassed), the scan shift simulation of all twenty chains, the
@@ -80,15 +90,16 @@ Closed:
   flops, the cancel-bound probe, and the equivalence proof of both final netlists, the top's with
   its tiles boxed.
 - The hand-off views: `make handoff` collects them with standalone constraints and times the
-  handed-off top at SS from those files alone (setup +14.4 ps, hold +44.9 ps in the release run).
-  The integration notes, with the outline, the pins by edge and the bump array, are in
-  [doc/integration.rst](doc/integration.rst).
-- `make signoff` from a fresh clone took 93 minutes on 15 cores in the release run of 1.1: 7 for
-  both layouts, 46 more for the tile's sign-off with the top's layout beside it, 31 for the top's
-  sign-off and 9 for the own checks and the hand-off views. Release 1.0's run of the same steps
-  took 232 minutes on a machine of the same kind; plan for that.
-- CI from a fresh clone of commit 04713a4 with an empty HOME: 12 steps passed, none failed, in
-  471 s.
+  handed-off top at SS from those files alone (setup +58.9 ps, hold +20.4 ps in the release run).
+  The integration notes, with the outline, the pins by edge, the bump array and the power by rail,
+  are in [doc/integration.rst](doc/integration.rst).
+- `make signoff` from a fresh clone took 98 minutes on 15 cores in the release run of 1.2: 22 for
+  both layouts (11 of them in the top's recovery stage), 30 more for the tile's sign-off with the
+  top's layout beside it, 35 for the top's sign-off and 11 for the own checks and the hand-off
+  views. Release 1.0's run of the same steps took 232 minutes on a machine of the same kind; plan
+  for that.
+- CI from a fresh clone of commit cbcbfa6 with an empty HOME: 12 steps passed, none failed, in
+  506 s.
 
 Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since no check misses:
 
@@ -96,27 +107,28 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
   reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
   the release clone after the release run), but sign-off's mutant check does not run it.
-- The top's static drop on VDD rose from 0.95% in release 1.0 to 1.42%, within its 2.0% share:
-  four rows of bump pads fit on the lower die, and none of them covers the north strip, whose
-  worst point lies over the west half. Dynamic drop, the package and the bumps are not analysed.
+- The top's hold at FF is now +4.7 ps at sign-off and +4.8 ps in flat timing, against +19.8 and
+  +6.4 ps in release 1.1, because the repairs no longer pad ends that meet the margin. It meets
+  the specification's 10 ps of uncertainty, but leaves little for a change of tile or views.
+- The dispatch inputs keep 3,327 hold cells. Their need comes from the derates of the clock path:
+  an input's minimum delay counts from the reference register's early arrival and it is captured
+  at its register's late arrival, 49.9 of 56.4 ps apart at the reference itself at FF. Clocking the
+  input registers ahead was tried through the tree builder's pin latency and raised the tree's
+  insertion by 24 to 61 ps at SS without a gain that held; the port registers may lie only 30 ps
+  from their mean (record [top_power](runs/top_power.rst)).
+- The dispatch broadcast was estimated (`make sched_top-broadcast-estimate`: 3.97 mW in the
+  register's trees of run T2) and both candidates were built: a copy of the slot words per half
+  (RTL that passes the locked bench, kept as `runs/top_power_slot_copy.patch`, whose gated copies
+  broke the top's clock tree) and a planned trunk per bit (setting `broadcast_plan`, which missed
+  setup by 243 ps at global route). Neither is in the release; the recovery's smaller drives took
+  the broadcast's buffers from 7.41 to 5.65 mW instead.
+- The top's static drop on VDD is 1.28%, within its 2.0% share: four rows of bump pads fit on the
+  lower die, and none of them covers the north strip, whose worst point lies over the west half.
+  Dynamic drop, the package and the bumps are not analysed.
 - The DRC deck runs on the windows that sign-off draws, 168 of the top's 836 and 36 of the tile's
   81; the rest of each GDS was not run through the deck.
-- The top's own cells and power were not brought down to the targets of the recovery job after
-  release 1.1, at most 38,000 cells and 24.0 mW (targets of that job, not sign-off limits; record
-  [top_buffers](runs/top_buffers.rst)). `make sched_top-buffer-trace` classes release 1.1's
-  25,186 buffers, inverters and delay cells: 9,381 are hold buffers, most of them on the
-  dispatch inputs, whose clock reference needs about 70 ps of delay at FF, and on scan paths that
-  the hold repair padded without need; 9,181 are repeaters that the timing-driven placement
-  added; and the dispatch register's broadcast to the write lanes draws 7.5 mW of the top's
-  27.1. Eleven runs tried four changes: a hold repair of only the ends that miss, at a margin of
-  5 ps (best, run T2: 40,042 cells and 25.85 mW with timing and routing held), delay cells for the
-  dispatch inputs (37,647 cells, but the router's setup repair at global route was taken back and
-  setup missed by 198 ps), placement that leaves buffering to the repair after it (36,052 cells at
-  global route, with more routing overflow than run O8), and the router's power recovery, which
-  changed no cell. Each run's flow is kept under a tag `top-buffers-t1` to `top-buffers-t11`.
-  No attempt met both targets, so
-  the flow and the release stay those of release 1.1. No planned repeater tree for the dispatch
-  broadcast was built.
+- The power figures are sign-off's at TT from a run without cell delays, so glitch power is left
+  out, and the tiles' share rests on one tile's run.
 
 ## Building
 
