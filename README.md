@@ -127,6 +127,10 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   Dynamic drop, the package and the bumps are not analysed.
 - The DRC deck runs on the windows that sign-off draws, 168 of the top's 836 and 36 of the tile's
   81; the rest of each GDS was not run through the deck.
+- Four mutants of the locked list in `tb/mutants.py` (`lane_no_completion`, `lane_no_confirmation`,
+  `lane_blocked_matches`, `occupancy_after_lane`) name RTL text that the write lane changed, so
+  their edits match nothing and `make bench-mutants` cannot build them; the list is locked and was
+  not changed. Sign-off's own mutant check, which draws its mutants itself, is not affected.
 - The power figures are sign-off's at TT from a run without cell delays, so glitch power is left
   out, and the tiles' share rests on one tile's run.
 
