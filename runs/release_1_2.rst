@@ -166,6 +166,7 @@ Outside the run
 
 - ``make ci`` is not part of ``make signoff``. A fresh clone of commit cbcbfa6,
   which has the flow of the release and later records, ran ``.ci/run`` with an
-  empty HOME: 12 steps passed and none failed, in 506 s.
+  empty HOME: 12 steps passed and none failed, in 506 s, and so did commit
+  1508033, in 531 s.
 - Dynamic IR drop, the package and the bumps themselves are not analysed, as
   in the earlier releases.

@@ -98,8 +98,8 @@ Closed:
   top's layout beside it, 35 for the top's sign-off and 11 for the own checks and the hand-off
   views. Release 1.0's run of the same steps took 232 minutes on a machine of the same kind; plan
   for that.
-- CI from a fresh clone of commit cbcbfa6 with an empty HOME: 12 steps passed, none failed, in
-  506 s.
+- CI from a fresh clone of commit 1508033 with an empty HOME: 12 steps passed, none failed, in
+  531 s (and in 506 s on commit cbcbfa6).
 
 Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since no check misses:
 
