@@ -1,6 +1,7 @@
 # Mutants of the RTL, each built into the bench from a scratch copy under build/mutants
 
 import argparse
+import re
 import shutil
 import subprocess
 import sys
@@ -13,6 +14,7 @@ OUT = ROOT / "build" / "mutants"
 # Each mutant names its edits: (file, text, replacement), where the text must occur once, or
 # (new file, file it is copied from, [(text, replacement), ...]) for a module that only some
 # instances take. rtl/ itself is never written.
+RUN_LINE = re.compile(r"^\S+ +[0-9.]+ s  BENCH (PASS|FAIL)")
 AGE_READ = "assign ahead[j] = policy | first_older[j*(2*ENTRIES-j-1)/2 + e-j-1];"
 MUTANTS = {
     # Sign-off's survivors, as its mutants.csv words them
@@ -65,13 +67,15 @@ MUTANTS = {
     "lane_no_completion": {
         "what": "the write lane ignores the completion register",
         "edits": [
-            ("sched_lane.sv", "|confirm_hit || |completion_hit ||", "|confirm_hit ||"),
+            ("sched_lane_match.sv", "assign slot_hit[r] = |confirm_hit || |completion_hit;",
+             "assign slot_hit[r] = |confirm_hit;"),
         ],
     },
     "lane_no_confirmation": {
         "what": "the write lane ignores the confirmations",
         "edits": [
-            ("sched_lane.sv", "ready[w][j] || |confirm_hit ||", "ready[w][j] ||"),
+            ("sched_lane_match.sv", "assign slot_hit[r] = |confirm_hit || |completion_hit;",
+             "assign slot_hit[r] = |completion_hit;"),
         ],
     },
     "lane_final_any": {
@@ -84,9 +88,9 @@ MUTANTS = {
         "what": "a blocked source takes a confirmation or completion in the write lane",
         "edits": [
             ("sched_lane.sv",
-             "assign wr_ready[2*w+j] = !blocked[w][j] && (settled || (speculative != '0));",
-             "assign wr_ready[2*w+j] = (!blocked[w][j] || |confirm_hit || |completion_hit) && "
-             "(settled || (speculative != '0));"),
+             "assign wr_ready[2*w+j] = !blocked[w][j] && (ready[w][j] || wakeup_hit || |hit);",
+             "assign wr_ready[2*w+j] = (!blocked[w][j] || wakeup_hit) && "
+             "(ready[w][j] || wakeup_hit || |hit);"),
         ],
     },
     "occupancy_after_lane": {
@@ -94,11 +98,9 @@ MUTANTS = {
                 "it has left the write lane",
         "edits": [
             ("sched_credits.sv",
-             "    assign occupancy_next[p] = (tile_reset[p] || tile_reset_late[p]) ? '0 : "
-             "occupancy[p] + taken - back;",
+             "    assign sum = occupancy[p] + taken - back;",
              "    logic [COUNT_W-1:0] taken_q;\n    always_ff @(posedge clk) taken_q <= taken;\n"
-             "    assign occupancy_next[p] = (tile_reset[p] || tile_reset_late[p]) ? '0 : "
-             "occupancy[p] + taken_q - back;"),
+             "    assign sum = occupancy[p] + taken_q - back;"),
         ],
     },
 }
@@ -139,9 +141,15 @@ def main():
     args = parser.parse_args()
     survived = []
     killed = []
+    unjudged = []
+
+    # Apply every edit before the first build, so a stale edit stops the run at once
     for name in args.names:
         if name != "none" and name not in MUTANTS:
             raise SystemExit(f"unknown mutant {name}")
+        prepare(name)
+
+    for name in args.names:
         started = time.time()
         folder, files = prepare(name)
         print(f"mutant {name}: {MUTANTS[name]['what'] if name != 'none' else 'no change'}",
@@ -157,6 +165,8 @@ def main():
             for line in shown:
                 print(f"  {line}", flush=True)
             failed = [] if result.returncode == 0 else ["power-down"]
+            judged = any(line.startswith(("POWER PASS", "POWER FAIL"))
+                         for line in result.stdout.splitlines())
             if not shown:
                 print(result.stdout[-2000:] + result.stderr[-2000:])
         else:
@@ -167,29 +177,39 @@ def main():
             result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
             failed = None
         lines = [] if args.power_down else \
-            [line for line in result.stdout.splitlines() if "BENCH" in line]
+            [line for line in result.stdout.splitlines() if RUN_LINE.match(line)]
         for line in lines:
             print(f"  {line}", flush=True)
         if not args.power_down:
             failed = [line.split()[0] for line in lines if "BENCH PASS" not in line]
-            if not lines:
+            judged = bool(lines) and (bool(failed) or result.returncode == 0)
+            if not judged:
                 print(result.stdout[-2000:] + result.stderr[-2000:])
-                failed = ["build"]
-        verdict = "killed by " + ", ".join(failed) if failed else "survived"
-        if name == "none":
+
+        # Count a mutant that does not build or gives no verdict as an error, never as killed
+        if not judged:
+            verdict = f"no verdict, see the logs in {folder.relative_to(ROOT)}"
+        elif name == "none":
             verdict = "every run passes" if not failed else "fails unmutated: " + ", ".join(failed)
+        else:
+            verdict = "killed by " + ", ".join(failed) if failed else "survived"
         print(f"mutant {name}: {verdict} ({time.time() - started:.0f} s)", flush=True)
         if name == "none":
-            if failed:
+            if failed or not judged:
                 print("the unmutated copy fails, so no verdict above holds")
                 return 1
+        elif not judged:
+            unjudged.append(name)
         elif failed:
             killed.append(name)
         else:
             survived.append(name)
-    mutants = len(killed) + len(survived)
+    mutants = len(killed) + len(survived) + len(unjudged)
     print(f"mutants killed: {len(killed)} of {mutants}"
           + (f"; survived: {', '.join(survived)}" if survived else ""))
+    if unjudged:
+        print(f"mutants without a verdict: {', '.join(unjudged)}")
+        return 1
     return 0
 
 
