@@ -528,6 +528,44 @@ Faults of the write lane and its occupancy, on the same scratch copies:
 A lane whose valid bits ignore the core reset cannot be told apart: the dispatch stage accepts
 nothing while ``rst`` is set, so the lanes are empty after its first cycle in any case.
 
+The edits of ``lane_no_completion``, ``lane_no_confirmation`` and ``lane_blocked_matches`` were
+written against the lane of commit 9fac98a, which matched the confirmations and completions in
+each lane. Commit b6be851 moved those matches to ``sched_lane_match`` and commit 530aa1e rewrote
+the ready bit, so the edits matched nothing from the merge at commit 7e39e06 on. The edit of ``occupancy_after_lane`` stopped matching at commit
+8a79814, which split the credits' sum out as ``sum``. The new edits plant the same faults where
+that logic is now, and each reaches every lane or port as before. The confirmations and the
+completions are told apart only in ``sched_lane_match``, so both lane faults drop one term of
+every slot's match there. ``sum`` feeds the occupancy and the owed credits loaded at a rise, as
+``occupancy_next`` did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - mutant
+     - old edit
+     - new edit
+   * - ``lane_no_completion``
+     - ``sched_lane``: ``|confirm_hit || |completion_hit ||`` in ``settled`` becomes
+       ``|confirm_hit ||``
+     - ``sched_lane_match``: ``assign slot_hit[r] = |confirm_hit || |completion_hit;`` becomes
+       ``assign slot_hit[r] = |confirm_hit;``
+   * - ``lane_no_confirmation``
+     - ``sched_lane``: ``ready[w][j] || |confirm_hit ||`` in ``settled`` becomes
+       ``ready[w][j] ||``
+     - ``sched_lane_match``: the same line becomes ``assign slot_hit[r] = |completion_hit;``
+   * - ``lane_blocked_matches``
+     - ``sched_lane``: ``!blocked[w][j] && (settled || (speculative != '0))`` becomes
+       ``(!blocked[w][j] || |confirm_hit || |completion_hit) && (settled || (speculative !=
+       '0))``
+     - ``sched_lane``: ``!blocked[w][j] && (ready[w][j] || wakeup_hit || |hit)`` becomes
+       ``(!blocked[w][j] || wakeup_hit) && (ready[w][j] || wakeup_hit || |hit)``
+   * - ``occupancy_after_lane``
+     - ``sched_credits``: ``occupancy[p] + taken - back`` in ``occupancy_next`` becomes
+       ``occupancy[p] + taken_q - back``, with ``taken_q`` a register of ``taken``
+     - ``sched_credits``: ``assign sum = occupancy[p] + taken - back;`` becomes
+       ``assign sum = occupancy[p] + taken_q - back;``, with the same register
+
 The late reset terms, on the same scratch copies, show only in a core reset of one cycle. Both
 mutants pass the ``core_reset`` vectors from before the one-cycle case. The case's own checks in
 ``model/runs.py`` were also seen to fail on scratch copies of the model without either term.
@@ -546,6 +584,47 @@ mutants pass the ``core_reset`` vectors from before the one-cycle case. The case
    * - ``credits_no_core_late``: the late term of ports 0-3 in ``sched_credits`` tied to 0, so
        their occupancy clears only while ``rst`` is set
      - ``core_reset`` alone: ports 0, 1 and 3 return a 33rd credit in cycle 726
+
+The bench results in the tables of this section, with their cycles, were given again by ``make
+bench-mutants`` at commit 61e14c3, on the RTL of commit 8a79814, with ``build/mutants`` emptied
+first. It built and ran all ten mutants in 5 min 15 s with four build threads and killed 8 of
+them. ``make power-down-mutants`` was not run again on that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - result
+   * - ``age_tile5_bit486``
+     - killed by ``collide``, ``config``, ``stress``
+   * - ``vreset_tile4_gate``
+     - survived, because tiles 4-7 are empty whenever the vector-domain reset takes effect, so no
+       two-state run can tell the term from the design (the power-down run kills it, as given
+       above)
+   * - ``vreset_scan_term``
+     - survived, for the same reason
+   * - ``issue_out_no_late``
+     - killed by ``core_reset``
+   * - ``credits_no_core_late``
+     - killed by ``core_reset``
+   * - ``lane_no_completion``
+     - killed by ``random_1``, ``random_2``, ``workload``, ``dispatch``, ``vector_reset``,
+       ``config``, ``stress``
+   * - ``lane_no_confirmation``
+     - killed by every run but ``latency`` and ``collide``
+   * - ``lane_final_any``
+     - killed by every run but ``latency`` and ``collide``
+   * - ``lane_blocked_matches``
+     - killed by ``dispatch``
+   * - ``occupancy_after_lane``
+     - killed by ``vector_reset``
+
+Every edit is applied before the first build, and one whose text does not occur exactly once
+stops the run before anything is built. A mutant that does not build or gives no verdict is
+listed as without one, never as killed, and the run then fails. Both were seen once,
+with an edit text changed by one character (``lane_no_completion: ... occurs 0 times in
+sched_lane_match.sv``) and with a mutant that names an undeclared signal.
 
 The invariants of the tiles, the dispatch stage and the credit unit are not in the RTL. They sit
 in checkers under ``tests/checkers/`` that the project's own runs bind to those modules, and each

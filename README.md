@@ -127,10 +127,11 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   Dynamic drop, the package and the bumps are not analysed.
 - The DRC deck runs on the windows that sign-off draws, 168 of the top's 836 and 36 of the tile's
   81; the rest of each GDS was not run through the deck.
-- Four mutants of the locked list in `tb/mutants.py` (`lane_no_completion`, `lane_no_confirmation`,
-  `lane_blocked_matches`, `occupancy_after_lane`) name RTL text that the write lane changed, so
-  their edits match nothing and `make bench-mutants` cannot build them; the list is locked and was
-  not changed. Sign-off's own mutant check, which draws its mutants itself, is not affected.
+- `make bench-mutants` builds all ten mutants of `tb/mutants.py` again. The edits of
+  `lane_no_completion`, `lane_no_confirmation`, `lane_blocked_matches` and `occupancy_after_lane`
+  named text that the write lane and the credits' timing repair had replaced, and now plant the
+  same faults in the present RTL. At commit 61e14c3 the run kills 8 of 10, and the survivors are
+  the two reset terms above (Verification, section Survivors since).
 - The power figures are sign-off's at TT from a run without cell delays, so glitch power is left
   out, and the tiles' share rests on one tile's run.
 
