@@ -676,3 +676,95 @@ a tile, inside the 32% share.
 Port budgets count from the mean clock arrival at the port registers, so the tiles' insertion
 delay does not eat the ``crd_`` and ``iss_`` budgets, provided those registers stay within 30 ps of
 the mean.
+
+
+Speed grade of 950 MHz
+----------------------
+
+The block also has a 950 MHz grade for the core's faster parts. It is the same RTL, floorplan,
+grid and clock structure, laid out again for a period of 1,052 ps at SS (0.63 V, 100 C). You select
+it with ``make GRADE=950``, which builds in ``build/grade_950/`` and signs off with
+``signoff/sched_tile-950.toml`` and ``signoff/sched_top-950.toml``. These include the same limits
+of each level as the 850 MHz configurations. The 850 MHz grade stays the default build, and the
+period of each grade is set once, in ``constraints/clock_grades.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 850 MHz
+     - 950 MHz
+   * - ``clk`` period at SS in ``func`` and ``func_voff``
+     - 1,176 ps
+     - 1,052 ps
+   * - setup and hold uncertainty, derates
+     - 35 ps and 10 ps, 5% early and late
+     - the same
+   * - ``scan_clk`` in ``scan_shift``
+     - 10 ns
+     - 10 ns
+   * - ``disp_``, ``crd_``, ``iss_``, ``cpl_`` budgets
+     - 530, 530, 470, 590 ps
+     - the same in ps
+   * - scan ports in the functional modes
+     - 118 ps
+     - 105 ps
+   * - wakeup loop, within a half and between halves
+     - 1 and 2 cycles
+     - 1 and 2 cycles
+   * - dispatch to issue with ready sources
+     - at most 7 cycles
+     - at most 7 cycles
+   * - a victim's dependents cancelled after its request
+     - at most 4 cycles
+     - at most 4 cycles
+   * - clock skew across the block
+     - 100 ps
+     - 100 ps
+   * - skew between tiles of one half, with derates
+     - 79 ps
+     - 89 ps
+   * - SLVT share of each tile and of the top
+     - 32%
+     - 32%
+   * - die area, outline and floorplan
+     - 80,000 um2
+     - the same layout plan
+   * - static drop at 1.25 times the workload's power at the grade's clock
+     - 3%, 0.4% tile and 2.0% top at the workload's power
+     - the same
+
+The port budgets stay the same in picoseconds, because the units outside the block do not get
+faster with it. The top then has 124 ps less for each port path: a ``cpl_`` input has 462 ps to its
+register, and a ``disp_`` input 522 ps. Hold is met at SS and FF, and the scan shift clock is
+unchanged. The cycle counts are those of the RTL above, since no stage is added to the wakeup loop
+or the cancel path. A later RTL change could give dispatch to issue its seventh cycle.
+
+The wakeup loop was timed on release 1.2's layouts at 1,052 ps (run G0 of the record "950 MHz
+grade"). The east loop leaves its tile 219.6 ps after the launching clock edge and enters the
+receiving tile at 383.1 ps, with 102.9 ps of slack. The west loop, through its clamps, takes 209.6
+ps and 417.9 ps, with 62.1 ps of slack. The split of the loop is derived again from these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment at 950 MHz
+     - budget
+     - ps
+   * - request flop to bus pin, in the driving tile
+     - 0.22 T
+     - 231
+   * - tile pin to tile pin in the top, through a clamp in the west
+     - 0.20 T
+     - 210
+   * - bus pin to request flop with library setup, in the receiving tile
+     - 0.42 T
+     - 442
+   * - data rows together
+     - 0.84 T
+     - 884
+
+With the 5% derate the rows take 928 ps, and the 35 ps of setup uncertainty leaves 89 ps of the
+period for the skew between tiles of one half, counted as in the 850 MHz grade. The tiles'
+constraints keep their fractions of the period for both grades (write ports by 0.70 T, peer buses
+by 0.44 T, the bus out by 0.26 T), and flat timing across both levels times the loop itself.
