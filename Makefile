@@ -2,6 +2,13 @@
 
 .DEFAULT_GOAL := all
 
+# Speed grade, named by its clock in MHz. The period of each grade stands in the constraints. A grade
+# other than 850 builds in a folder of its own and signs off under configurations named after it.
+GRADE ?= 850
+GRADE_NAME := $(if $(filter 850,$(GRADE)),,-$(GRADE))
+BUILD := build$(if $(GRADE_NAME),/grade_$(GRADE))
+export CLOCK_GRADE := $(GRADE)
+
 include tools/tools.mk
 include flow/lib/flow.mk
 include flow/sched_tile/block.mk
@@ -41,8 +48,8 @@ check-scripts:
 # SPEF that sign-off extracted from the routed layout, standalone constraints of each mode and the UPF.
 # It copies what the flow and sign-off have built and resolves the constraints, and builds no layout
 # or view, so a missing input stops it with the command that builds the input.
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 # Sign-off's output; another export of the same layouts can stand in while a level's run is missing
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_LEVELS := sched_tile sched_top
@@ -53,10 +60,10 @@ handoff_view_TT := typical
 handoff_view_FF := fast
 
 # Inputs of a level from the flow and from sign-off
-handoff_flow_inputs = build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/abstract/$(1)_$(handoff_view_$(corner)).lib)
-handoff_signoff_inputs = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
+handoff_flow_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/abstract/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(handoff_view_$(corner)).lib)
+handoff_signoff_inputs = $(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/parasitics/$(corner).spef)
 
 .PHONY: handoff handoff-inputs handoff-views
 
@@ -69,15 +76,15 @@ handoff:
 handoff-inputs:
 	@missing=0; \
 	$(foreach level,$(HANDOFF_LEVELS), \
-	for file in build/$(level)/final.def $(call handoff_flow_inputs,$(level)); do \
+	for file in $(BUILD)/$(level)/final.def $(call handoff_flow_inputs,$(level)); do \
 	  [ -s $$file ] || { echo "handoff: missing $$file, which make $(level)-gds $(level)-abstract builds"; missing=$$((missing + 1)); }; \
 	done; \
 	for file in $(call handoff_signoff_inputs,$(level)); do \
-	  [ -s $$file ] || { echo "handoff: missing $$file, which signoff run signoff/$(level).toml writes"; missing=$$((missing + 1)); }; \
+	  [ -s $$file ] || { echo "handoff: missing $$file, which signoff run signoff/$(level)$(GRADE_NAME).toml writes"; missing=$$((missing + 1)); }; \
 	done; \
 	for file in $(call handoff_flow_inputs,$(level)) $(call handoff_signoff_inputs,$(level)); do \
-	  [ ! -e $$file ] || [ ! $$file -ot build/$(level)/final.def ] \
-	    || { echo "handoff: $$file is older than build/$(level)/final.def, so it is of an earlier layout"; missing=$$((missing + 1)); }; \
+	  [ ! -e $$file ] || [ ! $$file -ot $(BUILD)/$(level)/final.def ] \
+	    || { echo "handoff: $$file is older than $(BUILD)/$(level)/final.def, so it is of an earlier layout"; missing=$$((missing + 1)); }; \
 	done;) \
 	for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
 	  constraints/sched_top.upf $(sched_top_MACRO_LEFS) $(sched_top_MACRO_LIBS); do \
@@ -99,12 +106,12 @@ HANDOFF_FILES += $(1)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS), \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(abspath build/$(level)/final.gds))) \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).lef,$(abspath build/$(level)/abstract/$(level).lef))) \
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v)) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(abspath $(BUILD)/$(level)/final.gds))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).lef,$(abspath $(BUILD)/$(level)/abstract/$(level).lef))) \
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(HANDOFF_SIGNOFF)/$(level)$(GRADE_NAME)/layout/final.v)) \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib,$(abspath build/$(level)/abstract/$(level)_$(handoff_view_$(corner)).lib))) \
-    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))))
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib,$(abspath $(BUILD)/$(level)/abstract/$(level)_$(handoff_view_$(corner)).lib))) \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)$(GRADE_NAME)/parasitics/$(corner).spef))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sched_top.upf))
 
 # Standalone constraints of a mode: $(1) level, $(2) mode, $(3) LEF and $(4) slow Liberty of its blocks.
@@ -114,12 +121,12 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/sched_top/sched_top.upf,constraints/sc
 HANDOFF_OPENROAD = $(OPENROAD) -threads 4
 handoff_sdc_env = HANDOFF_DESIGN=$(1) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=SS \
   HANDOFF_LEFS="$(LEFS) $(3)" HANDOFF_LIBS="$(SLOW_LIBS) $(4)" HANDOFF_BLOCK_LIBS="$(4)" \
-  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/$(1)/layout/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef \
+  HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/layout/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/parasitics/SS.spef \
   HANDOFF_SOURCE_READ=$(HANDOFF_WORK)/$(1)_$(2)_source_read.sdc
 
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.tcl \
-  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(abspath $(3) $(4))
+  $(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)$(GRADE_NAME)/parasitics/SS.spef $(abspath $(3) $(4))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@for step in write check; do \
 	  HANDOFF_STEP=$$$$step $(call handoff_sdc_env,$(1),$(2),$(3),$(4)) \
@@ -146,15 +153,15 @@ handoff-views: $(HANDOFF_FILES)
 # time, and the last line counts those that failed.
 SIGNOFF_CORES ?= 6
 SIGNOFF_CHECKS := check-scripts check-clamps check-clamps-final-fault power-down power-down-netlist reset-x scan-shift probe flat-timing ir-report equivalence-final handoff
-SIGNOFF_LOG_DIR := build/logs
+SIGNOFF_LOG_DIR := $(BUILD)/logs
 
 .PHONY: equivalence-final
 # Prove both levels' final netlists equal to their RTL, the top's with its tiles boxed
 equivalence-final:
-	$(MAKE) --no-print-directory sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=build/equivalence/sched_tile_final
+	$(MAKE) --no-print-directory sched_tile-equivalence EQUIV_STAGE=final EQUIV_DIR=$(BUILD)/equivalence/sched_tile_final
 	$(MAKE) --no-print-directory sched_top-equivalence
 
 .PHONY: signoff
 # The steps stand in a script of their own, so that make -n signoff prints them and runs none
 signoff:
-	@SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_LOG_DIR=$(SIGNOFF_LOG_DIR) SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" scripts/signoff.sh
+	@SIGNOFF_NAME=$(GRADE_NAME) SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_LOG_DIR=$(SIGNOFF_LOG_DIR) SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" scripts/signoff.sh

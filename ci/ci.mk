@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_DIR := build/ci
+CI_DIR := $(BUILD)/ci
 CI_CORES ?= 4
 
 .PHONY: ci ci-tools ci-check-scripts ci-flow ci-flow-stops ci-equivalence ci-equivalence-bad ci-tile-check ci-views
@@ -39,11 +39,11 @@ ci-equivalence-bad: sched_tile-equivalence-bad
 ci-tile-check: sched_tile-check
 
 # The flow must stop on each fault planted in a copy of the tile's constraints or stages
-ci-flow-stops: build/sched_tile/stitch.odb build/sched_tile/resize.odb
+ci-flow-stops: $(BUILD)/sched_tile/stitch.odb $(BUILD)/sched_tile/resize.odb
 	@env $(sched_tile_ENV) PNR="$(PNR)" bash ci/flow_stops.sh
 
 # Constraints and taps of the placed tile
-ci-early-sched_tile: build/sched_tile/placed.def
+ci-early-sched_tile: $(BUILD)/sched_tile/placed.def
 	signoff run signoff/sched_tile.toml --early $< -j $(CI_CORES) --out $(CI_DIR)/early/sched_tile
 
 # Tile views, then the top's synthesis, which reads them when make starts
@@ -53,4 +53,4 @@ ci-views:
 
 # Constraints of the top on its synthesized netlist, until the top is placed here
 ci-early-sched_top:
-	signoff run signoff/sched_top.toml --early build/sched_top/synth.v -j $(CI_CORES) --out $(CI_DIR)/early/sched_top
+	signoff run signoff/sched_top.toml --early $(BUILD)/sched_top/synth.v -j $(CI_CORES) --out $(CI_DIR)/early/sched_top

@@ -1,7 +1,7 @@
 # Tile constraints, functional mode
 
-# Core clock
-set period 1176.0
+# Core clock of the speed grade
+source [file join [file dirname [info script]] clock_grades.tcl]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

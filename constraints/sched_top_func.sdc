@@ -1,7 +1,8 @@
 # Scheduler top, functional mode
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Core clock of the speed grade
+source [file join [file dirname [info script]] clock_grades.tcl]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -48,9 +49,9 @@ set_input_delay {*}$reference -min 0 [get_ports {cpl_valid* cpl_tag*}]
 # Scan ports
 # The chains carry no functional data in this mode and nothing outside reads them, so a tenth of
 # a period each way keeps them timed without claiming the wires of the west tiles' chains.
-set_input_delay {*}$reference -max 118 [get_ports scan_in*]
+set_input_delay {*}$reference -max [expr {round(0.1 * $period)}] [get_ports scan_in*]
 set_input_delay {*}$reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$reference -max 118 [get_ports scan_out*]
+set_output_delay {*}$reference -max [expr {round(0.1 * $period)}] [get_ports scan_out*]
 set_output_delay {*}$reference -min 0 [get_ports scan_out*]
 
 # Asynchronous reset

@@ -1,11 +1,16 @@
 # Flat timing and IR drop of the block
 
-FLAT_DIR := build/flat
+FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func func_voff scan_shift
 FLAT_CORNERS := SS FF
 FLAT_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FLAT_LIBS_SS = $(SLOW_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS)
+# Sign-off's runs, whose netlists and parasitics the flat run takes where they exist
+FLAT_SIGNOFF ?= build/signoff
+# The wakeup loop's data rows, as a fraction of each grade's period
+FLAT_LOOP_ROWS_850 := 0.86
+FLAT_LOOP_ROWS_950 := 0.84
 
 .PHONY: flat-inputs flat-timing flat-timing-bad ir-report ir-report-bad handoff-sdc-bad handoff-check handoff-check-bad
 
@@ -14,14 +19,14 @@ FLAT_LIBS_FF = $(FAST_LIBS)
 # flow is written as a netlist with wires extracted from its routes or estimated. A stage older than
 # the one before it is left over from an earlier run and is passed by.
 define flat_level
-	@signoff=build/signoff/$(1); \
+	@signoff=$(FLAT_SIGNOFF)/$(1)$(GRADE_NAME); \
 	if [ -s $$signoff/layout/final.v ] && [ -s $$signoff/parasitics/SS.spef ] && [ -s $$signoff/parasitics/FF.spef ]; then \
 	  printf '%s\n' "$(1)_netlist=$$signoff/layout/final.v" "$(1)_spef_SS=$$signoff/parasitics/SS.spef" \
 	    "$(1)_spef_FF=$$signoff/parasitics/FF.spef" "$(1)_kind=signoff" > $(FLAT_DIR)/$(1).inputs; \
 	else \
 	  database=; \
 	  for stage in $(2); do \
-	    file=build/$(1)/$$stage.odb; \
+	    file=$(BUILD)/$(1)/$$stage.odb; \
 	    if [ -f $$file ] && { [ -z "$$database" ] || [ ! $$file -ot $$database ]; }; then database=$$file; last=$$stage; fi; \
 	  done; \
 	  [ -n "$$database" ] || { echo "flat: $(1) has neither a sign-off netlist nor a database with a clock tree"; exit 2; }; \
@@ -52,6 +57,7 @@ flat-timing: flat-inputs
 	    echo "flat: timing $$mode at $$corner"; \
 	    eval libs=\$$libs_$$corner tile_spef=\$$sched_tile_spef_$$corner top_spef=\$$sched_top_spef_$$corner; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/sched_top_$$mode.sdc \
+	      FLAT_LOOP_ROWS=$(FLAT_LOOP_ROWS_$(GRADE)) \
 	      FLAT_TILE_NETLIST=$$sched_tile_netlist FLAT_TILE_SPEF=$$tile_spef \
 	      FLAT_TOP_NETLIST=$$sched_top_netlist FLAT_TOP_SPEF=$$top_spef FLAT_TOP_PARASITICS=$$sched_top_kind \
 	      FLAT_ARRIVALS=$(FLAT_DIR)/arrivals_$${mode}_$$corner.txt \
@@ -73,6 +79,7 @@ flat-timing-bad: flat-inputs
 	echo "flat: func at SS with tests/cases/flat_spef_bad.awk applied to $$sched_tile_spef_SS, should fail"; \
 	awk -f tests/cases/flat_spef_bad.awk $$sched_tile_spef_SS > $(FLAT_DIR)/bad/sched_tile_SS.spef; \
 	FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$(FLAT_LIBS_SS)" FLAT_SDC=constraints/sched_top_func.sdc \
+	  FLAT_LOOP_ROWS=$(FLAT_LOOP_ROWS_$(GRADE)) \
 	  FLAT_TILE_NETLIST=$$sched_tile_netlist FLAT_TILE_SPEF=$(FLAT_DIR)/bad/sched_tile_SS.spef \
 	  FLAT_TOP_NETLIST=$$sched_top_netlist FLAT_TOP_SPEF=$$sched_top_spef_SS FLAT_TOP_PARASITICS=$$sched_top_kind \
 	  FLAT_ARRIVALS=$(FLAT_DIR)/bad/arrivals.txt \
@@ -82,8 +89,8 @@ flat-timing-bad: flat-inputs
 	test $$status -eq 1 && grep -aq '^flat: FAIL drivers without parasitics' $(FLAT_DIR)/bad/func_SS.log
 
 # Static drop at 1.25 times the peak power, from both levels' sign-off reports
-IR_TILE_REPORT ?= build/signoff/sched_tile/report.json
-IR_TOP_REPORT ?= build/signoff/sched_top/report.json
+IR_TILE_REPORT ?= build/signoff/sched_tile$(GRADE_NAME)/report.json
+IR_TOP_REPORT ?= build/signoff/sched_top$(GRADE_NAME)/report.json
 
 ir-report:
 	@python3 scripts/ir_report.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
@@ -152,36 +159,36 @@ handoff-check-bad:
 # Clock spread at the registers that the dispatch and completion inputs reach, against the port
 # budgets' reference, at FF and SS, one corner a session
 SPREAD_STAGE ?= final
-SPREAD_DB = build/sched_top/$(SPREAD_STAGE).odb
+SPREAD_DB = $(BUILD)/sched_top/$(SPREAD_STAGE).odb
 spread_parasitics = $(if $(filter route eco final,$(1)),extracted,$(if $(filter global_route,$(1)),global_routing,placement))
 spread_libs_FF = $(FAST_LIBS) $(sched_top_MACRO_FAST_LIBS)
 spread_libs_SS = $(SLOW_LIBS) $(sched_top_MACRO_LIBS)
 spread_run = SPREAD_CORNER=$(1) SPREAD_DB=$(SPREAD_DB) SPREAD_SDC=$(sched_top_SDC) \
 	  SPREAD_PARASITICS=$(call spread_parasitics,$(SPREAD_STAGE)) FLOW_PLATFORM=$(PLATFORM_DIR) \
 	  SPREAD_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" SPREAD_LIBS="$(spread_libs_$(1))" \
-	  $(PNR) scripts/input_clock_spread.tcl > build/sched_top/reports/input_spread_$(1).txt 2>&1; \
+	  $(PNR) scripts/input_clock_spread.tcl > $(BUILD)/sched_top/reports/input_spread_$(1).txt 2>&1; \
 	status=$$?; \
-	grep -a '^spread:' build/sched_top/reports/input_spread_$(1).txt; \
+	grep -a '^spread:' $(BUILD)/sched_top/reports/input_spread_$(1).txt; \
 	exit $$status
 
 .PHONY: sched_top-input-spread
 sched_top-input-spread:
 	@test -s $(SPREAD_DB) || { echo "spread: FAIL no $(SPREAD_DB)"; exit 2; }
-	@mkdir -p build/sched_top/reports
+	@mkdir -p $(BUILD)/sched_top/reports
 	@$(call spread_run,FF)
 	@$(call spread_run,SS)
 
 # Switched capacitance of the dispatch register's broadcast to the write lanes, from a final layout
 # and the activity, parasitics and power of a sign-off power run on it
 .PHONY: sched_top-broadcast-estimate sched_top-broadcast-estimate-bad
-BROADCAST_LAYOUT ?= build/sched_top/final.def
-BROADCAST_SIGNOFF ?= build/signoff/sched_top
+BROADCAST_LAYOUT ?= $(BUILD)/sched_top/final.def
+BROADCAST_SIGNOFF ?= build/signoff/sched_top$(GRADE_NAME)
 BROADCAST_SPEF ?= $(BROADCAST_SIGNOFF)/parasitics/TT.spef
 BROADCAST_ACTIVITY ?= $(BROADCAST_SIGNOFF)/activity/activity.tcl
 BROADCAST_POWER ?= $(BROADCAST_SIGNOFF)/power/instances.tsv
 BROADCAST_VECTORS ?= tests/cases/workload.vec
 BROADCAST_RUN ?=
-BROADCAST_DIR ?= build/sched_top/reports
+BROADCAST_DIR ?= $(BUILD)/sched_top/reports
 BROADCAST_LIBS = $(TYPICAL_LIBS) $(sched_top_MACRO_TYPICAL_LIBS)
 broadcast_trees = ESTIMATE_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" ESTIMATE_LIBS="$(BROADCAST_LIBS)" \
   ESTIMATE_DEF=$(BROADCAST_LAYOUT) ESTIMATE_SPEF=$(BROADCAST_SPEF) ESTIMATE_ACTIVITY=$(1) ESTIMATE_OUTPUT=$(2) \
@@ -204,29 +211,53 @@ sched_top-broadcast-estimate:
 
 # The estimate on a copy of the activity without the dispatch register's pins must fail
 sched_top-broadcast-estimate-bad:
-	@mkdir -p build/sched_top/estimate_bad
+	@mkdir -p $(BUILD)/sched_top/estimate_bad
 	@echo "estimate: $(BROADCAST_ACTIVITY) without the lines of u_dispatch.op, should fail"
-	@grep -v '^set "::so::activity(u_dispatch\.op' $(BROADCAST_ACTIVITY) > build/sched_top/estimate_bad/activity.tcl
-	@$(call broadcast_trees,build/sched_top/estimate_bad/activity.tcl,build/sched_top/estimate_bad/trees.txt) \
-	  > build/sched_top/estimate_bad/estimate.log 2>&1; \
+	@grep -v '^set "::so::activity(u_dispatch\.op' $(BROADCAST_ACTIVITY) > $(BUILD)/sched_top/estimate_bad/activity.tcl
+	@$(call broadcast_trees,$(BUILD)/sched_top/estimate_bad/activity.tcl,$(BUILD)/sched_top/estimate_bad/trees.txt) \
+	  > $(BUILD)/sched_top/estimate_bad/estimate.log 2>&1; \
 	status=$$?; \
-	grep -a '^estimate: \(FAIL\|PASS\)' build/sched_top/estimate_bad/estimate.log; \
-	test $$status -eq 1 && grep -aq '^estimate: FAIL pin u_dispatch\.op.* has no activity' build/sched_top/estimate_bad/estimate.log
+	grep -a '^estimate: \(FAIL\|PASS\)' $(BUILD)/sched_top/estimate_bad/estimate.log; \
+	test $$status -eq 1 && grep -aq '^estimate: FAIL pin u_dispatch\.op.* has no activity' $(BUILD)/sched_top/estimate_bad/estimate.log
 
 # The spread on constraints whose port budgets count from the clock's edge, with no reference
 # register, must fail
 .PHONY: sched_top-input-spread-bad
 sched_top-input-spread-bad:
 	@test -s $(SPREAD_DB) || { echo "spread: FAIL no $(SPREAD_DB)"; exit 2; }
-	@mkdir -p build/sched_top/spread_bad
+	@mkdir -p $(BUILD)/sched_top/spread_bad
 	@echo "spread: $(sched_top_SDC) with its reference taken away, should fail"
 	@sed 's/^set reference \[at_mean_arrival clk\]$$/set reference [list -clock clk]/' $(sched_top_SDC) \
-	  > build/sched_top/spread_bad/func.sdc
-	@grep -q '^set reference \[list -clock clk\]$$' build/sched_top/spread_bad/func.sdc
-	@SPREAD_CORNER=FF SPREAD_DB=$(SPREAD_DB) SPREAD_SDC=build/sched_top/spread_bad/func.sdc \
+	  > $(BUILD)/sched_top/spread_bad/func.sdc
+	@grep -q '^set reference \[list -clock clk\]$$' $(BUILD)/sched_top/spread_bad/func.sdc
+	@SPREAD_CORNER=FF SPREAD_DB=$(SPREAD_DB) SPREAD_SDC=$(BUILD)/sched_top/spread_bad/func.sdc \
 	  SPREAD_PARASITICS=$(call spread_parasitics,$(SPREAD_STAGE)) FLOW_PLATFORM=$(PLATFORM_DIR) \
 	  SPREAD_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" SPREAD_LIBS="$(spread_libs_FF)" \
-	  $(PNR) scripts/input_clock_spread.tcl > build/sched_top/spread_bad/spread.log 2>&1; \
+	  $(PNR) scripts/input_clock_spread.tcl > $(BUILD)/sched_top/spread_bad/spread.log 2>&1; \
 	status=$$?; \
-	grep -a '^spread:' build/sched_top/spread_bad/spread.log; \
-	test $$status -eq 2 && grep -aq '^spread: FAIL the constraints give no reference pin' build/sched_top/spread_bad/spread.log
+	grep -a '^spread:' $(BUILD)/sched_top/spread_bad/spread.log; \
+	test $$status -eq 2 && grep -aq '^spread: FAIL the constraints give no reference pin' $(BUILD)/sched_top/spread_bad/spread.log
+
+# Failing ends of each level at SS (setup) and FF (hold), grouped by the units at their two ends,
+# from a sign-off run's netlist and parasitics, one corner a session
+CLASSES_SIGNOFF ?= build/signoff
+CLASSES_DIR ?= $(BUILD)/classes
+classes_libs_sched_tile_SS = $(SLOW_LIBS)
+classes_libs_sched_tile_FF = $(FAST_LIBS)
+classes_libs_sched_top_SS = $(SLOW_LIBS) $(sched_top_MACRO_LIBS)
+classes_libs_sched_top_FF = $(FAST_LIBS) $(sched_top_MACRO_FAST_LIBS)
+classes_run = CLASSES_LEVEL=$(1) CLASSES_CORNER=$(2) CLASSES_LIBS="$(classes_libs_$(1)_$(2))" \
+	  CLASSES_NETLIST=$(CLASSES_SIGNOFF)/$(1)$(GRADE_NAME)/layout/final.v \
+	  CLASSES_SPEF=$(CLASSES_SIGNOFF)/$(1)$(GRADE_NAME)/parasitics/$(2).spef CLASSES_SDC=constraints/$(1)_func.sdc \
+	  sta -no_init -no_splash -threads 4 -exit scripts/timing_classes.tcl > $(CLASSES_DIR)/$(1)_$(2).txt 2>&1 \
+	  || { tail -5 $(CLASSES_DIR)/$(1)_$(2).txt; exit 1; }; \
+	grep -a '^classes:' $(CLASSES_DIR)/$(1)_$(2).txt; \
+	grep -aq '^classes: done' $(CLASSES_DIR)/$(1)_$(2).txt
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASSES_DIR)
+	@$(call classes_run,sched_tile,SS)
+	@$(call classes_run,sched_tile,FF)
+	@$(call classes_run,sched_top,SS)
+	@$(call classes_run,sched_top,FF)

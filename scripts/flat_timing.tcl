@@ -383,8 +383,11 @@ proc clock_drivers {pin} {
 
 # Check the spread between tiles of one half
 # A pair of tiles shares the clock path down to their last common driver, whose own derate gap is no
-# skew between them, so it is taken off the late launch against the early capture. The limit of
-# 79 ps is what the loop's derated data rows (1,062 ps) and the setup uncertainty leave of the period.
+# skew between them, so it is taken off the late launch against the early capture. The limit is what
+# the loop's data rows with their 5% derate and the 35 ps of setup uncertainty leave of the period:
+# 79 ps at 850 MHz, where the rows are 0.86 of 1,176 ps.
+set period [get_property [get_clocks $clock] period]
+set half_skew_limit [expr {floor($period * (1.0 - 1.05 * $::env(FLAT_LOOP_ROWS)) - 35.0)}]
 foreach tile $tiles {
     set late($tile) -1e9
     set early($tile) 1e9
@@ -422,7 +425,7 @@ dict for {half members} $halves {
         }
     }
     puts "flat: $half half worst pair $pair"
-    check_limit "skew between tiles of the $half half, with derates" $worst 79
+    check_limit "skew between tiles of the $half half, with derates" $worst $half_skew_limit
 }
 
 # Check the top's port registers against their mean

@@ -13,14 +13,17 @@ gds = "build/sched_tile/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sched_tile_func.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[mode]]
 name = "func_voff"
 sdc = ["constraints/sched_tile_func_voff.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/sched_tile_scan_shift.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -22,14 +22,17 @@ lib = { slow = "build/sched_tile/abstract/sched_tile_slow.lib", typical = "build
 [[mode]]
 name = "func"
 sdc = ["constraints/sched_top_func.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[mode]]
 name = "func_voff"
 sdc = ["constraints/sched_top_func_voff.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/sched_top_scan_shift.sdc"]
+vars = { CLOCK_GRADE = "850" }
 
 [[crossing]]
 scheme = "reset"

@@ -1,9 +1,9 @@
 # Power intent checks
 
-POWER_DIR := build/power
-POWER_NETLIST ?= build/sched_top/synth.v
-POWER_PLACED ?= build/sched_top/placed.def
-POWER_TILE_LEF ?= $(or $(sched_top_TILE_LEF),build/sched_tile/abstract/sched_tile.lef)
+POWER_DIR := $(BUILD)/power
+POWER_NETLIST ?= $(BUILD)/sched_top/synth.v
+POWER_PLACED ?= $(BUILD)/sched_top/placed.def
+POWER_TILE_LEF ?= $(or $(sched_top_TILE_LEF),$(BUILD)/sched_tile/abstract/sched_tile.lef)
 POWER_RTL = rtl/sched_pkg.sv $(filter-out rtl/sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 POWER_MODELS = $(sort $(wildcard tests/models/*.v))
 POWER_FILES = $(POWER_RTL) $(POWER_MODELS) $(POWER_DIR)/power_flops.sv tests/power/power_tb.sv
@@ -31,7 +31,7 @@ check-clamps-placed: $(POWER_PLACED)
 
 # Clamps of the final top, and the same netlist with one clamp bypassed, which must fail
 check-clamps-final:
-	@$(MAKE) --no-print-directory check-clamps-placed POWER_PLACED=build/sched_top/final.def
+	@$(MAKE) --no-print-directory check-clamps-placed POWER_PLACED=$(BUILD)/sched_top/final.def
 
 check-clamps-final-fault: check-clamps-final
 	@$(MAKE) --no-print-directory check-clamps-fault POWER_NETLIST=$(POWER_DIR)/sched_top_placed.v
@@ -107,13 +107,13 @@ reset-x: $(POWER_FILES) $(POWER_DIR)/reset_x.vec
 # Gate-level netlists of both levels: sign-off's netlist where it is not older than the level's final
 # database, else one written from that database
 POWER_NETLIST_DIR := $(POWER_DIR)/netlist
-power_signoff_netlist = $(shell test -f build/signoff/$(1)/layout/final.v \
-	&& { test ! -f build/$(1)/final.odb || test ! build/signoff/$(1)/layout/final.v -ot build/$(1)/final.odb; } \
-	&& echo build/signoff/$(1)/layout/final.v)
+power_signoff_netlist = $(shell test -f build/signoff/$(1)$(GRADE_NAME)/layout/final.v \
+	&& { test ! -f $(BUILD)/$(1)/final.odb || test ! build/signoff/$(1)$(GRADE_NAME)/layout/final.v -ot $(BUILD)/$(1)/final.odb; } \
+	&& echo build/signoff/$(1)$(GRADE_NAME)/layout/final.v)
 POWER_TILE_GATES ?= $(call power_signoff_netlist,sched_tile)
 POWER_TOP_GATES ?= $(call power_signoff_netlist,sched_top)
-POWER_TILE_DB ?= build/sched_tile/final.odb
-POWER_TOP_DB ?= build/sched_top/final.odb
+POWER_TILE_DB ?= $(BUILD)/sched_tile/final.odb
+POWER_TOP_DB ?= $(BUILD)/sched_top/final.odb
 
 # power_gates LEVEL NETLIST DATABASE: copy the netlist, or write one from the database
 power_gates = if [ -n "$(2)" ]; then \

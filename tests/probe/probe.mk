@@ -1,6 +1,6 @@
 # Cancel-bound probe
 
-PROBE_DIR := build/probe
+PROBE_DIR := $(BUILD)/probe
 PROBE_BUILD := $(PROBE_DIR)/verilated
 PROBE_RUNS := collide dispatch workload stress random_1 random_2
 PROBE_FILES = $(BENCH_FILES) tests/probe/cancel_probe.sv $(PROBE_DIR)/probe_bind.sv

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 SCAN_STAGES := final eco route global_route clock placed resize place_global stitch
 SCAN_TILE_MODULE := sched_tile
 
@@ -9,9 +9,9 @@ include tools/sim.mk
 endif
 
 # The latest database of a level that was written after its chains were stitched
-scan_database = $(firstword $(foreach stage,$(SCAN_STAGES),$(shell test -f build/$(1)/$(stage).odb \
-	&& test -f build/$(1)/stitch.chains && test ! build/$(1)/$(stage).odb -ot build/$(1)/stitch.chains \
-	&& echo build/$(1)/$(stage).odb)))
+scan_database = $(firstword $(foreach stage,$(SCAN_STAGES),$(shell test -f $(BUILD)/$(1)/$(stage).odb \
+	&& test -f $(BUILD)/$(1)/stitch.chains && test ! $(BUILD)/$(1)/$(stage).odb -ot $(BUILD)/$(1)/stitch.chains \
+	&& echo $(BUILD)/$(1)/$(stage).odb)))
 SCAN_TILE_DB ?= $(call scan_database,sched_tile)
 SCAN_TOP_DB ?= $(call scan_database,sched_top)
 
@@ -20,7 +20,7 @@ SCAN_TOP_DB ?= $(call scan_database,sched_top)
 # scan_netlist LEVEL DATABASE: take the chain list, then write the netlist in the build folder
 scan_netlist = test -n "$(2)" || { echo "scan: no database of $(1) written after its stitch"; exit 1; }; \
 	echo "scan: $(1) from $(2)"; \
-	cp build/$(1)/stitch.chains $(SCAN_DIR)/$(1).chains && \
+	cp $(BUILD)/$(1)/stitch.chains $(SCAN_DIR)/$(1).chains && \
 	SCAN_DB=$(2) SCAN_NETLIST=$(SCAN_DIR)/$(1).v $(PNR) tests/scan/write_netlist.tcl > $(SCAN_DIR)/$(1)_netlist.log 2>&1 \
 	|| { tail -20 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }
 
