@@ -59,8 +59,8 @@ endef
 
 # Define one block's rules: $(1) block
 define equiv_rules
-$(1)_EQUIV_DIR := $$(or $$(if $$(filter $(1),$$(EQUIV_ASKED)),$$(strip $$(EQUIV_DIR))),build/equivalence/$(1))
-$(1)_EQUIV_BAD_DIR := build/equivalence/$(1)_gate_bad
+$(1)_EQUIV_DIR := $$(or $$(if $$(filter $(1),$$(EQUIV_ASKED)),$$(strip $$(EQUIV_DIR))),$(BUILD)/equivalence/$(1))
+$(1)_EQUIV_BAD_DIR := $(BUILD)/equivalence/$(1)_gate_bad
 $(1)_EQUIV_AT := $$(or $$(EQUIV_STAGE),$$($(1)_EQUIV_STAGE))
 $(1)_EQUIV_INPUTS := $$($(1)_EQUIV_DIR)/in/ref.v $$($(1)_EQUIV_DIR)/in/placed.v $$($(1)_EQUIV_DIR)/in/stages.done
 
@@ -69,7 +69,7 @@ $(1)_EQUIV_INPUTS := $$($(1)_EQUIV_DIR)/in/ref.v $$($(1)_EQUIV_DIR)/in/placed.v 
 # Repeat synthesis with inner stages
 # The stages name the boxes as cells of the macros' libraries, which the checker does not read, so each
 # stage gets the boxes' ports. The stages only guide the search, which believes nothing in them.
-$$($(1)_EQUIV_DIR)/in/stages.done: build/$(1)/synth.v tools/synth.tcl $$($(1)_EQUIV_DIR)/in/ref.v
+$$($(1)_EQUIV_DIR)/in/stages.done: $(BUILD)/$(1)/synth.v tools/synth.tcl $$($(1)_EQUIV_DIR)/in/ref.v
 	@echo "equivalence: synthesis of $(1) with its inner stages"
 	@rm -rf $$($(1)_EQUIV_DIR)/in/stages
 	@mkdir -p $$($(1)_EQUIV_DIR)/in
@@ -78,8 +78,8 @@ $$($(1)_EQUIV_DIR)/in/stages.done: build/$(1)/synth.v tools/synth.tcl $$($(1)_EQ
 	  SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_NETLIST=$$($(1)_EQUIV_DIR)/synth.v \
 	  SYNTH_STAGES=$$($(1)_EQUIV_DIR)/in/stages $$(SYNTH) > $$($(1)_EQUIV_DIR)/synth.log 2>&1 \
 	  || { tail -20 $$($(1)_EQUIV_DIR)/synth.log; exit 1; }
-	@cmp -s $$($(1)_EQUIV_DIR)/synth.v build/$(1)/synth.v \
-	  || { echo "equivalence: the repeated synthesis differs from build/$(1)/synth.v"; exit 1; }
+	@cmp -s $$($(1)_EQUIV_DIR)/synth.v $(BUILD)/$(1)/synth.v \
+	  || { echo "equivalence: the repeated synthesis differs from $(BUILD)/$(1)/synth.v"; exit 1; }
 	@$$(if $$($(1)_EQUIV_BOXES),boxed=0; for stage in $$($(1)_EQUIV_DIR)/in/stages/*.v; do \
 	  cat $$($(1)_EQUIV_DIR)/in/ref.v.boxes >> "$$$$stage" || exit 1; boxed=$$$$((boxed + 1)); done; \
 	  [ $$$$boxed -gt 0 ] || { echo "equivalence: no stage to give the boxes to"; exit 1; }; \
@@ -96,10 +96,10 @@ $$($(1)_EQUIV_DIR)/in/ref.v: $$($(1)_RTL) $$($(1)_EQUIV_BOX_RTL)
 	@echo "equivalence: reference findings by kind:" $$$$(cut -d' ' -f1 $$($(1)_EQUIV_DIR)/in/findings.txt | sort | uniq -c | xargs)
 
 # Write the stage's netlists
-$$($(1)_EQUIV_DIR)/in/placed.v: build/$(1)/$$($(1)_EQUIV_AT).odb ci/placed_netlist.tcl
+$$($(1)_EQUIV_DIR)/in/placed.v: $(BUILD)/$(1)/$$($(1)_EQUIV_AT).odb ci/placed_netlist.tcl
 	@echo "equivalence: netlists of $(1) at its $$($(1)_EQUIV_AT) stage"
 	@mkdir -p $$($(1)_EQUIV_DIR)/in
-	@flock build/$(1)/.lock env FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" FLOW_INPUT=$$< \
+	@flock $(BUILD)/$(1)/.lock env FLOW_LIBS="$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" FLOW_INPUT=$$< \
 	  FLOW_OUTPUT=$$($(1)_EQUIV_DIR)/in/placed FLOW_REMOVE_PORTS="$$($(1)_EQUIV_SCAN_OUTPUT)*" \
 	  $$(PNR) ci/placed_netlist.tcl > $$($(1)_EQUIV_DIR)/netlist.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$($(1)_EQUIV_DIR)/netlist.log; exit 1; }

@@ -51,3 +51,12 @@ proc close_trial {keep} {
         end_trial -undo
     }
 }
+
+# Set the repairs' effort and the percent of area that one percent of period is worth to them; a price
+# of 0 keeps the router's own
+proc set_repair_price {effort area_per_period} {
+    set_effort $effort
+    if {$area_per_period > 0} {
+        set_opt_config -area_per_period $area_per_period
+    }
+}
