@@ -32,6 +32,8 @@ set port_buffer_cell {}
 set port_buffer_ports {}
 set place_keeps_netlist 0
 set route_power_recovery 0
+set repair_effort normal
+set repair_area_per_period 0
 
 # Read the block's settings
 set block_dir $::env(FLOW_BLOCK_DIR)
@@ -56,6 +58,16 @@ proc read_stage {} {
     read_db $::env(FLOW_INPUT)
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_repair_settings
+}
+
+# Give the repairs the effort and the price of period that the settings ask for, where they differ
+# from the router's own
+proc set_repair_settings {} {
+    if {$::repair_effort ne "normal" || $::repair_area_per_period > 0} {
+        set_repair_price $::repair_effort $::repair_area_per_period
+        puts "flow: repairs at $::repair_effort effort, 1% of period worth $::repair_area_per_period% of area"
+    }
 }
 
 proc read_constraints {} {
@@ -80,6 +92,7 @@ proc read_clocked_stage {parasitics} {
     read_db $::env(FLOW_INPUT)
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     read_clocked_constraints $parasitics
+    set_repair_settings
 }
 
 # Extraction drops the router's patches, so a stage saves its layout before it extracts
