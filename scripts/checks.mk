@@ -238,7 +238,7 @@ sched_top-input-spread-bad:
 	grep -a '^spread:' $(BUILD)/sched_top/spread_bad/spread.log; \
 	test $$status -eq 2 && grep -aq '^spread: FAIL the constraints give no reference pin' $(BUILD)/sched_top/spread_bad/spread.log
 
-# Failing ends of each level at SS (setup) and FF (hold), grouped by the units at their two ends,
+# Failing ends, or those under CLASSES_BOUND ps, of each level at SS (setup) and FF (hold), grouped by the units at their two ends,
 # from a sign-off run's netlist and parasitics, one corner a session
 CLASSES_SIGNOFF ?= build/signoff
 CLASSES_DIR ?= $(BUILD)/classes
@@ -246,7 +246,8 @@ classes_libs_sched_tile_SS = $(SLOW_LIBS)
 classes_libs_sched_tile_FF = $(FAST_LIBS)
 classes_libs_sched_top_SS = $(SLOW_LIBS) $(sched_top_MACRO_LIBS)
 classes_libs_sched_top_FF = $(FAST_LIBS) $(sched_top_MACRO_FAST_LIBS)
-classes_run = CLASSES_LEVEL=$(1) CLASSES_CORNER=$(2) CLASSES_LIBS="$(classes_libs_$(1)_$(2))" \
+CLASSES_BOUND ?= 0
+classes_run = CLASSES_BOUND=$(CLASSES_BOUND) CLASSES_LEVEL=$(1) CLASSES_CORNER=$(2) CLASSES_LIBS="$(classes_libs_$(1)_$(2))" \
 	  CLASSES_NETLIST=$(CLASSES_SIGNOFF)/$(1)$(GRADE_NAME)/layout/final.v \
 	  CLASSES_SPEF=$(CLASSES_SIGNOFF)/$(1)$(GRADE_NAME)/parasitics/$(2).spef CLASSES_SDC=constraints/$(1)_func.sdc \
 	  sta -no_init -no_splash -threads 4 -exit scripts/timing_classes.tcl > $(CLASSES_DIR)/$(1)_$(2).txt 2>&1 \

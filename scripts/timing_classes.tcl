@@ -50,10 +50,14 @@ proc unit_of {pin} {
     return "other"
 }
 
-# Every failing end once, with its worst path
+# Every end under the bound once, with its worst path; the bound is 0, the failing ends, unless given
+set bound 0.0
+if {[info exists ::env(CLASSES_BOUND)]} {
+    set bound $::env(CLASSES_BOUND)
+}
 set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
-puts "classes: [llength $paths] ends miss $check"
+    -slack_max $bound -sort_by_slack]
+puts "classes: [llength $paths] ends under $bound ps of $check slack"
 set classes {}
 foreach path $paths {
     set slack [get_property $path slack]

@@ -151,7 +151,7 @@ $(BUILD)/$(1)/reports/placed_timing.txt: $(BUILD)/$(1)/report.inputs
 $(1)-report: $(BUILD)/$(1)/reports/placed_timing.txt
 
 # Picture of the placed block
-doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/lib/picture.tcl
+doc/images/$(1)$(GRADE_NAME)_placed.png: $(BUILD)/$(1)/placed.def flow/lib/picture.tcl
 	@echo "flow: $(1) picture"
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ \
@@ -159,10 +159,10 @@ doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/lib/picture.tcl
 	  $$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@test -s $$@ || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
-$(1)-picture: doc/images/$(1)_placed.png
+$(1)-picture: doc/images/$(1)$(GRADE_NAME)_placed.png
 
 # Picture of the routed block
-doc/images/$(1)_routed.png: $(BUILD)/$(1)/final.def flow/lib/picture.tcl
+doc/images/$(1)$(GRADE_NAME)_routed.png: $(BUILD)/$(1)/final.def flow/lib/picture.tcl
 	@echo "flow: $(1) routed picture"
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_ROUTES=1 \
@@ -170,7 +170,7 @@ doc/images/$(1)_routed.png: $(BUILD)/$(1)/final.def flow/lib/picture.tcl
 	  $$(OPENROAD) flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
 	@test -s $$@ || { tail -20 $(BUILD)/$(1)/logs/picture_routed.log; exit 1; }
 
-$(1)-routed-picture: doc/images/$(1)_routed.png
+$(1)-routed-picture: doc/images/$(1)$(GRADE_NAME)_routed.png
 
 # Abstract and timing models of the final block, each corner in a session of its own
 $(BUILD)/$(1)/abstract.inputs: $(BUILD)/$(1)/final.odb FORCE

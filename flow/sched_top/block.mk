@@ -44,14 +44,14 @@ $(eval $(call flow_block,sched_top))
 
 # Picture of the placed top, shaded by placement density
 .PHONY: sched_top-density-picture
-doc/images/sched_top_density.png: $(BUILD)/sched_top/placed.def flow/sched_top/picture.tcl
+doc/images/sched_top$(GRADE_NAME)_density.png: $(BUILD)/sched_top/placed.def flow/sched_top/picture.tcl
 	@echo "flow: sched_top density picture"
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(LEFS) $(sched_top_MACRO_LEFS)" FLOW_INPUT=$< FLOW_OUTPUT=$@ \
 	  FLOW_RESOLUTION=0.3 $(OPENROAD) flow/sched_top/picture.tcl > $(BUILD)/sched_top/logs/density_picture.log 2>&1
 	@test -s $@ || { tail -20 $(BUILD)/sched_top/logs/density_picture.log; exit 1; }
 
-sched_top-density-picture: doc/images/sched_top_density.png
+sched_top-density-picture: doc/images/sched_top$(GRADE_NAME)_density.png
 
 # Bump feed points for the sign-off configuration, written from the grid into the committed file
 .PHONY: sched_top-bumps
@@ -63,12 +63,12 @@ sched_top-bumps: $(BUILD)/sched_top/powergrid.odb
 
 # Picture of the final top without metal, its cells shaded by the part of the floorplan that holds them
 .PHONY: sched_top-parts-picture
-doc/images/sched_top_parts.png: $(BUILD)/sched_top/final.def flow/sched_top/parts_picture.py
+doc/images/sched_top$(GRADE_NAME)_parts.png: $(BUILD)/sched_top/final.def flow/sched_top/parts_picture.py
 	@echo "flow: sched_top parts picture"
 	@mkdir -p doc/images
 	@$(PYTHON_EXE) flow/sched_top/parts_picture.py --def $< --lef $(LEFS) $(sched_top_MACRO_LEFS) --output $@
 
-sched_top-parts-picture: doc/images/sched_top_parts.png
+sched_top-parts-picture: doc/images/sched_top$(GRADE_NAME)_parts.png
 
 # The router's markers of the top set against the power vias, cells and tiles under them
 .PHONY: sched_top-route-markers
