@@ -23,7 +23,8 @@ expect_stop() {
     fi
 }
 
-# Write the bad constraints from the tile's own
+# Write the bad constraints from the tile's own, beside the table of grades that they read
+cp constraints/clock_grades.tcl $out/
 sed -f $cases/flow_unconstrained_bad.sed "$FLOW_SDC" > $out/unconstrained.sdc
 sed -f $cases/flow_nomatch_bad.sed "$FLOW_SDC" > $out/nomatch.sdc
 
