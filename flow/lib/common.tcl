@@ -34,6 +34,7 @@ set place_keeps_netlist 0
 set route_power_recovery 0
 set repair_effort normal
 set repair_area_per_period 0
+set core_rows 0
 
 # Read the block's settings
 set block_dir $::env(FLOW_BLOCK_DIR)

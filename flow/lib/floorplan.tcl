@@ -36,6 +36,12 @@ set row_height [expr {double([$site getHeight]) / $micron}]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set side [expr {sqrt(($cell_area + $scan_growth) / $core_utilization)}]
 set rows [expr {int(ceil($side / $row_height))}]
+
+# Keep a given core instead, so that a grade whose netlist differs keeps the floorplan of the default
+if {$core_rows > 0} {
+    puts [format "flow: core of %d rows kept, where the utilization asks for %d" $core_rows $rows]
+    set rows $core_rows
+}
 set sites [expr {int(round($rows * $row_height / $site_width))}]
 puts [format "flow: core %.3f um square, %d rows of %d sites" [expr {$rows * $row_height}] $rows $sites]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
