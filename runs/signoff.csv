@@ -16,6 +16,23 @@ sched_tile,setup_slack_ns,0.042463
 sched_tile,synth_cells,21365
 sched_tile,timed_endpoints,23367
 sched_tile,wire_length_um,221424
+sched_tile-950,bench_dispatch_to_issue_cycles,6
+sched_tile-950,bench_dispatched_per_cycle,6
+sched_tile-950,bench_peak_issued_per_cycle,8
+sched_tile-950,bench_wakeup_gap_cross_half,2
+sched_tile-950,bench_wakeup_gap_same_half,1
+sched_tile-950,cell_area_um2,3883.3
+sched_tile-950,core_area_um2,6648.77
+sched_tile-950,die_area_um2,7005.69
+sched_tile-950,excepted_endpoints,0
+sched_tile-950,exceptions,2
+sched_tile-950,hold_slack_ns,0.005458
+sched_tile-950,period_ns,1.052
+sched_tile-950,power_mw,8.76141
+sched_tile-950,setup_slack_ns,0.014513
+sched_tile-950,synth_cells,21252
+sched_tile-950,timed_endpoints,23367
+sched_tile-950,wire_length_um,222152
 sched_top,bench_dispatch_to_issue_cycles,6
 sched_top,bench_dispatched_per_cycle,6
 sched_top,bench_peak_issued_per_cycle,8
@@ -34,3 +51,21 @@ sched_top,setup_slack_ns,0.058872
 sched_top,synth_cells,24066
 sched_top,timed_endpoints,30098
 sched_top,wire_length_um,753091
+sched_top-950,bench_dispatch_to_issue_cycles,6
+sched_top-950,bench_dispatched_per_cycle,6
+sched_top-950,bench_peak_issued_per_cycle,8
+sched_top-950,bench_wakeup_gap_cross_half,2
+sched_top-950,bench_wakeup_gap_same_half,1
+sched_top-950,cell_area_um2,5970.25
+sched_top-950,core_area_um2,79018.4
+sched_top-950,die_area_um2,80286.1
+sched_top-950,excepted_endpoints,6
+sched_top-950,exceptions,13
+sched_top-950,hold_slack_ns,0.006522
+sched_top-950,max_delays_ns,0.5
+sched_top-950,period_ns,1.052
+sched_top-950,power_mw,100.177
+sched_top-950,setup_slack_ns,0.018188
+sched_top-950,synth_cells,23501
+sched_top-950,timed_endpoints,30098
+sched_top-950,wire_length_um,750326

@@ -57,6 +57,21 @@ not need. The integration notes for the chip team are in [doc/integration.rst](d
 | vector power-down and power-up, four-state | no unknown on an always-on flop or output | pass on the RTL and on both final netlists (15,472 vector flops and latches forced) | `make power-down`, `make power-down-netlist` |
 | final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make equivalence-final` |
 
+## The 950 MHz grade (open)
+
+`make GRADE=950 ...` builds a 950 MHz grade (1,052 ps at SS) in `build/grade_950/`, signed off
+under `signoff/sched_tile-950.toml` and `signoff/sched_top-950.toml` (specification, section
+Speed grade of 950 MHz; record [grade_950](runs/grade_950.rst)). Its release run from commit
+f635c05 ([release_1_3](runs/release_1_3.rst)) gave SIGNOFF PASS for the tile and SIGNOFF FAIL for
+the top on one goal, die area 80,286 um2 against 80,000, and the clamp check failed because
+synthesis built the clamps' enable twice. Timing met everywhere: top setup +18.2 ps, hold +6.5 ps,
+flat +11.6 / +5.6 ps, loops +166.5 / +119.4 ps; IR 2.34% VDD at 1.25 times the power; SLVT 11.7% /
+23.7%. The die-area fix (`core_rows`, commit b94a8a9) is not yet signed off, and the clamp
+enable is open. Release 1.2 stays the released design; the same run's 850 MHz grade passed with
+DEFs equal to release 1.2's.
+
+![The 950 MHz top without metal](doc/images/sched_top-950_parts.png)
+
 ## What is closed and what is open
 
 Closed:
