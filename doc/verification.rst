@@ -656,9 +656,12 @@ and the tile's abstract, or from a port declaration of ``sched_tile`` in the net
 script flattens the netlist, joins the nets of every ``assign`` and port connection, and follows
 each output pin of ``u_tile_4`` to ``u_tile_7``. Each such net must load exactly one kit AND2 cell
 under ``u_clamp_<n>`` of the same tile and nothing else, so a port, a tile or any other cell on
-that net fails the check. The other input of every clamp, traced back through buffers, must be
-one common enable. The enable's logic is then followed back to flops and ports, and it must reach
-no output of a vector tile and pass through no clamp. A statement that the script cannot read, a
+that net fails the check. The other input of every clamp, traced back through buffers and pairs
+of inverters, must be one common enable. Synthesis may share out the enable's load through
+inverter pairs, as at 950 MHz, and a clamp behind an odd number of inverters takes the enable's
+inverse, which the case ``clamps_inverted_bad.v`` shows failing. The enable's logic is then
+followed back to flops and ports, and it must reach no output of a vector tile and pass through no
+clamp. A statement that the script cannot read, a
 cell without a LEF or a missing tile fails the check as well.
 
 ``make check-clamps-placed`` writes a netlist from the placed top's DEF with OpenROAD

@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
 
 DECLARATIONS = ("input", "output", "inout", "wire", "tri", "supply0", "supply1")
 AND2 = r"AND2x\d+_ASAP7_75t_(R|L|SL)"
+INVERTER = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)")
 
 
 class ParseError(Exception):
@@ -565,17 +566,26 @@ def main():
                 fail(f"{name} clamp {gate.path} has {len(others)} other inputs")
                 continue
 
-            # Walk back through buffers to the enable's source net
+            # Walk back through buffers and pairs of inverters to the enable's source net. An odd
+            # number of inverters stops at the last net of the enable's own polarity.
             enable = design.find(others[0][1])
+            root = enable
+            inverted = False
             while True:
                 sources = design.drivers.get(enable, [])
                 if len(sources) != 1 or sources[0][0] is None:
                     break
                 source = sources[0][0]
-                if layout.cell_kind(source.master) != "buffer" or len(source.inputs) != 1:
+                if len(source.inputs) != 1:
+                    break
+                if INVERTER.fullmatch(source.master):
+                    inverted = not inverted
+                elif layout.cell_kind(source.master) != "buffer":
                     break
                 enable = design.find(source.inputs[0][1])
-            enables.setdefault(enable, []).append(gate)
+                if not inverted:
+                    root = enable
+            enables.setdefault(root, []).append(gate)
             found += 1
         clamps += found
         print(f"check_clamps: {tile.path} {len(tile.outputs) + len(tile.open)} outputs, {found} clamped", flush=True)

@@ -45,6 +45,8 @@ clamp_case = echo "check-clamps-fault: $(1) should $(2)"; \
 check-clamps-fault: $(POWER_NETLIST)
 	@mkdir -p $(POWER_DIR)
 	@$(call clamp_case,clamps_good.v,pass)
+	@$(call clamp_case,clamps_inverted_good.v,pass)
+	@$(call clamp_case,clamps_inverted_bad.v,fail)
 	@$(call clamp_case,clamps_missing_bad.v,fail)
 	@$(call clamp_case,clamps_parse_bad.v,fail)
 	@echo "check-clamps-fault: $(POWER_NETLIST) with one clamp bypassed should fail"
