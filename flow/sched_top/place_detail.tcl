@@ -16,6 +16,14 @@ foreach region [$block getRegions] {
 }
 puts "flow: [llength $groups] placement groups dropped after global placement"
 
+# Buffer the clamped scan outputs to their pins ahead of the clock tree, where the settings ask for it
+# Left bare until the ECO stage, their 400 um wires are the worst ends of the tree's setup repair, and
+# at 950 MHz that repair was taken back whole on them.
+if {$early_scan_out_buffers} {
+    set port_buffer_scope {scan_out*}
+    source [file join $block_dir port_buffers.tcl]
+}
+
 # Legalize, then improve wire length
 detailed_placement
 improve_placement

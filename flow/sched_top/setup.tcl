@@ -72,6 +72,9 @@ set setup_margin 0
 set hold_unpadded 1
 set hold_margin 5
 
+# Buffers and repeaters of the clamped scan outputs at detailed placement (0 leaves them to the ECO stage)
+set early_scan_out_buffers 0
+
 # Repair of the ends that still miss setup or hold on the routed wires, in the ECO stage (0 for none)
 set eco_timing_repair 0
 set eco_hold_margin 0
