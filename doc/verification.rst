@@ -1251,7 +1251,9 @@ Checks
 ~~~~~~
 
 A session fails when any item below fails, and when it cannot read an input, when a driver other
-than a tie cell has no parasitics, or when the functional mode finds no path for a group. In the
+than a tie cell has no parasitics while its net has a load, or when the functional mode finds no
+path for a group. An output on a net without loads, such as the unused sum of a full adder, has no
+wire to extract. In the
 other modes a group without a path is printed as untimed.
 
 .. list-table::

@@ -49,16 +49,25 @@ read_spef $::env(FLAT_TOP_SPEF)
 puts "flat: [llength [get_cells -hierarchical *]] cells linked"
 
 # Count drivers without parasitics
-# Tie cells drive no wire of their own, and neither does an output left open, such as the sum of a
-# full adder whose carry alone is used, so only other drivers count against the run.
+# Tie cells drive no wire of their own, and neither does an output left open or on a net without
+# loads, such as the sum of a full adder whose carry alone is used, so only other drivers count
+# against the run.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare {}
 foreach line [split $annotation "\n"] {
     set pin [string trim $line]
-    if {[regexp {^\S+/\S+$} $pin] && ![string match "*/CON" $pin] && ![string match "*/H" $pin] && ![string match "*/L" $pin]
-        && [get_nets -quiet -of_objects [get_pins -quiet $pin]] ne ""} {
-        lappend bare $pin
+    if {![regexp {^\S+/\S+$} $pin] || [string match "*/CON" $pin] || [string match "*/H" $pin] || [string match "*/L" $pin]} {
+        continue
     }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+        continue
+    }
+    with_output_to_variable listing { report_net [get_full_name $net] }
+    if {[regexp {Number of loads: 0\y} $listing]} {
+        continue
+    }
+    lappend bare $pin
 }
 puts "flat: [llength $bare] drivers other than ties lack parasitics"
 if {[llength $bare] > 0} {
