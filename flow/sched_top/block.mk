@@ -36,11 +36,12 @@ sched_top_SCRIPT_recover = flow/sched_top/recover.tcl
 sched_top_ROUTED_PICTURE_RESOLUTION = 0.6
 
 # At 950 MHz the repairs buy period at a higher price of area and effort, since at global route they
-# missed by over 4% and were taken back, the clamped scan outputs are buffered before the clock tree,
-# whose repair they otherwise derail, and the routed top repairs the last hold misses to 8 ps
-# (record "950 MHz grade")
+# missed by over 4% and were taken back, and the clamped scan outputs are buffered before the clock
+# tree, whose repair they otherwise derail. The routed top repairs setup to 15 ps, because flat
+# timing, which sees the tiles' own clock loads, read the top's paths up to 12 ps worse than its
+# sign-off, and the last hold misses to 8 ps (record "950 MHz grade").
 sched_top_SET_950 := repair_effort=high repair_area_per_period=15 early_scan_out_buffers=1 eco_timing_repair=1 \
-  eco_hold_margin=8
+  eco_setup_margin=15 eco_hold_margin=8
 
 $(eval $(call flow_block,sched_top))
 

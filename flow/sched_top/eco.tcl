@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 if {$eco_timing_repair} {
     unset_case_analysis [get_ports $scan_enable]
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold $eco_hold_margin 1
     set_case_analysis 0 [get_ports $scan_enable]
     report_slack "timing repair"

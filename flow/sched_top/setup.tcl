@@ -77,6 +77,7 @@ set early_scan_out_buffers 0
 
 # Repair of the ends that still miss setup or hold on the routed wires, in the ECO stage (0 for none)
 set eco_timing_repair 0
+set eco_setup_margin 0
 set eco_hold_margin 0
 
 # Recovery at global route (0 passes the global route on unchanged)
