@@ -151,3 +151,47 @@ is not kept. The recovery runs share T2's global route (``repaired, T2``), so on
 are given; c1 and c2 are copy1 and copy2, p1 is plan1, L20, L40 and L10 the runs of the input
 registers' lead. The row of ``release_1_2`` comes from one ``make signoff`` in a fresh clone, which
 built both levels again and gave the tile's run 5 and the top's run R80 byte for byte.
+
+950 MHz grade
+-------------
+
+The rows of the record "950 MHz grade" and of the release runs of 1.3 follow the same rules, at a
+period of 1,052 ps. Blank cells are figures that the run's record does not give.
+
+=====================  ===================  =========  ===========  ========  ===========  =========
+Run                    Stage                WNS        TNS          Hold      Overflow     DRC count
+=====================  ===================  =========  ===========  ========  ===========  =========
+``grade_950`` tile     G0, timing only      -23.5 ps                met
+``grade_950`` tile     final, A             -14.6 ps
+``grade_950`` tile     final, L1            -6.2 ps
+``grade_950`` tile     sign-off, L1         +23.3 ps   0            +3.5 ps
+``grade_950`` tile     final, L2            -8.8 ps
+``grade_950`` tile     sign-off, L2         +21.8 ps   0            +6.9 ps
+``grade_950`` tile     sign-off, T0         +14.5 ps   0            +5.5 ps
+``grade_950`` tile     final, S1            -20.3 ps   -95.4 ps     +5.6 ps                0
+``grade_950`` tile     sign-off, S1         +10.8 ps   0            +5.1 ps
+``grade_950`` top      G0, timing only      -65.1 ps                met
+``grade_950`` top      repaired, A          -186.6 ps  -21,100 ps
+``grade_950`` top      repaired, P1         -12.8 ps   -38.5 ps               6,211 trk
+``grade_950`` top      repaired, P2         -32.6 ps   -166.2 ps              6,191 trk
+``grade_950`` top      repaired, P3         -4.2 ps                           7,631 trk
+``grade_950`` top      final, P3            +16.1 ps   0            -2.6 ps
+``grade_950`` top      sign-off, P3         +16.9 ps   0            -2.6 ps
+``grade_950`` top      sign-off, M          +18.2 ps   0            +6.5 ps
+``release_1_3`` first  sign-off, tile       +14.5 ps   0            +5.5 ps                0
+``release_1_3`` first  sign-off, top        +18.2 ps   0            +6.5 ps                0
+``grade_950`` top      repaired, S2         -79.7 ps   -1,356 ps    +5.7 ps
+``grade_950`` top      final, S2            -13.4 ps   -29.5 ps     +8.4 ps                0
+``grade_950`` top      sign-off, S2         -19.1 ps   -47.4 ps     +6.2 ps
+``grade_950`` top      clock, E             +0.7 ps    0            +5.9 ps
+``grade_950`` top      repaired, E          -51.1 ps   -552.9 ps    +5.5 ps   8,495 trk
+``grade_950`` top      final, E             +1.8 ps    0            +8.8 ps                0
+``grade_950`` top      sign-off, E          +6.7 ps    0            +7.4 ps
+``grade_950`` top      final, E15           +0.6 ps    0            +8.8 ps                0
+``grade_950`` top      sign-off, E15        +17.0 ps   0            +7.4 ps
+=====================  ===================  =========  ===========  ========  ===========  =========
+
+The rows of ``release_1_3`` first come from the release run of commit f635c05, whose top failed
+its die-area goal. The tile's row S1 and the top's rows S2, E and E15 are the runs that followed it,
+each in a build folder of its own.
+

@@ -37,11 +37,11 @@ across. The markers lie along those columns: end-of-line keep-out and
 spacing on M2 (579) and M4 (298) and shorts on M2 (188), M4 (62) and M6 (52).
 
 ============================================  ===========  ==========
-North strip, run O6                            x 30-350 um  bands
+North strip, run O6                           x 30-350 um  bands
 ============================================  ===========  ==========
-cell density                                   0.48         0.41-0.54
-pins per um2 of strip                          14.2         15.6-16.6
-markers per 10 um of width                     44           119-440
+cell density                                  0.48         0.41-0.54
+pins per um2 of strip                         14.2         15.6-16.6
+markers per 10 um of width                    44           119-440
 ============================================  ===========  ==========
 
 The bands (x = 110-130 and 240-270 um) are where the strip's pins are
