@@ -224,8 +224,8 @@ S1      tile ``core_rows=301``                                tile flow final -2
 S2      none, on S1's views                                   top flow final -13.4 ps; sign-off setup -19.1 ps (``func``),
                                                               -10.4 ps (``func_voff``), hold +6.2 ps
 K       top synthesis with the clamp enable kept              top at global route after repair -246.8 ps; the 850 MHz
-                                                              top on the same change -72.0 ps, against +61.6 ps without
-                                                              it; not taken further
+                                                              top on the same change -72.0 ps there, against +61.6 ps
+                                                              without it, and -38.0 ps in the flow's final timing
 E       top ``early_scan_out_buffers=1``                      tree stage +0.7 ps; global route -51.1 ps after repair;
                                                               flow final +1.8 ps; sign-off setup +6.7 ps, hold +7.4 ps;
                                                               flat setup -5.3 ps
