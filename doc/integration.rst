@@ -671,6 +671,58 @@ hold +20.4 ps at SS, with no unlinked cell, no driver without parasitics and no 
 endpoint, on the outputs of tile sign-off, release run and top sign-off, release run. The setup figure equals
 that of the top's sign-off. The check times the ``func`` mode at SS only.
 
+The 950 MHz grade
+-----------------
+
+The 950 MHz grade (specification, section Speed grade of 950 MHz) has the same outline, pins,
+bumps, power intent and tile abstract geometry as the 850 MHz grade, so everything above holds for
+it but the timing and power figures. ``make GRADE=950 signoff`` builds it in ``build/grade_950/``
+and writes its hand-off views, as listed in section Hand-off views, to ``build/grade_950/handoff/``.
+Its release run did not reach that step cleanly (README, section What is closed and what is open),
+so no hand-off view of the grade has been checked yet.
+Its constraints, the standalone ones among them, take the period of 1,052 ps only when
+``CLOCK_GRADE`` is 950 in the environment of the tool that reads them, and 1,176 ps otherwise, so
+you must set it for this grade. Use the grade's own Liberty views, since its tile is a different
+netlist with its own timing arcs.
+
+The block draws 98.37 mW on the peak workload at 950 MHz (top sign-off of the release 1.3 run).
+A tile alone draws 8.81 mW, and the top's own cells the remaining 27.87 mW. By rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feeds
+     - power on the workload
+   * - ``VDD``
+     - the top's own cells and tiles 0-3
+     - 63.1 mW
+   * - ``VDD_V``
+     - tiles 4-7
+     - 35.2 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tile, at the workload's power
+     - top, at the workload's power
+     - both, at 1.25 times that power
+     - limit of the sum
+   * - ``VDD``
+     - 0.27%
+     - 1.46%
+     - 2.16%
+     - 3%
+   * - ``VDD_V``
+     - 0.27%
+     - 0.65%
+     - 1.15%
+     - 3%
+
+The figures are those of the grade's release run of commit ba4f9f1, and the split by rail is the
+same estimate as above, eight tiles switching alike.
+
 Open items and estimates
 ------------------------
 

@@ -1,12 +1,13 @@
 Release 1.3 run
 ===============
 
-The release run of the 950 MHz grade was made from commit f635c05, in a fresh clone placed beside
-the working checkout, in a plain ``build/`` folder with nothing in it, on 15 cores and 47 GB. The
-RTL is unchanged, but the constraints, the make files and ``flow/lib/common.tcl`` changed for the
-grade, so the clone ran ``make signoff`` for the 850 MHz grade first and then
-``make GRADE=950 signoff``. The 850 MHz grade passed. The 950 MHz grade did not, so release 1.2
-stays the released design.
+The release run of 1.3, which adds the 950 MHz grade to the block, was made from commit ba4f9f1, in
+a fresh clone placed beside the working checkout, in a plain ``build/`` folder with nothing in it,
+on 15 cores and 47 GB. The RTL is unchanged, but flow files that both grades use changed since
+release 1.2 (``flow/lib/floorplan.tcl``, ``flow/lib/common.tcl``, ``flow/sched_top/eco.tcl`` and
+``flow/sched_top/setup.tcl``), so the clone ran ``make signoff`` for the 850 MHz grade first and
+then ``make GRADE=950 signoff``. An earlier release run, from commit f635c05, failed at the 950
+MHz top; it is recorded below, and the record "950 MHz grade" gives the fixes that followed it.
 
 Verdicts
 --------
@@ -18,25 +19,90 @@ The verdict lines, from ``build/logs`` and ``build/grade_950/logs`` of the clone
    SIGNOFF PASS sched_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS sched_tile-950: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
       levels, goals, faults, record
-   SIGNOFF FAIL sched_top-950 (not signed off): 28 passed; failed: goals; not applicable: frozen,
-      antenna, rebuilt, faults, record
+   SIGNOFF PASS sched_top-950: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ======================  ========  ========================================  =====
 Step                    Grade     Result                                    Time
 ======================  ========  ========================================  =====
-``make signoff``        850 MHz   0 steps failed                            83 min
-``make GRADE=950 ...``  950 MHz   3 steps failed: the top's sign-off run,   81 min
-                                  ``check-clamps``, ``check-clamps-final-
-                                  fault``
+``make signoff``        850 MHz   0 steps failed                            124 min
+``make GRADE=950 ...``  950 MHz   1 step failed: ``make handoff``           113 min
 ======================  ========  ========================================  =====
 
-The 850 MHz grade's final DEFs equal release 1.2's byte for byte (tile ``459ba150``, top
-``248ad498`` by md5), and its sign-off figures are release 1.2's: top setup +58.9 ps at SS, hold
-+4.7 ps at FF, 86.06 mW on the workload. The 950 MHz grade's final DEFs equal run M's of the
-record "950 MHz grade" byte for byte.
+The 850 MHz run took longer than release 1.2's 98 minutes because the CI run of the same commit
+and two sign-off runs of the grade's trial layouts ran beside it. While the 850 MHz run was in
+its top's sign-off, the 950 MHz layouts were built in the same clone by
+``make GRADE=950 sched_tile-gds sched_tile-abstract sched_top-gds sched_top-abstract``, so
+``make GRADE=950 signoff`` found them current and went straight to the sign-off runs. During the
+950 MHz tile's sign-off, a picture command given with ``make -B`` rebuilt the 950 MHz top's flow
+stages in the clone's grade folder again; its final DEF came out byte for byte the same
+(``33b76049`` by md5), and the tile's files were not touched.
 
-Failures of the 950 MHz grade
------------------------------
+The 850 MHz grade's final DEFs equal release 1.2's byte for byte (tile ``459ba150``, top
+``248ad498``), so its figures are release 1.2's: top setup +58.9 ps at SS, hold +4.7 ps at FF,
+86.06 mW on the workload. The 950 MHz grade's final DEFs (tile ``81b6a561``, top ``33b76049``)
+equal those of runs S1 and E15 of the record "950 MHz grade".
+
+Targets of the 950 MHz grade
+----------------------------
+
+The hand-off step failed, and the run is therefore not a clean release::
+
+   handoff: build/grade_950/sched_top/final.gds is older than build/grade_950/sched_top/final.def,
+      so it is of an earlier layout
+   handoff: 9 inputs missing or stale, nothing handed off
+
+The step compares dates, and the ``make -B`` picture command above had written the top's final DEF
+again after its GDS, views and sign-off outputs were made. The DEF's content did not change, but
+the step rightly refused to hand off views that it cannot tie to the DEF. Release 1.2 stays the
+released design until one clean run of both grades from a fresh clone of this commit, with
+nothing else run in the clone, gives the same verdicts and writes the hand-off views.
+
+Every other step passed. Against the grade's targets:
+
+==============================================  ==============  =======================================
+Target                                          Limit           950 MHz, this run
+==============================================  ==============  =======================================
+tile setup / hold, SS / FF                      0 ps            +10.8 / +5.1 ps
+top setup / hold, SS / FF                       0 ps            +17.0 / +7.4 ps
+flat setup / hold, all three modes              0 ps            +17.1 / +5.2 ps
+wakeup loop, flat, east / west                  0 ps            +145.9 / +129.7 ps
+skew across the block                           100 ps          50.7 ps
+skew between tiles of one half, with derates    89 ps           65.7 ps east, 65.9 ps west
+port registers from their mean                  30 ps           13.3 ps
+SLVT share, tile / top                          32%             12.6% / 22.8%
+die area                                        80,000 um2      79,853 um2
+static drop at 1.25 times the power             3%              2.16% VDD, 1.15% VDD_V
+drop at the workload's power, tile / top        0.4% / 2.0%     0.27% / 1.46% VDD, 0.65% VDD_V
+cycle counts and throughput                     as specified    6.00 in, 8 out, 6 cycles, 1 / 2 cycles
+mutants, all / control                          85% / 70%       29 of 30 / 19 of 20
+clamps, final top                               344             344, one enable, bypass fault fails
+scan chains flushed                             20              20
+power-down, reset-x, probe, equivalence         pass            pass
+==============================================  ==============  =======================================
+
+Reported without a limit: 98.37 mW for the block on the workload, 8.81 mW a tile and 27.87 mW of
+the top's own (86.06, 7.86 and 23.20 mW at 850 MHz), 63.1 mW on VDD and 35.2 mW on VDD_V; 26,514
+cells in the tile and 38,782 of the top's own (26,418 and 37,707 at 850 MHz). The buffer trace of
+the 950 MHz top was not run on this layout. ``runs/signoff.csv`` holds the rows that the run wrote
+with ``--record``; those of the 850 MHz grade did not change.
+
+First release run (commit f635c05)
+----------------------------------
+
+The first run gave::
+
+   SIGNOFF PASS sched_tile: 26 passed
+   SIGNOFF PASS sched_top: 29 passed
+   SIGNOFF PASS sched_tile-950: 26 passed
+   SIGNOFF FAIL sched_top-950 (not signed off): 28 passed; failed: goals
+
+and ``make GRADE=950 signoff`` ended with three steps failed (the top's sign-off run,
+``check-clamps`` and ``check-clamps-final-fault``) in 81 minutes; ``make signoff`` for 850 MHz
+passed in 83 minutes with release 1.2's DEFs.
+
+
+Failures
+~~~~~~~~
 
 The top's sign-off run failed one goal::
 
@@ -57,12 +123,11 @@ The clamp check failed on the synthesized and on the final top::
 Synthesis at 1,052 ps built the clamps' enable twice, from the same isolation register and
 ``scan_mode``, to drive the 344 clamps faster. All 344 outputs of tiles 4-7 are clamped, and both
 enables come from always-on logic alone, but the check requires a single enable net, so the
-step failed. Neither the check nor the synthesis was changed in this session. Either a kept
-enable gate in the RTL's clamp wrapper or a check that accepts copies of one enable function is
-the next step, and the check must then still fail on its bad cases.
+step failed. The check now follows the enable back through pairs of inverters, which is how
+synthesis shares out its load (record "950 MHz grade", section After the first release run).
 
 What passed
------------
+~~~~~~~~~~~
 
 Everything else of the 950 MHz grade passed in the same run:
 
@@ -89,11 +154,4 @@ other own checks      power-down on the RTL and both final netlists, reset-x, sc
 
 The top's own power at 950 MHz is 100.18 mW less 8 times 8.761 mW, 30.09 mW (23.20 mW at
 850 MHz). ``runs/signoff.csv`` holds the rows that the run wrote with ``--record`` for all four
-configurations, those of ``sched_top-950`` from the failed run.
-
-Not done
---------
-
-The commit with the die-area fix was laid out again but not signed off whole, so no release run of
-the 950 MHz grade has passed yet. The clamp check's failure is open. ``make power-down-mutants`` was
-not run on the 950 MHz grade.
+configurations; the second run replaced those of the 950 MHz grade.

@@ -21,18 +21,18 @@ sched_tile-950,bench_dispatched_per_cycle,6
 sched_tile-950,bench_peak_issued_per_cycle,8
 sched_tile-950,bench_wakeup_gap_cross_half,2
 sched_tile-950,bench_wakeup_gap_same_half,1
-sched_tile-950,cell_area_um2,3883.3
-sched_tile-950,core_area_um2,6648.77
-sched_tile-950,die_area_um2,7005.69
+sched_tile-950,cell_area_um2,3890.22
+sched_tile-950,core_area_um2,6604.81
+sched_tile-950,die_area_um2,6960.56
 sched_tile-950,excepted_endpoints,0
 sched_tile-950,exceptions,2
-sched_tile-950,hold_slack_ns,0.005458
+sched_tile-950,hold_slack_ns,0.005105
 sched_tile-950,period_ns,1.052
-sched_tile-950,power_mw,8.76141
-sched_tile-950,setup_slack_ns,0.014513
+sched_tile-950,power_mw,8.81223
+sched_tile-950,setup_slack_ns,0.01083
 sched_tile-950,synth_cells,21252
 sched_tile-950,timed_endpoints,23367
-sched_tile-950,wire_length_um,222152
+sched_tile-950,wire_length_um,227354
 sched_top,bench_dispatch_to_issue_cycles,6
 sched_top,bench_dispatched_per_cycle,6
 sched_top,bench_peak_issued_per_cycle,8
@@ -56,16 +56,16 @@ sched_top-950,bench_dispatched_per_cycle,6
 sched_top-950,bench_peak_issued_per_cycle,8
 sched_top-950,bench_wakeup_gap_cross_half,2
 sched_top-950,bench_wakeup_gap_same_half,1
-sched_top-950,cell_area_um2,5970.25
-sched_top-950,core_area_um2,79018.4
-sched_top-950,die_area_um2,80286.1
+sched_top-950,cell_area_um2,5361.71
+sched_top-950,core_area_um2,78588.7
+sched_top-950,die_area_um2,79853
 sched_top-950,excepted_endpoints,6
 sched_top-950,exceptions,13
-sched_top-950,hold_slack_ns,0.006522
+sched_top-950,hold_slack_ns,0.007442
 sched_top-950,max_delays_ns,0.5
 sched_top-950,period_ns,1.052
-sched_top-950,power_mw,100.177
-sched_top-950,setup_slack_ns,0.018188
-sched_top-950,synth_cells,23501
+sched_top-950,power_mw,98.3672
+sched_top-950,setup_slack_ns,0.016975
+sched_top-950,synth_cells,23597
 sched_top-950,timed_endpoints,30098
-sched_top-950,wire_length_um,750326
+sched_top-950,wire_length_um,762426

@@ -15,7 +15,9 @@ The final top of release 1.2 without metal, its cells shaded by part of the floo
 
 ## Targets and results
 
-Release 1.2 is commit 4ac15fe. The figures below come from its release run, one `make signoff`
+Commit ba4f9f1 is the candidate for release 1.3, which adds the 950 MHz grade and keeps the 850 MHz grade as released in 1.2 (its final DEFs came out byte for byte the same). Its release run, one `make signoff` and one `make GRADE=950 signoff` in a fresh clone ([release_1_3](runs/release_1_3.rst)), gave SIGNOFF PASS at both levels of both grades, and every own check passed but the 950 MHz hand-off step. That step found the top's views older than its final DEF, because a picture command given with `make -B` during the run rebuilt the DEF, byte for byte the same, in the clone. The run is therefore not clean, release 1.2 stays the released design, and release 1.3 waits for one clean run of the same commit. The column 950 MHz comes from this run.
+
+Release 1.2 is commit 4ac15fe. The figures of the column 850 MHz come from its release run, one `make signoff`
 in a fresh clone of that commit placed beside the working checkout (record
 [release_1_2](runs/release_1_2.rst)), which built both levels from the RTL to GDS, signed them
 off, ran every own check and wrote the hand-off views in 98 minutes in all. The last column names
@@ -27,48 +29,47 @@ against release 1.1 (commit 04713a4, record [release_1_1](runs/release_1_1.rst))
 repaired only where it misses, and a recovery stage removes buffers and drive that the slack does
 not need. The integration notes for the chip team are in [doc/integration.rst](doc/integration.rst).
 
-| target (the specification's) | limit | measured | run |
-|---|---|---|---|
-| operations accepted per cycle, peak workload | at least 6.0 | 6.00 | top sign-off, bench `+test=workload` |
-| operations issued in one cycle | 8 | 8 | top sign-off, bench `+test=workload` |
-| dispatch to issue, ready sources | at most 7 cycles | 6 | top sign-off, bench `+test=latency` |
-| wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | top sign-off, bench `+test=latency` |
-| a victim's dependents undone after its request | at most 4 cycles | 4 | `make probe` |
-| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | tile sign-off |
-| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +58.9 / +4.7 ps | top sign-off |
-| flat setup / hold, both levels' netlists and parasitics | 0 ps | +51.7 ps (SS) / +4.8 ps (FF), all three modes | `make flat-timing` |
-| one-cycle wakeup loop, flat, SS | 0 ps | +226.9 ps east, +186.1 ps west | `make flat-timing` |
-| clock skew across the block | at most 100 ps | 62.3 ps | `make flat-timing` |
-| skew between tiles of one half, with clock derates | at most 79 ps (specification, Timing budgets) | 70.2 ps east, 70.4 ps west at SS; 42.2 and 42.4 ps at FF | `make flat-timing` |
-| port registers from their mean arrival | at most 30 ps | 17.9 ps | `make flat-timing` |
-| SLVT share, tile / top | at most 32% | 10.4% / 15.8% | `scripts/check_vt_share.py` on the release run's final layouts |
-| tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
-| channels between tiles | at most 12 um | 12 um between the columns, 9.2 um between the rows | `flow/sched_top/floorplan.tcl` |
-| die area of the top (goal) | at most 80,000 um2 | 79,853 um2 (373.9 x 213.6 um, 1.75:1) | top sign-off, [top_grid](runs/top_grid.rst) |
-| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.28% VDD, 0.58% VDD_V | tile and top sign-off |
-| static IR drop of both levels at 1.25 times the peak power | at most 3% | 1.97% VDD, 1.10% VDD_V | `make ir-report` |
-| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 37,707 / 249,051 | final layouts, `make handoff` |
-| top's own cells in its final layout (target of the recovery job, not a sign-off limit) | at most 38,000 | 37,707 | release run's final DEF, [release_1_2](runs/release_1_2.rst) |
-| top's own power on the workload (target of the recovery job) | at most 24.0 mW | 23.20 mW (86.06 mW less 8 tiles of 7.857) | top and tile sign-off |
-| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | top sign-off |
-| mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | top sign-off |
-| scan chains flushed through the routed netlists | 20 | 20 | `make scan-shift` |
-| clamps on the outputs of tiles 4-7, final top | 344 | 344 | `make check-clamps-final-fault` |
-| vector power-down and power-up, four-state | no unknown on an always-on flop or output | pass on the RTL and on both final netlists (15,472 vector flops and latches forced) | `make power-down`, `make power-down-netlist` |
-| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | `make equivalence-final` |
+| target (the specification's) | limit | 850 MHz | 950 MHz | run |
+|---|---|---|---|---|
+| operations accepted per cycle, peak workload | at least 6.0 | 6.00 | 6.00 | top sign-off, bench `+test=workload` |
+| operations issued in one cycle | 8 | 8 | 8 | top sign-off, bench `+test=workload` |
+| dispatch to issue, ready sources | at most 7 cycles | 6 | 6 | top sign-off, bench `+test=latency` |
+| wakeup to request, within a half / between halves | 1 / 2 cycles | 1 / 2 | 1 / 2 | top sign-off, bench `+test=latency` |
+| a victim's dependents undone after its request | at most 4 cycles | 4 | 4 | `make probe` |
+| tile setup / hold at 1.176 ns, SS and FF, 5% OCV | 0 ps | +42.5 / +6.4 ps | +10.8 / +5.1 ps at 1.052 ns | tile sign-off |
+| top setup / hold, routed, SS and FF, 5% OCV | 0 ps | +58.9 / +4.7 ps | +17.0 / +7.4 ps | top sign-off |
+| flat setup / hold, both levels' netlists and parasitics | 0 ps | +51.7 ps (SS) / +4.8 ps (FF), all three modes | +17.1 ps (SS) / +5.2 ps (FF), all three modes | `make flat-timing` |
+| one-cycle wakeup loop, flat, SS | 0 ps | +226.9 ps east, +186.1 ps west | +145.9 ps east, +129.7 ps west | `make flat-timing` |
+| clock skew across the block | at most 100 ps | 62.3 ps | 50.7 ps | `make flat-timing` |
+| skew between tiles of one half, with clock derates | at most 79 ps at 850 MHz, 89 ps at 950 MHz (specification, Timing budgets and Speed grade of 950 MHz) | 70.2 ps east, 70.4 ps west at SS; 42.2 and 42.4 ps at FF | 65.7 ps east, 65.9 ps west at SS; 42.1 and 42.3 ps at FF | `make flat-timing` |
+| port registers from their mean arrival | at most 30 ps | 17.9 ps | 13.3 ps | `make flat-timing` |
+| SLVT share, tile / top | at most 32% | 10.4% / 15.8% | 12.6% / 22.8% | `scripts/check_vt_share.py` on the release run's final layouts |
+| tile utilization, synthesized cells at the floorplan | 52% | 52% at the floorplan, 55.4% placed, 58.8% routed | 52% at the floorplan (301 rows kept) | [tile_placed_32](runs/tile_placed_32.rst), [tile_routed_32](runs/tile_routed_32.rst) |
+| channels between tiles | at most 12 um | 12 um between the columns, 9.2 um between the rows | the same | `flow/sched_top/floorplan.tcl` |
+| die area of the top (goal) | at most 80,000 um2 | 79,853 um2 (373.9 x 213.6 um, 1.75:1) | 79,853 um2 | top sign-off, [top_grid](runs/top_grid.rst) |
+| static IR drop in a tile / the top at the workload's power | at most 0.4% / 2.0% | 0.30% / 1.28% VDD, 0.58% VDD_V | 0.27% / 1.46% VDD, 0.65% VDD_V | tile and top sign-off |
+| static IR drop of both levels at 1.25 times the peak power | at most 3% | 1.97% VDD, 1.10% VDD_V | 2.16% VDD, 1.15% VDD_V | `make ir-report` |
+| cells, tile / top / placed in all | about 26,000 / 16,000 / 224,000 | 26,418 / 37,707 / 249,051 | 26,514 / 38,782 / 250,894 | final layouts, `make handoff` |
+| top's own cells in its final layout (target of the recovery job, not a sign-off limit) | at most 38,000 | 37,707 | 38,782 (not a target of the grade) | release run's final DEF, [release_1_2](runs/release_1_2.rst) |
+| top's own power on the workload (target of the recovery job) | at most 24.0 mW | 23.20 mW (86.06 mW less 8 tiles of 7.857) | 27.87 mW (98.37 mW less 8 tiles of 8.812; not a target of the grade) | top and tile sign-off |
+| RTL coverage, lines / branches | at least 90% | 100% / 98.9% | 100% / 98.9% | top sign-off |
+| mutants caught, all / control | at least 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | top sign-off |
+| scan chains flushed through the routed netlists | 20 | 20 | 20 | `make scan-shift` |
+| clamps on the outputs of tiles 4-7, final top | 344 | 344 | 344, one enable | `make check-clamps-final-fault` |
+| vector power-down and power-up, four-state | no unknown on an always-on flop or output | pass on the RTL and on both final netlists (15,472 vector flops and latches forced) | pass on the RTL and on both final netlists | `make power-down`, `make power-down-netlist` |
+| final netlists equal to their RTL, scan enable at 0, the top's tiles boxed | proved | both proved, the top's with scan mode also at 0 | both proved | `make equivalence-final` |
 
-## The 950 MHz grade (open)
+## The 950 MHz grade
 
-`make GRADE=950 ...` builds a 950 MHz grade (1,052 ps at SS) in `build/grade_950/`, signed off
-under `signoff/sched_tile-950.toml` and `signoff/sched_top-950.toml` (specification, section
-Speed grade of 950 MHz; record [grade_950](runs/grade_950.rst)). Its release run from commit
-f635c05 ([release_1_3](runs/release_1_3.rst)) gave SIGNOFF PASS for the tile and SIGNOFF FAIL for
-the top on one goal, die area 80,286 um2 against 80,000, and the clamp check failed because
-synthesis built the clamps' enable twice. Timing met everywhere: top setup +18.2 ps, hold +6.5 ps,
-flat +11.6 / +5.6 ps, loops +166.5 / +119.4 ps; IR 2.34% VDD at 1.25 times the power; SLVT 11.7% /
-23.7%. The die-area fix (`core_rows`, commit b94a8a9) is not yet signed off, and the clamp
-enable is open. Release 1.2 stays the released design; the same run's 850 MHz grade passed with
-DEFs equal to release 1.2's.
+The block has a 950 MHz grade (1,052 ps at SS), the candidate for release 1.3. `make GRADE=950 ...` builds it in
+`build/grade_950/` and signs it off under `signoff/sched_tile-950.toml` and
+`signoff/sched_top-950.toml`, which include the same locked limits (specification, section Speed
+grade of 950 MHz). It has the same RTL, outline, pins and bumps; its own flow settings are in the
+block make files and the record [grade_950](runs/grade_950.rst) tells why each is there. Its
+release run from commit ba4f9f1 ([release_1_3](runs/release_1_3.rst)) gave SIGNOFF PASS at both
+levels, and the column 950 MHz of the table above holds its figures. Its hand-off step did not
+run (see above), so the grade's hand-off views were not written in that run. Its power by rail and
+drop are in the integration notes, section The 950 MHz grade.
 
 ![The 950 MHz top without metal](doc/images/sched_top-950_parts.png)
 
@@ -118,6 +119,15 @@ Closed:
 
 Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since no check misses:
 
+- Release 1.3: the 950 MHz grade signed off at both levels in its release run of commit ba4f9f1,
+  with every own check passing but the hand-off step, which a `make -B` given beside the run made
+  stale by date. One clean run of `make signoff` and `make GRADE=950 signoff` from a fresh clone of
+  that commit is still to be made before the grade is released; its hand-off views were not
+  written in that run.
+- The 950 MHz grade's standalone constraints take its period only when `CLOCK_GRADE=950` is set
+  where they are read, and the 850 MHz period otherwise.
+- CI from a fresh clone of commit ba4f9f1 with an empty HOME: 12 steps passed, none failed, in
+  651 s, beside the release run.
 - Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
   reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
