@@ -343,10 +343,11 @@ balances its own registers against the tiles' insertion delay. Flat timing of bo
 derate on every cell and net, and it is met at SS (0.63 V, 100 C), TT and FF.
 
 ``rst_n`` is asynchronous and active low. It enters a two-flop synchronizer beside its pin, and
-every flop has a synchronous reset or none, so ``clk`` must run while ``rst_n`` is low. The wire
-from the pin to the synchronizer is held to 500 ps. A core reset resets the top and all eight
-tiles, loses every operation in flight and makes every tag ready. Your sender must then clear its
-own credit counts, because the block's counts start at 0.
+every flop has a synchronous reset or none, so ``clk`` must run while ``rst_n`` is low. ``rst_n``
+may be low for a single cycle, from power-up too, while ``clk`` runs. The wire from the pin to the
+synchronizer is held to 500 ps. A core reset resets the top and all eight tiles, loses every
+operation in flight and makes every tag ready. Your sender must then clear its own credit counts,
+because the block's counts start at 0.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +363,8 @@ own credit counts, because the block's counts start at 0.
    * - X
      - ``rst_n`` is first sampled high
    * - X+2
-     - the block leaves reset, and an operation presented in this cycle or earlier is discarded
+     - the block leaves reset, and an operation presented in this cycle is discarded (one presented
+       earlier is lost with the reset)
    * - X+4
      - the first credits of ports 0-3 appear on ``crd_return``, one a cycle, 32 for each port
    * - X+5
@@ -374,9 +376,7 @@ you wake the vector cluster.
 
 In the verified order both rails are on at the core reset, and the vector cluster is woken after
 it (the verification plan, section Power-down simulation). A core reset or ``scan_mode`` while
-``VDD_V`` is off was not simulated. From power-up with every flop unknown, six cycles of ``rst_n``
-low with ``clk`` running cleared every always-on control flop (the verification plan, section
-Reset from unknown flops).
+``VDD_V`` is off was not simulated.
 
 Vector cluster power-down and power-up
 --------------------------------------
@@ -385,8 +385,9 @@ Firmware sends every configuration change as a packet in dispatch slot 5, the co
 A packet is a beat with ``disp_valid[5]`` at 1 and bit 79 of slot 5 (``disp_op[479]``) at 1. It
 carries no operation and needs no credit. Bits [10:0] of its payload (``disp_op[410:400]``) write
 the whole configuration register, so every packet repeats the port enables and the policy in use.
-The packet takes effect from the next beat, and operations in slots 0-4 of its own beat are
-judged by the old setting.
+The packet takes effect from the next beat. Operations in slots 0-4 of its own beat are accepted
+or discarded by the old setting, and a new picker policy orders the issues of colliding operations
+from the cycle that the interface specification gives (section Configuration).
 
 .. list-table::
    :header-rows: 1

@@ -142,24 +142,36 @@ Normal operation
 Dispatch and issue
 ~~~~~~~~~~~~~~~~~~
 
-An operation presented in cycle T, to an idle port, with its sources ready, issues with
-``iss_valid`` in cycle T+6. A source is ready once its producer has broadcast or completed. A
-single-cycle producer wakes a waiting consumer in the same half of the block (ports 0-3 or ports
-4-7) so that the consumer's ``iss_valid`` follows the producer's by one cycle, and a consumer in the
-other half by two cycles. A consumer waits in its tile from its cycle T+3 on, so these gaps hold when
-the producer's ``iss_valid`` comes in the consumer's cycle T+5 or later. A consumer sent closer
-behind its producer issues later, never earlier. A multi-cycle producer wakes its consumers through ``cpl_tag``: a tag presented
-in cycle X lets a waiting consumer issue with ``iss_valid`` in cycle X+4 at the earliest.
+An operation presented in cycle T, to an idle port (one whose tile holds no other operation),
+with its sources ready, issues with ``iss_valid`` in cycle T+6. A source is ready once its producer
+has broadcast or completed. A single-cycle producer wakes a waiting consumer in the same half of the
+block (ports 0-3 or ports 4-7) so that the consumer's ``iss_valid`` follows the producer's by one
+cycle, and a consumer in the other half by two cycles. A consumer waits in its tile from its cycle
+T+3 on, so these gaps hold when the producer's ``iss_valid`` comes in the consumer's cycle T+5 or
+later. A consumer sent closer behind its producer (the producer's ``iss_valid`` in the consumer's
+cycle T+4 or earlier) issues in its cycle T+6. A multi-cycle producer wakes its consumers through
+``cpl_tag``: a tag presented in cycle X lets a waiting consumer issue with ``iss_valid`` in cycle
+X+4, or in its cycle T+6 if that is later, when its port is idle.
 
 An operation waits for every valid source. A source that is not valid is ready. Among ready
 operations of one port, the picker issues them one a cycle. Operations of different ports are
 independent, so the order between ports is free.
 
-When two or more operations of one port become ready in the same cycle, both request, and the port
-loses two cycles: nothing issues in the cycle after the collision, and from the cycle after that
-the colliding operations issue one a cycle, oldest first with policy 0 or lowest entry first with
-policy 1. A consumer that was woken by a collided broadcast is undone and waits for the repeated,
-final broadcast. Nothing of this is visible except in the issue cycles.
+When two or more operations of one port become ready in the same cycle, nothing issues in the
+cycle in which one of them would have issued alone, and from the next cycle they issue one a cycle,
+oldest first with policy 0 or lowest entry first with policy 1 (two operations presented together
+in T with ready sources issue in T+7 and T+8). While colliding operations drain, every operation of
+the port that becomes ready joins them one cycle later and is ordered with them by the same policy,
+and no other operation of the port issues until all of them have issued. A consumer that was woken
+by a collided broadcast is undone and waits for the repeated, final broadcast, so it issues two
+cycles after its producer in the same half and three cycles after it in the other half, or in its
+own cycle T+6 if that is later. Nothing of this is visible except in the issue cycles.
+
+Colliding operations drive the OR of their tags, which can match a tag that another operation waits
+for. That operation then requests and is killed, so a broadcast wakeup that arrives in the cycle of
+that collision can take effect up to two cycles late, and one that arrives in the next cycle up to
+one cycle late. An operation of the same tile that requests together with the falsely woken one
+issues one cycle late. A completion is not delayed this way.
 
 Credits
 ~~~~~~~
@@ -215,7 +227,8 @@ Configuration
 ~~~~~~~~~~~~~
 
 A packet changes the configuration from the next beat on. Operations in the packet's own beat are
-judged by the old setting. The port enables and the picker policy take effect at once.
+accepted or discarded by the old setting. The port enables take effect at once, and a new picker
+policy orders every issue of colliding operations from cycle T+4 on, for a packet presented in T.
 
 Setting isolation or the vector-domain reset takes effect only once ports 4-7 are disabled and
 tiles 4-7 hold none of their operations. Until then the request is held in the register. With the
@@ -231,16 +244,19 @@ Core reset
 
 ``rst_n`` passes a two-flop synchronizer. The block enters reset in the second cycle after
 ``rst_n`` is first sampled low, and leaves it in the second cycle after ``rst_n`` is first sampled
-high. It resets the top and all eight tiles. Every
-operation in flight is lost, every tag becomes ready, the configuration takes its after-reset
-values, and all credit counts are 0, so the sender must also clear its own counts. ``iss_valid``,
-``iss_op`` and ``crd_return`` are 0 from the cycle after the block enters reset.
+high. It resets the top and all eight tiles. ``rst_n`` may be low for a single cycle, from
+power-up too, while ``clk`` runs. Every operation in flight is lost, every tag becomes ready, the
+configuration takes its after-reset values, and all credit counts are 0, so the sender must also
+clear its own counts. ``iss_valid``, ``iss_op`` and ``crd_return`` are 0 from the cycle after the
+block enters reset.
 
 If ``rst_n`` is first sampled high in cycle X, the first credits of ports 0-3 appear on
 ``crd_return`` in cycle X+4, and an operation sent with such a credit in cycle X+5 is accepted.
-An operation presented in cycle X+2 or earlier is discarded. The top counts a credit one cycle
-before it shows on ``crd_return``, so an operation presented in X+3 or X+4 would be accepted,
-but a sender that keeps the credit rule never sends one there. The vector ports stay disabled, isolated and in reset.
+An operation or packet presented in cycle X+1 or earlier is lost with the reset, and every tag is
+ready after it. An operation presented in X+2 is discarded. The top counts a credit one cycle
+before it shows on ``crd_return``, so an operation presented in X+3 or X+4 would be accepted, but a
+sender that keeps the credit rule never sends one there. The vector ports stay disabled, isolated
+and in reset.
 
 Vector-domain reset
 ~~~~~~~~~~~~~~~~~~~
@@ -280,7 +296,7 @@ Where requests meet
    * - a source names the destination of an earlier slot of the same beat
      - the source waits for that operation, whatever the scoreboard says
    * - a configuration packet beside operations
-     - the operations are judged by the old configuration
+     - the operations are accepted or discarded by the old configuration
    * - two or more operations of one port request in one cycle
      - as in Dispatch and issue; one issues a cycle, by the picker policy
    * - a completion and a broadcast of one tag in one cycle

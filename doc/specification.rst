@@ -470,8 +470,8 @@ Configuration
 ~~~~~~~~~~~~~
 
 A packet in slot 5 writes the requested enables, policy, isolation and vector-domain reset at the
-end of its C1, so operations of the packet's own beat are judged by the old setting. The effective
-bits follow the requests, computed from the registers at the start of the cycle.
+end of its C1, so operations of the packet's own beat are accepted or discarded by the old setting.
+The effective bits follow the requests, computed from the registers at the start of the cycle.
 
 ::
 

@@ -640,6 +640,14 @@ The testbench does not exercise scan shift or ``scan_mode``, the power-down of t
 or the bound of four cycles on a victim's effects, which no port shows. Gate-level runs belong to
 sign-off.
 
+The testbench's own dependency check has a known weakness around a core reset. It forgets every
+tag three cycles after ``rst_n`` is first sampled low, not when the block leaves reset, so with
+``rst_n`` low for more than one cycle it still takes an operation presented from that cycle up to
+the cycle after ``rst_n`` is first sampled high as the producer of its destination. The block loses
+such an operation with the reset and leaves its tag ready, so a reader of that tag that issues in
+its own cycle T+6, as the interface specification gives, fails the check. No run presents such an
+operation, and the comparison with the model is not affected.
+
 Power intent checks
 -------------------
 

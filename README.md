@@ -128,6 +128,11 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   where they are read, and the 850 MHz period otherwise.
 - CI from a fresh clone of commit ba4f9f1 with an empty HOME: 12 steps passed, none failed, in
   651 s, beside the release run.
+- The testbench's own dependency check forgets the tags three cycles after `rst_n` is first sampled
+  low, not when the block leaves reset. After a reset longer than one cycle it would fail a reader
+  of a tag whose last writer was presented in the last cycles of the reset and lost with it, which
+  the block rightly issues in its own cycle T+6. No run presents that case (record
+  [interface_cycles](runs/interface_cycles.rst), verification plan, section Not covered here).
 - Two mutants survive, the vector-domain reset term of tile 4 at its gate and at `scan_mode`'s
   term. No two-state run can tell them from the design, since the tiles are empty whenever that
   reset takes effect. The four-state power-down run kills both (`make power-down-mutants`, run in
