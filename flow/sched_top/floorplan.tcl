@@ -128,8 +128,10 @@ set core_width [snap [expr {4 * $tile_width + 2 * $channel + $halves_channel + 2
 # them. With all of the top's logic held in the north strip, the global route of a 24.3 um strip
 # (90 rows) left 33,458 tracks of overflow there, 29.7 um left 9,392 spread thinly with no gcell
 # edge short of free tracks, and 35.1 um left 2,007. The strip is 29.7 um (110 rows), which keeps
-# the outline nearest the specification's 1.8:1. The south strip holds the issue flops at low
-# density and takes the 36 completion wires from their pins to the middle channel, 8.1 um (30 rows).
+# the outline nearest the specification's 1.8:1. The south strip holds the issue output registers
+# at low density and takes the 36 completion wires from their pins to the middle channel. Its least
+# height, south_strip, is 5.67 um (21 rows), enough for those registers, and the die height of
+# 213.6 um rests on it.
 set strip_density 0.45
 set north_height [expr {max(29.7, ([dict get $areas north] + [dict get $areas lane]) / $core_width / $strip_density)}]
 set south_height [expr {max($south_strip, [dict get $areas south] / $core_width / $strip_density)}]

@@ -34,7 +34,8 @@ set reset_sync_pattern {u_reset_sync.*}
 
 # Placement
 # At 0.55 the placer packed the north strip's middle and left its ends empty, and detailed routing
-# stopped with 4,276 violations there; at 0.45 the global route had less overflow and fewer.
+# stopped with 4,276 violations there. At 0.45 it still left 2,007 violations in the north strip,
+# where the write lanes sit, so the strip's cells are spread at 0.40.
 set place_density 0.40
 set max_fanout 24
 
