@@ -763,7 +763,7 @@ Reset from unknown flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run ``reset_x`` starts with every flop unknown, holds ``rst_n`` low for six cycles, sends
-traffic to ports 0-3, wakes ports 4-7 and sends traffic to all ports (267 cycles). It passes if
+traffic to ports 0-3, wakes ports 4-7 and sends traffic to all ports (366 cycles). It passes if
 no output is unknown or differs from the model from cycle 4 on, and no always-on control flop is
 unknown from the release of ``rst_n``. A control flop is one whose next value depends through
 logic alone on a reset (``rst_n``, the top's ``rst``, a tile's ``rst`` pin or its registered
@@ -923,7 +923,7 @@ Not covered by these checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The clamp check reads connections only. It does not check that the clamps sit in always-on
-  rows beside the tiles' pins, and it follows buffers but no inverter pair on the enable.
+  rows beside the tiles' pins. On the enable it follows buffers and pairs of inverters.
 - The routed top was checked by connections alone, with no parasitics or timing.
 - Unknowns stand for an unpowered tile, and the rail's ramp, leakage and a floating input's
   current are not modelled. Outputs and flops are sampled once a cycle, a quarter period after
@@ -934,6 +934,9 @@ Not covered by these checks
 - Setting the always-on bits without a reset to 0 means that the power-down run cannot see a
   dependence on those bits. The reset run covers that for the outputs and the control flops.
 - One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.
+- The reset run holds ``rst_n`` low for six cycles. A reset of a single cycle from unknown flops
+  ran only as a probe outside these targets (record interface_cycles), and its always-on control
+  flops were all known from the fifth cycle after ``rst_n`` was first sampled high.
 
 Cancel-bound probe
 ------------------
