@@ -935,7 +935,7 @@ Not covered by these checks
   dependence on those bits. The reset run covers that for the outputs and the control flops.
 - One seed and one power cycle are run, with no core reset or ``scan_mode`` while the rail is off.
 - The reset run holds ``rst_n`` low for six cycles. A reset of a single cycle from unknown flops
-  ran only as a probe outside these targets (record interface_cycles), and its always-on control
+  ran only as a probe outside these targets (record "Interface cycles"), and its always-on control
   flops were all known from the fifth cycle after ``rst_n`` was first sampled high.
 
 Cancel-bound probe
