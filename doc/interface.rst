@@ -168,10 +168,14 @@ cycles after its producer in the same half and three cycles after it in the othe
 own cycle T+6 if that is later. Nothing of this is visible except in the issue cycles.
 
 Colliding operations drive the OR of their tags, which can match a tag that another operation waits
-for. That operation then requests and is killed, so a broadcast wakeup that arrives in the cycle of
-that collision can take effect up to two cycles late, and one that arrives in the next cycle up to
-one cycle late. An operation of the same tile that requests together with the falsely woken one
-issues one cycle late. A completion is not delayed this way.
+for. That operation then requests and is killed. A broadcast, and that OR, reach the tiles of their
+own half two cycles before the cycle in which their operation would issue alone, and the other half
+one cycle later, and a completion presented in X counts as reaching every tile in X+1. A broadcast
+that reaches the waiting operation's tile in the same cycle as the OR can take effect up to two
+cycles late, and a broadcast or completion that reaches it one cycle after the OR up to one cycle
+late (two ready operations of port 1 presented together in X-4 delay the consumer on port 0 of a
+completion presented in X to X+5). An operation of the same tile that requests together with the
+falsely woken one issues one cycle late.
 
 Credits
 ~~~~~~~

@@ -84,6 +84,37 @@ The last control flops to become known after a one-cycle reset from power-up are
 Both are reset in X+1 and then load the tiles' buses, which stay unknown until the tiles' own
 registered reset has acted at the end of X+2.
 
+False match of a completion and across the halves
+-------------------------------------------------
+
+The paragraph on the OR of colliding tags said that a completion is not delayed by a false match,
+and counted the delay of a broadcast from the cycle of the collision. Probes on commit d74d0b0,
+run the same way as those above, showed both to be wrong, and the paragraph in the interface
+specification (section Dispatch and issue) now counts from the cycle in which the OR and the
+wakeup reach the waiting operation's tile. The consumer reads 0x43 on port 0, and the colliding
+pair carries 0x41 and 0x42, presented together. Both vector files passed the RTL testbench
+(``BENCH PASS``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - consumer's ``iss_valid``
+   * - ``cpl_tag`` 0x43 in X, pair on port 1 in X-3, X-4, X-5
+     - X+4, X+5, X+4
+   * - ``cpl_tag`` 0x43 in X, pair on port 5 in X-4, X-5, X-6
+     - X+4, X+5, X+4
+   * - producer on port 2 requests in R, pair on port 5 colliding in R, R-1, R-2
+     - R+3, R+5, R+4
+   * - producer on port 2 requests in R, pair on port 1 colliding in R, R-1
+     - R+5, R+4
+
+The pair on port 1 reaches tile 0 in its collision cycle and the pair on port 5 one cycle later,
+and a completion presented in X acts in X+1, so the two-cycle delay falls where the OR and the
+wakeup reach tile 0 together and the one-cycle delay where the wakeup follows the OR by a cycle.
+In each delayed case the model recorded one kill in tile 0.
+
 Weakness of the testbench
 -------------------------
 
