@@ -126,8 +126,8 @@ Open, and weaknesses found; [signoff/pending](signoff/pending) is empty, since n
   written in that run.
 - The 950 MHz grade's standalone constraints take its period only when `CLOCK_GRADE=950` is set
   where they are read, and the 850 MHz period otherwise.
-- CI from a fresh clone of commit d586d06 with an empty HOME: 12 steps passed, none failed, in
-  697 s (651 s on commit ba4f9f1, beside its release run).
+- CI from a fresh clone of commit 00d144e with an empty HOME: 12 steps passed, none failed, in
+  797 s (651 s on commit ba4f9f1, beside its release run).
 - The testbench's own dependency check forgets the tags three cycles after `rst_n` is first sampled
   low, not when the block leaves reset. After a reset longer than one cycle it would fail a reader
   of a tag whose last writer was presented in the last cycles of the reset and lost with it, which
